@@ -352,11 +352,14 @@ Results
 
 Reductions and fences produce one result each on ``res_*``, in the order their
 commands were accepted. A fence's result is presented only after every command
-accepted before it has completed in all eight partitions. Each partition holds
-every younger command until the fence's older commands have completed there. Results wait in a queue of eight entries while
-``res_ready`` is low. The top accepts no further reduction or fence while eight
-results are queued or under way, and ``cmd_ready`` then stays low, so the
-result queue never overflows.
+accepted before it has completed in all eight partitions. A fence also holds
+younger commands. Each partition starts no command accepted after the fence
+until the commands accepted before it have completed in that partition.
+
+Results wait in a queue of eight entries while ``res_ready`` is low. While
+eight reductions and fences are accepted whose results have not yet been
+transferred, ``cmd_ready`` is low and no command of any kind is accepted, so
+the result queue never overflows.
 
 ``cmd_ready`` may be low for any number of cycles. Once presented, a command
 must be held until its transfer, as must a result.
@@ -477,9 +480,11 @@ The frame passes the top's node and then every partition in order. Each node
 decrements ``hops`` modulo 16 as the frame passes, and serves the frame when
 ``hops`` is 0 on arrival. A write then stores the data word. A read replaces
 the data word with the register's value. Every other field passes unchanged,
-so a frame leaves ``ring_out_*`` with ``hops`` reduced by 9 modulo 16. Frames
-leave in the order they entered, after a fixed latency of 20 ``ring_clk``
-cycles or fewer. Unmapped addresses read 0 and ignore writes.
+so a frame leaves ``ring_out_*`` with ``hops`` reduced by 9 modulo 16. Every
+word has the same latency: a word sampled on ``ring_in_*`` at edge ``n`` is
+sampled on ``ring_out_*`` at edge ``n + 19``. Frames therefore leave in the
+order they entered, with their two words on consecutive cycles. Unmapped
+addresses read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +512,8 @@ cycles or fewer. Unmapped addresses read 0 and ignore writes.
      - ``STATUS``
      - RO
      -
-     - bit 0: core domain in reset; bit 1: no command in the top's queues
+     - bit 0: core domain in reset; bit 1: no command in the top's queues or
+       broadcast stages, no result outstanding and no slide in progress
    * - partition
      - 0x000
      - ``ID``
@@ -563,8 +569,11 @@ Reset
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a two-stage synchronizer in the top. After ``core_rst_n`` rises, the
-core domain leaves reset at the second or third ``core_clk`` edge, and every
-partition leaves it at the same edge.
+top leaves reset at the second or third ``core_clk`` edge, and a command can
+be transferred at the next edge. The eight partitions leave reset together,
+one edge after the top. The ring domain leaves reset in the same way on
+``ring_clk``, and a ring word sampled at the edge after the top's release is
+served.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -589,8 +598,10 @@ Ring reset alone
 
 While the ring domain is in reset, ``ring_out_valid`` is low and ring words
 are dropped. ``SCRATCH`` and ``CONFIG`` return to their reset values, so the
-row-hit pick is enabled again. The core domain keeps working, and its results
-are unchanged.
+row-hit pick is enabled again, and ``RETURNS_HI`` returns to 0. The first
+status snapshot after the reset arrives within 16 ``ring_clk`` cycles, and
+until then ``STATUS`` bit 1 and ``RETURNS_LO`` read 0. The core domain keeps
+working, and its results are unchanged.
 
 Partition ports
 ---------------

@@ -1,0 +1,465 @@
+module pim_sequencer (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 command_valid,
+  input  logic [127:0]         command_data,
+  output logic                 done_credit,
+  output logic                 done_fence,
+  output logic                 idle,
+  output logic [4:0]           source_a,
+  output logic                 source_a_used,
+  output logic [4:0]           source_b,
+  output logic                 source_b_used,
+  output logic [4:0]           destination,
+  output logic                 destination_used,
+  input  logic                 source_hold,
+  input  logic                 source_release,
+  input  logic                 destination_hold,
+  input  logic                 slot_available,
+  input  logic [3:0]           free_slot,
+  output logic                 slot_allocate,
+  input  logic                 slots_busy,
+  input  logic [3:0][1:0]      written_valid,
+  input  logic [3:0][1:0][1:0] written_entry,
+  output logic [1:0]           read_enable,
+  output logic [1:0][5:0]      read_word,
+  output logic [1:0]           data_valid,
+  output logic [1:0]           data_operand,
+  output logic [1:0][4:0]      data_reg,
+  output logic [1:0][1:0]      data_elem,
+  input  logic                 operand_a_available,
+  input  logic                 operand_b_available,
+  output logic                 take_a,
+  output logic                 take_b,
+  output logic [1:0]           execute_elem,
+  output logic [3:0]           alu_op,
+  output logic [1:0]           alu_sew,
+  output logic [1:0]           alu_a_select,
+  output logic [1:0]           alu_b_select,
+  output logic [63:0]          execute_scalar,
+  output logic                 reduce_fire,
+  output logic                 reduce_first,
+  output logic                 reduction_capture,
+  output logic                 writeback_push,
+  output logic                 writeback_bank,
+  output logic [5:0]           writeback_word,
+  output logic [1:0]           writeback_entry,
+  input  logic [3:0][2:0]      writeback_room,
+  input  logic [3:0]           return_priority,
+  output logic                 element_push,
+  output logic                 element_write,
+  output logic                 element_last,
+  output logic [3:0]           element_slot,
+  output logic [1:0]           element_scale,
+  output logic [27:0]          element_base,
+  output logic [7:0]           element_mask,
+  input  logic [2:0]           element_room,
+  output logic                 slide_emit,
+  output logic [1:0]           slide_lane,
+  output logic [3:0]           slide_elem,
+  input  logic                 slide_emit_room,
+  output logic                 slide_start,
+  input  logic                 slide_active,
+  input  logic [4:0]           slide_vd,
+  input  logic                 units_idle);
+
+  typedef struct packed {
+    logic        alu;
+    logic        splat;
+    logic        iota;
+    logic        gather;
+    logic        scatter;
+    logic        reduce;
+    logic        slide;
+    logic        fence;
+    logic        uses_a;
+    logic        uses_b;
+    logic        sx;
+    logic [3:0]  alu_op;
+    logic [1:0]  sew;
+    logic [1:0]  scale;
+    logic [7:0]  mask;
+    logic [4:0]  vd;
+    logic [4:0]  vs1;
+    logic [4:0]  vs2;
+    logic [63:0] scalar;
+  } command_t;
+
+  typedef struct packed {
+    logic        writes;
+    logic        no_operand;
+    logic        element;
+    logic        scatter;
+    logic        reduce;
+    logic        slide;
+    logic        take_a;
+    logic        take_b;
+    logic [3:0]  alu_op;
+    logic [1:0]  sew;
+    logic [1:0]  a_select;
+    logic [1:0]  b_select;
+    logic [63:0] scalar;
+    logic [1:0]  scale;
+    logic [7:0]  mask;
+    logic [4:0]  vd;
+    logic [3:0]  slot;
+    logic [1:0]  entry;
+  } execute_t;
+
+  function automatic command_t decode(input logic [127:0] data);
+    command_t   c;
+    logic [5:0] op;
+    logic [63:0] s;
+    op = data[5:0];
+    s  = data[127:64];
+    c.alu     = op >= 6'h01 && op <= 6'h0C;
+    c.splat   = op == 6'h10;
+    c.iota    = op == 6'h11;
+    c.gather  = op == 6'h20;
+    c.scatter = op == 6'h21;
+    c.reduce  = op[5:3] == 3'b110;
+    c.slide   = op == 6'h38 || op == 6'h39;
+    c.fence   = op == 6'h3F;
+    c.sx      = data[26];
+    c.uses_a  = c.alu || c.scatter || c.reduce || c.slide;
+    c.uses_b  = (c.alu && !c.sx) || c.gather || c.scatter;
+    c.sew     = c.iota ? 2'd3 : data[22:21];
+    c.scale   = data[28:27];
+    c.mask    = data[39:32];
+    c.vd      = data[10:6];
+    c.vs1     = data[15:11];
+    c.vs2     = data[20:16];
+    if (c.reduce)
+      c.alu_op = op[2:0] == 3'd0 ? 4'd1 : 4'(op[2:0]) + 4'd2;
+    else if (c.splat)
+      c.alu_op = 4'd4;
+    else if (c.iota)
+      c.alu_op = 4'd1;
+    else
+      c.alu_op = op[3:0];
+    // the scalar operand of an ALU operation is its low sew bits repeated
+    if (c.alu && c.sx)
+      case (data[22:21])
+        2'd0:    c.scalar = {8{s[7:0]}};
+        2'd1:    c.scalar = {4{s[15:0]}};
+        2'd2:    c.scalar = {2{s[31:0]}};
+        default: c.scalar = s;
+      endcase
+    else
+      c.scalar = s;
+    return c;
+  endfunction
+
+  command_t    head;
+  logic        head_valid;
+  logic        head_pop;
+  execute_t    start_entry;
+  execute_t    x;
+  logic        execute_valid;
+  logic        execute_full;
+  logic        execute_pop;
+
+  logic [1:0]  step;
+  logic        at_start;
+  logic        head_steps;
+  logic        head_writes;
+  logic        head_elements;
+  logic        hazard;
+  logic        resource;
+  logic        credit;
+  logic        release_now;
+  logic        release_pending;
+  logic        grant;
+  logic        start;
+  logic        fence_done;
+  logic        skip;
+  logic        older_done;
+
+  logic        busy_a;
+  logic        busy_b;
+  logic        busy_d;
+  logic        entry_available;
+  logic [1:0]  free_entry;
+  logic        writes_busy;
+
+  logic [1:0]  a_elem;
+  logic        a_bank;
+  logic [1:0]  b_elem;
+  logic        b_bank;
+  logic [1:0]  a_here;
+  logic [1:0]  b_here;
+
+  logic [2:0]  pending_writes;
+  logic [2:0]  pending_elements;
+  logic [3:0]  writeback_fits;
+  logic        slide_row_busy;
+  logic        slide_in_execute;
+
+  logic [1:0]  x_elem;
+  logic [1:0]  x_lane;
+  logic        fire;
+  logic        row_end;
+  logic        x_last;
+
+  // issue queue
+  pim_command_queue #(
+    .DEPTH(4),
+    .WIDTH($bits(command_t))
+  ) u_issue_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (command_valid),
+    .push_data (decode(command_data)),
+    .pop       (head_pop),
+    .head_valid(head_valid),
+    .head_data (head),
+    .full      ());
+
+  // command at the head
+  assign at_start      = step == 2'd0;
+  assign head_writes   = head.alu || head.splat || head.iota;
+  assign head_elements = head.gather || head.scatter;
+  assign head_steps    = head_writes || head_elements || head.reduce || head.slide;
+
+  assign source_a         = head.vs1;
+  assign source_a_used    = head.uses_a;
+  assign source_b         = head.vs2;
+  assign source_b_used    = head.uses_b;
+  assign destination      = head.vd;
+  assign destination_used = head_writes || head.gather || head.slide;
+
+  pim_write_tracker u_write_tracker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .allocate       (start && head_writes),
+    .allocate_reg   (head.vd),
+    .entry_available(entry_available),
+    .free_entry     (free_entry),
+    .written_valid  (written_valid),
+    .written_entry  (written_entry),
+    .query_a        (head.vs1),
+    .query_b        (head.vs2),
+    .query_d        (head.vd),
+    .busy_a         (busy_a),
+    .busy_b         (busy_b),
+    .busy_d         (busy_d),
+    .busy           (writes_busy));
+
+  // hazards
+  // ALU results to one register leave the lane in order, so only gathers and slides wait for older ALU writes
+  // to their destination.
+  assign hazard = source_hold
+               || destination_hold
+               || (head.uses_a && busy_a)
+               || (head.uses_b && busy_b)
+               || ((head.gather || head.slide) && busy_d)
+               || (slide_active && (head.slide
+                                    || (head.uses_a && head.vs1 == slide_vd)
+                                    || (head.uses_b && head.vs2 == slide_vd)
+                                    || (destination_used && head.vd == slide_vd)));
+
+  assign resource = execute_full
+                 || slide_in_execute
+                 || (head_writes && !entry_available)
+                 || (head.gather && !slot_available)
+                 || (head.slide && execute_valid);
+
+  // operand read stalls
+  // every element read is sure of its place downstream, with one entry kept back for the release read, and
+  // a lane whose return buffer has the write priority takes no new operand read.
+  always_comb
+    for (int l = 0; l < 4; l++)
+      writeback_fits[l] = writeback_room[l] >= pending_writes + 3'd2;
+
+  assign credit = (!head_writes || &writeback_fits)
+               && (!head_elements || element_room >= pending_elements + 3'd2)
+               && !(|return_priority && (head.uses_a || head.uses_b));
+
+  // release
+  assign release_now = source_release && !source_hold;
+
+  assign grant = head_valid
+              && head_steps
+              && (!at_start || (!hazard && !resource))
+              && (credit || (at_start && (release_now || release_pending)))
+              && !(head.slide && slide_row_busy);
+
+  assign start         = grant && at_start;
+  assign slot_allocate = start && head.gather;
+  assign slide_start   = start && head.slide;
+
+  assign fence_done = head_valid && head.fence && older_done;
+  assign skip       = head_valid && !head_steps && !head.fence;
+  assign head_pop   = (grant && step == 2'd3) || fence_done || skip;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      step            <= '0;
+      release_pending <= 1'b0;
+      done_credit     <= 1'b0;
+      done_fence      <= 1'b0;
+    end else begin
+      if (grant)
+        step <= step + 2'd1;
+      release_pending <= head_valid && at_start && !grant && (release_now || release_pending);
+      done_credit     <= head_pop;
+      done_fence      <= fence_done;
+    end
+
+  // read plan
+  // two sources of one parity share a bank at every element, so the second source is read in the order
+  // 1, 0, 3, 2 and the operand queues put the elements back together.
+  assign a_elem = step;
+  assign a_bank = a_elem[0] ^ head.vs1[0];
+  assign b_elem = (head.uses_a && head.vs1[0] == head.vs2[0]) ? {step[1], ~step[0]} : step;
+  assign b_bank = b_elem[0] ^ head.vs2[0];
+
+  always_comb
+    for (int k = 0; k < 2; k++) begin
+      a_here[k]      = head.uses_a && a_bank == 1'(k);
+      b_here[k]      = head.uses_b && b_bank == 1'(k);
+      read_enable[k] = grant && (a_here[k] || b_here[k]);
+      read_word[k]   = a_here[k] ? {head.vs1, a_elem[1]} : {head.vs2, b_elem[1]};
+    end
+
+  // data stage
+  always_ff @(posedge clk)
+    if (!rst_n)
+      data_valid <= '0;
+    else
+      data_valid <= read_enable;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      data_operand[k] <= !a_here[k];
+      data_reg[k]     <= a_here[k] ? head.vs1 : head.vs2;
+      data_elem[k]    <= a_here[k] ? a_elem : b_elem;
+    end
+
+  // execute queue
+  always_comb begin
+    start_entry.writes     = head_writes;
+    start_entry.no_operand = head.splat || head.iota;
+    start_entry.element    = head_elements;
+    start_entry.scatter    = head.scatter;
+    start_entry.reduce     = head.reduce;
+    start_entry.slide      = head.slide;
+    start_entry.take_a     = head.uses_a;
+    start_entry.take_b     = head.uses_b;
+    start_entry.alu_op     = head.alu_op;
+    start_entry.sew        = head.sew;
+    start_entry.scalar     = head.scalar;
+    start_entry.scale      = head.scale;
+    start_entry.mask       = head.mask;
+    start_entry.vd         = head.vd;
+    start_entry.slot       = free_slot;
+    start_entry.entry      = free_entry;
+    if (head.reduce)
+      start_entry.a_select = 2'd1;
+    else if (head.alu)
+      start_entry.a_select = 2'd0;
+    else
+      start_entry.a_select = 2'd2;
+    if (head.reduce)
+      start_entry.b_select = 2'd2;
+    else if (head.iota)
+      start_entry.b_select = 2'd3;
+    else if (head.splat || head.sx)
+      start_entry.b_select = 2'd1;
+    else
+      start_entry.b_select = 2'd0;
+  end
+
+  pim_command_queue #(
+    .DEPTH(2),
+    .WIDTH($bits(execute_t))
+  ) u_execute_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (start),
+    .push_data (start_entry),
+    .pop       (execute_pop),
+    .head_valid(execute_valid),
+    .head_data (x),
+    .full      (execute_full));
+
+  // execute stage
+  // operations without operands run only on elements already granted, so the credit counts stay exact.
+  assign row_end = !x.slide || x_lane == 2'd3;
+  assign x_last  = x_elem == 2'd3 && row_end;
+  assign fire    = execute_valid
+                && (!x.take_a || operand_a_available)
+                && (!x.take_b || operand_b_available)
+                && (!x.no_operand || pending_writes != 3'd0)
+                && (!x.slide || slide_emit_room);
+
+  assign execute_pop  = fire && x_last;
+  assign take_a       = fire && x.take_a && row_end;
+  assign take_b       = fire && x.take_b;
+  assign execute_elem = x_elem;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      x_elem           <= '0;
+      x_lane           <= '0;
+      pending_writes   <= '0;
+      pending_elements <= '0;
+      slide_row_busy   <= 1'b0;
+      slide_in_execute <= 1'b0;
+    end else begin
+      if (fire && row_end)
+        x_elem <= x_elem + 2'd1;
+      if (fire && x.slide)
+        x_lane <= x_lane + 2'd1;
+      pending_writes   <= pending_writes + 3'(grant && head_writes) - 3'(fire && x.writes);
+      pending_elements <= pending_elements + 3'(grant && head_elements) - 3'(fire && x.element);
+      if (grant && head.slide)
+        slide_row_busy <= 1'b1;
+      else if (fire && x.slide && row_end)
+        slide_row_busy <= 1'b0;
+      if (slide_start)
+        slide_in_execute <= 1'b1;
+      else if (execute_pop && x.slide)
+        slide_in_execute <= 1'b0;
+    end
+
+  assign alu_op         = x.alu_op;
+  assign alu_sew        = x.sew;
+  assign alu_a_select   = x.a_select;
+  assign alu_b_select   = x.b_select;
+  assign execute_scalar = x.scalar;
+
+  assign reduce_fire       = fire && x.reduce;
+  assign reduce_first      = x_elem == 2'd0;
+  assign reduction_capture = fire && x.reduce && x_elem == 2'd3;
+
+  assign writeback_push  = fire && x.writes;
+  assign writeback_bank  = x_elem[0] ^ x.vd[0];
+  assign writeback_word  = {x.vd, x_elem[1]};
+  assign writeback_entry = x.entry;
+
+  assign element_push  = fire && x.element;
+  assign element_write = x.scatter;
+  assign element_last  = x_elem == 2'd3;
+  assign element_slot  = x.slot;
+  assign element_scale = x.scale;
+  assign element_base  = x.scalar[27:0];
+  assign element_mask  = x.mask;
+
+  assign slide_emit = fire && x.slide;
+  assign slide_lane = x_lane;
+  assign slide_elem = {x_elem, x_lane};
+
+  // completion
+  assign older_done = !execute_valid
+                   && !(|data_valid)
+                   && !writes_busy
+                   && !slots_busy
+                   && units_idle;
+
+  assign idle = older_done && !head_valid && !command_valid;
+
+endmodule
