@@ -1,0 +1,322 @@
+Verification
+============
+
+The top-level testbench ``pim_tb`` drives ``pim_top`` at its ports and checks
+every output against the interface specification, from which alone it was
+written. A reference model executes the accepted commands one at a time and
+predicts every result and every memory word. A model of the 32
+pseudo-channels holds the memory and checks each request against the
+pseudo-channel contract. Verilator builds the bench (``--binary --timing``,
+``--timescale 1ns/1ps``), and ``+test=NAME`` selects one of twelve runs. A run
+ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the errors it found.
+
+Bench
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/pim_bench_pkg.sv``
+     - command encoding, the reference model ``pim_model``, the memory
+       ``pim_memory`` and the random generator
+   * - ``tb/pim_channel_model.sv``
+     - the 32 pseudo-channels with their memory, return pipeline and request
+       checks
+   * - ``tb/pim_ring_driver.sv``
+     - ring frames in and out, with a model of the ring registers
+   * - ``tb/pim_tb.sv``
+     - clocks and resets, the host side of the command and result ports, the
+       bus checker and the runs
+
+``core_clk`` takes its period from ``+period_ns`` (1.111 ns). ``ring_clk``
+runs at 10 ns from a start of 3.217 ns, so the two clocks never hold a fixed
+phase. The bench drives every input a quarter period after the rising edge
+(2.5 ns for the ring) and samples every output at the rising edge. This
+keeps it free of races with a netlist's clock tree in zero-delay simulation.
+Stimulus comes from the bench's own generator, seeded by ``+seed`` (default
+1), so a design that behaves the same always sees the same stimulus.
+``+trace`` prints every accepted command and every result.
+
+Pseudo-channel model
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition has a sparse memory of 64-bit words. A word that was never
+written holds a fixed hash of its partition and address. A read takes the word
+at its transfer edge and returns it at exactly the transfer edge plus the
+model's latency, which is 32 except in run ``latency48``. ``pc_req_ready`` of
+each channel is always high, always low or random with a set probability, and
+depends on nothing but the model's own state. The runs load registers by
+preloading words, in this memory and in the reference model alike, and
+gathering them.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model keeps 32 registers of 128 elements and a flag per element that
+says whether its value is specified. After a core reset every register is
+unspecified, and a slide whose destination is its source leaves the
+destination unspecified. A gather with an unspecified index gives unspecified
+elements. A reduction over unspecified elements is not compared, and the runs
+never ask for one. When several elements of one scatter write one word, the
+model keeps every candidate value and accepts any of them. Such words are
+never gathered again.
+
+Registers are observed by reductions and by scatters with a unit index
+into a fresh read-back area, and memory is compared with the model at the end
+of every run.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+   * - ``res_*``
+     - Every result equals the model's, in command order. A result is held
+       until its transfer. At most eight reductions and fences are accepted
+       and not yet delivered.
+   * - ``res_*``
+     - When a fence result is first presented, every partition has accepted
+       at least as many writes as the distinct words of the older scatters
+       with a nonzero mask.
+   * - ``cmd_*``, ``res_*``
+     - ``cmd_ready`` and ``res_valid`` are low 10 ps after ``core_rst_n``
+       falls, at every edge while it is low and at the first two edges after
+       it rises.
+   * - ``pc_req_*``
+     - Address bits [1:0] equal the channel within its partition. A read
+       carries zero data and mask, and a write a zero tag. A request is held
+       unchanged until its transfer. No partition presents two reads of one
+       lane (tag bits [3:2]) in one cycle.
+   * - ``pc_req_valid``
+     - Low 10 ps after ``core_rst_n`` falls, while it is low, and through the
+       38th edge after it rises.
+   * - ``bus_out``
+     - At edge n + 2 it equals ``bus_in`` at edge n, with ``bus_in`` random
+       every cycle.
+   * - ``ring_out_*``
+     - Each frame leaves in order, its data word right after its header, with
+       ``hops`` reduced by 9 modulo 16 and data as the register model gives.
+       The latency is at most 20 ``ring_clk`` cycles and the same for every
+       frame between ring resets. ``ring_out_valid`` is low during a ring
+       reset.
+   * - memory
+     - At the end, every word that the model or the design wrote holds the
+       model's value.
+
+A watchdog ends a run that passes 12,000 cycles (30,000 for ``random`` and
+40,000 for ``workload``). Each run prints ``FIGURE cycles`` with its length.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 16 8
+
+   * - run
+     - stimulus and checks beyond those of every run
+     - design review
+     - cycles
+   * - ``workload``
+     - Sustained streams at full acceptance and latency 32. Unit-stride
+       gathers and scatters at each of the four word alignments of the
+       base, an ALU stream and random-index gathers, each measured over a
+       window of 1,000 cycles after a 200-cycle start.
+     - DR-6, DR-7, DR-10
+     - 12,999
+   * - ``latency48``
+     - Pseudo-channel latency 48 with unit-stride gathers. The figure has no
+       target. The run has no reset after power-on, because
+       ``READ_LATENCY`` inside stays 32 and sets only the drain window.
+     - DR-10
+     - 1,500
+   * - ``chain``
+     - 24 chained gathers through preloaded words, whose indices are unit
+       stride, element mod 4, random, one channel per partition, lanes 0, 2
+       and 3 on one channel, reversed and permuted. Each link is measured
+       in each partition.
+     - DR-1, DR-2
+     - 1,270
+   * - ``release``
+     - Eight rounds of a gather whose lane reads are held back at one channel
+       so that they return last and back to back, ALU commands before and
+       after, and two dependent gathers. Link latency as in ``chain``.
+     - DR-2, DR-4
+     - 1,727
+   * - ``sameword``
+     - Scatter then gather, gather then scatter, and four masked scatters on
+       one word, with lanes 0, 2 and 3 on channel 0 and lane 1 on channel 1
+       so that the last elements of one command meet the first of the next.
+       Channel 0 of every partition is slow, stopped for 80 cycles, or
+       free. Then every register hazard of the meeting table.
+     - DR-1
+     - 1,860
+   * - ``slide``
+     - Slides up and down by 1, 4, 15, 16, 127, 0 and 131 (taken as 3), then
+       slides behind a gather while one partition's channels are stopped, and
+       a slide onto its own source.
+     - DR-8
+     - 2,324
+   * - ``reduce``
+     - Every reduction at every width on extreme, random and small values,
+       every ALU operation at every width with vector and scalar operands,
+       and 14 reductions and fences against a stopped ``res_ready``.
+     -
+     - 2,395
+   * - ``ring``
+     - Back-to-back frames that read and write every register of every node,
+       unmapped addresses, read-only writes, frames that no node serves, and
+       gaps. ``RETURNS_LO`` and ``RETURNS_HI`` are compared with the returns
+       delivered and ``STATUS`` with an idle core. ``CONFIG`` is cleared
+       during gather traffic and set again.
+     -
+     - 6,471
+   * - ``core_reset``
+     - A three-cycle core reset with 40 reads out and results queued, then a
+       longer one during which the ring reads ``STATUS`` and writes
+       ``SCRATCH``. The first command after each
+       release must be taken at the third or fourth edge. Old returns arrive
+       in the drain window while new gathers reuse their slots.
+       ``STATUS`` bit 0 reads 1 during the reset and 0 after.
+     - DR-3
+     - 1,710
+   * - ``ring_reset``
+     - A ring reset during core and ring traffic. Frames sent during the
+       reset are dropped, and a frame whose header is sampled at the fourth
+       ``ring_clk`` edge after the release is served. ``SCRATCH`` and
+       ``CONFIG`` read their reset values. Core results are checked as usual.
+     - DR-3
+     - 5,523
+   * - ``random``
+     - 560 mixed commands with random ignored bits and unknown op codes,
+       random indices, indices equal to the element mod 4, scatters with
+       unique and with repeated words, random ready per channel (stopped at
+       times), random ``res_ready`` and gaps in ``cmd_valid``.
+     - DR-1
+     - 11,755
+   * - ``starve``
+     - Row-hit gathers from a small region with every channel ready 60% of
+       the time, against an older gather 2\ :sup:`24` words away. The old
+       gather's last read must be transferred within 2,000 cycles of its
+       command.
+     -
+     - 877
+
+Dependent gathers
+~~~~~~~~~~~~~~~~~
+
+In ``chain`` and ``release`` the channel model takes, per partition, the edge
+``t`` of the last return before a request and checks that the next request is
+presented by edge ``t + 8``. A link counts only where the channel presenting
+that request had no request waiting for ready from ``t - 8`` on. Both runs
+also require every link to be measured.
+
+Starvation bound
+~~~~~~~~~~~~~~~~
+
+A read waits in its bank queue behind at most ``QUEUE_DEPTH`` older entries
+(12 at most), and each of them is offered after at most eight bypasses, so at
+full acceptance it leaves within about 108 transfers of its channel. The
+bench allows 2,000 cycles from the command to the last read, which covers the
+60% acceptance of the run and the queues ahead of the bank queue. The gather
+stream goes on until the old gather completes or the bound passes.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - target
+     - measured
+   * - ``partition_gather_elements_per_cycle``
+     - reads transferred at the 32 ``pc_req`` ports per cycle, divided by 8,
+       lowest of the four alignments
+     - at least 4
+     - 4.000
+   * - ``partition_scatter_elements_per_cycle``
+     - writes transferred, as above
+     - at least 4
+     - 4.000
+   * - ``partition_alu_bits_per_cycle``
+     - 1,024 bits (16 elements of 64 bits) times the ALU commands accepted per
+       cycle
+     - at least 256
+     - 256.0
+   * - ``partition_random_gather_elements_per_cycle``
+     - reads transferred with random 64-bit indices
+     -
+     - 1.533
+   * - ``partition_gather_elements_per_cycle_l48``
+     - as the gather figure, at latency 48
+     -
+     - 4.000
+   * - ``chain_return_to_request_cycles_max``
+     - longest link in ``chain``
+     - at most 8
+     - 7
+   * - ``release_return_to_request_cycles_max``
+     - longest link in ``release``
+     - at most 8
+     - 7
+   * - ``starve_old_gather_cycles``
+     - old gather's command to its last return
+     - at most 2,032
+     - 112
+
+The ALU stream keeps the command queue full, so over the window the commands
+accepted equal the commands completed.
+
+Decisions where the specification is open
+-----------------------------------------
+
+Edge 1 is the first rising edge at which ``core_rst_n`` is high. The core
+domain leaves reset at edge 2 or 3, so the bench requires the first command
+to be taken at edge 3 or 4, and keeps ``pc_req_valid`` checked low through
+edge 38 (2 + ``READ_LATENCY`` + 4). On the ring the first edge certain to be
+out of reset is the fourth, and the bench sends the first header there.
+
+``STATUS`` is checked in bit 0, and in bit 1 only when the core has been idle
+for over 16 ``ring_clk`` cycles. Status is read at least 25 ``ring_clk``
+cycles after a reset edge. ``RETURNS_LO`` is checked only in ``ring``, with
+no core reset since power-on. Outputs at the first four edges after power-on
+are not judged, since a netlist from a random start may need them to reach
+reset.
+
+The dependent-gather bound is read per partition, from the return that
+completes the older gather at that partition's pins to the first request at
+the same partition's ports.
+
+Transcript
+----------
+
+``scripts/transcript.sh`` builds the bench against the RTL (``rtl/*.sv`` and
+``model/fakeregfile_64x64.sv``), or against the files given on its command
+line, such as a netlist and its cell models. It writes a model of
+``ICGx1_ASAP7_75t_R`` to ``build/transcript/`` unless the files define one.
+Every run is made with ``+transcript``, in which the bench prints ``T
+<cycle> <digest>`` at every ``core_clk`` edge. The digest is a 64-bit hash of
+every top-level port sampled at that edge, except ``scan_out``, which the RTL
+ties low and a netlist drives from its chains. The script writes
+``build/transcript/RUN.txt`` and compares it with ``tests/transcript/RUN.txt``,
+printing the first differing cycle. ``--record`` writes the recorded files
+instead. A run without ``BENCH PASS``, a missing recorded file or any
+difference fails the script.
+
+Not covered
+-----------
+
+The bench does not exercise scan (DR-5), and it cannot see the four-cycle
+bound from a return to the dependent register read inside the partition,
+only the eight-cycle bound at the ports. It does not check the performance
+effect of ``CONFIG``, ``STATUS`` bit 1 while commands are in flight, or
+that each partition holds younger commands behind a fence. The full-buffer
+and full-writeback-queue cases of DR-4 are driven by ``release`` but cannot
+be confirmed from the ports.
