@@ -1,5 +1,5 @@
 module pim_bank_queue #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module pim_partition #(
-  parameter int QUEUE_DEPTH = 8,
+  parameter int QUEUE_DEPTH = 4,
   parameter int READ_LATENCY = 32
 ) (
   input  logic         core_clk,

@@ -1,5 +1,5 @@
 module pim_req_path #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
