@@ -20,14 +20,16 @@ return buffers of the lanes. The request path is described in its own section.
        of the units, reset gating of the outputs
    * - ``pim_sequencer``
      - 1
-     - issue queue, decode, hazard checks, read plan, operand-read stalls,
-       execute queue and execute control
+     - issue queue, decode, hazard checks, grant, read plan, operand-read
+       stalls, execute queue and execute control
    * - ``pim_command_queue``
      - 2
-     - issue queue of four commands and execute queue of two
+     - issue queue of four commands with a registered head, and execute
+       queue of two
    * - ``pim_write_tracker``
      - 1
-     - four entries of ALU destination and writes left per lane
+     - four entries of ALU destination and writes left per lane, registered
+       head checks
    * - ``pim_lane``
      - 4
      - two register banks, forwarding select, operand queues, ALU,
@@ -51,11 +53,12 @@ return buffers of the lanes. The request path is described in its own section.
      - write port of one bank
    * - ``pim_return_port``
      - 1
-     - ``pc_ret`` port registers and the routing of returns to lanes
+     - ``pc_ret`` port registers with the slot and lane of each return in
+       one-hot form, and the routing of returns to lanes
    * - ``pim_completion_tracker``
      - 1
      - 16 slots of outstanding count, unwritten count, destination and the
-       count flags
+       count flags, registered head checks, slot allocation
    * - ``pim_address_generator``
      - 1
      - word address adders and a five-entry element queue ahead of
@@ -227,6 +230,15 @@ command's later steps wait only for the operand-read stalls.
    * - is a fence
      - any older command has not completed
 
+Every check against the slot table and the write tracker is registered. Each
+cycle the completion tracker and the write tracker compare the head that the
+issue queue will hold after the edge, with and without a pop, against their
+entries after this cycle's returns and writes, and the pop selects the result.
+A start moves the head to its second step, so the cycle after an allocation
+never checks hazards, and these registers leave allocations out. The free slot
+and the free write tracker entry are registered in the same way. The slide
+checks compare the registered head with the slide port's registers.
+
 ALU results to one register may overlap, because one lane's writebacks leave
 its writeback queue in order for each bank. A gather into a register waits for
 the previous gather into it to be written, so gathers in a sustained stream
@@ -297,10 +309,18 @@ Each slot keeps its outstanding count and four flags, ``count == 1`` to
 zero when the number of port registers carrying its tag equals the one flag
 that is set. The command at the head, held on that slot's register, starts in
 the same cycle. Its first read goes to the macro pins at edge ``t + 1``. The
-path runs from the port registers through the tag compare, the per-slot count
-of matches, the one-of-four select, the hold and release terms of the head
-command and the grant, to ``ren_in`` of all eight macros. The word address
-comes from the head command's registers and is ready early.
+path runs from the one-hot slot bits of the port registers through the
+per-slot count of matches, the one-of-four select, the registered source match
+of each slot, the hold and release terms and the start, to ``ren_in`` of all
+eight macros. Every other term of the start is registered or taken from
+registers. The word address comes from the head command's registers and is
+ready early.
+
+The completion tracker repeats the start of a gather from its own hold and
+release terms and the sequencer's registered part of the condition, so the
+slot allocation does not wait for the start to come back from the sequencer.
+The two copies are the same function. The later steps of a command and the pop
+of the issue queue do not depend on the hold and release terms.
 
 The release read is exempt from every operand-read stall and takes the entry
 kept for it. A release that meets another hazard of the head sets the
@@ -394,17 +414,17 @@ Storage
    * - element queue
      - 1,930
    * - sequencer with issue and execute queues, write tracker
-     - 850
+     - 980
    * - reduction port
      - 330
    * - completion tracker
-     - 300
+     - 340
    * - ``pc_ret`` port registers
-     - 290
+     - 360
    * - slide port
      - 230
    * - partition core
-     - about 8,300
+     - about 8,550
 
 Queue entries and buffers that load under an enable are clocked through
 ``pim_clock_gate``, one gate per entry and lane.

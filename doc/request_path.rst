@@ -238,18 +238,31 @@ presented, as in the drain window after a reset.
 Timing
 ------
 
-``pc_req_ready`` arrives 445 ps into the 1.111 ns cycle. After it there are the
-select of the output registers, the lane-rule select of the three other ports
-and the pick, valid and bypass-count registers of the port's bank queue, and
-the scoreboard and hit-bit updates of an accepted request. The conflicts, the
-next pick and the pick's fields are computed from registers ahead of it. The
-other long paths are the pick itself (hit mask, oldest entry, select) and the
-crossbar (lane head, crossing rule, grant, entry write and the pick of an
-arriving element in an empty queue). A Yosys synthesis at ``QUEUE_DEPTH`` 12,
-followed by OpenROAD's design and timing repair with RVT cells at the slow
-corner and no wire load, meets the cycle with 14 ps to spare on the worst
-register path and 23 ps after ``pc_req_ready``. These figures are estimates
-before placement.
+``pc_req_ready`` arrives 445 ps into the 1.111 ns cycle, so every register
+that it affects is loaded through a final two-way select whose inputs are
+computed from registers ahead of it. The output registers of a port select
+between the next request and the held state, which is the port's own request
+while it presents one and the next request otherwise.
+
+For the lane rule, each pick has one pass term per port, given for both values
+of that port's ready. The term of the pick's own port also holds the port's
+advance. The pick leaves its queue when all four selected terms pass. The pick,
+valid bits, free-entry flag and bypass count of the bank queue then select
+between the values for a pick that leaves and a pick that stays. The open-row
+valid bits, the scoreboard clock gates and the hit bits likewise select between
+an accepted and a held request, with the DRAM bank of the presented request
+decoded from the port's registers.
+
+The free-entry flag of a bank queue is a register, loaded with the room left
+after the edge, so the crossbar grant starts at flops. The other long paths are
+the pick itself (hit mask, oldest entry, select) and the crossbar (lane head,
+crossing rule, grant, entry write and the pick of an arriving element in an
+empty queue).
+
+After placement at the slow corner with ``QUEUE_DEPTH`` 4, every register path
+of the request path meets the cycle, and the worst path after ``pc_req_ready``
+misses it by 108 ps. About 300 ps of that path is the buffer tree of the ready
+input, and synthesis moves the select of the hit bits ahead of the row compare.
 
 Storage
 -------
@@ -264,18 +277,18 @@ entry (per DRAM bank for the scoreboard), with ``scan_en`` on its test input.
      - flops
      - clock gates
    * - 4
-     - 5,184
+     - 5,188
      - 100
    * - 8
-     - 7,048
+     - 7,052
      - 116
    * - 12
-     - 8,976
+     - 8,980
      - 132
 
 The flop count is 2,128 + 4 x (111 x ``QUEUE_DEPTH`` + ``QUEUE_DEPTH`` x
-(``QUEUE_DEPTH`` - 1) / 2 + 314). The fixed part holds the address queues
-(1,600), the output registers (432) and the crossbar state. The 314 flops of
+(``QUEUE_DEPTH`` - 1) / 2 + 315). The fixed part holds the address queues
+(1,600), the output registers (432) and the crossbar state. The 315 flops of
 each bank queue that do not depend on the depth are mostly its scoreboard
 (288).
 

@@ -12,8 +12,9 @@ module pim_bank_queue #(
   input  logic [63:0] push_data,
   input  logic [7:0]  push_mask,
   output logic        push_room,
-  input  logic        accept,
-  input  logic [27:7] accept_addr,
+  input  logic        request_valid,
+  input  logic        request_ready,
+  input  logic [27:7] request_addr,
   input  logic        pick_taken,
   output logic        pick_valid,
   output logic        pick_write,
@@ -28,9 +29,18 @@ module pim_bank_queue #(
   typedef logic [QUEUE_DEPTH-1:0] entry_set_t;
 
   entry_set_t valid;
+  entry_set_t first_free;
   entry_set_t allocate;
+  entry_set_t free_taken;
+  entry_set_t valid_if_taken;
+  entry_set_t valid_if_held;
+  logic       room;
+  logic       room_if_taken;
+  logic       room_if_held;
   entry_set_t known;
   entry_set_t hit;
+  entry_set_t hit_if_ready;
+  entry_set_t hit_if_held;
   entry_set_t bank_match;
   entry_set_t row_match;
   entry_set_t pick;
@@ -47,11 +57,13 @@ module pim_bank_queue #(
   logic [QUEUE_DEPTH-1:0][63:0]  entry_data;
   logic [QUEUE_DEPTH-1:0][7:0]   entry_mask;
 
+  logic [15:0]       request_bank;
   logic [15:0]       open_valid;
   logic [15:0][16:0] open_row;
   logic [3:0]        pending_bank;
   logic [16:0]       pending_row;
-  logic              pending_hit;
+  logic              pending_open_hit;
+  logic              pending_hit_if_ready;
 
   logic [3:0] bypass_count;
   logic       starved;
@@ -60,7 +72,9 @@ module pim_bank_queue #(
   entry_set_t next_pick;
   logic       next_pick_valid;
   logic [3:0] next_count;
-  logic       renew;
+  entry_set_t pick_if_held;
+  logic       pick_valid_if_held;
+  logic [3:0] count_if_held;
 
   // older[i][j] is high when entry i arrived before entry j
   function automatic entry_set_t oldest(input entry_set_t set, input entry_set_t [QUEUE_DEPTH-1:0] order);
@@ -71,15 +85,27 @@ module pim_bank_queue #(
   endfunction
 
   // allocation
-  assign push_room = |(~valid);
-  assign allocate  = (~valid & (valid + 1'b1)) & {QUEUE_DEPTH{push}};
-  assign empty     = !(|valid);
+  assign first_free = ~valid & (valid + 1'b1);
+  assign allocate   = first_free & {QUEUE_DEPTH{push}};
+  assign empty      = !(|valid);
+
+  // valid and room after the pick leaves or stays
+  // push_room comes from a register so that the crossbar grant starts at a flop
+  assign free_taken     = ~valid | pick;
+  assign valid_if_taken = ~free_taken | allocate;
+  assign valid_if_held  = valid | allocate;
+  assign room_if_taken  = push ? |(free_taken & ~first_free) : |free_taken;
+  assign room_if_held   = push ? |(~valid & ~first_free) : |(~valid);
+  assign push_room      = room;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!rst_n) begin
       valid <= '0;
-    else
-      valid <= (valid & ~(pick & {QUEUE_DEPTH{pick_taken}})) | allocate;
+      room  <= 1'b1;
+    end else begin
+      valid <= pick_taken ? valid_if_taken : valid_if_held;
+      room  <= pick_taken ? room_if_taken : room_if_held;
+    end
 
   // entries
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
@@ -131,18 +157,22 @@ module pim_bank_queue #(
   end
 
   // open row of each dram bank
+  always_comb
+    for (int b = 0; b < 16; b++)
+      request_bank[b] = request_valid && request_addr[10:7] == 4'(b);
+
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic        bank_clk;
     logic [16:0] row;
 
     pim_clock_gate u_gate (
       .clk      (clk),
-      .enable   (accept && accept_addr[10:7] == b),
+      .enable   (request_ready && request_bank[b]),
       .scan_en  (scan_en),
       .gated_clk(bank_clk));
 
     always_ff @(posedge bank_clk)
-      row <= accept_addr[27:11];
+      row <= request_addr[27:11];
 
     assign open_row[b] = row;
   end
@@ -150,8 +180,8 @@ module pim_bank_queue #(
   always_ff @(posedge clk)
     if (!rst_n)
       open_valid <= '0;
-    else if (accept)
-      open_valid[accept_addr[10:7]] <= 1'b1;
+    else
+      open_valid <= request_ready ? open_valid | request_bank : open_valid;
 
   // row hit of each entry
   // a new entry looks up its bank one cycle after arrival, from a copy of its address, and is no row-hit candidate
@@ -161,25 +191,28 @@ module pim_bank_queue #(
     pending_row  <= push_addr[27:11];
   end
 
-  always_comb
-    if (accept && accept_addr[10:7] == pending_bank)
-      pending_hit = accept_addr[27:11] == pending_row;
-    else
-      pending_hit = open_valid[pending_bank] && open_row[pending_bank] == pending_row;
+  assign pending_open_hit     = open_valid[pending_bank] && open_row[pending_bank] == pending_row;
+  assign pending_hit_if_ready = request_bank[pending_bank] ? request_addr[27:11] == pending_row : pending_open_hit;
 
   always_comb
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      bank_match[i] = entry_addr[i][10:7] == accept_addr[10:7];
-      row_match[i]  = entry_addr[i][27:11] == accept_addr[27:11];
+      bank_match[i] = entry_addr[i][10:7] == request_addr[10:7];
+      row_match[i]  = entry_addr[i][27:11] == request_addr[27:11];
     end
+
+  always_comb
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      if (!known[i]) begin
+        hit_if_ready[i] = pending_hit_if_ready;
+        hit_if_held[i]  = pending_open_hit;
+      end else begin
+        hit_if_ready[i] = request_valid && bank_match[i] ? row_match[i] : hit[i];
+        hit_if_held[i]  = hit[i];
+      end
 
   always_ff @(posedge clk) begin
     known <= ~allocate;
-    for (int i = 0; i < QUEUE_DEPTH; i++)
-      if (!known[i])
-        hit[i] <= pending_hit;
-      else if (accept && bank_match[i])
-        hit[i] <= row_match[i];
+    hit   <= request_ready ? hit_if_ready : hit_if_held;
   end
 
   // pick
@@ -197,17 +230,19 @@ module pim_bank_queue #(
   assign next_pick_valid = |candidate || push;
   assign next_count      = passed ? bypass_count + 4'd1 : 4'd0;
 
-  assign renew = pick_taken || !pick_valid;
+  assign pick_if_held       = pick_valid ? pick : next_pick;
+  assign pick_valid_if_held = pick_valid || next_pick_valid;
+  assign count_if_held      = pick_valid ? bypass_count : next_count;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       pick         <= '0;
       pick_valid   <= 1'b0;
       bypass_count <= '0;
-    end else if (renew) begin
-      pick         <= next_pick;
-      pick_valid   <= next_pick_valid;
-      bypass_count <= next_count;
+    end else begin
+      pick         <= pick_taken ? next_pick : pick_if_held;
+      pick_valid   <= pick_taken ? next_pick_valid : pick_valid_if_held;
+      bypass_count <= pick_taken ? next_count : count_if_held;
     end
 
   always_comb begin

@@ -1,6 +1,7 @@
 module pim_command_queue #(
   parameter int DEPTH = 4,
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,12 +11,15 @@ module pim_command_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-1:0] stay_data,
+  output logic [WIDTH-1:0] advance_data,
   output logic             full);
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
 
   logic [INDEX_WIDTH-1:0]       head;
   logic [INDEX_WIDTH-1:0]       tail;
+  logic [INDEX_WIDTH-1:0]       head_plus_one;
   logic [INDEX_WIDTH:0]         count;
   logic [DEPTH-1:0][WIDTH-1:0]  entry_data;
 
@@ -33,8 +37,25 @@ module pim_command_queue #(
     end
 
   assign head_valid = count != '0;
-  assign head_data  = entry_data[head];
   assign full       = count == (INDEX_WIDTH+1)'(DEPTH);
+
+  // head entry after this edge, without and with a pop
+  // a push never meets a full queue, so only an empty queue takes the pushed entry as its head.
+  assign head_plus_one = head + 1'b1;
+  assign stay_data     = push && !head_valid ? push_data : head_data;
+  assign advance_data  = push && tail == head_plus_one ? push_data : entry_data[head_plus_one];
+
+  // the registered head keeps the pointer mux off the hazard and read paths
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [WIDTH-1:0] head_copy;
+
+    always_ff @(posedge clk)
+      head_copy <= pop ? advance_data : stay_data;
+
+    assign head_data = head_copy;
+  end else begin : g_head_select
+    assign head_data = entry_data[head];
+  end
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

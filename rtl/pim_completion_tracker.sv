@@ -1,26 +1,33 @@
 module pim_completion_tracker (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic [3:0]      port_valid,
-  input  logic [3:0][3:0] port_slot,
-  input  logic [3:0][3:0] lookup_slot,
-  output logic [3:0][4:0] lookup_dest,
-  input  logic [3:0]      written,
-  input  logic [3:0][3:0] written_slot,
-  input  logic            allocate,
-  input  logic [4:0]      allocate_dest,
-  output logic            slot_available,
-  output logic [3:0]      free_slot,
-  input  logic [4:0]      source_a,
-  input  logic            source_a_used,
-  input  logic [4:0]      source_b,
-  input  logic            source_b_used,
-  input  logic [4:0]      destination,
-  input  logic            destination_used,
-  output logic            source_hold,
-  output logic            source_release,
-  output logic            destination_hold,
-  output logic            busy);
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0][15:0] port_hit,
+  input  logic [3:0][15:0] lookup_hit,
+  output logic [3:0][4:0]  lookup_dest,
+  input  logic [3:0]       written,
+  input  logic [3:0][3:0]  written_slot,
+  input  logic             allocate_ready,
+  input  logic             allocate_credit,
+  input  logic [4:0]       allocate_dest,
+  output logic             slot_available,
+  output logic [3:0]       free_slot,
+  input  logic             head_advance,
+  input  logic [4:0]       stay_source_a,
+  input  logic             stay_source_a_used,
+  input  logic [4:0]       stay_source_b,
+  input  logic             stay_source_b_used,
+  input  logic [4:0]       stay_destination,
+  input  logic             stay_destination_used,
+  input  logic [4:0]       advance_source_a,
+  input  logic             advance_source_a_used,
+  input  logic [4:0]       advance_source_b,
+  input  logic             advance_source_b_used,
+  input  logic [4:0]       advance_destination,
+  input  logic             advance_destination_used,
+  output logic             source_hold,
+  output logic             source_release,
+  output logic             destination_hold,
+  output logic             busy);
 
   logic [15:0][4:0] outstanding;
   logic [15:0][4:0] unwritten;
@@ -32,10 +39,22 @@ module pim_completion_tracker (
   logic [15:0][2:0] arrivals;
   logic [15:0][2:0] writes;
   logic [15:0]      zero_now;
-  logic [15:0]      pending;
   logic [15:0]      live;
+  logic [15:0][4:0] outstanding_left;
+  logic [15:0][4:0] unwritten_left;
+  logic [15:0]      pending_left;
+  logic [15:0]      live_left;
+  logic             allocate;
+  logic [15:0]      allocate_here;
+  logic [15:0]      free_one_hot;
+  logic [15:0]      free_next;
+  logic [3:0]       free_slot_next;
+  logic [15:0]      stay_source;
+  logic [15:0]      advance_source;
+  logic [15:0]      stay_destination_match;
+  logic [15:0]      advance_destination_match;
   logic [15:0]      source_match;
-  logic [15:0][4:0] outstanding_next;
+  logic [15:0]      destination_match;
 
   // returns per slot
   always_comb
@@ -43,7 +62,7 @@ module pim_completion_tracker (
       arrivals[s] = '0;
       writes[s]   = '0;
       for (int c = 0; c < 4; c++) begin
-        arrivals[s] = arrivals[s] + 3'(port_valid[c] && port_slot[c] == 4'(s));
+        arrivals[s] = arrivals[s] + 3'(port_hit[c][s]);
         writes[s]   = writes[s] + 3'(written[c] && written_slot[c] == 4'(s));
       end
     end
@@ -58,29 +77,23 @@ module pim_completion_tracker (
                  || (arrivals[s] == 3'd3 && count_three[s])
                  || (arrivals[s] == 3'd4 && count_four[s]);
 
-  always_comb
-    for (int s = 0; s < 16; s++) begin
-      pending[s] = outstanding[s] != 5'd0;
-      live[s]    = unwritten[s] != 5'd0;
-    end
+  assign source_hold    = |(source_match & ~zero_now);
+  assign source_release = |(source_match & zero_now);
 
   // allocation
-  always_comb begin
-    slot_available = 1'b0;
-    free_slot      = '0;
-    for (int s = 15; s >= 0; s--)
-      if (!live[s]) begin
-        slot_available = 1'b1;
-        free_slot      = 4'(s);
-      end
-  end
+  // the sequencer's start condition is repeated here on the local hold and release, so the release path
+  // does not return from the sequencer before it reaches the 16 slots.
+  assign allocate      = allocate_ready && !source_hold && (allocate_credit || source_release);
+  assign allocate_here = free_one_hot & {16{allocate}};
 
   always_comb
-    for (int s = 0; s < 16; s++)
-      if (allocate && free_slot == 4'(s))
-        outstanding_next[s] = 5'd16;
-      else
-        outstanding_next[s] = outstanding[s] - 5'(arrivals[s]);
+    for (int s = 0; s < 16; s++) begin
+      outstanding_left[s] = outstanding[s] - 5'(arrivals[s]);
+      unwritten_left[s]   = unwritten[s] - 5'(writes[s]);
+      pending_left[s]     = outstanding_left[s] != 5'd0;
+      live_left[s]        = unwritten_left[s] != 5'd0;
+      live[s]             = unwritten[s] != 5'd0;
+    end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -92,41 +105,62 @@ module pim_completion_tracker (
       count_four  <= '0;
     end else
       for (int s = 0; s < 16; s++) begin
-        outstanding[s] <= outstanding_next[s];
-        count_one[s]   <= outstanding_next[s] == 5'd1;
-        count_two[s]   <= outstanding_next[s] == 5'd2;
-        count_three[s] <= outstanding_next[s] == 5'd3;
-        count_four[s]  <= outstanding_next[s] == 5'd4;
-        if (allocate && free_slot == 4'(s))
-          unwritten[s] <= 5'd16;
-        else
-          unwritten[s] <= unwritten[s] - 5'(writes[s]);
+        outstanding[s] <= allocate_here[s] ? 5'd16 : outstanding_left[s];
+        unwritten[s]   <= allocate_here[s] ? 5'd16 : unwritten_left[s];
+        count_one[s]   <= !allocate_here[s] && outstanding_left[s] == 5'd1;
+        count_two[s]   <= !allocate_here[s] && outstanding_left[s] == 5'd2;
+        count_three[s] <= !allocate_here[s] && outstanding_left[s] == 5'd3;
+        count_four[s]  <= !allocate_here[s] && outstanding_left[s] == 5'd4;
       end
 
   always_ff @(posedge clk)
     for (int s = 0; s < 16; s++)
-      if (allocate && free_slot == 4'(s))
+      if (allocate_here[s])
         dest[s] <= allocate_dest;
 
   always_comb
-    for (int l = 0; l < 4; l++)
-      lookup_dest[l] = dest[lookup_slot[l]];
-
-  // hazards of the command at the head
-  always_comb
-    for (int s = 0; s < 16; s++)
-      source_match[s] = pending[s] && ((source_a_used && dest[s] == source_a) || (source_b_used && dest[s] == source_b));
-
-  assign source_hold    = |(source_match & ~zero_now);
-  assign source_release = |(source_match & zero_now);
-
-  always_comb begin
-    destination_hold = 1'b0;
-    for (int s = 0; s < 16; s++)
-      if (live[s] && destination_used && dest[s] == destination)
-        destination_hold = 1'b1;
-  end
+    for (int l = 0; l < 4; l++) begin
+      lookup_dest[l] = '0;
+      for (int s = 0; s < 16; s++)
+        lookup_dest[l] = lookup_dest[l] | (dest[s] & {5{lookup_hit[l][s]}});
+    end
 
   assign busy = |live;
+
+  // registered head checks
+  // a start moves the head off its first step, so the cycle after an allocation never checks hazards and
+  // these registers skip the allocation. They follow returns, writes and the head of the issue queue.
+  always_comb
+    for (int s = 0; s < 16; s++) begin
+      stay_source[s]               = (stay_source_a_used && dest[s] == stay_source_a)
+                                  || (stay_source_b_used && dest[s] == stay_source_b);
+      advance_source[s]            = (advance_source_a_used && dest[s] == advance_source_a)
+                                  || (advance_source_b_used && dest[s] == advance_source_b);
+      stay_destination_match[s]    = stay_destination_used && dest[s] == stay_destination;
+      advance_destination_match[s] = advance_destination_used && dest[s] == advance_destination;
+    end
+
+  always_comb begin
+    free_next      = ~live_left;
+    free_slot_next = '0;
+    for (int s = 15; s >= 0; s--)
+      if (free_next[s])
+        free_slot_next = 4'(s);
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      source_match     <= '0;
+      destination_hold <= 1'b0;
+      slot_available   <= 1'b1;
+      free_slot        <= '0;
+      free_one_hot     <= 16'd1;
+    end else begin
+      source_match     <= pending_left & (head_advance ? advance_source : stay_source);
+      destination_hold <= |(live_left & (head_advance ? advance_destination_match : stay_destination_match));
+      slot_available   <= |free_next;
+      free_slot        <= free_slot_next;
+      free_one_hot     <= 16'(1) << free_slot_next;
+    end
 
 endmodule

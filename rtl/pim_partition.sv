@@ -55,9 +55,10 @@ module pim_partition #(
   logic                 issue_clk;
 
   logic [3:0]           port_valid;
-  logic [3:0][3:0]      port_slot;
+  logic [3:0][15:0]     port_hit;
   logic [3:0]           return_valid;
   logic [3:0][3:0]      return_slot;
+  logic [3:0][15:0]     return_hit;
   logic [3:0][1:0]      return_elem;
   logic [3:0][63:0]     return_data;
   logic [3:0][4:0]      return_reg;
@@ -67,18 +68,27 @@ module pim_partition #(
   logic [3:0][3:0]      return_written_slot;
   logic [3:0]           return_priority;
 
-  logic [4:0]           source_a;
-  logic                 source_a_used;
-  logic [4:0]           source_b;
-  logic                 source_b_used;
   logic [4:0]           destination;
-  logic                 destination_used;
+  logic                 head_advance;
+  logic [4:0]           stay_source_a;
+  logic                 stay_source_a_used;
+  logic [4:0]           stay_source_b;
+  logic                 stay_source_b_used;
+  logic [4:0]           stay_destination;
+  logic                 stay_destination_used;
+  logic [4:0]           advance_source_a;
+  logic                 advance_source_a_used;
+  logic [4:0]           advance_source_b;
+  logic                 advance_source_b_used;
+  logic [4:0]           advance_destination;
+  logic                 advance_destination_used;
   logic                 source_hold;
   logic                 source_release;
   logic                 destination_hold;
   logic                 slot_available;
   logic [3:0]           free_slot;
-  logic                 slot_allocate;
+  logic                 allocate_ready;
+  logic                 allocate_credit;
   logic                 slots_busy;
 
   logic [1:0]           read_enable;
@@ -204,36 +214,44 @@ module pim_partition #(
     .ret_tag   (pc_ret_tag),
     .ret_data  (pc_ret_data),
     .port_valid(port_valid),
-    .port_slot (port_slot),
+    .port_hit  (port_hit),
     .lane_valid(return_valid),
     .lane_slot (return_slot),
+    .lane_hit  (return_hit),
     .lane_elem (return_elem),
     .lane_data (return_data),
     .returns   (returns));
 
   pim_completion_tracker u_completion_tracker (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .port_valid      (port_valid),
-    .port_slot       (port_slot),
-    .lookup_slot     (return_slot),
-    .lookup_dest     (return_reg),
-    .written         (return_written),
-    .written_slot    (return_written_slot),
-    .allocate        (slot_allocate),
-    .allocate_dest   (destination),
-    .slot_available  (slot_available),
-    .free_slot       (free_slot),
-    .source_a        (source_a),
-    .source_a_used   (source_a_used),
-    .source_b        (source_b),
-    .source_b_used   (source_b_used),
-    .destination     (destination),
-    .destination_used(destination_used),
-    .source_hold     (source_hold),
-    .source_release  (source_release),
-    .destination_hold(destination_hold),
-    .busy            (slots_busy));
+    .clk                     (core_clk),
+    .rst_n                   (rst_n),
+    .port_hit                (port_hit),
+    .lookup_hit              (return_hit),
+    .lookup_dest             (return_reg),
+    .written                 (return_written),
+    .written_slot            (return_written_slot),
+    .allocate_ready          (allocate_ready),
+    .allocate_credit         (allocate_credit),
+    .allocate_dest           (destination),
+    .slot_available          (slot_available),
+    .free_slot               (free_slot),
+    .head_advance            (head_advance),
+    .stay_source_a           (stay_source_a),
+    .stay_source_a_used      (stay_source_a_used),
+    .stay_source_b           (stay_source_b),
+    .stay_source_b_used      (stay_source_b_used),
+    .stay_destination        (stay_destination),
+    .stay_destination_used   (stay_destination_used),
+    .advance_source_a        (advance_source_a),
+    .advance_source_a_used   (advance_source_a_used),
+    .advance_source_b        (advance_source_b),
+    .advance_source_b_used   (advance_source_b_used),
+    .advance_destination     (advance_destination),
+    .advance_destination_used(advance_destination_used),
+    .source_hold             (source_hold),
+    .source_release          (source_release),
+    .destination_hold        (destination_hold),
+    .busy                    (slots_busy));
 
   // sequencer
   pim_sequencer u_sequencer (
@@ -245,18 +263,27 @@ module pim_partition #(
     .done_credit        (done_credit_q),
     .done_fence         (done_fence_q),
     .idle               (core_idle),
-    .source_a           (source_a),
-    .source_a_used      (source_a_used),
-    .source_b           (source_b),
-    .source_b_used      (source_b_used),
-    .destination        (destination),
-    .destination_used   (destination_used),
+    .destination             (destination),
+    .head_advance            (head_advance),
+    .stay_source_a           (stay_source_a),
+    .stay_source_a_used      (stay_source_a_used),
+    .stay_source_b           (stay_source_b),
+    .stay_source_b_used      (stay_source_b_used),
+    .stay_destination        (stay_destination),
+    .stay_destination_used   (stay_destination_used),
+    .advance_source_a        (advance_source_a),
+    .advance_source_a_used   (advance_source_a_used),
+    .advance_source_b        (advance_source_b),
+    .advance_source_b_used   (advance_source_b_used),
+    .advance_destination     (advance_destination),
+    .advance_destination_used(advance_destination_used),
     .source_hold        (source_hold),
     .source_release     (source_release),
     .destination_hold   (destination_hold),
     .slot_available     (slot_available),
     .free_slot          (free_slot),
-    .slot_allocate      (slot_allocate),
+    .allocate_ready     (allocate_ready),
+    .allocate_credit    (allocate_credit),
     .slots_busy         (slots_busy),
     .written_valid      (written_valid),
     .written_entry      (written_entry),

@@ -54,12 +54,11 @@ module pim_req_path #(
   logic [3:0]       request_read;
   logic [3:0][3:0]  held_conflict;
   logic [3:0][3:0]  pick_conflict;
-  logic [3:0][3:0]  clear_if_ready;
-  logic [3:0][3:0]  clear_if_held;
+  logic [3:0][3:0]  pass_if_ready;
+  logic [3:0][3:0]  pass_if_held;
+  logic [3:0][3:0]  pass;
 
   logic [3:0]       present;
-  logic [3:0]       advance;
-  logic [3:0]       accept;
   logic [3:0][27:2] request_addr;
   logic [1:0]       first_port;
 
@@ -131,8 +130,9 @@ module pim_req_path #(
       .push_data     (queue_data[p]),
       .push_mask     (queue_mask[p]),
       .push_room     (queue_room[p]),
-      .accept        (accept[p]),
-      .accept_addr   (request_addr[p][27:7]),
+      .request_valid (pc_req_valid[p]),
+      .request_ready (pc_req_ready[p]),
+      .request_addr  (request_addr[p][27:7]),
       .pick_taken    (pick_taken[p]),
       .pick_valid    (pick_valid[p]),
       .pick_write    (pick_write[p]),
@@ -152,8 +152,6 @@ module pim_req_path #(
       .next_tag  (pick_tag[p]),
       .next_data (pick_data[p]),
       .next_mask (pick_mask[p]),
-      .advance   (advance[p]),
-      .accept    (accept[p]),
       .req_valid (pc_req_valid[p]),
       .req_write (pc_req_write[p]),
       .req_addr  (request_addr[p]),
@@ -167,7 +165,7 @@ module pim_req_path #(
   // lane rule
   // a pick that reads the lane of another port's presented read goes out only if that port's ready takes the read
   // away this cycle. two picks reading one lane are resolved by the rotating port order, the later one waiting
-  // whenever the earlier port advances. both outcomes come from registers, and each ready input only selects.
+  // whenever the earlier port advances.
   always_ff @(posedge clk)
     if (!rst_n)
       first_port <= '0;
@@ -186,19 +184,36 @@ module pim_req_path #(
         held_conflict[p][q] = q != p && pick_read[p] && request_read[q] && pick_tag[p][3:2] == pc_req_tag[q][3:2];
         pick_conflict[p][q] = q != p && pick_read[p] && pick_read[q] && pick_tag[p][3:2] == pick_tag[q][3:2]
                               && ahead(first_port, 2'(q), 2'(p));
-        clear_if_ready[p][q] = !pick_conflict[p][q];
-        clear_if_held[p][q]  = !held_conflict[p][q] && !(pick_conflict[p][q] && !pc_req_valid[q]);
       end
+
+  // pass terms for either value of each ready
+  // term p of pick p also carries its own port's advance, so that the pick leaves with one and-gate after the
+  // ready selects
+  always_comb
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 4; q++)
+        if (q == p) begin
+          pass_if_ready[p][q] = pick_valid[p] && !drain;
+          pass_if_held[p][q]  = pick_valid[p] && !drain && !pc_req_valid[p];
+        end else begin
+          pass_if_ready[p][q] = !pick_conflict[p][q];
+          pass_if_held[p][q]  = !held_conflict[p][q] && !(pick_conflict[p][q] && !pc_req_valid[q]);
+        end
+
+  // ready selects
+  always_comb
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 4; q++)
+        pass[p][q] = pc_req_ready[q] ? pass_if_ready[p][q] : pass_if_held[p][q];
 
   always_comb
     for (int p = 0; p < 4; p++) begin
-      present[p] = pick_valid[p] && !drain;
+      pick_taken[p] = &pass[p];
+      present[p]    = pick_valid[p] && !drain;
       for (int q = 0; q < 4; q++)
-        if (!(pc_req_ready[q] ? clear_if_ready[p][q] : clear_if_held[p][q]))
+        if (q != p && !pass[p][q])
           present[p] = 1'b0;
     end
-
-  assign pick_taken = advance & present;
 
   assign idle = !(|lane_occupied) && &queue_empty && !(|pc_req_valid);
 

@@ -7,18 +7,27 @@ module pim_sequencer (
   output logic                 done_credit,
   output logic                 done_fence,
   output logic                 idle,
-  output logic [4:0]           source_a,
-  output logic                 source_a_used,
-  output logic [4:0]           source_b,
-  output logic                 source_b_used,
   output logic [4:0]           destination,
-  output logic                 destination_used,
+  output logic                 head_advance,
+  output logic [4:0]           stay_source_a,
+  output logic                 stay_source_a_used,
+  output logic [4:0]           stay_source_b,
+  output logic                 stay_source_b_used,
+  output logic [4:0]           stay_destination,
+  output logic                 stay_destination_used,
+  output logic [4:0]           advance_source_a,
+  output logic                 advance_source_a_used,
+  output logic [4:0]           advance_source_b,
+  output logic                 advance_source_b_used,
+  output logic [4:0]           advance_destination,
+  output logic                 advance_destination_used,
   input  logic                 source_hold,
   input  logic                 source_release,
   input  logic                 destination_hold,
   input  logic                 slot_available,
   input  logic [3:0]           free_slot,
-  output logic                 slot_allocate,
+  output logic                 allocate_ready,
+  output logic                 allocate_credit,
   input  logic                 slots_busy,
   input  logic [3:0][1:0]      written_valid,
   input  logic [3:0][1:0][1:0] written_entry,
@@ -73,6 +82,10 @@ module pim_sequencer (
     logic        reduce;
     logic        slide;
     logic        fence;
+    logic        writes;
+    logic        elements;
+    logic        steps;
+    logic        dest_used;
     logic        uses_a;
     logic        uses_b;
     logic        sx;
@@ -124,6 +137,10 @@ module pim_sequencer (
     c.sx      = data[26];
     c.uses_a  = c.alu || c.scatter || c.reduce || c.slide;
     c.uses_b  = (c.alu && !c.sx) || c.gather || c.scatter;
+    c.writes    = c.alu || c.splat || c.iota;
+    c.elements  = c.gather || c.scatter;
+    c.steps     = c.writes || c.elements || c.reduce || c.slide;
+    c.dest_used = c.writes || c.gather || c.slide;
     c.sew     = c.iota ? 2'd3 : data[22:21];
     c.scale   = data[28:27];
     c.mask    = data[39:32];
@@ -152,6 +169,8 @@ module pim_sequencer (
   endfunction
 
   command_t    head;
+  command_t    head_stay;
+  command_t    head_next;
   logic        head_valid;
   logic        head_pop;
   execute_t    start_entry;
@@ -166,10 +185,14 @@ module pim_sequencer (
   logic        head_writes;
   logic        head_elements;
   logic        hazard;
+  logic        other_hazard;
   logic        resource;
   logic        credit;
   logic        release_now;
   logic        release_pending;
+  logic        head_ready;
+  logic        start_clear;
+  logic        step_grant;
   logic        grant;
   logic        start;
   logic        fence_done;
@@ -204,31 +227,44 @@ module pim_sequencer (
 
   // issue queue
   pim_command_queue #(
-    .DEPTH(4),
-    .WIDTH($bits(command_t))
+    .DEPTH        (4),
+    .WIDTH        ($bits(command_t)),
+    .HEAD_REGISTER(1'b1)
   ) u_issue_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (command_valid),
-    .push_data (decode(command_data)),
-    .pop       (head_pop),
-    .head_valid(head_valid),
-    .head_data (head),
-    .full      ());
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (command_valid),
+    .push_data   (decode(command_data)),
+    .pop         (head_pop),
+    .head_valid  (head_valid),
+    .head_data   (head),
+    .stay_data   (head_stay),
+    .advance_data(head_next),
+    .full        ());
 
   // command at the head
   assign at_start      = step == 2'd0;
-  assign head_writes   = head.alu || head.splat || head.iota;
-  assign head_elements = head.gather || head.scatter;
-  assign head_steps    = head_writes || head_elements || head.reduce || head.slide;
+  assign head_writes   = head.writes;
+  assign head_elements = head.elements;
+  assign head_steps    = head.steps;
+  assign destination   = head.vd;
 
-  assign source_a         = head.vs1;
-  assign source_a_used    = head.uses_a;
-  assign source_b         = head.vs2;
-  assign source_b_used    = head.uses_b;
-  assign destination      = head.vd;
-  assign destination_used = head_writes || head.gather || head.slide;
+  // head after this edge, for the registered hazard checks
+  assign head_advance = head_pop;
+
+  assign stay_source_a            = head_stay.vs1;
+  assign stay_source_a_used       = head_stay.uses_a;
+  assign stay_source_b            = head_stay.vs2;
+  assign stay_source_b_used       = head_stay.uses_b;
+  assign stay_destination         = head_stay.vd;
+  assign stay_destination_used    = head_stay.dest_used;
+  assign advance_source_a         = head_next.vs1;
+  assign advance_source_a_used    = head_next.uses_a;
+  assign advance_source_b         = head_next.vs2;
+  assign advance_source_b_used    = head_next.uses_b;
+  assign advance_destination      = head_next.vd;
+  assign advance_destination_used = head_next.dest_used;
 
   pim_write_tracker u_write_tracker (
     .clk            (clk),
@@ -239,9 +275,13 @@ module pim_sequencer (
     .free_entry     (free_entry),
     .written_valid  (written_valid),
     .written_entry  (written_entry),
-    .query_a        (head.vs1),
-    .query_b        (head.vs2),
-    .query_d        (head.vd),
+    .head_advance   (head_pop),
+    .stay_query_a   (head_stay.vs1),
+    .stay_query_b   (head_stay.vs2),
+    .stay_query_d   (head_stay.vd),
+    .advance_query_a(head_next.vs1),
+    .advance_query_b(head_next.vs2),
+    .advance_query_d(head_next.vd),
     .busy_a         (busy_a),
     .busy_b         (busy_b),
     .busy_d         (busy_d),
@@ -250,15 +290,16 @@ module pim_sequencer (
   // hazards
   // ALU results to one register leave the lane in order, so only gathers and slides wait for older ALU writes
   // to their destination.
-  assign hazard = source_hold
-               || destination_hold
-               || (head.uses_a && busy_a)
-               || (head.uses_b && busy_b)
-               || ((head.gather || head.slide) && busy_d)
-               || (slide_active && (head.slide
-                                    || (head.uses_a && head.vs1 == slide_vd)
-                                    || (head.uses_b && head.vs2 == slide_vd)
-                                    || (destination_used && head.vd == slide_vd)));
+  assign other_hazard = destination_hold
+                     || (head.uses_a && busy_a)
+                     || (head.uses_b && busy_b)
+                     || ((head.gather || head.slide) && busy_d)
+                     || (slide_active && (head.slide
+                                          || (head.uses_a && head.vs1 == slide_vd)
+                                          || (head.uses_b && head.vs2 == slide_vd)
+                                          || (head.dest_used && head.vd == slide_vd)));
+
+  assign hazard = source_hold || other_hazard;
 
   assign resource = execute_full
                  || slide_in_execute
@@ -278,21 +319,24 @@ module pim_sequencer (
                && !(|return_priority && (head.uses_a || head.uses_b));
 
   // release
+  // only the first step sees the hold and release terms, so the later steps and the pop are kept apart from
+  // the release path.
   assign release_now = source_release && !source_hold;
 
-  assign grant = head_valid
-              && head_steps
-              && (!at_start || (!hazard && !resource))
-              && (credit || (at_start && (release_now || release_pending)))
-              && !(head.slide && slide_row_busy);
+  assign head_ready  = head_valid && head_steps && !(head.slide && slide_row_busy);
+  assign start_clear = head_ready && at_start && !other_hazard && !resource;
+  assign step_grant  = head_ready && !at_start && credit;
 
-  assign start         = grant && at_start;
-  assign slot_allocate = start && head.gather;
-  assign slide_start   = start && head.slide;
+  assign start = start_clear && !source_hold && (credit || release_pending || source_release);
+  assign grant = start || step_grant;
+
+  assign allocate_ready  = start_clear && head.gather;
+  assign allocate_credit = credit || release_pending;
+  assign slide_start     = start && head.slide;
 
   assign fence_done = head_valid && head.fence && older_done;
   assign skip       = head_valid && !head_steps && !head.fence;
-  assign head_pop   = (grant && step == 2'd3) || fence_done || skip;
+  assign head_pop   = (step_grant && step == 2'd3) || fence_done || skip;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -303,7 +347,7 @@ module pim_sequencer (
     end else begin
       if (grant)
         step <= step + 2'd1;
-      release_pending <= head_valid && at_start && !grant && (release_now || release_pending);
+      release_pending <= head_valid && at_start && !start && (release_now || release_pending);
       done_credit     <= head_pop;
       done_fence      <= fence_done;
     end
@@ -376,15 +420,17 @@ module pim_sequencer (
     .DEPTH(2),
     .WIDTH($bits(execute_t))
   ) u_execute_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (start),
-    .push_data (start_entry),
-    .pop       (execute_pop),
-    .head_valid(execute_valid),
-    .head_data (x),
-    .full      (execute_full));
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (start),
+    .push_data   (start_entry),
+    .pop         (execute_pop),
+    .head_valid  (execute_valid),
+    .head_data   (x),
+    .stay_data   (),
+    .advance_data(),
+    .full        (execute_full));
 
   // execute stage
   // operations without operands run only on elements already granted, so the credit counts stay exact.

@@ -7,62 +7,97 @@ module pim_write_tracker (
   output logic [1:0]           free_entry,
   input  logic [3:0][1:0]      written_valid,
   input  logic [3:0][1:0][1:0] written_entry,
-  input  logic [4:0]           query_a,
-  input  logic [4:0]           query_b,
-  input  logic [4:0]           query_d,
+  input  logic                 head_advance,
+  input  logic [4:0]           stay_query_a,
+  input  logic [4:0]           stay_query_b,
+  input  logic [4:0]           stay_query_d,
+  input  logic [4:0]           advance_query_a,
+  input  logic [4:0]           advance_query_b,
+  input  logic [4:0]           advance_query_d,
   output logic                 busy_a,
   output logic                 busy_b,
   output logic                 busy_d,
   output logic                 busy);
 
   logic [3:0][3:0][2:0] remaining;
+  logic [3:0][3:0][2:0] remaining_left;
   logic [3:0][4:0]      entry_reg;
   logic [3:0]           live;
-
-  always_comb
-    for (int e = 0; e < 4; e++)
-      live[e] = |remaining[e];
-
-  always_comb begin
-    entry_available = 1'b0;
-    free_entry      = '0;
-    for (int e = 3; e >= 0; e--)
-      if (!live[e]) begin
-        entry_available = 1'b1;
-        free_entry      = 2'(e);
-      end
-  end
+  logic [3:0]           live_left;
+  logic [3:0]           allocate_here;
+  logic [1:0]           free_entry_next;
+  logic [4:0]           query_a;
+  logic [4:0]           query_b;
+  logic [4:0]           query_d;
+  logic                 busy_a_next;
+  logic                 busy_b_next;
+  logic                 busy_d_next;
 
   // writes left per lane
+  always_comb
+    for (int e = 0; e < 4; e++) begin
+      for (int l = 0; l < 4; l++)
+        remaining_left[e][l] = remaining[e][l]
+                             - 3'(written_valid[l][0] && written_entry[l][0] == 2'(e))
+                             - 3'(written_valid[l][1] && written_entry[l][1] == 2'(e));
+      live[e]          = |remaining[e];
+      live_left[e]     = |remaining_left[e];
+      allocate_here[e] = allocate && free_entry == 2'(e);
+    end
+
   always_ff @(posedge clk)
     if (!rst_n)
       remaining <= '0;
     else
       for (int e = 0; e < 4; e++)
         for (int l = 0; l < 4; l++)
-          if (allocate && free_entry == 2'(e))
-            remaining[e][l] <= 3'd4;
-          else
-            remaining[e][l] <= remaining[e][l]
-                             - 3'(written_valid[l][0] && written_entry[l][0] == 2'(e))
-                             - 3'(written_valid[l][1] && written_entry[l][1] == 2'(e));
+          remaining[e][l] <= allocate_here[e] ? 3'd4 : remaining_left[e][l];
 
   always_ff @(posedge clk)
     for (int e = 0; e < 4; e++)
-      if (allocate && free_entry == 2'(e))
+      if (allocate_here[e])
         entry_reg[e] <= allocate_reg;
 
+  assign busy = |live;
+
+  // registered head checks
+  // only a start allocates, and the cycle after a start checks no hazards, so these registers skip the
+  // allocation.
   always_comb begin
-    busy_a = 1'b0;
-    busy_b = 1'b0;
-    busy_d = 1'b0;
+    free_entry_next = '0;
+    for (int e = 3; e >= 0; e--)
+      if (!live_left[e])
+        free_entry_next = 2'(e);
+  end
+
+  assign query_a = head_advance ? advance_query_a : stay_query_a;
+  assign query_b = head_advance ? advance_query_b : stay_query_b;
+  assign query_d = head_advance ? advance_query_d : stay_query_d;
+
+  always_comb begin
+    busy_a_next = 1'b0;
+    busy_b_next = 1'b0;
+    busy_d_next = 1'b0;
     for (int e = 0; e < 4; e++) begin
-      busy_a = busy_a || (live[e] && entry_reg[e] == query_a);
-      busy_b = busy_b || (live[e] && entry_reg[e] == query_b);
-      busy_d = busy_d || (live[e] && entry_reg[e] == query_d);
+      busy_a_next = busy_a_next || (live_left[e] && entry_reg[e] == query_a);
+      busy_b_next = busy_b_next || (live_left[e] && entry_reg[e] == query_b);
+      busy_d_next = busy_d_next || (live_left[e] && entry_reg[e] == query_d);
     end
   end
 
-  assign busy = |live;
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      entry_available <= 1'b1;
+      free_entry      <= '0;
+      busy_a          <= 1'b0;
+      busy_b          <= 1'b0;
+      busy_d          <= 1'b0;
+    end else begin
+      entry_available <= !(&live_left);
+      free_entry      <= free_entry_next;
+      busy_a          <= busy_a_next;
+      busy_b          <= busy_b_next;
+      busy_d          <= busy_d_next;
+    end
 
 endmodule
