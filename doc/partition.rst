@@ -21,20 +21,19 @@ return buffers of the lanes. The request path is described in its own section.
    * - ``pim_sequencer``
      - 1
      - issue queue, decode, hazard checks, grant, read plan, operand-read
-       stalls, execute queue and execute control
+       stalls, execute queue of two with a registered head, execute control
    * - ``pim_command_queue``
-     - 2
-     - issue queue of four commands with a registered head, and execute
-       queue of two
+     - 1
+     - issue queue of four commands with a registered head
    * - ``pim_write_tracker``
      - 1
      - four entries of ALU destination and writes left per lane, registered
        head checks
    * - ``pim_lane``
      - 4
-     - two register banks, forwarding select, operand queues, ALU,
-       accumulator, writeback queue, return buffer, two bank arbiters,
-       last-return register
+     - two register banks, forwarding select, operand queues, copy of the
+       execute controls and element number, ALU, accumulator, writeback
+       queue, return buffer, two bank arbiters, last-return register
    * - ``pim_regfile_bank``
      - 8
      - wrapper of one ``fakeregfile_64x64``
@@ -61,8 +60,8 @@ return buffers of the lanes. The request path is described in its own section.
        count flags, registered head checks, slot allocation
    * - ``pim_address_generator``
      - 1
-     - word address adders and a five-entry element queue ahead of
-       ``pim_req_path``
+     - copy of scale and base, word address adders and a five-entry element
+       queue ahead of ``pim_req_path``
    * - ``pim_reduction_port``
      - 1
      - lane results of a reduction, one ALU, ``red_*`` output registers
@@ -251,8 +250,10 @@ An ordinary step is granted only if every lane's writeback queue, or the
 element queue, can take every element already granted and not yet executed,
 the new one, and one more entry that is kept for the release read. The room is
 counted after this cycle's writes, so a queue that drains as fast as it fills
-keeps its full size available. A step that reads a register also waits while
-any lane's return buffer has the write priority.
+keeps its full size available. Each lane compares its writeback room for zero,
+one and two writes from its registers, and its write grants select one of the
+three results. A step that reads a register also waits while any lane's return
+buffer has the write priority.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +274,13 @@ any lane's return buffer has the write priority.
        and the one read ahead
 
 The execute stage never stops, so the operand queues need no entry kept back.
+
+The head of the execute queue is a register that loads whenever the queue is
+empty or pops. Each lane and the address generator keep a copy of the ALU
+controls, the scalar, the scale and the base, loaded at the same edges, and
+each lane counts the element in execution as the sequencer does. The ALUs and
+the address adders therefore start from flops beside them. An empty head
+loads the entry a start would push, and nothing fires from it.
 The writeback queue writes its head and, if the head writes and the next entry
 is for the other bank, that entry too.
 
@@ -386,6 +394,10 @@ arrived. The ready output is registered, so one element arrives every other
 cycle. An arrival is written through its lane's bank arbiter, or dropped when
 ``slide_in_skip`` is set, and ``vd`` is released after 16.
 
+The sequencer repeats the start of a slide for the slide port without the
+writeback room, which a slide does not use. The two copies are the same
+function.
+
 Reset
 -----
 
@@ -408,13 +420,13 @@ Storage
 
    * - unit
      - flops
-   * - lanes (4 x 1,085: operand queues, writeback queue, return buffer, last
-       return, accumulator)
-     - 4,340
-   * - element queue
-     - 1,930
+   * - lanes (4 x 1,161: operand queues, writeback queue, return buffer, last
+       return, accumulator, execute controls)
+     - 4,644
+   * - element queue with scale and base
+     - 1,960
    * - sequencer with issue and execute queues, write tracker
-     - 980
+     - 910
    * - reduction port
      - 330
    * - completion tracker
@@ -424,7 +436,7 @@ Storage
    * - slide port
      - 230
    * - partition core
-     - about 8,550
+     - about 8,810
 
 Queue entries and buffers that load under an enable are clocked through
 ``pim_clock_gate``, one gate per entry and lane.

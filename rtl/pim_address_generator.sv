@@ -9,8 +9,9 @@ module pim_address_generator #(
   input  logic             push_last,
   input  logic [1:0]       push_elem,
   input  logic [3:0]       push_slot,
-  input  logic [1:0]       push_scale,
-  input  logic [27:0]      push_base,
+  input  logic             control_load,
+  input  logic [1:0]       next_scale,
+  input  logic [27:0]      next_base,
   input  logic [7:0]       push_mask,
   input  logic [3:0][63:0] push_index,
   input  logic [3:0][63:0] push_data,
@@ -31,6 +32,9 @@ module pim_address_generator #(
   logic [INDEX_WIDTH-1:0]            tail;
   logic [2:0]                        count;
   logic                              pop;
+  logic [1:0]                        scale;
+  logic [27:0]                       base;
+  logic                              control_clk;
   logic [3:0][27:0]                  address;
   logic [DEPTH-1:0]                  entry_write;
   logic [DEPTH-1:0]                  entry_last;
@@ -45,9 +49,21 @@ module pim_address_generator #(
   endfunction
 
   // word addresses
+  // scale and base are a local copy of the execute queue head, loaded with the sequencer's copy
+  pim_clock_gate u_control_gate (
+    .clk      (clk),
+    .enable   (control_load),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk));
+
+  always_ff @(posedge control_clk) begin
+    scale <= next_scale;
+    base  <= next_base;
+  end
+
   always_comb
     for (int l = 0; l < 4; l++)
-      address[l] = push_base + (push_index[l][27:0] << push_scale);
+      address[l] = base + (push_index[l][27:0] << scale);
 
   assign pop = elem_valid && elem_ready;
 

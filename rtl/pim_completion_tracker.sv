@@ -49,6 +49,7 @@ module pim_completion_tracker (
   logic [15:0]      free_one_hot;
   logic [15:0]      free_next;
   logic [3:0]       free_slot_next;
+  logic [15:0]      free_one_hot_next;
   logic [15:0]      stay_source;
   logic [15:0]      advance_source;
   logic [15:0]      stay_destination_match;
@@ -90,8 +91,8 @@ module pim_completion_tracker (
     for (int s = 0; s < 16; s++) begin
       outstanding_left[s] = outstanding[s] - 5'(arrivals[s]);
       unwritten_left[s]   = unwritten[s] - 5'(writes[s]);
-      pending_left[s]     = outstanding_left[s] != 5'd0;
-      live_left[s]        = unwritten_left[s] != 5'd0;
+      pending_left[s]     = outstanding[s] != 5'(arrivals[s]);
+      live_left[s]        = unwritten[s] != 5'(writes[s]);
       live[s]             = unwritten[s] != 5'd0;
     end
 
@@ -148,6 +149,18 @@ module pim_completion_tracker (
         free_slot_next = 4'(s);
   end
 
+  // the one-hot free slot is taken from the free bits directly, not decoded from the slot number, and it
+  // points at slot 0 when no slot is free
+  always_comb begin
+    logic free_below;
+    free_below = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      free_one_hot_next[s] = free_next[s] && !free_below;
+      free_below           = free_below || free_next[s];
+    end
+    free_one_hot_next[0] = free_one_hot_next[0] || !free_below;
+  end
+
   always_ff @(posedge clk)
     if (!rst_n) begin
       source_match     <= '0;
@@ -160,7 +173,7 @@ module pim_completion_tracker (
       destination_hold <= |(live_left & (head_advance ? advance_destination_match : stay_destination_match));
       slot_available   <= |free_next;
       free_slot        <= free_slot_next;
-      free_one_hot     <= 16'(1) << free_slot_next;
+      free_one_hot     <= free_one_hot_next;
     end
 
 endmodule

@@ -11,18 +11,19 @@ module pim_lane #(
   input  logic [1:0]      data_operand,
   input  logic [1:0][4:0] data_reg,
   input  logic [1:0][1:0] data_elem,
-  input  logic [1:0]      execute_elem,
+  input  logic            elem_advance,
   input  logic            take_a,
   input  logic            take_b,
   output logic            operand_a_available,
   output logic            operand_b_available,
   output logic [63:0]     operand_a,
   output logic [63:0]     operand_b,
-  input  logic [3:0]      alu_op,
-  input  logic [1:0]      alu_sew,
-  input  logic [1:0]      alu_a_select,
-  input  logic [1:0]      alu_b_select,
-  input  logic [63:0]     execute_scalar,
+  input  logic            control_load,
+  input  logic [3:0]      next_alu_op,
+  input  logic [1:0]      next_alu_sew,
+  input  logic [1:0]      next_alu_a_select,
+  input  logic [1:0]      next_alu_b_select,
+  input  logic [63:0]     next_scalar,
   input  logic            reduce_fire,
   input  logic            reduce_first,
   output logic [63:0]     alu_result,
@@ -30,7 +31,8 @@ module pim_lane #(
   input  logic            writeback_bank,
   input  logic [5:0]      writeback_word,
   input  logic [1:0]      writeback_entry,
-  output logic [2:0]      writeback_room,
+  input  logic [2:0]      pending_writes,
+  output logic            writeback_fits,
   output logic [1:0]      written_valid,
   output logic [1:0][1:0] written_entry,
   input  logic            return_push,
@@ -58,6 +60,13 @@ module pim_lane #(
   logic             a_write;
   logic             b_write;
 
+  logic [3:0]       alu_op;
+  logic [1:0]       alu_sew;
+  logic [1:0]       alu_a_select;
+  logic [1:0]       alu_b_select;
+  logic [63:0]      execute_scalar;
+  logic             control_clk;
+  logic [1:0]       execute_elem;
   logic [63:0]      alu_a;
   logic [63:0]      alu_b;
   logic [63:0]      accumulator;
@@ -76,6 +85,12 @@ module pim_lane #(
   logic [63:0]      second_data;
   logic             head_write;
   logic             pop_second;
+  logic [2:0]       room_none;
+  logic [2:0]       room_one;
+  logic [2:0]       room_two;
+  logic             fits_none;
+  logic             fits_one;
+  logic             fits_two;
 
   logic             buffer_head_valid;
   logic [4:0]       buffer_head_reg;
@@ -157,6 +172,30 @@ module pim_lane #(
     .take_elem (execute_elem),
     .available (operand_b_available),
     .take_data (operand_b));
+
+  // execute controls
+  // each lane keeps its own copy of the execute queue head, loaded with the sequencer's copy, so the ALU
+  // controls start at flops beside the ALU.
+  pim_clock_gate u_control_gate (
+    .clk      (clk),
+    .enable   (control_load),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk));
+
+  always_ff @(posedge control_clk) begin
+    alu_op         <= next_alu_op;
+    alu_sew        <= next_alu_sew;
+    alu_a_select   <= next_alu_a_select;
+    alu_b_select   <= next_alu_b_select;
+    execute_scalar <= next_scalar;
+  end
+
+  // the element in execution is counted here as in the sequencer, so the operand selects start at local flops
+  always_ff @(posedge clk)
+    if (!rst_n)
+      execute_elem <= '0;
+    else if (elem_advance)
+      execute_elem <= execute_elem + 2'd1;
 
   // execute
   always_comb
@@ -279,7 +318,23 @@ module pim_lane #(
   assign return_written = |return_grant;
   assign slide_written  = |slide_grant;
 
-  assign writeback_room   = 3'(WRITEBACK_DEPTH) - queue_count + 3'(head_write) + 3'(pop_second);
+  // writeback room
+  // the room counts this cycle's writes, so it is compared for none, one and two writes from the registers
+  // and the arbiter grants only select the result.
+  assign room_none = 3'(WRITEBACK_DEPTH) - queue_count;
+  assign room_one  = 3'(WRITEBACK_DEPTH) - queue_count + 3'd1;
+  assign room_two  = 3'(WRITEBACK_DEPTH) - queue_count + 3'd2;
+  assign fits_none = room_none >= pending_writes + 3'd2;
+  assign fits_one  = room_one >= pending_writes + 3'd2;
+  assign fits_two  = room_two >= pending_writes + 3'd2;
+
+  always_comb
+    case ({head_write, pop_second})
+      2'b00:   writeback_fits = fits_none;
+      2'b11:   writeback_fits = fits_two;
+      default: writeback_fits = fits_one;
+    endcase
+
   assign written_valid[0] = head_write;
   assign written_valid[1] = pop_second;
   assign written_entry[0] = head_entry;

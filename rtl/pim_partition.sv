@@ -104,11 +104,17 @@ module pim_partition #(
   logic                 take_a;
   logic                 take_b;
   logic [1:0]           execute_elem;
+  logic                 elem_advance;
   logic [3:0]           alu_op;
   logic [1:0]           alu_sew;
-  logic [1:0]           alu_a_select;
-  logic [1:0]           alu_b_select;
-  logic [63:0]          execute_scalar;
+  logic                 control_load;
+  logic [3:0]           next_alu_op;
+  logic [1:0]           next_alu_sew;
+  logic [1:0]           next_alu_a_select;
+  logic [1:0]           next_alu_b_select;
+  logic [63:0]          next_scalar;
+  logic [1:0]           next_scale;
+  logic [27:0]          next_base;
   logic                 reduce_fire;
   logic                 reduce_first;
   logic                 reduction_capture;
@@ -117,7 +123,8 @@ module pim_partition #(
   logic                 writeback_bank;
   logic [5:0]           writeback_word;
   logic [1:0]           writeback_entry;
-  logic [3:0][2:0]      writeback_room;
+  logic [2:0]           pending_writes;
+  logic [3:0]           writeback_fits;
   logic [3:0][1:0]      written_valid;
   logic [3:0][1:0][1:0] written_entry;
 
@@ -125,8 +132,6 @@ module pim_partition #(
   logic                 element_write;
   logic                 element_last;
   logic [3:0]           element_slot;
-  logic [1:0]           element_scale;
-  logic [27:0]          element_base;
   logic [7:0]           element_mask;
   logic [2:0]           element_room;
   logic                 element_empty;
@@ -298,11 +303,17 @@ module pim_partition #(
     .take_a             (take_a),
     .take_b             (take_b),
     .execute_elem       (execute_elem),
+    .elem_advance       (elem_advance),
     .alu_op             (alu_op),
     .alu_sew            (alu_sew),
-    .alu_a_select       (alu_a_select),
-    .alu_b_select       (alu_b_select),
-    .execute_scalar     (execute_scalar),
+    .control_load       (control_load),
+    .next_alu_op        (next_alu_op),
+    .next_alu_sew       (next_alu_sew),
+    .next_alu_a_select  (next_alu_a_select),
+    .next_alu_b_select  (next_alu_b_select),
+    .next_scalar        (next_scalar),
+    .next_scale         (next_scale),
+    .next_base          (next_base),
     .reduce_fire        (reduce_fire),
     .reduce_first       (reduce_first),
     .reduction_capture  (reduction_capture),
@@ -310,14 +321,13 @@ module pim_partition #(
     .writeback_bank     (writeback_bank),
     .writeback_word     (writeback_word),
     .writeback_entry    (writeback_entry),
-    .writeback_room     (writeback_room),
+    .pending_writes     (pending_writes),
+    .writeback_fits     (writeback_fits),
     .return_priority    (return_priority),
     .element_push       (element_push),
     .element_write      (element_write),
     .element_last       (element_last),
     .element_slot       (element_slot),
-    .element_scale      (element_scale),
-    .element_base       (element_base),
     .element_mask       (element_mask),
     .element_room       (element_room),
     .slide_emit         (slide_emit),
@@ -344,18 +354,19 @@ module pim_partition #(
       .data_operand       (data_operand),
       .data_reg           (data_reg),
       .data_elem          (data_elem),
-      .execute_elem       (execute_elem),
+      .elem_advance       (elem_advance),
       .take_a             (take_a),
       .take_b             (take_b),
       .operand_a_available(operand_a_available[l]),
       .operand_b_available(operand_b_available[l]),
       .operand_a          (operand_a[l]),
       .operand_b          (operand_b[l]),
-      .alu_op             (alu_op),
-      .alu_sew            (alu_sew),
-      .alu_a_select       (alu_a_select),
-      .alu_b_select       (alu_b_select),
-      .execute_scalar     (execute_scalar),
+      .control_load       (control_load),
+      .next_alu_op        (next_alu_op),
+      .next_alu_sew       (next_alu_sew),
+      .next_alu_a_select  (next_alu_a_select),
+      .next_alu_b_select  (next_alu_b_select),
+      .next_scalar        (next_scalar),
       .reduce_fire        (reduce_fire),
       .reduce_first       (reduce_first),
       .alu_result         (alu_result[l]),
@@ -363,7 +374,8 @@ module pim_partition #(
       .writeback_bank     (writeback_bank),
       .writeback_word     (writeback_word),
       .writeback_entry    (writeback_entry),
-      .writeback_room     (writeback_room[l]),
+      .pending_writes     (pending_writes),
+      .writeback_fits     (writeback_fits[l]),
       .written_valid      (written_valid[l]),
       .written_entry      (written_entry[l]),
       .return_push        (return_valid[l]),
@@ -385,29 +397,30 @@ module pim_partition #(
   pim_address_generator #(
     .DEPTH(ELEMENT_DEPTH)
   ) u_address_generator (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (element_push),
-    .push_write(element_write),
-    .push_last (element_last),
-    .push_elem (execute_elem),
-    .push_slot (element_slot),
-    .push_scale(element_scale),
-    .push_base (element_base),
-    .push_mask (element_mask),
-    .push_index(operand_b),
-    .push_data (operand_a),
-    .room      (element_room),
-    .empty     (element_empty),
-    .elem_valid(elem_valid),
-    .elem_ready(elem_ready),
-    .elem_write(elem_write),
-    .elem_last (elem_last),
-    .elem_addr (elem_addr),
-    .elem_tag  (elem_tag),
-    .elem_data (elem_data),
-    .elem_mask (elem_mask));
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (element_push),
+    .push_write  (element_write),
+    .push_last   (element_last),
+    .push_elem   (execute_elem),
+    .push_slot   (element_slot),
+    .control_load(control_load),
+    .next_scale  (next_scale),
+    .next_base   (next_base),
+    .push_mask   (element_mask),
+    .push_index  (operand_b),
+    .push_data   (operand_a),
+    .room        (element_room),
+    .empty       (element_empty),
+    .elem_valid  (elem_valid),
+    .elem_ready  (elem_ready),
+    .elem_write  (elem_write),
+    .elem_last   (elem_last),
+    .elem_addr   (elem_addr),
+    .elem_tag    (elem_tag),
+    .elem_data   (elem_data),
+    .elem_mask   (elem_mask));
 
   pim_req_path #(
     .QUEUE_DEPTH(QUEUE_DEPTH)

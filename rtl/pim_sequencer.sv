@@ -42,11 +42,17 @@ module pim_sequencer (
   output logic                 take_a,
   output logic                 take_b,
   output logic [1:0]           execute_elem,
+  output logic                 elem_advance,
   output logic [3:0]           alu_op,
   output logic [1:0]           alu_sew,
-  output logic [1:0]           alu_a_select,
-  output logic [1:0]           alu_b_select,
-  output logic [63:0]          execute_scalar,
+  output logic                 control_load,
+  output logic [3:0]           next_alu_op,
+  output logic [1:0]           next_alu_sew,
+  output logic [1:0]           next_alu_a_select,
+  output logic [1:0]           next_alu_b_select,
+  output logic [63:0]          next_scalar,
+  output logic [1:0]           next_scale,
+  output logic [27:0]          next_base,
   output logic                 reduce_fire,
   output logic                 reduce_first,
   output logic                 reduction_capture,
@@ -54,14 +60,13 @@ module pim_sequencer (
   output logic                 writeback_bank,
   output logic [5:0]           writeback_word,
   output logic [1:0]           writeback_entry,
-  input  logic [3:0][2:0]      writeback_room,
+  output logic [2:0]           pending_writes,
+  input  logic [3:0]           writeback_fits,
   input  logic [3:0]           return_priority,
   output logic                 element_push,
   output logic                 element_write,
   output logic                 element_last,
   output logic [3:0]           element_slot,
-  output logic [1:0]           element_scale,
-  output logic [27:0]          element_base,
   output logic [7:0]           element_mask,
   input  logic [2:0]           element_room,
   output logic                 slide_emit,
@@ -175,6 +180,10 @@ module pim_sequencer (
   logic        head_pop;
   execute_t    start_entry;
   execute_t    x;
+  execute_t    x_second;
+  execute_t    x_next;
+  logic        x_clk;
+  logic        x_second_clk;
   logic        execute_valid;
   logic        execute_full;
   logic        execute_pop;
@@ -192,6 +201,7 @@ module pim_sequencer (
   logic        release_pending;
   logic        head_ready;
   logic        start_clear;
+  logic        slide_clear;
   logic        step_grant;
   logic        grant;
   logic        start;
@@ -213,9 +223,7 @@ module pim_sequencer (
   logic [1:0]  a_here;
   logic [1:0]  b_here;
 
-  logic [2:0]  pending_writes;
   logic [2:0]  pending_elements;
-  logic [3:0]  writeback_fits;
   logic        slide_row_busy;
   logic        slide_in_execute;
 
@@ -309,11 +317,8 @@ module pim_sequencer (
 
   // operand read stalls
   // every element read is sure of its place downstream, with one entry kept back for the release read, and
-  // a lane whose return buffer has the write priority takes no new operand read.
-  always_comb
-    for (int l = 0; l < 4; l++)
-      writeback_fits[l] = writeback_room[l] >= pending_writes + 3'd2;
-
+  // a lane whose return buffer has the write priority takes no new operand read. Each lane compares its own
+  // writeback room.
   assign credit = (!head_writes || &writeback_fits)
                && (!head_elements || element_room >= pending_elements + 3'd2)
                && !(|return_priority && (head.uses_a || head.uses_b));
@@ -332,7 +337,13 @@ module pim_sequencer (
 
   assign allocate_ready  = start_clear && head.gather;
   assign allocate_credit = credit || release_pending;
-  assign slide_start     = start && head.slide;
+
+  // slide start
+  // a slide neither writes nor pushes elements, and a non-empty execute queue already holds it back, so
+  // its start is repeated here without the writeback room and away from the loaded start net.
+  assign slide_clear = head_valid && head.slide && at_start && !slide_row_busy && !slide_in_execute
+                    && !execute_valid && !other_hazard;
+  assign slide_start = slide_clear && !source_hold && (!(|return_priority) || release_pending || source_release);
 
   assign fence_done = head_valid && head.fence && older_done;
   assign skip       = head_valid && !head_steps && !head.fence;
@@ -416,21 +427,47 @@ module pim_sequencer (
       start_entry.b_select = 2'd0;
   end
 
-  pim_command_queue #(
-    .DEPTH(2),
-    .WIDTH($bits(execute_t))
-  ) u_execute_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .push        (start),
-    .push_data   (start_entry),
-    .pop         (execute_pop),
-    .head_valid  (execute_valid),
-    .head_data   (x),
-    .stay_data   (),
-    .advance_data(),
-    .full        (execute_full));
+  // execute queue
+  // the head entry loads whenever it is empty or pops, so the lanes and the address generator can keep
+  // copies of its controls in their own flops. An empty head takes the start entry every cycle, and
+  // nothing fires from it before a start.
+  assign control_load = !execute_valid || execute_pop;
+  assign x_next       = execute_full ? x_second : start_entry;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      execute_valid <= 1'b0;
+      execute_full  <= 1'b0;
+    end else begin
+      execute_valid <= (execute_valid && !execute_pop) || execute_full || start;
+      execute_full  <= (execute_full && !execute_pop) || (start && execute_valid && !execute_pop);
+    end
+
+  pim_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (control_load),
+    .scan_en  (scan_en),
+    .gated_clk(x_clk));
+
+  always_ff @(posedge x_clk)
+    x <= x_next;
+
+  pim_clock_gate u_second_gate (
+    .clk      (clk),
+    .enable   (start),
+    .scan_en  (scan_en),
+    .gated_clk(x_second_clk));
+
+  always_ff @(posedge x_second_clk)
+    x_second <= start_entry;
+
+  assign next_alu_op       = x_next.alu_op;
+  assign next_alu_sew      = x_next.sew;
+  assign next_alu_a_select = x_next.a_select;
+  assign next_alu_b_select = x_next.b_select;
+  assign next_scalar       = x_next.scalar;
+  assign next_scale        = x_next.scale;
+  assign next_base         = x_next.scalar[27:0];
 
   // execute stage
   // operations without operands run only on elements already granted, so the credit counts stay exact.
@@ -446,6 +483,7 @@ module pim_sequencer (
   assign take_a       = fire && x.take_a && row_end;
   assign take_b       = fire && x.take_b;
   assign execute_elem = x_elem;
+  assign elem_advance = fire && row_end;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -456,7 +494,7 @@ module pim_sequencer (
       slide_row_busy   <= 1'b0;
       slide_in_execute <= 1'b0;
     end else begin
-      if (fire && row_end)
+      if (elem_advance)
         x_elem <= x_elem + 2'd1;
       if (fire && x.slide)
         x_lane <= x_lane + 2'd1;
@@ -472,11 +510,8 @@ module pim_sequencer (
         slide_in_execute <= 1'b0;
     end
 
-  assign alu_op         = x.alu_op;
-  assign alu_sew        = x.sew;
-  assign alu_a_select   = x.a_select;
-  assign alu_b_select   = x.b_select;
-  assign execute_scalar = x.scalar;
+  assign alu_op  = x.alu_op;
+  assign alu_sew = x.sew;
 
   assign reduce_fire       = fire && x.reduce;
   assign reduce_first      = x_elem == 2'd0;
@@ -491,8 +526,6 @@ module pim_sequencer (
   assign element_write = x.scatter;
   assign element_last  = x_elem == 2'd3;
   assign element_slot  = x.slot;
-  assign element_scale = x.scale;
-  assign element_base  = x.scalar[27:0];
   assign element_mask  = x.mask;
 
   assign slide_emit = fire && x.slide;

@@ -46,6 +46,9 @@ module pim_slide_port (
   logic [4:0]  arrived_next;
   logic [4:0]  retired;
   logic        active_next;
+  logic        active_stay;
+  logic        ready_start;
+  logic        ready_stay;
 
   // source elements
   // the spare entry gives the execute stage a registered room, so slide_out_ready only selects hold or
@@ -92,7 +95,12 @@ module pim_slide_port (
   assign in_retire    = in_full && (in_skip || write_done);
   assign in_full_next = transfer || (in_full && !in_retire);
   assign arrived_next = start ? 5'd0 : arrived + 5'(transfer);
-  assign active_next  = start || (active && !(in_retire && retired == 5'd15));
+  assign active_stay  = active && !(in_retire && retired == 5'd15);
+  assign active_next  = start || active_stay;
+
+  // start arrives late, so the ready register takes one of two prepared values
+  assign ready_start = !in_full_next;
+  assign ready_stay  = active_stay && !in_full_next && arrived + 5'(transfer) != 5'd16;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -106,7 +114,7 @@ module pim_slide_port (
       in_full        <= in_full_next;
       arrived        <= arrived_next;
       retired        <= start ? 5'd0 : retired + 5'(in_retire);
-      slide_in_ready <= active_next && !in_full_next && arrived_next != 5'd16;
+      slide_in_ready <= start ? ready_start : ready_stay;
     end
 
   always_ff @(posedge clk)
