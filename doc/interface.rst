@@ -439,7 +439,33 @@ Where requests meet
        first; an entry bypassed 8 times by younger row hits is offered next
 
 The last row is a performance rule of the bank queue (see the plan). It never
-changes a result.
+changes a result. The rules below state it exactly.
+
+Order at a pseudo-channel
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each element of a gather, and each element of a scatter with a nonzero mask,
+is one request at the pseudo-channel of its word. Word address bits ``[10:7]``
+select one of 16 DRAM banks and bits ``[27:11]`` the row. The open row of a
+bank is the row of the last request to that bank that the pseudo-channel
+transferred since the core reset. A bank without such a request has no open
+row.
+
+Requests wait in a queue for each pseudo-channel, which holds at least three
+of them besides the one presented. The requests of one lane join the queue in
+command order, and those of one command in element order. The order in which
+requests of different lanes join is not specified.
+
+While a request is presented, the next one has already been chosen. If the
+previous request of the pseudo-channel was first presented at edge ``p``, the
+next one was chosen from the waiting requests with the open rows of the
+transfers up to edge ``p - 2``. A request that joins an empty queue is chosen
+as it joins. Each choice takes the oldest waiting request whose row is open,
+and the oldest waiting request if none is. A request waits from the cycle
+after it joins, and counts as open only from the cycle after that. Once the
+oldest waiting request has been passed over by eight choices in a row, the
+next choice takes it. While ``CONFIG`` bit 0 is 0, every choice takes the
+oldest waiting request.
 
 Latency of dependent gathers
 ----------------------------
@@ -448,10 +474,12 @@ A gather whose index register is filled by an older gather starts as soon as
 the older gather's last return has arrived. The return that completes the
 older gather is sampled at the partition's ``pc_ret`` pins at edge ``t``. The
 dependent gather's first read request is presented at the ``pc_req`` pins,
-with ``pc_req_valid`` high, at edge ``t + 8`` at the latest, provided that its
-pseudo-channel accepted every earlier request at once. Inside the partition,
-that return reaches the dependent read's register data in at most four
-cycles.
+with ``pc_req_valid`` high, at edge ``t + 7``, provided that every older
+command has started, no other hazard holds the dependent gather and its
+pseudo-channel accepted every earlier request at once. The specification's
+limit is ``t + 8``. A low ``pc_req_ready`` at a pseudo-channel that has no
+request to send does not delay it. Inside the partition, that return reaches
+the dependent read's register data in at most four cycles.
 
 Register ring
 -------------

@@ -46,10 +46,25 @@ Each partition has a sparse memory of 64-bit words. A word that was never
 written holds a fixed hash of its partition and address. A read takes the word
 at its transfer edge and returns it at exactly the transfer edge plus the
 model's latency, which is 32 except in run ``latency48``. ``pc_req_ready`` of
-each channel is always high, always low or random with a set probability, and
-depends on nothing but the model's own state. The runs load registers by
-preloading words, in this memory and in the reference model alike, and
-gathering them.
+each channel is always high, always low, random with a set probability, or
+high at every third edge for all channels, and depends on nothing but the
+model's own state. The runs load registers by preloading words, in this memory
+and in the reference model alike, and gathering them.
+
+The model also follows the order of requests at each pseudo-channel. When a
+gather or a scatter is accepted, the bench works out from the reference
+model's index values which request each element will send, and appends it to
+the list of its pseudo-channel. A request newly presented must be on that
+list, and is judged by the rules of the interface specification, section
+Order at a pseudo-channel, with the open rows that the model keeps from the
+transfers. Among the requests of one lane the age is known, so a request that
+passes an older one of its lane must hit an open row that the older one
+misses. Where every listed request of a pseudo-channel comes from one lane, no
+more than eight choices in a row may pass over the oldest. After the bench has
+declared the queues full, with at most three requests left at each stopped
+pseudo-channel, every later choice is predicted and compared. A gather or
+scatter whose index is unspecified, or a scatter with a zero mask, ends the
+following of the order until the next core reset.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -92,6 +107,10 @@ Checks in every run
        carries zero data and mask, and a write a zero tag. A request is held
        unchanged until its transfer. No partition presents two reads of one
        lane (tag bits [3:2]) in one cycle.
+   * - ``pc_req_*``
+     - Every request is one that an accepted command asked for, and the
+       requests of a pseudo-channel follow its order rules as far as the bench
+       knows the ages.
    * - ``pc_req_valid``
      - Low 10 ps after ``core_rst_n`` falls, while it is low, and through the
        38th edge after it rises.
@@ -126,15 +145,17 @@ Runs
      - Sustained streams at full acceptance and latency 32. Unit-stride
        gathers and scatters at each of the four word alignments of the
        base, an ALU stream and random-index gathers, each measured over a
-       window of 1,000 cycles after a 200-cycle start.
+       window of 1,000 cycles after a 200-cycle start. The run fails when a
+       figure with a target misses it.
      - DR-6, DR-7, DR-10
      - 12,999
    * - ``latency48``
      - Pseudo-channel latency 48 with unit-stride gathers. The figure has no
-       target. The run has no reset after power-on, because
+       target. Then latency 60, at which a gather stream keeps all 16 slots
+       in use. The run has no reset after power-on, because
        ``READ_LATENCY`` inside stays 32 and sets only the drain window.
      - DR-10
-     - 1,500
+     - 1,835
    * - ``chain``
      - 24 chained gathers through preloaded words, whose indices are unit
        stride, element mod 4, random, one channel per partition, lanes 0, 2
@@ -145,17 +166,23 @@ Runs
    * - ``release``
      - Eight rounds of a gather whose lane reads are held back at one channel
        so that they return last and back to back, ALU commands before and
-       after, and two dependent gathers. Link latency as in ``chain``.
+       after, and two dependent gathers. Then 13 rounds in which up to nine
+       gathers hold the lower slots and an older gather's returns arrive one
+       to four a cycle, with its dependent gather on one channel while the
+       channels it leaves idle are stopped. Link latency as in ``chain``.
      - DR-2, DR-4
-     - 1,727
+     - 3,967
    * - ``sameword``
      - Scatter then gather, gather then scatter, and four masked scatters on
        one word, with lanes 0, 2 and 3 on channel 0 and lane 1 on channel 1
        so that the last elements of one command meet the first of the next.
        Channel 0 of every partition is slow, stopped for 80 cycles, or
-       free. Then every register hazard of the meeting table.
-     - DR-1
-     - 1,860
+       free. Then every register hazard of the meeting table. Then 20 rounds
+       of gather bursts whose returns fill the return buffers while
+       ``IOTA`` and ``SPLAT`` keep writing, with ALU commands and slides on
+       the registers just written, each round checked by reductions.
+     - DR-1, DR-4
+     - 5,272
    * - ``slide``
      - Slides up and down by 1, 4, 15, 16, 127, 0 and 131 (taken as 3), then
        slides behind a gather while one partition's channels are stopped, and
@@ -203,18 +230,23 @@ Runs
      - Row-hit gathers from a small region with every channel ready 60% of
        the time, against an older gather 2\ :sup:`24` words away. The old
        gather's last read must be transferred within 2,000 cycles of its
-       command.
+       command. Then, with each lane on one channel, a miss behind a long run
+       of hits at channels ready every third edge, 16 gathers that wait at
+       stopped channels, one for each bank, and drain with every choice
+       predicted, and 48 gathers over random banks and rows at random
+       readiness.
      -
-     - 877
+     - 4,846
 
 Dependent gathers
 ~~~~~~~~~~~~~~~~~
 
 In ``chain`` and ``release`` the channel model takes, per partition, the edge
 ``t`` of the last return before a request and checks that the next request is
-presented by edge ``t + 8``. A link counts only where the channel presenting
-that request had no request waiting for ready from ``t - 8`` on. Both runs
-also require every link to be measured.
+presented at edge ``t + 7``, as the interface specification states for the
+conditions that these runs set up. A link counts only where the channel
+presenting that request had no request waiting for ready from ``t - 8`` on.
+Both runs also require every link to be measured.
 
 Starvation bound
 ~~~~~~~~~~~~~~~~
@@ -269,7 +301,7 @@ Figures
    * - ``starve_old_gather_cycles``
      - old gather's command to its last return
      - at most 2,032
-     - 112
+     - 89
 
 The ALU stream keeps the command queue full, so over the window the commands
 accepted equal the commands completed.
@@ -294,6 +326,17 @@ The dependent-gather bound is read per partition, from the return that
 completes the older gather at that partition's pins to the first request at
 the same partition's ports.
 
+The order checks take each element of a gather, and of a scatter with a
+nonzero mask, as one request, and follow the order only while every index is
+specified. A request that no command asked for is an error only while the
+order is followed. The bench does not know ``QUEUE_DEPTH``, so it predicts
+every choice only where at most three requests wait behind the presented one,
+the least that the specification allows.
+
+The throughput targets that ``workload`` enforces are the specification's
+goals for the figures, 4 gather and 4 scatter elements and 256 ALU bits per
+cycle and partition.
+
 Transcript
 ----------
 
@@ -310,13 +353,55 @@ printing the first differing cycle. ``--record`` writes the recorded files
 instead. A run without ``BENCH PASS``, a missing recorded file or any
 difference fails the script.
 
+Mutants
+-------
+
+Signoff's mutation check, over the partition and over the top, leaves these
+mutants alive. Each changes nothing that a short run can see at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason it survives
+   * - capture of ``RETURNS_HI`` on a read of ``RETURNS_LO`` in
+       ``pim_ring_node``, stopped in two places
+     - The captured half is nonzero only after 65,536 returns at one
+       partition since a core reset. That takes about 16,400 cycles of
+       gathers at full rate, which would add a third to the bench time.
+   * - pending-release flag ``release_pending`` of ``pim_sequencer``
+     - The flag matters when a release meets another hazard of the head and
+       the element queue is then short of room. The queue is short only
+       behind requests held at a stopped pseudo-channel, and the dependent
+       gather then waits behind those requests whatever the flag does. The
+       specification gives no latency for that case.
+   * - a false last element in ``pim_address_generator``
+     - A false end of a command only adds crossing-rule waits inside the
+       command. They cost cycles only when the lanes drain unevenly, and no
+       figure or bound covers such a stream.
+   * - the hazard of a gather or slide on a register that an ALU write has
+       not reached, ``busy_d`` of ``pim_write_tracker``
+     - In the streams of the bench, slides right behind ``IOTA`` under
+       return priority included, the ALU write reaches its bank before the
+       first write of the slide or gather, so the hazard never decides a
+       value.
+   * - the phase of the rotating first port of the lane rule in
+       ``pim_req_path``
+     - Any phase keeps the lane rule. The specification does not say which
+       port goes first.
+   * - the bank select of the second writeback entry in ``pim_lane``
+     - It writes a wrong bank only when two writebacks for one bank wait
+       together as return priority ends. The ``sameword`` bursts bring that
+       about seldom, and never in the lane where the mutant was drawn.
+
 Not covered
 -----------
 
 The bench does not exercise scan (DR-5), and it cannot see the four-cycle
 bound from a return to the dependent register read inside the partition,
-only the eight-cycle bound at the ports. It does not check the performance
+only the seven-cycle link at the ports. It does not check the performance
 effect of ``CONFIG``, ``STATUS`` bit 1 while commands are in flight, or
-that each partition holds younger commands behind a fence. The full-buffer
-and full-writeback-queue cases of DR-4 are driven by ``release`` but cannot
-be confirmed from the ports.
+that each partition holds younger commands behind a fence. The full return
+buffers and writeback queues of DR-4 are driven by ``sameword``, and the
+queued writebacks are checked through the values they leave, but the
+buffers themselves cannot be seen from the ports.

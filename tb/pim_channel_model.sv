@@ -21,10 +21,14 @@ module pim_channel_model
   localparam int QUIET_EDGES = 2 + 32 + 4;
   localparam int SCHEDULE = 64;
   localparam int SETTLE_EDGES = 4;
+  localparam int LINK_EDGES = 7;
+  localparam int SETTLED_QUEUE = 3;
+  localparam int PASS_LIMIT = 8;
 
   real drive_delay = 0.25;
   int latency = 32;
   int ready_percent [CHANNELS];
+  int ready_period = 0;
   pim_memory memory = new();
   pim_random random = new(64'd1);
 
@@ -58,6 +62,33 @@ module pim_channel_model
   longint last_return [PARTITIONS];
   bit returned_since_request [PARTITIONS];
 
+  typedef struct {
+    bit [27:0] addr;
+    bit write;
+    bit [1:0] lane;
+    bit [1:0] elem;
+  } queued_t;
+
+  typedef struct {
+    longint at;
+    int bank;
+    bit [16:0] row;
+    bit valid;
+  } undo_t;
+
+  // requests not yet presented, in the order each lane formed them
+  queued_t queued [CHANNELS][$];
+  bit order_tracked = 1'b1;
+  longint presented_at [CHANNELS];
+  int bypass_run [CHANNELS];
+  longint settled_at [CHANNELS];
+  bit [16:0] open_row [CHANNELS][16];
+  bit open_valid [CHANNELS][16];
+  undo_t undo [CHANNELS][$];
+  longint bypasses = 0;
+  longint choices_known = 0;
+  int longest_bypass_run = 0;
+
   bit [27:0] watch_low = '1;
   bit [27:0] watch_high = '0;
   longint watch_reads = 0;
@@ -83,6 +114,7 @@ module pim_channel_model
         return_data[c][s] = '0;
       end
     end
+    clear_order();
     for (int p = 0; p < PARTITIONS; p++) begin
       partition_writes[p] = 0;
       partition_returns[p] = 0;
@@ -96,8 +128,134 @@ module pim_channel_model
     $display("ERROR cycle %0d pseudo-channel: %s", cycle, text);
   endfunction
 
+  function void clear_order();
+    for (int c = 0; c < CHANNELS; c++) begin
+      queued[c].delete();
+      undo[c].delete();
+      presented_at[c] = -1000;
+      bypass_run[c] = 0;
+      settled_at[c] = -1;
+      for (int b = 0; b < 16; b++) begin
+        open_row[c][b] = '0;
+        open_valid[c][b] = 1'b0;
+      end
+    end
+  endfunction
+
+  function void expect_request(int c, bit [27:0] addr, bit write, int lane, int elem);
+    settled_at[c] = -1;
+    if (order_tracked)
+      queued[c].push_back('{addr, write, 2'(lane), 2'(elem)});
+  endfunction
+
+  // every request still to come has reached its queue, so each choice from now on is known in full
+  function void settle();
+    for (int c = 0; c < CHANNELS; c++)
+      settled_at[c] = cycle;
+  endfunction
+
+  // the requests of a command are not known, so the order is not judged again before a core reset
+  function void lose_order();
+    order_tracked = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      queued[c].delete();
+  endfunction
+
+  function bit row_open_at(int c, bit [27:0] addr, longint at);
+    int bank;
+    bit [16:0] row;
+    bit valid;
+    bank = int'(addr[10:7]);
+    row = open_row[c][bank];
+    valid = open_valid[c][bank];
+    for (int k = undo[c].size() - 1; k >= 0; k--)
+      if (undo[c][k].at > at && undo[c][k].bank == bank) begin
+        row = undo[c][k].row;
+        valid = undo[c][k].valid;
+      end
+    return valid && row == addr[27:11];
+  endfunction
+
+  function void note_transfer(int c, bit [27:0] addr);
+    int bank;
+    bank = int'(addr[10:7]);
+    undo[c].push_back('{cycle, bank, open_row[c][bank], open_valid[c][bank]});
+    if (undo[c].size() > 4)
+      void'(undo[c].pop_front());
+    open_row[c][bank] = addr[27:11];
+    open_valid[c][bank] = 1'b1;
+  endfunction
+
+  // a new request at a port, chosen with the open rows of the transfers up to two edges before the previous one
+  function void judge_order(int c, bit [27:0] addr, bit write, bit [7:0] tag);
+    longint seen;
+    int found;
+    bit single;
+    bit passes;
+    int expected;
+
+    seen = presented_at[c] - 2;
+    presented_at[c] = cycle;
+    found = -1;
+    for (int k = 0; k < queued[c].size() && found < 0; k++)
+      if (queued[c][k].addr == addr && queued[c][k].write == write &&
+          (write || tag[3:0] == {queued[c][k].lane, queued[c][k].elem}))
+        found = k;
+    if (found < 0) begin
+      fail($sformatf("pc %0d presents address %07h, write %0d, tag %02h, which no command asked for", c, addr, write,
+                     tag));
+      return;
+    end
+
+    single = 1'b1;
+    foreach (queued[c][k])
+      if (queued[c][k].lane != queued[c][found].lane)
+        single = 1'b0;
+
+    if (single && settled_at[c] >= 0 && seen >= settled_at[c] && queued[c].size() <= SETTLED_QUEUE &&
+        bypass_run[c] >= 0) begin
+      expected = 0;
+      if (bypass_run[c] < PASS_LIMIT)
+        for (int k = queued[c].size() - 1; k >= 0; k--)
+          if (row_open_at(c, queued[c][k].addr, seen))
+            expected = k;
+      choices_known++;
+      if (found != expected)
+        fail($sformatf("pc %0d presents %07h where %07h is due", c, addr, queued[c][expected].addr));
+    end
+
+    passes = 1'b0;
+    for (int k = 0; k < found; k++)
+      if (queued[c][k].lane == queued[c][found].lane) begin
+        passes = 1'b1;
+        if (!row_open_at(c, addr, seen))
+          fail($sformatf("pc %0d request %07h passes older %07h of lane %0d and misses its open row", c, addr,
+                         queued[c][k].addr, queued[c][k].lane));
+        else if (row_open_at(c, queued[c][k].addr, seen))
+          fail($sformatf("pc %0d request %07h passes older %07h of lane %0d, an open row hit", c, addr,
+                         queued[c][k].addr, queued[c][k].lane));
+      end
+    if (passes)
+      bypasses++;
+
+    if (!single)
+      bypass_run[c] = -1;
+    else if (found == 0)
+      bypass_run[c] = 0;
+    else if (bypass_run[c] >= 0) begin
+      bypass_run[c]++;
+      if (bypass_run[c] > longest_bypass_run)
+        longest_bypass_run = bypass_run[c];
+      if (bypass_run[c] > PASS_LIMIT)
+        fail($sformatf("pc %0d passes its oldest request %0d times in a row", c, bypass_run[c]));
+    end
+    queued[c].delete(found);
+  endfunction
+
   always @(negedge core_rst_n) begin
     reset_since_edge = 1'b1;
+    clear_order();
+    order_tracked = 1'b1;
     #0.01;
     if (pc_req_valid != 0)
       fail($sformatf("pc_req_valid %08h after core_rst_n fell", pc_req_valid));
@@ -152,6 +310,8 @@ module pim_channel_model
           fail($sformatf("pc %0d read carries data %016h mask %02h", c, data, mask));
         if (write && tag != 0)
           fail($sformatf("pc %0d write carries tag %02h", c, tag));
+        if (order_tracked && !quiet && !waiting[c])
+          judge_order(c, addr, write, tag);
       end
 
       waiting[c] = pc_req_valid[c] && !pc_req_ready[c];
@@ -164,6 +324,7 @@ module pim_channel_model
         last_wait[c] = cycle;
 
       if (pc_req_valid[c] && pc_req_ready[c] && judged) begin
+        note_transfer(c, addr);
         key = word_key(c / 4, addr);
         if (write) begin
           memory.write(key, data, mask);
@@ -217,7 +378,7 @@ module pim_channel_model
           links_checked++;
           if (gap > longest_link)
             longest_link = gap;
-          if (gap > 8)
+          if (gap != LINK_EDGES)
             fail($sformatf("partition %0d dependent request %0d cycles after the last return", p, gap));
         end
       end
@@ -231,7 +392,8 @@ module pim_channel_model
 
     reset_since_edge = 1'b0;
     for (int c = 0; c < CHANNELS; c++)
-      ready_next[c] = ready_percent[c] >= 100 || (ready_percent[c] > 0 && random.chance(ready_percent[c]));
+      ready_next[c] = ready_period > 0 ? cycle % ready_period == 0 :
+                      ready_percent[c] >= 100 || (ready_percent[c] > 0 && random.chance(ready_percent[c]));
     slot = int'((cycle + 1) % SCHEDULE);
 
     #(drive_delay);

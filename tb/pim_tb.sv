@@ -10,6 +10,8 @@ module pim_tb;
   localparam int WARMUP = 200;
   localparam int WINDOW = 1000;
   localparam int STARVE_BOUND = 2000;
+  localparam real ELEMENT_RATE = 4.0;
+  localparam real ALU_RATE = 256.0;
   localparam bit [27:0] LOAD_BASE = 28'h8000000;
   localparam bit [27:0] READBACK_BASE = 28'hC000000;
 
@@ -248,6 +250,25 @@ module pim_tb;
     return hash;
   endfunction
 
+  // requests that a gather or scatter sends, from the index values before it executes
+  function void expect_requests(bit [127:0] word);
+    bit [5:0] op;
+    int vs2;
+    bit [27:0] addr;
+    op = word[5:0];
+    vs2 = int'(word[20:16]);
+    if (op != OP_GATHER && op != OP_SCATTER)
+      return;
+    if (op == OP_SCATTER && word[39:32] == 0 || !model.register_known(vs2)) begin
+      channels.lose_order();
+      return;
+    end
+    for (int i = 0; i < ELEMENTS; i++) begin
+      addr = 28'(word[127:64] + (model.value[vs2][i] << word[28:27]));
+      channels.expect_request(4 * (i / 16) + int'(addr[1:0]), addr, op == OP_SCATTER, i % 4, (i % 16) / 4);
+    end
+  endfunction
+
   // command acceptance
   function void accept(bit [127:0] word);
     result_t entry;
@@ -259,6 +280,7 @@ module pim_tb;
       mark_cycle = cycle;
     if (is_alu(word[5:0]))
       alu_accepted++;
+    expect_requests(word);
     present = model.execute(word, entry.known, entry.value);
     while (model.problems.size() > 0)
       fail($sformatf("bench: %s", model.problems.pop_front()));
@@ -509,6 +531,10 @@ module pim_tb;
       $display("%0d results were not predictable", unchecked_results);
     $display("%0d commands, %0d results, %0d ring frames, ring latency at most %0d cycles", accepted_commands,
              results_received, ring.frames_checked, ring.longest_latency);
+    $display("%0d requests passed older ones of their lane, at most %0d in a row, %0d choices from full queues",
+             channels.bypasses, channels.longest_bypass_run, channels.choices_known);
+    if (!channels.order_tracked)
+      $display("request order not followed to the end");
     end_run();
   endtask
 
@@ -605,6 +631,8 @@ module pim_tb;
         lowest = rate;
     end
     $display("FIGURE partition_gather_elements_per_cycle %0.3f", lowest);
+    if (lowest < ELEMENT_RATE)
+      fail($sformatf("gather stream below %0.1f elements per cycle per partition", ELEMENT_RATE));
 
     lowest = 1.0e9;
     for (int a = 0; a < 4; a++) begin
@@ -614,9 +642,13 @@ module pim_tb;
         lowest = rate;
     end
     $display("FIGURE partition_scatter_elements_per_cycle %0.3f", lowest);
+    if (lowest < ELEMENT_RATE)
+      fail($sformatf("scatter stream below %0.1f elements per cycle per partition", ELEMENT_RATE));
 
     stream(STREAM_ALU, 0, rate);
     $display("FIGURE partition_alu_bits_per_cycle %0.1f", rate);
+    if (rate < ALU_RATE)
+      fail($sformatf("ALU stream below %0.0f bits per cycle per partition", ALU_RATE));
 
     stream(STREAM_RANDOM, 0, rate);
     $display("FIGURE partition_random_gather_elements_per_cycle %0.3f", rate);
@@ -632,6 +664,14 @@ module pim_tb;
     stream(STREAM_GATHER, 1, rate);
     $display("FIGURE partition_gather_elements_per_cycle_l48 %0.3f", rate);
     readback(8, 24);
+    fence();
+
+    // at a longer latency the gathers of a stream take all 16 slots
+    channels.latency = 60;
+    for (int k = 0; k < 40; k++)
+      send(command(OP_GATHER, 8 + k % 16, 0, iota_register, 28'h0600000 + 28'(k * 256 + k % 4)));
+    fence();
+    readback(8, 23);
   endtask
 
   // a chain of gathers through preloaded words, whose values set the next link's addresses
@@ -744,12 +784,115 @@ module pim_tb;
       fence();
       expected_links += 2 * PARTITIONS;
     end
+    readback(12, 23);
+    fence();
+    release_slots(expected_links);
     $display("%0d links checked, %0d skipped, longest %0d cycles", channels.links_checked, channels.links_skipped,
              channels.longest_link);
     $display("FIGURE release_return_to_request_cycles_max %0d", channels.longest_link);
     if (channels.links_checked < expected_links)
       fail($sformatf("%0d of %0d links measured", channels.links_checked, expected_links));
-    readback(12, 23);
+  endtask
+
+  int stopped_round = -1;
+
+  // the returns of an older gather trickle in at one to four a cycle while other gathers hold the lower slots
+  task automatic release_slots(inout int expected_links);
+    bit [63:0] index [4][ELEMENTS];
+    bit [63:0] next_index [ELEMENTS];
+    bit [27:0] base;
+    int spread;
+    int fillers;
+    int channel;
+    longint transfers;
+
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < ELEMENTS; i++)
+        index[k][i] = 64'(8 * (i % 16) + (i % 16) % (k + 1));
+      load_values(26 + k, index[k]);
+    end
+    fence();
+
+    for (int round = 0; round < 13; round++) begin
+      spread = round < 10 ? 1 : round - 8;
+      fillers = round < 10 ? round : round - 10;
+      channel = round % 4;
+      base = 28'h0300000 + 28'(round) * 28'h0010000 + 28'(channel);
+      for (int i = 0; i < ELEMENTS; i++) begin
+        next_index[i] = (random.next() & 64'hFF) << 2;
+        preload(i / 16, base + 28'(index[spread - 1][i]), next_index[i]);
+      end
+      transfers = channels.read_transfers;
+      for (int k = 0; k < fillers; k++)
+        send(command(OP_GATHER, 16 + k, 0, iota_register, base + 28'h0008000 + 28'(k * 128)));
+      send(command(OP_GATHER, 13, 0, 25 + spread, base));
+      send(command(OP_GATHER, 14, 0, 13, base + 28'h0004000));
+      send(command(OP_ADD, 15, 14, 13));
+
+      // channels that the two gathers leave idle are stopped, which must not delay the dependent one
+      while (channels.read_transfers < transfers + 128 * (fillers + 1))
+        tick();
+      arm_links();
+      for (int c = 0; c < CHANNELS; c++)
+        if ((c - channel + 4) % 4 >= spread)
+          channels.ready_percent[c] = 0;
+      stopped_round = round;
+      fork
+        begin
+          int stopped;
+          stopped = round;
+          tick(120);
+          if (stopped_round == stopped)
+            for (int c = 0; c < CHANNELS; c++)
+              channels.ready_percent[c] = 100;
+        end
+      join_none
+      fence();
+      stopped_round = -1;
+      channels.check_links = 1'b0;
+      for (int c = 0; c < CHANNELS; c++)
+        channels.ready_percent[c] = 100;
+      readback(13, 15);
+      fence();
+      expected_links += PARTITIONS;
+    end
+  endtask
+
+  // return bursts fill the return buffers while IOTA and SPLAT keep writing, so writebacks queue up behind them
+  task automatic writeback_bursts();
+    int written;
+    int writers;
+    int vd;
+
+    for (int r = 24; r < 32; r++)
+      load_register(r, PATTERN_RANDOM);
+    fence();
+    for (int round = 0; round < 20; round++) begin
+      for (int k = 0; k < (round < 12 ? 8 : 4 + random.below(7)); k++)
+        send(command(OP_GATHER, 8 + k % 8, 0, iota_register,
+                     28'h0500000 + 28'(round * 4096 + k * 128 + (round < 12 ? round : random.below(4)))));
+      written = 16;
+      writers = round < 12 ? 10 + round % 5 : 6 + random.below(8);
+
+      // a reader of the newest destination follows the first two writers, whose tracker entries are both live
+      for (int k = 0; k < writers; k++) begin
+        if (round < 12 ? k % 5 == 2 : random.below(4) == 3)
+          send(command(OP_ADD, 24 + k % 4, 30, written, .sew(k % 4)));
+        else if (round < 12 && k % 5 == 4 && round % 3 == 0)
+          send(command(OP_SLIDEUP, written, 31, .scalar(k % 3)));
+        else if (round < 12 && k % 5 == 4)
+          send(command(OP_XOR, 28 + k % 2, written, 31));
+        else begin
+          vd = round < 12 ? 16 + (k + round) % 8 : 16 + random.below(8);
+          send(command(round >= 12 && random.chance(30) ? OP_SPLAT : OP_IOTA, vd, .scalar(random.next())));
+          written = vd;
+        end
+      end
+      for (int r = 16; r < 24; r++)
+        send(command(OP_REDSUM, 0, r));
+    end
+    fence();
+    readback(8, 31);
   endtask
 
   task automatic run_sameword();
@@ -847,6 +990,7 @@ module pim_tb;
       channels.ready_percent[c] = 100;
     fence();
     readback(8, 31);
+    writeback_bursts();
   endtask
 
   task automatic run_slide();
@@ -1265,6 +1409,90 @@ module pim_tb;
     else
       $display("FIGURE starve_old_gather_cycles %0d", taken);
     readback(8, 20);
+    fence();
+    pass_over();
+    stopped_drains();
+    row_mix();
+  endtask
+
+  // a miss behind a hit, then a long run of hits, so the miss is passed over as often as the count allows
+  task automatic pass_over();
+    bit [63:0] index [ELEMENTS];
+
+    for (int i = 0; i < ELEMENTS; i++)
+      index[i] = 64'({(i % 16) / 4 == 2 ? 2 : 1, 4'(3 + i % 4), 5'(random.below(32)), 2'(i % 4)});
+    load_values(16, index);
+    for (int i = 0; i < ELEMENTS; i++)
+      index[i] = 64'({1, 4'(3 + i % 4), 5'(random.below(32)), 2'(i % 4)});
+    load_values(17, index);
+    send(command(OP_GATHER, 8, 0, 17, 28'h2200000));
+    fence();
+
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 0;
+    send(command(OP_GATHER, 9, 0, 16, 28'h2200000));
+    for (int k = 0; k < 6; k++)
+      send(command(OP_GATHER, 10 + k, 0, 17, 28'h2200000));
+    tick(30);
+    channels.ready_period = 3;
+    fence();
+    channels.ready_period = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 100;
+  endtask
+
+  // a gather waits at stopped channels behind a first request in the same bank or another, then drains,
+  // with the open row of its bank set just before
+  task automatic stopped_drains();
+    bit [63:0] index [ELEMENTS];
+    bit [27:0] base;
+    int bank;
+
+    send(command(OP_AND, 23, iota_register, 0, .scalar(64'h3), .sx(1)));
+    for (int round = 0; round < 16; round++) begin
+      bank = (round + 4) % 16;
+      for (int i = 0; i < ELEMENTS; i++)
+        if (i % 16 < 4)
+          index[i] = 64'({1 + random.below(3), 4'(i % 2 == 0 ? bank : bank ^ 8), 5'(random.below(32)), 2'(i % 4)});
+        else
+          index[i] = 64'({random.below(3), 4'(bank), 5'(random.below(32)), 2'(i % 4)});
+      load_values(16, index);
+      fence();
+      base = 28'h2100000 + 28'(bank % 4);
+      send(command(OP_GATHER, 8 + bank % 8, 0, 23, base + 28'(bank * 128)));
+      fence();
+
+      for (int c = 0; c < CHANNELS; c++)
+        channels.ready_percent[c] = 0;
+      send(command(OP_GATHER, 9 + bank % 7, 0, 16, base));
+      while (commands.size() > 0)
+        tick();
+      tick(20);
+      channels.settle();
+      for (int c = 0; c < CHANNELS; c++)
+        channels.ready_percent[c] = 100;
+      fence();
+    end
+  endtask
+
+  // each lane keeps to one pseudo-channel, so the order of its requests there is known, over every bank
+  task automatic row_mix();
+    bit [63:0] index [ELEMENTS];
+
+    for (int r = 0; r < 6; r++) begin
+      for (int i = 0; i < ELEMENTS; i++)
+        index[i] = 64'({random.below(3), 4'(random.below(16)), 5'(random.below(32)), 2'(i % 4 + r)});
+      load_values(24 + r, index);
+    end
+    fence();
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 30 + random.below(50);
+    for (int k = 0; k < 48; k++)
+      send(command(OP_GATHER, 8 + k % 8, 0, 24 + random.below(6), 28'h2000000 + 28'(random.below(2)) * 28'h0000800));
+    fence();
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 100;
+    readback(8, 15);
   endtask
 
   initial begin
