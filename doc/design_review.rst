@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. Each fault below was shown with a failing case, and
 the design carries each fix. The table gives the test or run that covers the
-case and its state at the commit that last changed this file.
+case and its state at commit 26387ab. "Passes" means that the named model
+runs and bench runs pass there, and that each model's variant with the fix
+switched off fails.
 
 First review
 ------------
@@ -30,7 +32,7 @@ First review
        A rotating first port always presents, so progress holds.
      - release model (buffer bound, progress); bench runs ``random``
        (index = element mod 4, random indices) and ``chain``
-     - open
+     - passes
    * - DR-2
      - Four returns of one lane arrive in one cycle and the count reaches
        zero. The released read of element 0 at the next edge misses the
@@ -42,7 +44,7 @@ First review
        that overwrites the destination waits for the slot's last write.
      - release model (data check); bench runs ``chain`` and ``release``
        with the return-to-request latency checked on every link
-     - open
+     - passes
    * - DR-3
      - A read accepted just before a core reset returns after the slot has
        been reused and writes stale data into a new destination.
@@ -52,7 +54,7 @@ First review
        discarded for ``READ_LATENCY`` + 4 cycles.
      - release model (reset at any cycle); bench runs ``core_reset`` and
        ``ring_reset``
-     - open
+     - passes
    * - DR-4
      - In the revision after the change order, three buffered returns stop
        operand reads, so the released command waits one or two cycles. A
@@ -60,9 +62,11 @@ First review
      - high
      - The release read is exempt from every operand-read stall in both
        revisions. The writeback queue is sized for the writebacks in flight,
-       and each lane has a pending-release flag.
+       and a pending-release flag holds the release until the read is
+       granted. One flag serves the four lanes, which are granted together.
      - release model (both revisions); bench run ``release``
-     - open
+     - model passes; the bench drives the case, but a full buffer cannot
+       be seen at the ports
    * - DR-5
      - A scan chain through ``core_clk`` and ``ring_clk`` flops crosses two
        unrelated clocks, so no hop is timed and a bit can be lost.
@@ -79,7 +83,7 @@ First review
        registers directly, with both picks computed in advance.
      - bench run ``workload`` (four elements per cycle); placed timing of
        the ready paths within 445 ps
-     - open
+     - rate passes; placed ready paths -217 ps, open
    * - DR-7
      - A hashed pseudo-channel select sends a unit-stride gather one word
        past a 16-word boundary to channels 1, 2, 3 and 1.
@@ -87,7 +91,7 @@ First review
      - The pseudo-channel is word-address bits [1:0], and each lane has a
        four-entry address queue ahead of the crossbar.
      - bench run ``workload`` at all four alignments
-     - open
+     - passes
    * - DR-8
      - A slide up by one moves element 36 (lane 0) to element 37 (lane 1),
        and no unit moves data between lanes.
@@ -95,7 +99,7 @@ First review
      - Every slide element passes through the top's slide network and is
        written in its destination partition and lane.
      - bench run ``slide`` (1, 4, 15, 16 and 127, both directions)
-     - open
+     - passes
    * - DR-9
      - About 7,950 scan flops and 20,000 other cells with 1,873 um2 of macros
        fill a 64 by 192 um core to 60% after repair.
@@ -104,7 +108,7 @@ First review
        about 1:3.
      - first synthesis cell count; utilization at placement and after
        routing
-     - open
+     - 68,658 cells, 90 by 270 um, 49% placed
    * - DR-10
      - Sixteen slots held for about ``READ_LATENCY`` + 16 cycles cap the
        gather rate at 3.2 elements per cycle for a 70-cycle round trip.
@@ -112,7 +116,7 @@ First review
      - ``READ_LATENCY`` is 32 on this die, and 16 slots sustain the rate up
        to 48.
      - bench runs ``workload`` and ``latency48``
-     - open
+     - passes
 
 Second review
 -------------
@@ -120,7 +124,6 @@ Second review
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
-
    * - item
      - failing case
      - severity
@@ -138,7 +141,7 @@ Second review
        older command's elements have left all four address queues.
      - messages model (with the rule switched off it finds the stale read);
        bench run ``sameword``
-     - open
+     - passes
    * - SR-2
      - One partition is stalled by its pseudo-channels while another starts a
        slide and sends elements to it. The slide port had no ready and no
@@ -150,7 +153,7 @@ Second review
        accepts slide elements only once it has issued the slide and its
        older reads of the destination are done.
      - bench run ``slide`` with one partition's pseudo-channels stalled
-     - open
+     - passes
    * - SR-3
      - With the return buffer full and the writeback queue full, the release
        read, exempt from every stall, produces a result that neither the
@@ -161,7 +164,7 @@ Second review
        while the reserved entries are free.
      - release model (with the reservation switched off it finds the loss);
        bench run ``release``
-     - open
+     - passes
    * - SR-4
      - Port 0 holds a lane 0 read while port 1 is accepted and advances to a
        lane 0 read, so two lane 0 returns arrive together. Excluding every
@@ -172,7 +175,7 @@ Second review
        ``pc_req_valid``. A blocked pick stays queued.
      - request-path unit bench; bench pseudo-channel model checks the lane
        rule on every cycle of every run
-     - open
+     - passes
    * - SR-5
      - A stream of row hits from other commands keeps an older row miss from
        ever being offered, so its gather never completes.
@@ -180,4 +183,4 @@ Second review
      - The bank queue counts how often its oldest entry is bypassed and,
        after eight bypasses, offers it next.
      - request-path unit bench; bench run ``starve``
-     - open
+     - passes

@@ -139,3 +139,24 @@ IR drop
 
 Each rail may drop 2% of its supply. The partition is given 0.5% and the top
 1.5%, because their drops add. Each macro is taken at 1.2 mW.
+
+Units, floorplan and clocking
+-----------------------------
+
+The units of the partition are described in the documents *Partition core*
+(sequencer, lanes, register file, completion tracker, return buffers and the
+release path) and *Request path* (address queues, crossbar, bank queues and
+request ports). The top's units, with its slide and reduction networks and
+the ring, are described in *Top level*. The floorplan, power grid, clock plan,
+constraints and Vt plan of both levels, with their sizes derived, are in
+*Implementation flow*. The protocol rules that the models settled are in
+*Protocol models*.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first synthesis gave the partition 60,519 cells at ``QUEUE_DEPTH`` 4 and
+69,208 at 12, against the 28,000 estimated, so the depth is 4 and the
+estimate is corrected. At 50% utilization and 1:3 the partition is 90 um by
+270 um, and the top, with eight partitions at a pitch of 101.952 um and a
+south strip of 50 um, is 826.992 um by 328 um.

@@ -1,0 +1,157 @@
+LEVEL ?= pim_partition
+THREADS ?= 8
+QUEUE_DEPTH ?=
+BUILD := build/$(LEVEL)
+RTL_FILES := $(shell jq -r '.files[]' designs/$(LEVEL).json)
+PARAMETERS := $(if $(QUEUE_DEPTH),QUEUE_DEPTH $(QUEUE_DEPTH))
+STAGE_LIMIT ?= 3600
+
+export LEVEL
+export TMPDIR := /tmp
+
+YOSYS := yosys
+OPENROAD := timeout $(STAGE_LIMIT) openroad -threads $(THREADS) -no_init -exit
+SIGNOFF := signoff run -j $(THREADS)
+CORNERS := SS TT FF
+
+COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl
+PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
+  $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib)
+LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
+
+.PHONY: all synth floorplan pdn place global-place views model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+  partition-views clean FORCE
+
+all: place
+
+# checksums of stage inputs
+# a stage reruns when an input's content changes, so a touched file alone restarts nothing
+define record_inputs
+	@mkdir -p $(dir $@)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.inputs: $(RTL_FILES) flow/synth.tcl flow/abc.script $(COMMON) FORCE
+	$(call record_inputs,$(PARAMETERS))
+
+$(BUILD)/floorplan.inputs: flow/$(LEVEL)/floorplan.tcl constraints/$(LEVEL).func.sdc $(COMMON) $(LEVEL_VIEWS) FORCE
+	$(call record_inputs)
+
+$(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
+	$(call record_inputs)
+
+$(BUILD)/place.inputs: flow/place.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+	$(call record_inputs)
+
+$(BUILD)/global_place.inputs: flow/global_place.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+	$(call record_inputs)
+
+$(BUILD)/views.inputs: flow/views.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+	$(call record_inputs)
+
+FORCE:
+
+# stages
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	RTL_FILES="$(RTL_FILES)" PARAMETERS="$(PARAMETERS)" $(YOSYS) -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || \
+	  { tail -20 $(BUILD)/synth.log; exit 1; }
+	grep "cells$$" $(BUILD)/synth_stat.txt | tail -1
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs $(BUILD)/synth.v
+	$(OPENROAD) flow/$(LEVEL)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs $(BUILD)/floorplan.odb
+	$(OPENROAD) flow/$(LEVEL)/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs $(BUILD)/pdn.odb
+	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.inputs $(BUILD)/pdn.odb
+	$(OPENROAD) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
+
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.inputs $(BUILD)/place.odb
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+global-place: $(BUILD)/global_place.odb
+views: $(BUILD)/views/$(LEVEL).lef
+
+ifeq ($(LEVEL),pim_top)
+$(PARTITION_VIEWS): partition-views
+partition-views:
+	$(MAKE) views LEVEL=pim_partition
+endif
+
+# checks
+check-floorplan: $(BUILD)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# a settings file with a wrong layer range and a wrong macro orientation must fail the check
+check-floorplan-fault: build/pim_partition/place.odb
+	@if LEVEL=pim_partition SETTINGS_OVERRIDE=tests/cases/floorplan_wrong_settings.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/pim_partition/check_floorplan_fault.log 2>&1; then \
+	  echo "check_floorplan passed a wrong setting"; exit 1; \
+	fi
+	grep -q "FLOORPLAN FAIL routing layers" build/pim_partition/check_floorplan_fault.log
+	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
+	@echo "check_floorplan rejects the wrong settings"
+
+# continuous integration: the sources' checks and the quick flow run side by side
+CI_CORES ?= 5
+ci:
+	$(MAKE) -j3 ci-signoff-partition ci-signoff-top ci-flow
+
+ci-signoff-partition:
+	$(SIGNOFF) signoff/pim_partition.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/pim_partition
+
+ci-signoff-top:
+	$(SIGNOFF) signoff/pim_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/pim_top
+
+# synthesis, floorplan, grid and global placement of the partition, its floorplan check, and both levels' early run
+ci-flow:
+	$(MAKE) global-place LEVEL=pim_partition THREADS=4
+	$(MAKE) check-floorplan-ci LEVEL=pim_partition THREADS=4
+	$(MAKE) synth LEVEL=pim_top
+	$(SIGNOFF) signoff/pim_partition.toml --early build/pim_partition/global_place.odb -j 4
+	$(SIGNOFF) signoff/pim_top.toml --early build/pim_top/synth.v -j 4
+
+check-floorplan-ci: $(BUILD)/global_place.odb
+	STAGE=global_place $(OPENROAD) scripts/check_floorplan.tcl
+	@if LEVEL=pim_partition STAGE=global_place SETTINGS_OVERRIDE=tests/cases/floorplan_wrong_settings.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/pim_partition/check_floorplan_fault.log 2>&1; then \
+	  echo "check_floorplan passed a wrong setting"; exit 1; \
+	fi
+	grep -q "FLOORPLAN FAIL routing layers" build/pim_partition/check_floorplan_fault.log
+	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
+	@echo "check_floorplan rejects the wrong settings"
+
+early:
+	$(MAKE) place LEVEL=pim_partition
+	$(MAKE) synth LEVEL=pim_top
+	$(SIGNOFF) signoff/pim_partition.toml --early build/pim_partition/place.odb
+	$(SIGNOFF) signoff/pim_top.toml --early build/pim_top/synth.v
+
+# sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) signoff/pim_partition.toml --only lock,design,bench
+	$(SIGNOFF) signoff/pim_top.toml --only lock,design,bench
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf build/pim_partition build/pim_top
+
+# layout pictures of the placed levels, committed under doc/images
+pictures:
+	LEVEL=pim_partition STAGE=place $(OPENROAD) scripts/layout_picture.tcl > build/pim_partition/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/pim_partition/place.def doc/images/pim_partition_place.png 300 900
+	LEVEL=pim_top STAGE=place $(OPENROAD) scripts/layout_picture.tcl > build/pim_top/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/pim_top/place.def doc/images/pim_top_place.png 1240 500 \
+	  build/pim_partition/views/pim_partition.lef

@@ -1,0 +1,398 @@
+Implementation flow
+===================
+
+Both levels are built by the project's own Yosys and OpenROAD scripts in
+``flow/``, one script per stage, driven by the top-level ``Makefile``. The
+ASAP7 platform files are read where they are installed. The partition
+``pim_partition`` is hardened first. The top ``pim_top`` then places eight
+copies of it from its abstract and its timing views.
+
+Stages
+------
+
+Each stage reads the database of the stage before it and writes its own under
+``build/<level>/``. A stage is rebuilt when the content of one of its inputs
+changes. Make keeps an MD5 list of each stage's scripts, settings, constraints
+and parameters in ``build/<level>/<stage>.inputs`` and rewrites it only when
+the list differs, so touching a file restarts nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - output
+     - contents
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``synth.v``
+     - elaboration, hierarchy, flop and logic mapping, ties
+   * - ``floorplan``
+     - ``flow/<level>/floorplan.tcl``
+     - ``floorplan.odb``
+     - outline, rows, tracks, macros, regions, pins, tap cells
+   * - ``pdn``
+     - ``flow/<level>/pdn.tcl``
+     - ``pdn.odb``
+     - supply grid and its checks
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``place.odb``
+     - port buffers, timing-driven global placement, electrical repair,
+       detailed placement, setup report at SS
+   * - ``global_place``
+     - ``flow/global_place.tcl``
+     - ``global_place.odb``
+     - port buffers, global placement without timing, detailed placement,
+       supply and constraint checks (the quick run of every landing)
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/``
+     - abstract LEF and one Liberty view per corner (partition only)
+
+Settings are kept per level in ``flow/<level>/settings.tcl``, grouped by the
+stage that reads them. ``make place LEVEL=pim_top`` first builds the
+partition's views if they are out of date. ``THREADS`` (8 by default) fixes the
+thread count of every OpenROAD session, so that runs repeat. Two runs side by
+side take ``THREADS=4`` each. ``QUEUE_DEPTH`` overrides the partition parameter
+for a synthesis run. Every OpenROAD stage is limited to ``STAGE_LIMIT``
+seconds (3,600 by default).
+
+Synthesis
+---------
+
+Yosys elaborates the RTL with ``read_slang --keep-hierarchy``. The units that
+placement regions refer to (return port, completion tracker, return buffers,
+bank arbiters, bank queues, request ports and crossbar) and every module above
+about 2,000 gate equivalents keep their own module. Smaller modules are
+flattened into their parent. The kit's Liberty files and the register-file
+Liberty are read as black boxes, so ``fakeregfile_64x64`` and the
+``ICGx1_ASAP7_75t_R`` cells that ``pim_clock_gate`` instantiates pass through
+unchanged. At the top, ``pim_partition`` is a black box.
+
+Registers are renamed after the wires they drive before flop mapping, so that
+every flop keeps its RTL name. Flops map to ``DFFHQNx1``, which has the scan
+twin ``SDFHx1``. ``DFFHQx4``, negative-edge flops, latches and scan flops are
+excluded. Logic is mapped by ``flow/abc.script``, a delay script, with a delay
+target of 1,111 ps, a ``BUFx2`` driver and a 4 fF load.
+
+.. list-table:: Synthesis of the partition at each queue depth
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - cells
+     - flops
+     - area including macros
+   * - 4 (the RTL's default)
+     - 68,658
+     - 13,918
+     - 11,319 um2
+   * - 8
+     - 72,042
+     - 15,782
+     - 12,127 um2
+   * - 12
+     - 76,657
+     - 17,710
+     - 12,971 um2
+
+Each queue entry adds about 1,000 cells, so no depth in the accepted range
+comes near the plan's estimate of 28,000 cells. The top's own logic is 32,945
+cells and 8,181 flops before the port buffers.
+
+Threshold voltages
+------------------
+
+Synthesis maps every cell to LVT, including flops, clock gates and ties. RVT
+stays available to the resizer. SLVT is marked do-not-use for placement and
+electrical repair. It is released for the setup repair after the clock tree,
+which swaps cells on failing paths to it. The share of SLVT cells is
+checked against the specification's 25% at each level by
+``scripts/check_floorplan.tcl``.
+
+Constraints
+-----------
+
+Each level has one SDC per mode, ``constraints/<level>.func.sdc`` and
+``constraints/<level>.shift.sdc``, arranged by clock and interface. Times are
+in ps and loads in fF. ``core_clk`` has a period of 1,111 ps in ``func`` and
+10,000 ps in ``shift``. ``ring_clk`` has 10,000 ps in both. The uncertainty is
+33 ps for setup and 10 ps for hold, and cells and nets are derated by 5% early
+and late. The register file has only a typical view and is derated by 10%.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. Every input is
+driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, except in the
+sessions that write the partition's timing views, where the driver is left out
+because ``write_timing_model`` would add it to every arc.
+
+Port delays count from the mean clock arrival at the registers through
+``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``. Every minimum delay is
+0.
+
+.. list-table:: Port budgets at the top, ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``pc_*``
+     - ``core_clk``
+     - 445 ps
+   * - ``cmd_*``, ``res_*``
+     - ``core_clk``
+     - 555 ps
+   * - ``bus_in``, ``bus_out``
+     - ``core_clk``
+     - 500 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 4,000 ps
+   * - ``scan_*``
+     - chain clock
+     - 40% of the period
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous, 1,111 ps at most
+
+In ``shift`` every port has 40% of the 10 ns period, 4,000 ps.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+A pseudo-channel pin of the partition lies 8 um below the top's north edge,
+under its own top pin, so a ``pc_*`` path at the top adds one port buffer and
+about 10 um of M5 to the partition's path. The buffer takes about 20 ps at SS
+and the wire about 5 ps. The top's registers are balanced against the
+partition's clock insertion read from its views, and a further 10 ps covers
+the residual offset between the two levels' mean arrivals. The partition's
+budget is therefore 445 + 20 + 5 + 10 = 480 ps.
+
+The south ports (``issue_*``, ``done_*``, ``red_*``, ``slide_*`` and the core
+reset) run between a register in the top's south strip and a register within
+a few microns of the partition pin. Of the 1,111 - 33 = 1,078 ps, the top takes
+700 ps, which covers its clock-to-output, up to about 400 um of buffered wire
+along the south strip and the broadcast fan-out. The partition keeps 378 ps
+for a port buffer, its clock-to-output or setup and the short wire to the pin.
+The ring ports and the ring reset keep the top's 4,000 ps of the 10 ns
+``ring_clk`` period on each side. Both resets come from the top's
+synchronizers, so they are timed as inputs of their clock and their release
+is checked at the partition's boundary registers.
+
+.. list-table:: Port budgets at the partition, ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``pc_*``
+     - ``core_clk``
+     - 480 ps
+   * - ``issue_*``, ``done_*``, ``red_*``, ``slide_*``, ``core_rst_n``
+     - ``core_clk``
+     - 700 ps
+   * - ``ring_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 4,000 ps
+   * - ``scan_*``
+     - chain clock
+     - 40% of the period
+
+These budgets are also listed in ``signoff/pim_partition.toml``.
+
+Exceptions
+~~~~~~~~~~
+
+``core_clk`` and ``ring_clk`` are unrelated. Each crossing is bounded by
+``set_max_delay 1111 -ignore_clock_latency`` in both directions and has its
+hold check removed by ``set_false_path -hold``. No clock groups and no full
+false paths are used. At the top, both reset ports are bounded the same way,
+since their assertion is asynchronous. Every flow session reads the SDC with
+an unmatched ``get_*`` turned into an error, and the floorplan stage stops if
+``check_setup`` reports anything.
+
+Partition floorplan
+-------------------
+
+Outline
+~~~~~~~
+
+The first synthesis with the kept hierarchy gave 11,798 um2 of cells and
+macros at ``QUEUE_DEPTH`` 8. At 50% utilization the core needs 23,600 um2, and
+at 1:3 that is 88.7 um by 266 um. The die is set to 90.0 um by 270.0 um, with
+the core 0.54 um inside the west and east edges and 1.08 um inside the north
+and south edges. The core is then 88.92 um by 267.84 um (23,816 um2, 992
+rows). With the RTL's present default of ``QUEUE_DEPTH`` 4, synthesis fills
+47.5% of it and placement 49.3%. The plan's first estimate of 72 um by 216 um
+assumed 28,000 cells.
+
+Register-file columns
+~~~~~~~~~~~~~~~~~~~~~
+
+The eight ``fakeregfile_64x64`` macros (8.36 um by 28 um) stand in two columns
+of four, flush with the west and east core edges. Lanes 0 and 1 are in the
+west column and lanes 2 and 3 in the east column, each lane's bank 0 above its
+bank 1. The macros are found by their master and named by the lane and bank in
+their instance path. A macro's pins are all on one edge, on M4, so the west
+column is mirrored (``MY``) and the east column is not (``R0``), and both
+columns face their pins to the interior. The top of each column lies 16.28 um
+below the north core edge, which leaves the north band to the pseudo-channel
+port registers. Macro origins are multiples of 2.16 um in y, which is a row
+boundary and keeps every macro pin on an M4 track. The macros are 28.08 um
+apart, so the columns reach from y = 140.40 um to y = 252.64 um.
+
+Keep-outs and hold-buffer room
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows stop 1.08 um from every macro. Each macro input needs room for about five
+hold buffers. A macro has 142 inputs, which take 142 x 5 x 0.087 = 62 um2 of
+``BUFx2`` cells, or 2.2 um of packed width along its 28 um pin edge. A strip of
+4.32 um along each pin edge is held at 50% density during global placement,
+so that half of it, 2.2 um, stays free. The detailed placer treats a partial
+blockage as a full one, so the strips are removed after global placement.
+
+Release and request regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release path runs from the return port registers at the north edge
+through the completion tracker to the bank arbiters and the macros' address
+pins, and the sequencer's issue logic reads and writes the tracker in the same
+cycle. The release group (``u_return_port``, ``u_completion_tracker`` and
+``u_sequencer``) is held in a band under the north edge, across the interior
+between the hold-buffer strips. The request group (``u_req_path/g_channel*``
+with the bank queues, the row-hit pick and the request port registers, and
+``u_req_path/u_crossbar``) is held under it, between the macro columns. The
+lanes' return buffers and bank arbiters are left free, and a lane is kept for
+them beside each column, sized from their area. With the present RTL the
+release band is 46.6 um tall and the request box 49.5 um wide and 88 um tall.
+
+After global placement every port buffer is moved onto its pin, so that a
+pin carries one buffer input and the electrical repair drives the wire behind
+it. Before that move, a ``pc_req_ready`` pin of the partition carried 17 fF
+of wire to a buffer placed among its loads, which cost the top 67 ps.
+
+Port buffers and repair buffers belong to no group, and the detailed placer
+keeps such cells out of every region. Before detailed placement, each of them
+that lies inside a region therefore joins that region's group (320 buffers in
+the release region and 525 in the request region in the present run). Each region is one box,
+because global placement bounds a group by the box around all parts of its
+region, while the detailed placer holds it to the parts themselves. Each box
+is sized from the area of its cells, so that they fill 45% of it, below the
+60% target of the rest of the partition.
+
+Pins
+~~~~
+
+The ``pc_*`` pins are on the north edge. Pseudo-channel ``c`` takes the
+``c``-th quarter of the edge, with pseudo-channel 0 at the west, and within a
+quarter the pin placer orders the pins by wire length. Every other pin is on
+the south edge. ``core_clk`` and ``ring_clk`` sit within 2 um of the middle,
+``ring_in_*`` and the scan pins in the west quarter and ``ring_out_*`` in the
+east quarter, so that the ring runs from west to east through the row of
+partitions. Pins use M3 and M5 on one-track spacing.
+
+Partition power grid
+--------------------
+
+The standard-cell rows have M1 and M2 rails of 18 nm. M5 straps of 0.12 um run
+north to south at a 4.32 um pitch, so that each 8.36 um macro is crossed by
+two straps of each supply, which connect to its M4 rails. M6 straps of 0.288 um
+run east to west at a 5.4 um pitch and are the partition's supply pins, which
+the top reaches from M7. Every supply pin of every instance is checked for a
+net after the grid and after placement, and ``check_power_grid`` checks both
+nets. The partition's share of the static drop is 0.5%.
+
+Top floorplan
+-------------
+
+The partitions stand in one row, ``u_part0`` at the west, with their north
+edges 8 um below the top's north edge. The partition origins and pitch are
+multiples of 0.432 um, the least common multiple of the site width and the M3
+and M5 pitches, so that the partitions' pins stay on the top's tracks. With a
+90 um partition this gives a pitch of 101.952 um, channels of 11.952 um
+between the partitions and 11.664 um at both ends. The die is then 826.992 um
+by 328 um (about 5:2), with a south strip of 50 um. The channels carry a soft
+blockage, so that only clock and repair buffers go there.
+
+The north strip holds the pseudo-channel port buffers and the second bus
+stage. The south strip holds the dispatcher, the reduction and slide
+networks, the ring master, the reset synchronizers and the first bus stage.
+No region is drawn there: the command pins at the middle of the south edge
+and the broadcast to all eight partitions draw the dispatcher to the middle,
+and the other units follow the partitions and pins they serve. Global
+placement counts every blockage of the die against each region's own area,
+so a dispatcher region beside the channel blockages was left with a negative
+capacity and the placer diverged (GPL-0305). The ``pc_*`` pins of partition ``p`` and its
+72 bits of ``bus_out`` are on the north edge over that partition, its 72 bits
+of ``bus_in`` on the south edge under it. ``cmd_*`` and ``res_*`` are on the
+south edge within 60 um of the middle, and the ring, clock, reset and scan pins
+on the west edge. North and south pins use M5 and M7, west pins M4 and M6.
+
+Top power grid
+--------------
+
+The strips and channels have the partition's rails and M5 and M6 straps. M7
+straps of 0.544 um run north to south over the whole die at a 10.8 um pitch,
+join the partitions' M6 pins and are the top's supply pins, fed at the
+microbump sites. Over each partition about eight pairs of straps leave more
+than a thousand M7 tracks free for the 72 bus bits. The V6 arrays are drawn at
+a 0.34 um by 0.08 um cut pitch, because pdngen's own arrays break the V6
+spacing rule. The top's share of the static drop is 1.5%.
+
+Clocking plan
+-------------
+
+Each partition builds its own trees from its south-edge clock pins, one for
+``core_clk`` and one for ``ring_clk``. The top builds a ``core_clk`` trunk
+along the south strip, with a branch to each partition's clock pin and one
+branch up a channel near the middle to the north strip. The top's registers
+are balanced against the partitions' insertion delay read from their timing
+views. The register-file clock pins are taken off the macro tree and hung on
+the register tree, because the tree builder otherwise clocks the macros well
+ahead of the flops. Clock gates are the ``ICGx1_ASAP7_75t_R`` cells of
+``pim_clock_gate``, with ``scan_en`` on their test pins. The tree, scan, route
+and final stages follow in the next round.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the placed database and the level's
+settings and prints one ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL`` line for each
+target. It fails if any target is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+   * - utilization
+     - cells, taps and macros over the core between 40% and 58% (partition)
+   * - macro placement
+     - every macro fixed, inside the core and clear of every other macro
+   * - macro pin grid
+     - every signal pin of a macro centred on a track of its layer
+   * - macro keep-outs
+     - no cell within 1.08 um of a macro
+   * - macro orientation
+     - the orientation set for the column, with the pin edge towards the
+       interior
+   * - pin sides
+     - every pin on the edge that the settings give it
+   * - routing layers
+     - the flow's top layer, every pin and every supply wire within the
+       specification's layer limit, supply pins on its supply layer
+   * - supplies
+     - every supply pin on a net, block pins on both supplies
+   * - SLVT share
+     - at most 25% of the logic cells
+   * - pseudo-channel order
+     - every ``pc_*`` pin over its own slice of the north edge, pseudo-channel
+       0 at the west (at the top, over its partition)
+   * - placement groups
+     - the release and request groups exist and hold cells
+
+``make ci-flow`` builds the partition through the ``global_place`` stage,
+runs the check on that database and on the failing case
+``tests/cases/floorplan_wrong_settings.tcl``, which must fail on the routing
+layers and the macro orientation, synthesizes the top and runs the sign-off
+tool's early checks on both levels. ``make check-floorplan`` and
+``make check-floorplan-fault`` run the same two checks on the placed
+database.

@@ -1,0 +1,49 @@
+# libraries
+set vt_flavours {LVT RVT SLVT}
+set vt_tags {L R SL}
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
+set macro_libs [dict create \
+  SS $lib_dir/fakeregfile_64x64.lib TT $lib_dir/fakeregfile_64x64.lib FF $lib_dir/fakeregfile_64x64.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# synthesis
+set top pim_partition
+set black_box_libs [list $lib_dir/fakeregfile_64x64.lib]
+set black_box_rtl {}
+set synthesis_flavour L
+set keep_hierarchy_cost 2000
+set keep_modules {pim_return_port pim_completion_tracker pim_return_buffer pim_bank_arbiter pim_crossbar pim_bank_queue pim_req_port}
+set clock_period 1111
+
+# floorplan
+set die_size {90.0 270.0}
+set core_margin {1.08 1.08 0.54 0.54}
+set utilization_target 0.50
+set utilization_window {0.40 0.58}
+set macro_master fakeregfile_64x64
+set macro_name_pattern {lane[^0-9]*([0-9]+).*bank[^0-9]*([0-9]+)}
+set macro_columns {west {0 1} east {2 3}}
+set macro_orientation {west MY east R0}
+set macro_north_gap 16.0
+set macro_halo 1.08
+set hold_buffer_strip 4.32
+set hold_buffer_density 50
+set region_density 0.45
+set region_names {release request}
+set release_group {u_return_port/* u_completion_tracker/* u_sequencer/*}
+set bank_side_group {*/u_return_buffer/* */u_arbiter/*}
+set request_group {u_req_path/g_channel* u_req_path/u_crossbar/*}
+set pin_layers {M3 M5}
+set pin_sides {north {pc_*} south {*}}
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# placement
+set place_density 0.60
+set routing_layers {M2 M6}
+set top_routing_layer M6
+set slvt_share_limit 0.25

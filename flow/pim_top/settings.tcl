@@ -1,0 +1,46 @@
+# libraries
+set vt_flavours {LVT RVT SLVT}
+set vt_tags {L R SL}
+set partition_views build/pim_partition/views
+set macro_lefs [list $partition_views/pim_partition.lef]
+set macro_libs [dict create SS $partition_views/pim_partition_SS.lib TT $partition_views/pim_partition_TT.lib \
+  FF $partition_views/pim_partition_FF.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# synthesis
+set top pim_top
+set black_box_libs [list $lib_dir/fakeregfile_64x64.lib]
+set black_box_rtl {pim_partition}
+set synthesis_flavour L
+set keep_hierarchy_cost 2000
+set keep_modules {pim_dispatcher pim_reduction_network pim_slide_network pim_ring_master}
+set clock_period 1111
+
+# floorplan
+set die_height 328.0
+set core_margin 1.08
+set utilization_window {0.70 0.80}
+set macro_master pim_partition
+set macro_orientation {west R0 east R0}
+set partition_count 8
+set partition_channel 12.0
+set partition_north_gap 8.0
+set partition_grid 0.432
+set macro_halo 1.08
+set region_names {}
+set pin_layers {M5 M7}
+set pin_sides {north {pc_* bus_out*} south {cmd_* res_* bus_in*} west {ring_* core_* scan_*}}
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_straps {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# placement
+set place_density 0.60
+set routing_layers {M2 M7}
+set top_routing_layer M7
+set slvt_share_limit 0.25

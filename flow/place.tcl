@@ -1,0 +1,71 @@
+source flow/platform.tcl
+open_stage pdn
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour
+
+# global placement
+# SLVT stays out until the setup repair after the clock tree, which may swap failing paths to it
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# port buffers at their pins
+# each port buffer stands at its pin, so that the pin sees one buffer input and the wire behind it is repaired
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$term getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+}
+
+# the detailed placer takes a partial blockage for a full one, so the density limits serve global placement only
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+
+# port and repair buffers belong to no group, and the detailed placer keeps such cells out of every region,
+# so each one that lies inside a region joins that region's group
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "group [$group getName]: $joined buffers joined"
+}
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/place_worst_path.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/place_paths.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint > $build_dir/place_paths_full.txt
+save_stage place

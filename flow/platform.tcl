@@ -1,0 +1,112 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set level $::env(LEVEL)
+set build_dir build/$level
+source flow/$level/settings.tcl
+
+proc cell_liberty_files {corner} {
+  global lib_dir vt_flavours
+  set files {}
+  foreach flavour $vt_flavours {
+    lappend files $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+proc read_platform {{corners {SS FF}}} {
+  global platform_dir vt_tags macro_lefs macro_libs
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+
+  # the kit's corners differ in a few arcs and its tables carry timing groups on outputs, and the register
+  # file has one view that is read for every corner: all three warnings are harmless
+  suppress_message STA 1111
+  suppress_message STA 1140
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [cell_liberty_files $corner] [dict get $macro_libs $corner]] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# a get_* that matches nothing is a warning in OpenSTA: make it an error so no constraint is lost silently
+proc read_constraints {mode} {
+  global level
+  if {[info commands ::sta::sta_warn_only] eq ""} {
+    rename ::sta::sta_warn ::sta::sta_warn_only
+    proc ::sta::sta_warn {id message} {
+      if {[string match "* not found." $message]} {
+        ::sta::sta_error $id $message
+      }
+      ::sta::sta_warn_only $id $message
+    }
+  }
+  read_sdc constraints/$level.$mode.sdc
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$term getName]]} {
+        lappend names [$term getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose
+  set report [utl::redirectStringEnd]
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "check_setup: the constraints leave paths unchecked"
+  }
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$term getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+proc open_stage {stage {mode func}} {
+  global build_dir platform_dir dont_use
+  read_platform
+  read_db $build_dir/$stage.odb
+  set_dont_use $dont_use
+  read_constraints $mode
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb.new
+  file rename -force $build_dir/$stage.odb.new $build_dir/$stage.odb
+}

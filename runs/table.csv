@@ -1,0 +1,13 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),record
+first synthesis,pim_partition,synth,,,,,,11798,partition_first_synthesis.rst
+regions under the interior blockage,pim_partition,global placement (GPL-0301),,,,,,,partition_regions.rst
+two-box release region,pim_partition,detailed placement (DPL-0017),,,,,,,partition_regions.rst
+setup repair at placement,pim_partition,place (stopped in repair_timing),-710,-289770,not run,not run,not run,,partition_setup_repair.rst
+single-box regions,pim_partition,place,-966,-315739,not run,not run,not run,12061,partition_release_placement.rst
+updated RTL,pim_partition,place,-1005,-346022,not run,not run,not run,11234,partition_release_placement.rst
+dispatcher region,pim_top,global placement (GPL-0305),,,,,,,top_dispatcher_region.rst
+restructured RTL (26387ab),pim_partition,detailed placement (DPL-0036),,,,,,,partition_restructured_placement.rst
+restructured RTL (26387ab) regions for global placement only,pim_partition,place,-291,-510528,not run,not run,not run,11730,partition_restructured_placement.rst
+pins by the pin placer,pim_top,place,-103,-1162,not run,not run,not run,200806,top_pin_alignment.rst
+restructured RTL (26387ab) buffers joining regions,pim_partition,place,-291,-510813,not run,not run,not run,11730,partition_restructured_placement.rst
+pins over the partition pins,pim_top,place,-154,-4244,not run,not run,not run,200818,top_pin_alignment.rst

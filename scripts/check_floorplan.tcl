@@ -1,0 +1,286 @@
+source flow/platform.tcl
+if {[info exists ::env(SETTINGS_OVERRIDE)]} {
+  source $::env(SETTINGS_OVERRIDE)
+}
+read_platform SS
+read_db $build_dir/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}].odb
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures 0
+
+proc verdict {item problems} {
+  global failures
+  if {[llength $problems]} {
+    incr failures
+    puts "FLOORPLAN FAIL $item: [llength $problems] problems"
+    foreach problem [lrange $problems 0 9] {
+      puts "  $problem"
+    }
+  } else {
+    puts "FLOORPLAN PASS $item"
+  }
+}
+
+proc corners {box {margin 0}} {
+  list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+    [expr {[$box yMax] + $margin}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend macros $inst
+  } elseif {![[$inst getMaster] isFiller]} {
+    lappend cells $inst
+  }
+}
+
+# utilization
+set area 0.0
+foreach inst [concat $macros $cells] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+}
+set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
+set utilization [expr {$area / $core_area}]
+lassign $utilization_window lowest highest
+set problems {}
+if {$utilization < $lowest || $utilization > $highest} {
+  lappend problems [format "%.1f%% lies outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $lowest}] \
+    [expr {100 * $highest}]]
+}
+puts [format "utilization %.1f%% (%.0f um2 of %.0f um2)" [expr {100 * $utilization}] $area $core_area]
+verdict utilization $problems
+
+# macro legality
+set problems {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend problems "[$macro getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    lappend problems "[$macro getName] leaves the core"
+  }
+  foreach other $macros {
+    if {$other ne $macro && [overlaps [corners $box] [corners [$other getBBox]]]} {
+      lappend problems "[$macro getName] overlaps [$other getName]"
+    }
+  }
+}
+verdict "macro placement" $problems
+
+# macro pins on the routing grid
+set problems {}
+foreach macro $macros {
+  foreach term [$macro getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    set layer [[lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$term getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set tracks [$grid getGridY]
+    } else {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set tracks [$grid getGridX]
+    }
+    if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+      lappend problems "[$macro getName]/[[$term getMTerm] getName] lies off the [$layer getName] tracks"
+    }
+  }
+}
+verdict "macro pin grid" $problems
+
+# macro keep-outs
+set halo [expr {round($macro_halo * $micron)}]
+set problems {}
+foreach macro $macros {
+  set keepout [corners [$macro getBBox] $halo]
+  foreach inst $cells {
+    if {[overlaps $keepout [corners [$inst getBBox]]]} {
+      lappend problems "[$inst getName] lies within $macro_halo um of [$macro getName]"
+    }
+  }
+}
+verdict "macro keep-outs" $problems
+
+# macro orientation: the pin edge faces the middle of the core
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set problems {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set side [expr {([$box xMin] + [$box xMax]) / 2 < $middle ? "west" : "east"}]
+  set expected [dict get $macro_orientation $side]
+  if {[$macro getOrient] ne $expected} {
+    lappend problems "[$macro getName] is [$macro getOrient], the $side column is set to $expected"
+  }
+  if {$level eq "pim_partition"} {
+    set pins_x 0.0
+    set count 0
+    foreach term [$macro getITerms] {
+      if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+      set pins_x [expr {$pins_x + ([[$term getBBox] xMin] + [[$term getBBox] xMax]) / 2.0}]
+      incr count
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {($pins_x / $count - $centre) * ($middle - $centre) <= 0} {
+      lappend problems "[$macro getName] turns its pins away from the interior"
+    }
+  }
+}
+verdict "macro orientation" $problems
+
+# pin sides
+set problems {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set box [$term getBBox]
+  set name [$term getName]
+  if {[$box yMax] == [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } elseif {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } else {
+    lappend problems "$name lies on no edge"
+    continue
+  }
+  set expected ""
+  dict for {edge patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {$expected eq "" && [string match $pattern $name]} {
+        set expected $edge
+      }
+    }
+  }
+  if {$side ne $expected} {
+    lappend problems "$name is on the $side edge, set to $expected"
+  }
+}
+verdict "pin sides" $problems
+
+# pseudo-channel order: channel 0 at the west, each over its own slice of the north edge
+set bus_width {}
+foreach term [$block getBTerms] {
+  if {[regexp {^(pc_\w+)\[(\d+)\]$} [$term getName] -> bus bit]} {
+    dict incr bus_width $bus
+  }
+}
+set channels [expr {$level eq "pim_top" ? 32 : 4}]
+set slice [expr {[$die dx] / double($channels)}]
+set problems {}
+foreach term [$block getBTerms] {
+  if {![regexp {^(pc_\w+)\[(\d+)\]$} [$term getName] -> bus bit]} continue
+  set channel [expr {$bit / ([dict get $bus_width $bus] / $channels)}]
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$level eq "pim_top"} {
+    set owner [[$block findInst u_part[expr {$channel / 4}]] getBBox]
+    set inside [expr {$x >= [$owner xMin] && $x <= [$owner xMax]}]
+  } else {
+    set inside [expr {$x >= [$die xMin] + $channel * $slice && $x <= [$die xMin] + ($channel + 1) * $slice}]
+  }
+  if {!$inside} {
+    lappend problems "[$term getName] of pseudo-channel $channel lies outside its slice"
+  }
+}
+verdict "pseudo-channel order" $problems
+
+# routing layers against the specification's limits
+set limits [read [open signoff/$level.limits.toml]]
+regexp {top_layer = "(M\d+)"} $limits -> limit_layer
+regexp {top_supply_layer = "(M\d+)"} $limits -> limit_supply_layer
+set tech [[ord::get_db] getTech]
+set limit_level [[$tech findLayer $limit_layer] getRoutingLevel]
+set problems {}
+if {[lindex $routing_layers end] ne $limit_layer} {
+  lappend problems "the flow routes up to [lindex $routing_layers end], the limit is $limit_layer"
+}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] > $limit_level} {
+        lappend problems "[$term getName] has a pin on [$layer getName]"
+      }
+      if {[$term getSigType] in {POWER GROUND} && [$layer getName] ne $limit_supply_layer} {
+        lappend problems "supply pin [$term getName] on [$layer getName], expected $limit_supply_layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getRoutingLevel] > $limit_level} {
+        lappend problems "[$net getName] has supply wires on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+verdict "routing layers" $problems
+
+# supplies
+set problems {}
+foreach inst [concat $macros $cells] {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      lappend problems "[$inst getName]/[[$term getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  if {$supply eq "NULL" || ![llength [$supply getBTerms]]} {
+    lappend problems "$net has no block pin"
+  }
+}
+verdict supplies $problems
+
+# threshold voltage mix
+set logic 0
+set slvt 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr logic
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$logic ? double($slvt) / $logic : 1.0}]
+puts [format "SLVT %d of %d cells (%.1f%%)" $slvt $logic [expr {100 * $share}]]
+verdict "SLVT share" [expr {$share > $slvt_share_limit ? [list "above [expr {100 * $slvt_share_limit}]%"] : {}}]
+
+# placement groups
+set problems {}
+foreach name $region_names {
+  set group [$block findGroup $name]
+  if {$group eq "NULL"} {
+    lappend problems "group $name is missing"
+  } elseif {![llength [$group getInsts]]} {
+    lappend problems "group $name is empty"
+  }
+}
+verdict "placement groups" $problems
+
+if {$failures} {
+  error "check_floorplan: $failures checks failed"
+}
+puts "FLOORPLAN PASS all"

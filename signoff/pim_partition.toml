@@ -1,0 +1,56 @@
+include = "signoff/pim_partition.limits.toml"
+design = "designs/pim_partition.json"
+
+[files]
+synth = "build/pim_partition/synth.v"
+odb = "build/pim_partition/final.odb"
+gds = "build/pim_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pim_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pim_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["model/fakeregfile_64x64.sv"]
+
+# port budgets at the partition's pins, derived from the top's in the flow document
+[[timing.port]]
+name = "pc_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["issue_*", "done_*", "red_*", "slide_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
