@@ -103,8 +103,9 @@ cells and 8,181 flops before the port buffers.
 Threshold voltages
 ------------------
 
-Synthesis maps every cell to LVT, including flops, clock gates and ties. RVT
-stays available to the resizer. SLVT is marked do-not-use for placement and
+Synthesis maps every cell to LVT, flops and ties included. The clock gates
+stay the RVT ``ICGx1_ASAP7_75t_R`` that the RTL instantiates. RVT stays
+available to the resizer. SLVT is marked do-not-use for placement and
 electrical repair. It is released for the setup repair after the clock tree,
 which swaps cells on failing paths to it. The share of SLVT cells is
 checked against the specification's 25% at each level by
@@ -159,12 +160,13 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 A pseudo-channel pin of the partition lies 8 um below the top's north edge,
-under its own top pin, so a ``pc_*`` path at the top adds one port buffer and
-about 10 um of M5 to the partition's path. The buffer takes about 20 ps at SS
-and the wire about 5 ps. The top's registers are balanced against the
-partition's clock insertion read from its views, and a further 10 ps covers
+straight under its own top pin, so a ``pc_*`` path at the top adds one port
+buffer and 8 um of wire to the partition's path. The buffer takes about 25 ps
+at SS and the wire about 5 ps. The top's registers are balanced against the
+partition's clock insertion read from its views, and a further 5 ps covers
 the residual offset between the two levels' mean arrivals. The partition's
-budget is therefore 445 + 20 + 5 + 10 = 480 ps.
+budget is therefore 445 + 25 + 5 + 5 = 480 ps. The placed top measures
+477.1 ps at the partition pin of ``pc_req_ready``.
 
 The south ports (``issue_*``, ``done_*``, ``red_*``, ``slide_*`` and the core
 reset) run between a register in the top's south strip and a register within
@@ -205,7 +207,11 @@ Exceptions
 ``set_max_delay 1111 -ignore_clock_latency`` in both directions and has its
 hold check removed by ``set_false_path -hold``. No clock groups and no full
 false paths are used. At the top, both reset ports are bounded the same way,
-since their assertion is asynchronous. Every flow session reads the SDC with
+since their assertion is asynchronous. The top also holds the partition pins
+that the partition ties off, which its timing views cannot show, by case
+analysis: bits 1:0 of every ``pc_req_addr`` carry the pseudo-channel number,
+and the partitions' ``scan_out`` pins are tied low until the chains are
+stitched. The scan stage must drop the second of these. Every flow session reads the SDC with
 an unmatched ``get_*`` turned into an error, and the floorplan stage stops if
 ``check_setup`` reports anything.
 

@@ -11,3 +11,5 @@ restructured RTL (26387ab) regions for global placement only,pim_partition,place
 pins by the pin placer,pim_top,place,-103,-1162,not run,not run,not run,200806,top_pin_alignment.rst
 restructured RTL (26387ab) buffers joining regions,pim_partition,place,-291,-510813,not run,not run,not run,11730,partition_restructured_placement.rst
 pins over the partition pins,pim_top,place,-154,-4244,not run,not run,not run,200818,top_pin_alignment.rst
+port buffers at their pins,pim_partition,place,-286,-268918,not run,not run,not run,11683,port_buffers_at_pins.rst
+port buffers at their pins,pim_top,place,-164,-5226,not run,not run,not run,200822,port_buffers_at_pins.rst

@@ -57,8 +57,8 @@ figures from the runs in runs/table.csv.
 | placed cells in all | about 240,000 | about 590,000 by the two counts above | estimate corrected |
 | partition outline | 1:3, 50% | 90 x 270 um, 47.7% after synthesis, 49% placed | met |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -291 ps before setup repair (runs/partition_restructured_placement.rst) | open |
-| placed setup at SS, top | worst slack no worse than about -55 ps | -103 ps (runs/top_pin_alignment.rst, partition views of an earlier RTL) | open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -286 ps before setup repair (runs/port_buffers_at_pins.rst, RTL of 26387ab) | open |
+| placed setup at SS, top | worst slack no worse than about -55 ps | -164 ps, all at the partitions' pc_req_ready pins; -79 ps in the top's own logic (runs/port_buffers_at_pins.rst) | open |
 | SLVT share | at most 25% of cells | 0% at placement (SLVT is released only after the clock tree) | met so far |
 | mutants, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (RTL of 26387ab, bench of fee03ba) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (RTL of 26387ab, bench of fee03ba) | met |
