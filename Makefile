@@ -15,14 +15,15 @@ SIGNOFF := signoff run -j $(THREADS)
 CORNERS := SS TT FF
 
 COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl
+CLOSURE := $(COMMON) flow/$(LEVEL)/closure.tcl
 PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib)
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place views model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place global-place cts grt route gds views model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
   partition-views clean FORCE
 
-all: place
+all: gds
 
 # checksums of stage inputs
 # a stage reruns when an input's content changes, so a touched file alone restarts nothing
@@ -41,13 +42,25 @@ $(BUILD)/floorplan.inputs: flow/$(LEVEL)/floorplan.tcl constraints/$(LEVEL).func
 $(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
 	$(call record_inputs)
 
-$(BUILD)/place.inputs: flow/place.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+$(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+	$(call record_inputs)
+
+$(BUILD)/cts.inputs: flow/cts.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
+	$(call record_inputs)
+
+$(BUILD)/grt.inputs: flow/grt.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
+	$(call record_inputs)
+
+$(BUILD)/route.inputs: flow/route.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
+	$(call record_inputs)
+
+$(BUILD)/gds.inputs: scripts/write_gds.sh $(if $(filter pim_top,$(LEVEL)),build/pim_partition/final.gds) FORCE
 	$(call record_inputs)
 
 $(BUILD)/global_place.inputs: flow/global_place.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
 	$(call record_inputs)
 
-$(BUILD)/views.inputs: flow/views.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+$(BUILD)/views.inputs: flow/views.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
 	$(call record_inputs)
 
 FORCE:
@@ -70,7 +83,19 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs $(BUILD)/pdn.odb
 $(BUILD)/global_place.odb: $(BUILD)/global_place.inputs $(BUILD)/pdn.odb
 	$(OPENROAD) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
 
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.inputs $(BUILD)/place.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+
+$(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
+	$(OPENROAD) flow/grt.tcl > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
+
+$(BUILD)/final.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
+	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs $(BUILD)/final.odb
+	scripts/write_gds.sh $(LEVEL)
+
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.inputs $(BUILD)/final.odb
 	for corner in $(CORNERS); do \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	done
@@ -80,12 +105,19 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 global-place: $(BUILD)/global_place.odb
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
 ifeq ($(LEVEL),pim_top)
 $(PARTITION_VIEWS): partition-views
 partition-views:
 	$(MAKE) views LEVEL=pim_partition
+build/pim_partition/final.gds: partition-gds
+partition-gds:
+	$(MAKE) gds LEVEL=pim_partition
 endif
 
 # checks

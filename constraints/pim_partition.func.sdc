@@ -5,7 +5,10 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # functional mode keeps every scan flop on its data input
-set_case_analysis 0 [get_ports scan_en]
+# the layout flow leaves the enable free, so that its hold repair also sees the shift paths
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -5,14 +5,15 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # functional mode keeps every scan flop on its data input
-set_case_analysis 0 [get_ports scan_en]
+# the layout flow leaves the enable free, so that its hold repair also sees the shift paths
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # bits 1:0 of every request address carry the pseudo-channel number, which each partition ties off inside
 set_case_analysis 0 [get_pins {u_part*/pc_req_addr[0] u_part*/pc_req_addr[1] u_part*/pc_req_addr[29] u_part*/pc_req_addr[56]}]
 # the tied-off address bits that are 1
 set_case_analysis 1 [get_pins {u_part*/pc_req_addr[28] u_part*/pc_req_addr[57] u_part*/pc_req_addr[84] u_part*/pc_req_addr[85]}]
-# the partitions' scan outputs are tied low until their chains are stitched
-set_case_analysis 0 [get_pins {u_part*/scan_out[*]}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

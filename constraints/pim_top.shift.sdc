@@ -11,8 +11,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_pins {u_part*/pc_req_addr[0] u_part*/pc_req_addr[1] u_part*/pc_req_addr[29] u_part*/pc_req_addr[56]}]
 # the tied-off address bits that are 1
 set_case_analysis 1 [get_pins {u_part*/pc_req_addr[28] u_part*/pc_req_addr[57] u_part*/pc_req_addr[84] u_part*/pc_req_addr[85]}]
-# the partitions' scan outputs are tied low until their chains are stitched
-set_case_analysis 0 [get_pins {u_part*/scan_out[*]}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -38,20 +38,39 @@ the list differs, so touching a file restarts nothing.
    * - ``place``
      - ``flow/place.tcl``
      - ``place.odb``
-     - port buffers, timing-driven global placement, electrical repair,
-       detailed placement, setup report at SS
+     - scan flops, port buffers, timing-driven global placement, scan
+       chains, electrical repair, detailed placement, setup report at SS
    * - ``global_place``
      - ``flow/global_place.tcl``
      - ``global_place.odb``
      - port buffers, global placement without timing, detailed placement,
        supply and constraint checks (the quick run of every landing)
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts_tree.odb``, ``cts.odb``
+     - clock trees, budgets against the built tree, setup and hold repair
+   * - ``grt``
+     - ``flow/grt.tcl``
+     - ``grt.odb``
+     - global routing without overflow, repair on the routed estimate
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``final.odb``
+     - detailed routing, antenna check, filler, final netlist and DEF
+   * - ``gds``
+     - ``scripts/write_gds.sh``
+     - ``final.gds``
+     - stream-out with the kit's cell layouts (and the partition's at the top)
    * - ``views``
      - ``flow/views.tcl``
      - ``views/``
-     - abstract LEF and one Liberty view per corner (partition only)
+     - abstract LEF and one Liberty view per corner from the extracted final
+       database, each corner in a session of its own (partition only)
 
-Settings are kept per level in ``flow/<level>/settings.tcl``, grouped by the
-stage that reads them. ``make place LEVEL=pim_top`` first builds the
+Settings are kept per level in ``flow/<level>/settings.tcl`` for the stages
+up to placement and in ``flow/<level>/closure.tcl`` for the clock tree and
+routing, grouped by the stage that reads them, so that a change to the tree or
+the router's settings does not restart synthesis. ``make place LEVEL=pim_top`` first builds the
 partition's views if they are out of date. ``THREADS`` (8 by default) fixes the
 thread count of every OpenROAD session, so that runs repeat. Two runs side by
 side take ``THREADS=4`` each. ``QUEUE_DEPTH`` overrides the partition parameter
@@ -354,8 +373,24 @@ are balanced against the partitions' insertion delay read from their timing
 views. The register-file clock pins are taken off the macro tree and hung on
 the register tree, because the tree builder otherwise clocks the macros well
 ahead of the flops. Clock gates are the ``ICGx1_ASAP7_75t_R`` cells of
-``pim_clock_gate``, with ``scan_en`` on their test pins. The tree, scan, route
-and final stages follow in the next round.
+``pim_clock_gate``, with ``scan_en`` on their test pins.
+
+The tree is routed on M5, so the flow estimates clock wires with that layer's
+resistance rather than the platform's default. After the tree is built, the
+constraints are read again so that the port budgets count from the mean clock
+arrival at the registers.
+
+Timing repair
+-------------
+
+Setup repair runs after the tree and again on the global route. With the
+buffering moves enabled it made no progress in over ten minutes on the
+partition, so it sizes cells, swaps pins and swaps thresholds, for a bounded
+number of steps set in ``closure.tcl``. SLVT cells are withheld until then and
+may enter only on failing paths. Hold repair follows with a 20 ps margin.
+The flow's constraints leave ``scan_en`` free, where the functional mode of
+sign-off holds it at 0, so that hold repair also covers the shift paths
+between neighbouring scan flops.
 
 Checks
 ------

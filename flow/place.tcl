@@ -1,6 +1,10 @@
 source flow/platform.tcl
+source scripts/scan.tcl
 open_stage pdn
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+
+# scan flops in place of the plain ones, so that global placement sees their size
+scan_swap
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour
@@ -25,6 +29,10 @@ foreach term [$block getBTerms] {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
 }
+
+# scan chains stitched by location
+# after the port buffers have moved, since a scan input's net has a load once stitched and its first flop would follow it
+scan_stitch
 
 # the detailed placer takes a partial blockage for a full one, so the density limits serve global placement only
 foreach blockage [$block getBlockages] {

@@ -3,6 +3,7 @@ set lib_dir $platform_dir/lib/NLDM
 set level $::env(LEVEL)
 set build_dir build/$level
 source flow/$level/settings.tcl
+source flow/$level/closure.tcl
 
 proc cell_liberty_files {corner} {
   global lib_dir vt_flavours
@@ -52,6 +53,7 @@ proc read_constraints {mode} {
       ::sta::sta_warn_only $id $message
     }
   }
+  set ::scan_enable_free 1
   read_sdc constraints/$level.$mode.sdc
 }
 
@@ -100,6 +102,11 @@ proc open_stage {stage {mode func}} {
   global build_dir platform_dir dont_use
   read_platform
   read_db $build_dir/$stage.odb
+
+  # from the clock tree on, port budgets count from the mean clock arrival at the registers
+  if {$stage ni {floorplan pdn place global_place}} {
+    set ::clock_tree_built 1
+  }
   set_dont_use $dont_use
   read_constraints $mode
   source $platform_dir/setRC.tcl

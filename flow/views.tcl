@@ -4,11 +4,18 @@ source flow/platform.tcl
 set corner $::env(CORNER)
 set ::timing_views 1
 read_platform $corner
-read_db $build_dir/place.odb
+# the top may start from views of the clock-tree stage, before the partition is routed
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
 set_dont_use $dont_use
 read_constraints func
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # the model must not carry the source latency of the clock ports
 set_clock_latency -source 0 [all_clocks]

@@ -6,6 +6,12 @@ synth = "build/pim_partition/synth.v"
 odb = "build/pim_partition/final.odb"
 gds = "build/pim_partition/final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and their chains are stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pim_partition.func.sdc"]

@@ -1,10 +1,16 @@
-include = "signoff/pim_top.limits.toml"
+include = ["signoff/pim_top.limits.toml", "signoff/pim_top.power.toml"]
 design = "designs/pim_top.json"
 
 [files]
 synth = "build/pim_top/synth.v"
 odb = "build/pim_top/final.odb"
 gds = "build/pim_top/final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and their chains are stitched by location after global placement"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,135 @@
+source flow/platform.tcl
+open_stage place
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set block [ord::get_db_block]
+
+# the placement regions steered global placement only, and new clock and repair buffers join no group,
+# which the detailed placer would keep out of every region
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# the platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 with about 19
+set_wire_rc -clock -layer M5
+
+# the ungated clock net at the top of a tree branch, above every buffer
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set net [$pin getNet]
+      }
+    }
+  }
+}
+
+# the tree builder gives macro clock pins a tree of their own, clocked well ahead of the registers,
+# so they leave the clock net here and join the nearest register leaf once the tree stands
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tree_leaf_macros} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [[$term getMTerm] getName] ni $macro_clock_pin_names} continue
+    lappend macro_clock_pins [list $term [tree_root $net]]
+    $term disconnect
+  }
+}
+puts "macro clock pins held out of the tree: [llength $macro_clock_pins]"
+
+# clock tree
+clock_tree_synthesis {*}$cts_arguments
+set_propagated_clock [all_clocks]
+
+# macro clock pins onto the register leaves of their own, ungated clock
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } elseif {[[$pin getMTerm] getName] eq "CLK" && [string match "*DFF*" [[[$pin getInst] getMaster] getName]]} {
+      incr sinks
+    } elseif {[[$pin getMTerm] getName] eq "CLK" && [string match "SDF*" [[[$pin getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$driver eq "" || $sinks == 0 || ![string match "clkbuf*" [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found x y
+  lappend leaves [list $net $x $y [tree_root $net]]
+}
+puts "register leaves: [llength $leaves]"
+foreach entry $macro_clock_pins {
+  lassign $entry term root
+  lassign [$term getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y leaf_root
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf for [[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  $term connect $best
+  puts "[[$term getInst] getName]/[[$term getMTerm] getName] joins [$best getName]"
+}
+
+# port budgets now count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/cts_tree_paths.txt
+report_checks -path_delay max -format full_clock_expanded > $build_dir/cts_tree_worst_path.txt
+
+# legalization of the tree
+detailed_placement
+save_stage cts_tree
+
+# setup and hold repair
+# SLVT joins here, for the failing paths only
+set_dont_use $dont_use
+estimate_parasitics -placement
+repair_timing -setup {*}$setup_repair_arguments
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/cts_worst_path.txt
+report_checks -path_delay min -format full_clock_expanded > $build_dir/cts_worst_hold_path.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/cts_paths.txt
+save_stage cts

@@ -1,0 +1,42 @@
+source flow/platform.tcl
+open_stage cts
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_wire_rc -clock -layer M5
+
+# global routing
+# a route with overflow stops the stage, so detailed routing starts only from a clean one
+set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# electrical and timing repair on the routed estimate
+set_dont_use $dont_use
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup {*}$route_setup_repair_arguments
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/grt_worst_path.txt
+report_checks -path_delay min -format full_clock_expanded > $build_dir/grt_worst_hold_path.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/grt_paths.txt
+write_guides $build_dir/grt.guide
+save_stage grt

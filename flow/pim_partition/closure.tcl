@@ -1,0 +1,14 @@
+# clock tree
+set cts_arguments {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -sink_clustering_enable -repair_clock_nets}
+set tree_leaf_macros {fakeregfile_64x64}
+set macro_clock_pin_names {rclk wclk}
+# with buffering moves the setup repair made no progress in over ten minutes at this size, and each step takes
+# about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
+set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
+set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
+set hold_margin 20
+
+# routing
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,27 @@
+source flow/platform.tcl
+open_stage grt
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_wire_rc -clock -layer M5
+read_guides $build_dir/grt.guide
+
+# detailed routing
+detailed_route -bottom_routing_layer [lindex $routing_layers 0] -top_routing_layer [lindex $routing_layers 1] \
+  -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# the kit has no antenna rules, so the check runs only to record that nothing is found
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# filler
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+report_design_area
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
