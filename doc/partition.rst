@@ -420,9 +420,9 @@ Storage
 
    * - unit
      - flops
-   * - lanes (4 x 1,161: operand queues, writeback queue, return buffer, last
+   * - lanes (4 x 1,172: operand queues, writeback queue, return buffer, last
        return, accumulator, execute controls)
-     - 4,644
+     - 4,688
    * - element queue with scale and base
      - 1,960
    * - sequencer with issue and execute queues, write tracker
@@ -436,7 +436,7 @@ Storage
    * - slide port
      - 230
    * - partition core
-     - about 8,810
+     - about 8,850
 
 Queue entries and buffers that load under an enable are clocked through
 ``pim_clock_gate``, one gate per entry and lane.
@@ -456,6 +456,23 @@ Static timing of that netlist at SS, with ideal clocks and no wires, leaves
 macros at 730 ps, 298 ps ahead of the macro's setup, and the macro output
 reaches the operand queues with 645 ps to spare. These figures are estimates
 before placement.
+
+After placement the read grant is the longest loop. The writeback room, the
+element queue's room and the return priority of every lane decide the credit,
+and the credit drives the issue queue's pop, the slot table and ``ren_in`` of
+the eight macros in the same cycle. The lanes therefore start this loop at
+flops. The return buffer keeps the bank of its oldest entry in a register, and
+the writeback queue the banks of its two oldest, all loaded from the next
+state. Each lane reports whether its writeback queue fits for each of the eight
+counts of pending writes, and the sequencer selects the bit of its own count.
+The element queue reports its room and its pop apart, so the late pop only
+selects between two compares. The write tracker and the slot table check both
+candidate heads and let the pop select at their flops.
+
+The operand queues register their availability and their take select for each
+outcome of the late take and advance, so the execute stage's fire and the
+operand selects of the ALUs start at flops in the lanes. The accumulator takes
+its first-element select from the lane's own element count.
 
 Verification
 ------------

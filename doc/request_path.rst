@@ -240,35 +240,43 @@ Timing
 
 ``pc_req_ready`` arrives 445 ps into the 1.111 ns cycle, so every register
 that it affects is loaded through a final two-way select whose inputs are
-computed from registers ahead of it. The output registers of a port select
-between the next request and the held state, which is the port's own request
-while it presents one and the next request otherwise.
+computed from registers ahead of it, or through a clock gate enable. The
+request fields of a port load the next request through a gate enabled while the
+ready is high or the port presents nothing, so the ready reaches one enable
+rather than a select on every bit.
 
-For the lane rule, each pick has one pass term per port, given for both values
-of that port's ready. The term of the pick's own port also holds the port's
-advance. The pick leaves its queue when all four selected terms pass. The pick,
-valid bits, free-entry flag and bypass count of the bank queue then select
-between the values for a pick that leaves and a pick that stays. The open-row
-valid bits, the scoreboard clock gates and the hit bits likewise select between
-an accepted and a held request, with the DRAM bank of the presented request
-decoded from the port's registers.
+For the lane rule, each pick has one pass term for every other port, given for
+both values of that port's ready and computed from registers. The bank queue
+selects these terms with the readies, adds its own port's advance and loads a
+single taken flag. Its pick, valid bits, empty flag and bypass count are kept
+twice, as the values for a pick that leaves and for a pick that stays, and the
+taken flag selects between the two copies after the edge. The readies thus
+drive only the selects in the channel logic, which placement keeps in the
+request region. The open-row valid bits, the
+scoreboard clock gates and the hit bits select between an accepted and a held
+request, with the DRAM bank of the presented request decoded from the port's
+registers.
 
 The free-entry flag of a bank queue is a register, loaded with the room left
 after the edge, so the crossbar grant starts at flops. The other long paths are
 the pick itself (hit mask, oldest entry, select) and the crossbar (lane head,
 crossing rule, grant, entry write and the pick of an arriving element in an
-empty queue).
+empty queue). ``idle`` is a register, because it travels far to the sequencer
+and the ring node. An element in a lane or a bank queue cannot leave the path
+within one cycle, since a pick that leaves is held by its port. The register
+is therefore loaded high when no element is pushed, the lanes and bank queues
+are empty and every port with a request sees its ready.
 
-After placement at the slow corner with ``QUEUE_DEPTH`` 4, every register path
-of the request path meets the cycle, and the worst path after ``pc_req_ready``
-misses it by 108 ps. About 300 ps of that path is the buffer tree of the ready
-input, and synthesis moves the select of the hit bits ahead of the row compare.
+Most of the delay after ``pc_req_ready`` is the route from the pins across the
+release region to the request region and the buffer tree of each ready.
 
 Storage
 -------
 
 All queue and scoreboard storage is loaded through one ``pim_clock_gate`` per
 entry (per DRAM bank for the scoreboard), with ``scan_en`` on its test input.
+The request fields of each port load through one more gate, enabled while the
+port's ready is high or the port presents nothing.
 
 .. list-table::
    :header-rows: 1
@@ -277,18 +285,18 @@ entry (per DRAM bank for the scoreboard), with ``scan_en`` on its test input.
      - flops
      - clock gates
    * - 4
-     - 5,188
-     - 100
+     - 5,253
+     - 104
    * - 8
-     - 7,052
-     - 116
+     - 7,149
+     - 120
    * - 12
-     - 8,980
-     - 132
+     - 9,109
+     - 136
 
-The flop count is 2,128 + 4 x (111 x ``QUEUE_DEPTH`` + ``QUEUE_DEPTH`` x
-(``QUEUE_DEPTH`` - 1) / 2 + 315). The fixed part holds the address queues
-(1,600), the output registers (432) and the crossbar state. The 315 flops of
+The flop count is 2,129 + 4 x (113 x ``QUEUE_DEPTH`` + ``QUEUE_DEPTH`` x
+(``QUEUE_DEPTH`` - 1) / 2 + 323). The fixed part holds the address queues
+(1,600), the output registers (432) and the crossbar state. The 323 flops of
 each bank queue that do not depend on the depth are mostly its scoreboard
 (288).
 

@@ -215,7 +215,10 @@ The pop is registered and never issued in two consecutive cycles, so it always
 sees up-to-date queue counts. A reduction needs at least four cycles in a
 partition, so this costs no throughput. The popped heads are registered before
 the first ALU stage so that the queue read and the operation decode stay off
-the adder path.
+the adder path. Each level 1 ALU has its own operand clock gate and its own copy
+of the operation, and each level 2 ALU its own copy of that, so the operation
+decode sits next to the adder it controls. The separate gated clocks keep
+synthesis from merging the copies.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,7 @@ module pim_address_generator #(
   input  logic [3:0][63:0] push_index,
   input  logic [3:0][63:0] push_data,
   output logic [2:0]       room,
+  output logic             leaving,
   output logic             empty,
   output logic             elem_valid,
   input  logic             elem_ready,
@@ -80,8 +81,9 @@ module pim_address_generator #(
       count <= count + 3'(push) - 3'(pop);
     end
 
-  assign empty = count == 3'd0;
-  assign room  = 3'(DEPTH) - count + 3'(pop);
+  assign empty   = count == 3'd0;
+  assign room    = 3'(DEPTH) - count;
+  assign leaving = pop;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

@@ -4,6 +4,7 @@ module pim_bank_queue #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        drain,
   input  logic        row_hit_enable,
   input  logic        push,
   input  logic        push_write,
@@ -15,7 +16,10 @@ module pim_bank_queue #(
   input  logic        request_valid,
   input  logic        request_ready,
   input  logic [27:7] request_addr,
-  input  logic        pick_taken,
+  input  logic [3:0]  port_ready,
+  input  logic [3:0]  lane_pass_if_ready,
+  input  logic [3:0]  lane_pass_if_held,
+  output logic        present,
   output logic        pick_valid,
   output logic        pick_write,
   output logic [27:2] pick_addr,
@@ -29,6 +33,10 @@ module pim_bank_queue #(
   typedef logic [QUEUE_DEPTH-1:0] entry_set_t;
 
   entry_set_t valid;
+  entry_set_t taken_valid;
+  entry_set_t held_valid;
+  logic       taken_empty;
+  logic       held_empty;
   entry_set_t first_free;
   entry_set_t allocate;
   entry_set_t free_taken;
@@ -66,6 +74,16 @@ module pim_bank_queue #(
   logic              pending_hit_if_ready;
 
   logic [3:0] bypass_count;
+  logic       taken;
+  logic [3:0] lane_pass;
+  logic       lane_clear;
+  logic       pick_taken;
+  entry_set_t taken_pick;
+  entry_set_t held_pick;
+  logic       taken_pick_valid;
+  logic       held_pick_valid;
+  logic [3:0] taken_count;
+  logic [3:0] held_count;
   logic       starved;
   logic       take_hit;
   logic       passed;
@@ -87,7 +105,6 @@ module pim_bank_queue #(
   // allocation
   assign first_free = ~valid & (valid + 1'b1);
   assign allocate   = first_free & {QUEUE_DEPTH{push}};
-  assign empty      = !(|valid);
 
   // valid and room after the pick leaves or stays
   // push_room comes from a register so that the crossbar grant starts at a flop
@@ -100,12 +117,21 @@ module pim_bank_queue #(
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      valid <= '0;
-      room  <= 1'b1;
+      taken_valid <= '0;
+      held_valid  <= '0;
+      taken_empty <= 1'b1;
+      held_empty  <= 1'b1;
+      room        <= 1'b1;
     end else begin
-      valid <= pick_taken ? valid_if_taken : valid_if_held;
-      room  <= pick_taken ? room_if_taken : room_if_held;
+      taken_valid <= valid_if_taken;
+      held_valid  <= valid_if_held;
+      taken_empty <= !(|valid_if_taken);
+      held_empty  <= !(|valid_if_held);
+      room        <= pick_taken ? room_if_taken : room_if_held;
     end
+
+  assign valid = taken ? taken_valid : held_valid;
+  assign empty = taken ? taken_empty : held_empty;
 
   // entries
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
@@ -236,14 +262,41 @@ module pim_bank_queue #(
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      pick         <= '0;
-      pick_valid   <= 1'b0;
-      bypass_count <= '0;
+      taken_pick       <= '0;
+      held_pick        <= '0;
+      taken_pick_valid <= 1'b0;
+      held_pick_valid  <= 1'b0;
+      taken_count      <= '0;
+      held_count       <= '0;
     end else begin
-      pick         <= pick_taken ? next_pick : pick_if_held;
-      pick_valid   <= pick_taken ? next_pick_valid : pick_valid_if_held;
-      bypass_count <= pick_taken ? next_count : count_if_held;
+      taken_pick       <= next_pick;
+      held_pick        <= pick_if_held;
+      taken_pick_valid <= next_pick_valid;
+      held_pick_valid  <= pick_valid_if_held;
+      taken_count      <= next_count;
+      held_count       <= count_if_held;
     end
+
+  assign pick         = taken ? taken_pick : held_pick;
+  assign pick_valid   = taken ? taken_pick_valid : held_pick_valid;
+  assign bypass_count = taken ? taken_count : held_count;
+
+  // lane rule and ready selects
+  // the port readies arrive late, so they only pick one of two precomputed terms per port and set the taken flop.
+  // the queue state is kept for both outcomes and selected by that flop in the next cycle.
+  always_comb
+    for (int q = 0; q < 4; q++)
+      lane_pass[q] = port_ready[q] ? lane_pass_if_ready[q] : lane_pass_if_held[q];
+
+  assign lane_clear = &lane_pass;
+  assign present    = pick_valid && !drain && lane_clear;
+  assign pick_taken = present && (request_ready || !request_valid);
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      taken <= 1'b0;
+    else
+      taken <= pick_taken;
 
   always_comb begin
     pick_write = 1'b0;

@@ -170,7 +170,8 @@ module pim_completion_tracker (
       free_one_hot     <= 16'd1;
     end else begin
       source_match     <= pending_left & (head_advance ? advance_source : stay_source);
-      destination_hold <= |(live_left & (head_advance ? advance_destination_match : stay_destination_match));
+      destination_hold <= head_advance ? |(live_left & advance_destination_match)
+                                       : |(live_left & stay_destination_match);
       slot_available   <= |free_next;
       free_slot        <= free_slot_next;
       free_one_hot     <= free_one_hot_next;

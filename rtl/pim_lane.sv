@@ -25,14 +25,12 @@ module pim_lane #(
   input  logic [1:0]      next_alu_b_select,
   input  logic [63:0]     next_scalar,
   input  logic            reduce_fire,
-  input  logic            reduce_first,
   output logic [63:0]     alu_result,
   input  logic            writeback_push,
   input  logic            writeback_bank,
   input  logic [5:0]      writeback_word,
   input  logic [1:0]      writeback_entry,
-  input  logic [2:0]      pending_writes,
-  output logic            writeback_fits,
+  output logic [7:0]      writeback_fits,
   output logic [1:0]      written_valid,
   output logic [1:0][1:0] written_entry,
   input  logic            return_push,
@@ -88,9 +86,9 @@ module pim_lane #(
   logic [2:0]       room_none;
   logic [2:0]       room_one;
   logic [2:0]       room_two;
-  logic             fits_none;
-  logic             fits_one;
-  logic             fits_two;
+  logic [7:0]       fits_none;
+  logic [7:0]       fits_one;
+  logic [7:0]       fits_two;
 
   logic             buffer_head_valid;
   logic [4:0]       buffer_head_reg;
@@ -157,6 +155,7 @@ module pim_lane #(
     .write_elem(a_from[1] ? data_elem[1] : data_elem[0]),
     .write_data(a_from[1] ? forward_data[1] : forward_data[0]),
     .take      (take_a),
+    .advance   (elem_advance),
     .take_elem (execute_elem),
     .available (operand_a_available),
     .take_data (operand_a));
@@ -169,6 +168,7 @@ module pim_lane #(
     .write_elem(b_from[1] ? data_elem[1] : data_elem[0]),
     .write_data(b_from[1] ? forward_data[1] : forward_data[0]),
     .take      (take_b),
+    .advance   (elem_advance),
     .take_elem (execute_elem),
     .available (operand_b_available),
     .take_data (operand_b));
@@ -227,7 +227,7 @@ module pim_lane #(
     .gated_clk(accumulator_clk));
 
   always_ff @(posedge accumulator_clk)
-    accumulator <= reduce_first ? operand_a : alu_result;
+    accumulator <= execute_elem == 2'd0 ? operand_a : alu_result;
 
   // writeback queue
   pim_writeback_queue #(
@@ -268,6 +268,7 @@ module pim_lane #(
     .pop        (return_written),
     .count      (return_count),
     .head_valid (buffer_head_valid),
+    .head_bank  (return_bank),
     .head_reg   (buffer_head_reg),
     .head_elem  (buffer_head_elem),
     .head_slot  (return_written_slot),
@@ -277,14 +278,12 @@ module pim_lane #(
     .entry_elem (buffer_elem),
     .entry_data (buffer_data));
 
-  assign return_bank = buffer_head_elem[0] ^ buffer_head_reg[0];
-
   // return priority threshold
   // the ECO lowers this comparison to three, so it stays a single compare on the occupancy register.
   assign return_priority = return_count >= 3'd4;
 
   // write candidates per bank
-  assign head_write = head_valid && !(return_priority && buffer_head_valid && return_bank == head_bank);
+  assign head_write = head_valid && !(return_priority && return_bank == head_bank);
 
   for (genvar b = 0; b < 2; b++) begin : g_candidate
     assign bank_return_valid[b]    = buffer_head_valid && return_bank == 1'(b);
@@ -314,19 +313,26 @@ module pim_lane #(
       .write_data     (write_data[b]));
   end
 
-  assign pop_second     = |(writeback_grant & bank_second);
+  // the second write is decoded here rather than from the arbiter's grant, so the writeback room does not
+  // wait for the arbiter module.
+  assign pop_second     = |(bank_second & ~(bank_return_valid & {2{return_priority}}));
   assign return_written = |return_grant;
   assign slide_written  = |slide_grant;
 
   // writeback room
   // the room counts this cycle's writes, so it is compared for none, one and two writes from the registers
-  // and the arbiter grants only select the result.
+  // and the arbiter grants only select the result. Bit p of the result holds for p writes pending, and the
+  // sequencer picks the bit of its own count, so the count does not travel to the lanes and back.
   assign room_none = 3'(WRITEBACK_DEPTH) - queue_count;
   assign room_one  = 3'(WRITEBACK_DEPTH) - queue_count + 3'd1;
   assign room_two  = 3'(WRITEBACK_DEPTH) - queue_count + 3'd2;
-  assign fits_none = room_none >= pending_writes + 3'd2;
-  assign fits_one  = room_one >= pending_writes + 3'd2;
-  assign fits_two  = room_two >= pending_writes + 3'd2;
+
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      fits_none[p] = room_none >= 3'(p) + 3'd2;
+      fits_one[p]  = room_one >= 3'(p) + 3'd2;
+      fits_two[p]  = room_two >= 3'(p) + 3'd2;
+    end
 
   always_comb
     case ({head_write, pop_second})

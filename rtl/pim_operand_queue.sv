@@ -6,6 +6,7 @@ module pim_operand_queue (
   input  logic [1:0]  write_elem,
   input  logic [63:0] write_data,
   input  logic        take,
+  input  logic        advance,
   input  logic [1:0]  take_elem,
   output logic        available,
   output logic [63:0] take_data);
@@ -15,13 +16,15 @@ module pim_operand_queue (
   logic [1:0][63:0] entry_data;
   logic [1:0]       match;
   logic [1:0]       load;
+  logic             take_second;
+  logic [3:0]       available_next;
+  logic [3:0]       take_second_next;
 
   always_comb
     for (int i = 0; i < 2; i++)
       match[i] = valid[i] && entry_elem[i] == take_elem;
 
-  assign available = |match;
-  assign take_data = match[1] ? entry_data[1] : entry_data[0];
+  assign take_data = take_second ? entry_data[1] : entry_data[0];
 
   // the read schedule never has more than two elements waiting, so entry 1 is free whenever entry 0 is not.
   assign load[0] = write && (!valid[0] || (take && match[0]));
@@ -36,6 +39,39 @@ module pim_operand_queue (
           valid[i] <= 1'b1;
         else if (take && match[i])
           valid[i] <= 1'b0;
+
+  // registered match
+  // the availability and the take select of the next cycle are prepared for each outcome of the late take
+  // and advance, which only pick one of the four at the flops.
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      logic            k_take;
+      logic [1:0]      k_elem;
+      logic [1:0]      k_load;
+      logic [1:0]      k_valid;
+      logic [1:0][1:0] k_entry;
+      logic [1:0]      k_match;
+      k_take    = k[0];
+      k_elem    = k[1] ? take_elem + 2'd1 : take_elem;
+      k_load[0] = write && (!valid[0] || (k_take && match[0]));
+      k_load[1] = write && !k_load[0];
+      for (int i = 0; i < 2; i++) begin
+        k_valid[i] = k_load[i] || (valid[i] && !(k_take && match[i]));
+        k_entry[i] = k_load[i] ? write_elem : entry_elem[i];
+        k_match[i] = k_valid[i] && k_entry[i] == k_elem;
+      end
+      available_next[k]   = |k_match;
+      take_second_next[k] = k_match[1];
+    end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      available   <= 1'b0;
+      take_second <= 1'b0;
+    end else begin
+      available   <= available_next[{advance, take}];
+      take_second <= take_second_next[{advance, take}];
+    end
 
   // entries
   for (genvar i = 0; i < 2; i++) begin : g_entry

@@ -116,15 +116,13 @@ module pim_partition #(
   logic [1:0]           next_scale;
   logic [27:0]          next_base;
   logic                 reduce_fire;
-  logic                 reduce_first;
   logic                 reduction_capture;
   logic [3:0][63:0]     alu_result;
   logic                 writeback_push;
   logic                 writeback_bank;
   logic [5:0]           writeback_word;
   logic [1:0]           writeback_entry;
-  logic [2:0]           pending_writes;
-  logic [3:0]           writeback_fits;
+  logic [3:0][7:0]      writeback_fits;
   logic [3:0][1:0]      written_valid;
   logic [3:0][1:0][1:0] written_entry;
 
@@ -134,6 +132,7 @@ module pim_partition #(
   logic [3:0]           element_slot;
   logic [7:0]           element_mask;
   logic [2:0]           element_room;
+  logic                 element_leaving;
   logic                 element_empty;
   logic                 elem_valid;
   logic                 elem_ready;
@@ -315,13 +314,11 @@ module pim_partition #(
     .next_scale         (next_scale),
     .next_base          (next_base),
     .reduce_fire        (reduce_fire),
-    .reduce_first       (reduce_first),
     .reduction_capture  (reduction_capture),
     .writeback_push     (writeback_push),
     .writeback_bank     (writeback_bank),
     .writeback_word     (writeback_word),
     .writeback_entry    (writeback_entry),
-    .pending_writes     (pending_writes),
     .writeback_fits     (writeback_fits),
     .return_priority    (return_priority),
     .element_push       (element_push),
@@ -330,6 +327,7 @@ module pim_partition #(
     .element_slot       (element_slot),
     .element_mask       (element_mask),
     .element_room       (element_room),
+    .element_leaving    (element_leaving),
     .slide_emit         (slide_emit),
     .slide_lane         (slide_lane),
     .slide_elem         (slide_elem),
@@ -368,13 +366,11 @@ module pim_partition #(
       .next_alu_b_select  (next_alu_b_select),
       .next_scalar        (next_scalar),
       .reduce_fire        (reduce_fire),
-      .reduce_first       (reduce_first),
       .alu_result         (alu_result[l]),
       .writeback_push     (writeback_push),
       .writeback_bank     (writeback_bank),
       .writeback_word     (writeback_word),
       .writeback_entry    (writeback_entry),
-      .pending_writes     (pending_writes),
       .writeback_fits     (writeback_fits[l]),
       .written_valid      (written_valid[l]),
       .written_entry      (written_entry[l]),
@@ -412,6 +408,7 @@ module pim_partition #(
     .push_index  (operand_b),
     .push_data   (operand_a),
     .room        (element_room),
+    .leaving     (element_leaving),
     .empty       (element_empty),
     .elem_valid  (elem_valid),
     .elem_ready  (elem_ready),

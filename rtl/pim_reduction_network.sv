@@ -28,11 +28,10 @@ module pim_reduction_network #(
   operation_t       issued;
   operation_t       head;
   logic             operand_valid;
-  logic             operand_clk;
-  operation_t       operand_operation;
+  operation_t [3:0] operand_operation;
   logic [7:0][63:0] operand_data;
   logic             level1_valid;
-  operation_t       level1_operation;
+  operation_t [1:0] level1_operation;
   logic [3:0][63:0] level1_data;
   logic [3:0][63:0] level1_sum;
   logic             level2_valid;
@@ -106,39 +105,49 @@ module pim_reduction_network #(
 
   assign reduction_pop = pop;
 
-  // operand registers
-  // The queue heads are registered before the first stage so that the queue read
-  // and the operation decode stay off the adder path.
-  pim_clock_gate u_operand_gate (
-    .clk(clk),
-    .enable(pop),
-    .scan_en(scan_en),
-    .gated_clk(operand_clk));
-
-  always_ff @(posedge operand_clk) begin
-    operand_data <= partial;
-    operand_operation <= head;
-  end
-
   // tree over the partitions
+  // The queue heads are registered before the first stage so that the queue read
+  // and the operation decode stay off the adder path. Each first-stage adder has its
+  // own operand gate and copy of the operation, so that the decode stays local to the
+  // adder, and the separate gated clocks keep synthesis from merging the copies.
   for (genvar i = 0; i < 4; i++) begin : g_level1
+    logic             operand_clk;
+    logic [1:0][63:0] data;
+    operation_t       operation;
+
+    pim_clock_gate u_operand_gate (
+      .clk(clk),
+      .enable(pop),
+      .scan_en(scan_en),
+      .gated_clk(operand_clk));
+
+    always_ff @(posedge operand_clk) begin
+      data <= partial[2*i +: 2];
+      operation <= head;
+    end
+
+    assign operand_data[2*i +: 2] = data;
+    assign operand_operation[i] = operation;
+
     pim_alu u_alu (
-      .op(operand_operation.code),
-      .sew(operand_operation.sew),
+      .op(operand_operation[i].code),
+      .sew(operand_operation[i].sew),
       .a(operand_data[2*i]),
       .b(operand_data[2*i+1]),
       .y(level1_sum[i]));
   end
 
+  // the second-stage copies load from different first-stage copies, for the same reason
   always_ff @(posedge clk) begin
     level1_data <= level1_sum;
-    level1_operation <= operand_operation;
+    level1_operation[0] <= operand_operation[0];
+    level1_operation[1] <= operand_operation[2];
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_level2
     pim_alu u_alu (
-      .op(level1_operation.code),
-      .sew(level1_operation.sew),
+      .op(level1_operation[i].code),
+      .sew(level1_operation[i].sew),
       .a(level1_data[2*i]),
       .b(level1_data[2*i+1]),
       .y(level2_sum[i]));
@@ -146,7 +155,7 @@ module pim_reduction_network #(
 
   always_ff @(posedge clk) begin
     level2_data <= level2_sum;
-    level2_operation <= level1_operation;
+    level2_operation <= level1_operation[0];
   end
 
   pim_alu u_level3_alu (

@@ -27,6 +27,7 @@ module pim_req_path #(
   logic [1:0]       push_index;
 
   logic [3:0][3:0]  lane_occupied;
+  logic             idle_next;
   logic [3:0]       head_valid;
   logic [3:0][3:0]  head_select;
   logic [3:0][27:0] head_addr;
@@ -49,14 +50,12 @@ module pim_req_path #(
   logic [3:0][7:0]  pick_tag;
   logic [3:0][63:0] pick_data;
   logic [3:0][7:0]  pick_mask;
-  logic [3:0]       pick_taken;
   logic [3:0]       pick_read;
   logic [3:0]       request_read;
   logic [3:0][3:0]  held_conflict;
   logic [3:0][3:0]  pick_conflict;
   logic [3:0][3:0]  pass_if_ready;
   logic [3:0][3:0]  pass_if_held;
-  logic [3:0][3:0]  pass;
 
   logic [3:0]       present;
   logic [3:0][27:2] request_addr;
@@ -119,32 +118,37 @@ module pim_req_path #(
     pim_bank_queue #(
       .QUEUE_DEPTH(QUEUE_DEPTH)
     ) u_bank_queue (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .row_hit_enable(row_hit_enable),
-      .push          (queue_push[p]),
-      .push_write    (queue_write[p]),
-      .push_addr     (queue_addr[p]),
-      .push_tag      (queue_tag[p]),
-      .push_data     (queue_data[p]),
-      .push_mask     (queue_mask[p]),
-      .push_room     (queue_room[p]),
-      .request_valid (pc_req_valid[p]),
-      .request_ready (pc_req_ready[p]),
-      .request_addr  (request_addr[p][27:7]),
-      .pick_taken    (pick_taken[p]),
-      .pick_valid    (pick_valid[p]),
-      .pick_write    (pick_write[p]),
-      .pick_addr     (pick_addr[p]),
-      .pick_tag      (pick_tag[p]),
-      .pick_data     (pick_data[p]),
-      .pick_mask     (pick_mask[p]),
-      .empty         (queue_empty[p]));
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .drain             (drain),
+      .row_hit_enable    (row_hit_enable),
+      .push              (queue_push[p]),
+      .push_write        (queue_write[p]),
+      .push_addr         (queue_addr[p]),
+      .push_tag          (queue_tag[p]),
+      .push_data         (queue_data[p]),
+      .push_mask         (queue_mask[p]),
+      .push_room         (queue_room[p]),
+      .request_valid     (pc_req_valid[p]),
+      .request_ready     (pc_req_ready[p]),
+      .request_addr      (request_addr[p][27:7]),
+      .port_ready        (pc_req_ready),
+      .lane_pass_if_ready(pass_if_ready[p]),
+      .lane_pass_if_held (pass_if_held[p]),
+      .present           (present[p]),
+      .pick_valid        (pick_valid[p]),
+      .pick_write        (pick_write[p]),
+      .pick_addr         (pick_addr[p]),
+      .pick_tag          (pick_tag[p]),
+      .pick_data         (pick_data[p]),
+      .pick_mask         (pick_mask[p]),
+      .empty             (queue_empty[p]));
 
     pim_req_port u_req_port (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .ready     (pc_req_ready[p]),
       .next_valid(present[p]),
       .next_write(pick_write[p]),
@@ -186,35 +190,35 @@ module pim_req_path #(
                               && ahead(first_port, 2'(q), 2'(p));
       end
 
-  // pass terms for either value of each ready
-  // term p of pick p also carries its own port's advance, so that the pick leaves with one and-gate after the
-  // ready selects
+  // pass terms for either value of each other port's ready
+  // the bank queue makes the selects and adds its own port's advance, so that the late readies stay inside the
+  // channel logic
   always_comb
     for (int p = 0; p < 4; p++)
       for (int q = 0; q < 4; q++)
         if (q == p) begin
-          pass_if_ready[p][q] = pick_valid[p] && !drain;
-          pass_if_held[p][q]  = pick_valid[p] && !drain && !pc_req_valid[p];
+          pass_if_ready[p][q] = 1'b1;
+          pass_if_held[p][q]  = 1'b1;
         end else begin
           pass_if_ready[p][q] = !pick_conflict[p][q];
           pass_if_held[p][q]  = !held_conflict[p][q] && !(pick_conflict[p][q] && !pc_req_valid[q]);
         end
 
-  // ready selects
-  always_comb
+  // idle after the edge
+  // idle feeds the sequencer and the ring node on long routes, so it is a register. an element in a lane or a bank
+  // queue cannot leave the path within one cycle, because a pick that leaves is held by its port, so only the last
+  // presented requests depend on this cycle's readies.
+  always_comb begin
+    idle_next = !push && !(|lane_occupied) && &queue_empty;
     for (int p = 0; p < 4; p++)
-      for (int q = 0; q < 4; q++)
-        pass[p][q] = pc_req_ready[q] ? pass_if_ready[p][q] : pass_if_held[p][q];
+      if (pc_req_valid[p] && !pc_req_ready[p])
+        idle_next = 1'b0;
+  end
 
-  always_comb
-    for (int p = 0; p < 4; p++) begin
-      pick_taken[p] = &pass[p];
-      present[p]    = pick_valid[p] && !drain;
-      for (int q = 0; q < 4; q++)
-        if (q != p && !pass[p][q])
-          present[p] = 1'b0;
-    end
-
-  assign idle = !(|lane_occupied) && &queue_empty && !(|pc_req_valid);
+  always_ff @(posedge clk)
+    if (!rst_n)
+      idle <= 1'b1;
+    else
+      idle <= idle_next;
 
 endmodule

@@ -10,6 +10,7 @@ module pim_return_buffer (
   input  logic            pop,
   output logic [2:0]      count,
   output logic            head_valid,
+  output logic            head_bank,
   output logic [4:0]      head_reg,
   output logic [1:0]      head_elem,
   output logic [3:0]      head_slot,
@@ -22,6 +23,9 @@ module pim_return_buffer (
   logic [1:0]       head;
   logic [1:0]       tail;
   logic [3:0][3:0]  entry_slot;
+  logic [3:0]       entry_bank;
+  logic [1:0]       head_next;
+  logic             push_bank;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -46,12 +50,22 @@ module pim_return_buffer (
   assign head_slot  = entry_slot[head];
   assign head_data  = entry_data[head];
 
+  // head bank register
+  // the bank of the head entry after this edge is kept in a flop, so the write port choice starts at a
+  // register. Only an empty queue after the pop takes the pushed entry as its head.
+  assign push_bank = push_elem[0] ^ push_reg[0];
+  assign head_next = head + 2'(pop);
+
+  always_ff @(posedge clk)
+    head_bank <= push && tail == head_next ? push_bank : entry_bank[head_next];
+
   // entries
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic        entry_clk;
     logic [4:0]  register;
     logic [1:0]  elem;
     logic [3:0]  slot;
+    logic        bank;
     logic [63:0] data;
 
     pim_clock_gate u_gate (
@@ -64,12 +78,14 @@ module pim_return_buffer (
       register <= push_reg;
       elem     <= push_elem;
       slot     <= push_slot;
+      bank     <= push_bank;
       data     <= push_data;
     end
 
     assign entry_reg[i]  = register;
     assign entry_elem[i] = elem;
     assign entry_slot[i] = slot;
+    assign entry_bank[i] = bank;
     assign entry_data[i] = data;
   end
 

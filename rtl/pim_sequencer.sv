@@ -54,14 +54,12 @@ module pim_sequencer (
   output logic [1:0]           next_scale,
   output logic [27:0]          next_base,
   output logic                 reduce_fire,
-  output logic                 reduce_first,
   output logic                 reduction_capture,
   output logic                 writeback_push,
   output logic                 writeback_bank,
   output logic [5:0]           writeback_word,
   output logic [1:0]           writeback_entry,
-  output logic [2:0]           pending_writes,
-  input  logic [3:0]           writeback_fits,
+  input  logic [3:0][7:0]      writeback_fits,
   input  logic [3:0]           return_priority,
   output logic                 element_push,
   output logic                 element_write,
@@ -69,6 +67,7 @@ module pim_sequencer (
   output logic [3:0]           element_slot,
   output logic [7:0]           element_mask,
   input  logic [2:0]           element_room,
+  input  logic                 element_leaving,
   output logic                 slide_emit,
   output logic [1:0]           slide_lane,
   output logic [3:0]           slide_elem,
@@ -197,6 +196,8 @@ module pim_sequencer (
   logic        other_hazard;
   logic        resource;
   logic        credit;
+  logic [3:0]  lanes_fit;
+  logic        elements_fit;
   logic        release_now;
   logic        release_pending;
   logic        head_ready;
@@ -223,6 +224,7 @@ module pim_sequencer (
   logic [1:0]  a_here;
   logic [1:0]  b_here;
 
+  logic [2:0]  pending_writes;
   logic [2:0]  pending_elements;
   logic        slide_row_busy;
   logic        slide_in_execute;
@@ -318,9 +320,17 @@ module pim_sequencer (
   // operand read stalls
   // every element read is sure of its place downstream, with one entry kept back for the release read, and
   // a lane whose return buffer has the write priority takes no new operand read. Each lane compares its own
-  // writeback room.
-  assign credit = (!head_writes || &writeback_fits)
-               && (!head_elements || element_room >= pending_elements + 3'd2)
+  // writeback room, and the element queue's room is compared with and without this cycle's pop, which
+  // arrives late and only selects.
+  assign elements_fit = element_leaving ? element_room + 3'd1 >= pending_elements + 3'd2
+                                        : element_room >= pending_elements + 3'd2;
+
+  always_comb
+    for (int l = 0; l < 4; l++)
+      lanes_fit[l] = writeback_fits[l][pending_writes];
+
+  assign credit = (!head_writes || &lanes_fit)
+               && (!head_elements || elements_fit)
                && !(|return_priority && (head.uses_a || head.uses_b));
 
   // release
@@ -514,7 +524,6 @@ module pim_sequencer (
   assign alu_sew = x.sew;
 
   assign reduce_fire       = fire && x.reduce;
-  assign reduce_first      = x_elem == 2'd0;
   assign reduction_capture = fire && x.reduce && x_elem == 2'd3;
 
   assign writeback_push  = fire && x.writes;

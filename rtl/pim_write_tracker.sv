@@ -26,12 +26,9 @@ module pim_write_tracker (
   logic [3:0]           live_left;
   logic [3:0]           allocate_here;
   logic [1:0]           free_entry_next;
-  logic [4:0]           query_a;
-  logic [4:0]           query_b;
-  logic [4:0]           query_d;
-  logic                 busy_a_next;
-  logic                 busy_b_next;
-  logic                 busy_d_next;
+  logic [1:0]           busy_a_next;
+  logic [1:0]           busy_b_next;
+  logic [1:0]           busy_d_next;
 
   // writes left per lane
   always_comb
@@ -70,18 +67,18 @@ module pim_write_tracker (
         free_entry_next = 2'(e);
   end
 
-  assign query_a = head_advance ? advance_query_a : stay_query_a;
-  assign query_b = head_advance ? advance_query_b : stay_query_b;
-  assign query_d = head_advance ? advance_query_d : stay_query_d;
-
+  // both heads are checked, and the late pop only selects at the flops
   always_comb begin
-    busy_a_next = 1'b0;
-    busy_b_next = 1'b0;
-    busy_d_next = 1'b0;
+    busy_a_next = '0;
+    busy_b_next = '0;
+    busy_d_next = '0;
     for (int e = 0; e < 4; e++) begin
-      busy_a_next = busy_a_next || (live_left[e] && entry_reg[e] == query_a);
-      busy_b_next = busy_b_next || (live_left[e] && entry_reg[e] == query_b);
-      busy_d_next = busy_d_next || (live_left[e] && entry_reg[e] == query_d);
+      busy_a_next[0] = busy_a_next[0] || (live_left[e] && entry_reg[e] == stay_query_a);
+      busy_b_next[0] = busy_b_next[0] || (live_left[e] && entry_reg[e] == stay_query_b);
+      busy_d_next[0] = busy_d_next[0] || (live_left[e] && entry_reg[e] == stay_query_d);
+      busy_a_next[1] = busy_a_next[1] || (live_left[e] && entry_reg[e] == advance_query_a);
+      busy_b_next[1] = busy_b_next[1] || (live_left[e] && entry_reg[e] == advance_query_b);
+      busy_d_next[1] = busy_d_next[1] || (live_left[e] && entry_reg[e] == advance_query_d);
     end
   end
 
@@ -95,9 +92,9 @@ module pim_write_tracker (
     end else begin
       entry_available <= !(&live_left);
       free_entry      <= free_entry_next;
-      busy_a          <= busy_a_next;
-      busy_b          <= busy_b_next;
-      busy_d          <= busy_d_next;
+      busy_a          <= busy_a_next[head_advance];
+      busy_b          <= busy_b_next[head_advance];
+      busy_d          <= busy_d_next[head_advance];
     end
 
 endmodule

@@ -33,6 +33,8 @@ module pim_writeback_queue #(
   logic [DEPTH-1:0][1:0]  entry_entry;
   logic [DEPTH-1:0][63:0] entry_data;
   logic [2:0]             pops;
+  logic [DEPTH-1:0]       bank_after;
+  logic [3:0]             bank_ahead;
 
   function automatic logic [INDEX_WIDTH-1:0] step(input logic [INDEX_WIDTH-1:0] index, input logic [2:0] amount);
     logic [INDEX_WIDTH:0] sum;
@@ -58,15 +60,35 @@ module pim_writeback_queue #(
     end
 
   assign head_valid   = count != 3'd0;
-  assign head_bank    = entry_bank[head];
   assign head_word    = entry_word[head];
   assign head_entry   = entry_entry[head];
   assign head_data    = entry_data[head];
   assign second_valid = count > 3'd1;
-  assign second_bank  = entry_bank[second];
   assign second_word  = entry_word[second];
   assign second_entry = entry_entry[second];
   assign second_data  = entry_data[second];
+
+  // head and second bank registers
+  // the banks of the two oldest entries after this edge are kept in flops, so the bank arbitration starts
+  // at registers. The four candidates are read before the pops are known, and the pops only select.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      bank_after[i] = push && tail == INDEX_WIDTH'(i) ? push_bank : entry_bank[i];
+    for (int k = 0; k < 4; k++)
+      bank_ahead[k] = bank_after[step(head, 3'(k))];
+  end
+
+  always_ff @(posedge clk)
+    if (pop_second) begin
+      head_bank   <= bank_ahead[2];
+      second_bank <= bank_ahead[3];
+    end else if (pop_head) begin
+      head_bank   <= bank_ahead[1];
+      second_bank <= bank_ahead[2];
+    end else begin
+      head_bank   <= bank_ahead[0];
+      second_bank <= bank_ahead[1];
+    end
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
