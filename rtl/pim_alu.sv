@@ -22,9 +22,9 @@ module pim_alu (
   logic        signed_compare;
   logic [7:1]  cut;
   logic [63:0] operand_b;
-  logic [72:0] wide_a;
-  logic [72:0] wide_b;
-  logic [72:0] wide_sum;
+  logic [71:0] wide_a;
+  logic [71:0] wide_b;
+  logic [71:0] wide_sum;
   logic [63:0] difference;
   logic [7:0]  less_top;
   logic [7:0]  less;
@@ -48,7 +48,7 @@ module pim_alu (
     end
   end
 
-  // One 73-bit add covers every sew. A guard bit sits below each byte: at a sub-element
+  // One 72-bit add covers every sew. A guard bit sits below each byte: at a sub-element
   // boundary both guard bits equal subtract, which injects the carry-in of the new
   // sub-element, and elsewhere the pair 1 + 0 passes the carry through.
   always_comb begin
