@@ -6,8 +6,12 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # functional mode keeps every scan flop on its data input
 # the layout flow leaves the enable free, so that its hold repair also sees the shift paths
+# there the enable's own setup counts nine core_clk periods, the 10 ns of the shift clock, with its hold unchanged
 if {![info exists ::scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
 
 # on-chip variation
