@@ -8,7 +8,8 @@ if [[ ${1:-} == --record ]]; then
   shift
 fi
 
-out=build/transcript
+out=${TRANSCRIPT_DIR:-build/transcript}
+jobs=${TRANSCRIPT_JOBS:-4}
 mkdir -p "$out"
 
 if (( $# )); then
@@ -32,16 +33,16 @@ EOF
 fi
 
 bench=(tb/pim_bench_pkg.sv tb/pim_channel_model.sv tb/pim_ring_driver.sv tb/pim_tb.sv)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$jobs" \
     --top-module pim_tb -Mdir "$out/obj" ${VERILATOR_FLAGS:-} "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "TRANSCRIPT FAIL: the bench does not build"
   exit 1
 fi
 
-runs=(workload latency48 chain release sameword slide reduce ring core_reset ring_reset random starve)
+runs=(${TRANSCRIPT_RUNS:-workload latency48 chain release sameword slide reduce ring core_reset ring_reset random starve})
 printf '%s\n' "${runs[@]}" |
-  xargs -P 4 -I RUN sh -c "timeout ${RUN_SECONDS:-900} $out/obj/Vpim_tb +test=RUN +transcript +period_ns=1.111 > $out/RUN.log 2>&1 || true"
+  xargs -P "$jobs" -I RUN sh -c "timeout ${RUN_SECONDS:-900} $out/obj/Vpim_tb +test=RUN +transcript +period_ns=1.111 > $out/RUN.log 2>&1 || true"
 
 failed=0
 for run in "${runs[@]}"; do
