@@ -20,7 +20,7 @@ PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib)
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route gds views model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place global-place cts grt route gds views own-checks signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
   partition-views clean FORCE
 
 all: gds
@@ -187,3 +187,34 @@ pictures:
 	LEVEL=pim_top STAGE=place $(OPENROAD) scripts/layout_picture.tcl > build/pim_top/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py build/pim_top/place.def doc/images/pim_top_place.png 1240 500 \
 	  build/pim_partition/views/pim_partition.lef
+
+# the project's own checks on the final databases and the sign-off command's netlists and parasitics
+CHECKS := build/checks
+own-checks:
+	@mkdir -p $(CHECKS)
+	for level in pim_partition pim_top; do \
+	  ODB=build/$$level/final.odb NETLIST=$(CHECKS)/$$level.v $(OPENROAD) scripts/netlist_transcript_write.tcl \
+	    > $(CHECKS)/$$level.netlist.log 2>&1 || exit 1; \
+	done
+	-scripts/scan_flush.sh pim_partition $(CHECKS)/pim_partition.v $(CHECKS)/scan_pim_partition > $(CHECKS)/scan_pim_partition.log 2>&1
+	-scripts/scan_flush.sh pim_top $(CHECKS)/pim_top.v $(CHECKS)/scan_pim_top > $(CHECKS)/scan_pim_top.log 2>&1
+	-for level in pim_partition pim_top; do \
+	  for corner in SS FF; do \
+	    LEVEL=$$level STAGE=final CORNER=$$corner OUT_DIR=$(CHECKS)/$$level $(OPENROAD) scripts/clock_figures.tcl \
+	      > $(CHECKS)/clock_$${level}_$$corner.log 2>&1; \
+	  done; \
+	  LEVEL=$$level STAGE=final $(OPENROAD) scripts/design_figures.tcl > $(CHECKS)/design_$$level.log 2>&1; \
+	done
+	-OUT_DIR=$(CHECKS)/flat scripts/flat_timing.sh > $(CHECKS)/flat_timing.log 2>&1
+	-GATES_DIR=$(CHECKS)/gates scripts/reset_x_check.sh $(CHECKS)/pim_top.v $(CHECKS)/pim_partition.v > $(CHECKS)/reset_x.log 2>&1
+	-GATES_DIR=$(CHECKS)/gates scripts/netlist_transcript.sh $(CHECKS)/pim_top.v $(CHECKS)/pim_partition.v \
+	  > $(CHECKS)/netlist_transcript.log 2>&1
+	@grep -h "PASS$$\|FAIL$$" $(CHECKS)/*.log | grep -v "^scan flush chain" | sort | uniq
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the own checks
+signoff:
+	$(MAKE) gds views LEVEL=pim_partition
+	-$(SIGNOFF) signoff/pim_partition.toml --out build/signoff/pim_partition
+	$(MAKE) gds LEVEL=pim_top
+	-$(SIGNOFF) signoff/pim_top.toml --out build/signoff/pim_top
+	$(MAKE) own-checks

@@ -387,7 +387,11 @@ Setup repair runs after the tree and again on the global route. With the
 buffering moves enabled it made no progress in over ten minutes on the
 partition, so it sizes cells, swaps pins and swaps thresholds, for a bounded
 number of steps set in ``closure.tcl``. SLVT cells are withheld until then and
-may enter only on failing paths. Hold repair follows with a 20 ps margin.
+may enter only on failing paths. Hold repair follows with a 5 ps margin on
+top of the constraints' 10 ps hold uncertainty. With a 20 ps margin nearly
+every link of the scan chains needed a buffer, since clock-to-output and scan
+hold leave a link about 0.3 ps of slack where it crosses from an ungated to a
+gated branch, and the repair stopped at its buffer limit after 15,092 buffers.
 The flow's constraints leave ``scan_en`` free, where the functional mode of
 sign-off holds it at 0, so that hold repair also covers the shift paths
 between neighbouring scan flops.

@@ -115,7 +115,7 @@ save_stage cts_tree
 set_dont_use $dont_use
 estimate_parasitics -placement
 repair_timing -setup {*}$setup_repair_arguments
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

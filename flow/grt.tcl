@@ -20,7 +20,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup {*}$route_setup_repair_arguments
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt
