@@ -13,3 +13,5 @@ restructured RTL (26387ab) buffers joining regions,pim_partition,place,-291,-510
 pins over the partition pins,pim_top,place,-154,-4244,not run,not run,not run,200818,top_pin_alignment.rst
 port buffers at their pins,pim_partition,place,-286,-268918,not run,not run,not run,11683,port_buffers_at_pins.rst
 port buffers at their pins,pim_top,place,-164,-5226,not run,not run,not run,200822,port_buffers_at_pins.rst
+tree, every move (a85854f; no scan),pim_partition,cts (stopped in repair_timing),-414,,not run,not run,not run,,tree_stage_repair.rst
+tree, sizing and threshold swaps (a85854f; no scan),pim_partition,cts repair experiment,-14,-127,not run,not run,not run,12276,tree_stage_repair.rst
