@@ -140,10 +140,10 @@ ci:
 	$(MAKE) -j3 ci-signoff-partition ci-signoff-top ci-flow
 
 ci-signoff-partition:
-	$(SIGNOFF) signoff/pim_partition.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/pim_partition
+	$(SIGNOFF) signoff/pim_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/pim_partition
 
 ci-signoff-top:
-	$(SIGNOFF) signoff/pim_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out build/ci/pim_top
+	$(SIGNOFF) signoff/pim_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/pim_top
 
 # synthesis, floorplan, grid and global placement of the partition, its floorplan check, and both levels' early run
 ci-flow:

@@ -225,7 +225,7 @@ Runs
        unique and with repeated words, random ready per channel (stopped at
        times), random ``res_ready`` and gaps in ``cmd_valid``.
      - DR-1
-     - 11,755
+     - 10,851
    * - ``starve``
      - Row-hit gathers from a small region with every channel ready 60% of
        the time, against an older gather 2\ :sup:`24` words away. The old
@@ -405,3 +405,33 @@ that each partition holds younger commands behind a fence. The full return
 buffers and writeback queues of DR-4 are driven by ``sameword``, and the
 queued writebacks are checked through the values they leave, but the
 buffers themselves cannot be seen from the ports.
+
+Coverage
+--------
+
+Sign-off's coverage check builds the bench with line and branch coverage and
+merges the twelve runs at their default seed. A branch is one arm of an ``if``
+or a ``?:``, or one item of a ``case``, and a module counts once however many
+instances it has. The partition level counts the modules of the partition
+design under the top bench, and the top level counts every module of the top
+design, the partition's included. Each level must reach 90% of its lines and of
+its branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``pim_partition``
+     - 956 of 956 (100%)
+     - 357 of 357 (100%)
+   * - ``pim_top``
+     - 1,236 of 1,236 (100%)
+     - 470 of 470 (100%)
+
+Nothing is excluded. Every line and branch is reached by at least two runs,
+except the second writeback of a lane, which sends the second entry of the
+writeback queue to the other bank in the same cycle. Only the return bursts
+of ``sameword`` reach it, so that run must keep them. The twelve runs take
+about 35 s of simulation together.
