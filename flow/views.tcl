@@ -12,7 +12,10 @@ set_dont_use $dont_use
 read_constraints func
 source $platform_dir/setRC.tcl
 if {$stage eq "final"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/views_$corner.spef
+  read_spef $build_dir/views_$corner.spef
 } else {
   estimate_parasitics -placement
 }
