@@ -85,3 +85,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the clocks are unrelated, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# in the layout flow the free scan enable's crossing into ring_clk registers counts the 10 ns of the shift clock
+if {[info exists ::scan_enable_free]} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+}

@@ -229,8 +229,7 @@ false paths are used. At the top, both reset ports are bounded the same way,
 since their assertion is asynchronous. The top also holds the partition pins
 that the partition ties off, which its timing views cannot show, by case
 analysis: bits 1:0 of every ``pc_req_addr`` carry the pseudo-channel number,
-and the partitions' ``scan_out`` pins are tied low until the chains are
-stitched. The scan stage must drop the second of these. Every flow session reads the SDC with
+held at its tie-off values. Every flow session reads the SDC with
 an unmatched ``get_*`` turned into an error, and the floorplan stage stops if
 ``check_setup`` reports anything.
 
@@ -348,8 +347,12 @@ so a dispatcher region beside the channel blockages was left with a negative
 capacity and the placer diverged (GPL-0305). The ``pc_*`` pins of partition ``p`` and its
 72 bits of ``bus_out`` are on the north edge over that partition, its 72 bits
 of ``bus_in`` on the south edge under it. ``cmd_*`` and ``res_*`` are on the
-south edge within 60 um of the middle, and the ring, clock, reset and scan pins
-on the west edge. North and south pins use M5 and M7, west pins M4 and M6.
+south edge within 60 um of the middle, and the ring, clock, reset, scan enable
+and scan input pins on the west edge. The scan outputs are on the east edge,
+where every chain through the partitions leaves ``u_part7``: on the west edge
+their path from ``u_part7`` needed 930 ps against the 633 ps that the
+functional mode's budget leaves (top placement of a85854f). North and south
+pins use M5 and M7, east and west pins M4 and M6.
 
 Top power grid
 --------------

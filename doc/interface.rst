@@ -170,12 +170,19 @@ belong to partition ``p``.
      - both
      - west
      - scan enable, 0 in functional mode
-   * - ``scan_in``, ``scan_out``
-     - 14, 14
-     - in, out
+   * - ``scan_in``
+     - 14
+     - in
      - core or ring
      - west
-     - scan chains (see below)
+     - scan chain inputs (see below)
+   * - ``scan_out``
+     - 14
+     - out
+     - core or ring
+     - east
+     - scan chain outputs, at the end where the chains through the
+       partitions leave ``u_part7``
 
 ``scan_en`` must be held at 0 in functional operation. The scan chains are
 inserted after synthesis. In the RTL ``scan_out`` is driven low and ``scan_in``

@@ -79,8 +79,16 @@ for {set index 0} {$index < $partition_count} {incr index} {
 }
 set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -region bottom:[expr {$middle - 60}]-[expr {$middle + 60}] -pin_names [port_names {cmd_* res_*}]
-set_io_pin_constraint -region left:* -pin_names [port_names [dict get $pin_sides west]]
-place_pins -hor_layers {M4 M6} -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks -exclude right:*
+set east [port_names [dict get $pin_sides east]]
+set west {}
+foreach name [port_names [dict get $pin_sides west]] {
+  if {$name ni $east} {
+    lappend west $name
+  }
+}
+set_io_pin_constraint -region left:* -pin_names $west
+set_io_pin_constraint -region right:* -pin_names $east
+place_pins -hor_layers {M4 M6} -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks
 
 # tap cells
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$synthesis_flavour \

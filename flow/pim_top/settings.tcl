@@ -29,7 +29,8 @@ set partition_grid 0.432
 set macro_halo 1.08
 set region_names {}
 set pin_layers {M5 M7}
-set pin_sides {north {pc_* bus_out*} south {cmd_* res_* bus_in*} west {ring_* core_* scan_*}}
+# the scan outputs leave at the east end, where every chain through the partitions ends in u_part7
+set pin_sides {north {pc_* bus_out*} south {cmd_* res_* bus_in*} east {scan_out*} west {ring_* core_* scan_*}}
 set tap_distance 25
 
 # power grid
