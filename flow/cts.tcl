@@ -115,7 +115,10 @@ save_stage cts_tree
 set_dont_use $dont_use
 estimate_parasitics -placement
 repair_timing -setup {*}$setup_repair_arguments
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

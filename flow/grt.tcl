@@ -20,7 +20,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup {*}$route_setup_repair_arguments
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt
