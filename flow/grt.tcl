@@ -6,6 +6,17 @@ set_wire_rc -clock -layer M5
 # global routing
 # a route with overflow stops the stage, so detailed routing starts only from a clean one
 set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
+
+# the tree's double-spaced rule makes the router give it up net by net, five iterations each, once it meets
+# congestion, which took the partition's route past 40 minutes: the tree is routed at the default width and spacing
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "non-default rules taken off $released clock nets"
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
