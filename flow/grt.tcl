@@ -4,7 +4,8 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 set_wire_rc -clock -layer M5
 
 # global routing
-# a route with overflow stops the stage, so detailed routing starts only from a clean one
+# a route with overflow stops the stage unless the level's settings allow it, as they do while the placement is
+# still too dense: its report then gives the overflow that detailed routing inherits
 set_global_routing_layer_adjustment [join $routing_layers -] $route_adjustment
 
 # the tree's double-spaced rule makes the router give it up net by net, five iterations each, once it meets
@@ -17,8 +18,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "non-default rules taken off $released clock nets"
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations {*}$route_congestion_arguments \
+  -congestion_report_file $build_dir/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -28,7 +29,7 @@ set_dont_use $dont_use
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
+global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup {*}$route_setup_repair_arguments
 # at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
@@ -37,7 +38,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt
+global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt
 check_placement -verbose
 global_connect
 check_supplies

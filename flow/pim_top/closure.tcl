@@ -10,5 +10,9 @@ set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -m
 set hold_margin 5
 
 # routing
+# each of the router's extra iterations takes about a minute on the partition, and the partition's placement still
+# leaves overflow after twelve of them, so the route goes on with it
 set route_adjustment 0.25
+set route_congestion_iterations 5
+set route_congestion_arguments {-allow_congestion}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
