@@ -448,6 +448,14 @@ Where requests meet
 The last row is a performance rule of the bank queue (see the plan). It never
 changes a result. The rules below state it exactly.
 
+A gather is not held by older ``SPLAT`` or ``IOTA`` commands that write other
+registers. A partition takes one step per cycle, and a gather, ``SPLAT`` or
+``IOTA`` takes four, so the gather starts in the cycle after their last step.
+In a stream of such commands and gathers at full acceptance, with every
+pseudo-channel ready, the reads of each unit-stride gather are transferred
+``4 * (n + 1)`` cycles after those of the previous gather, where ``n`` commands
+lie between the two.
+
 Order at a pseudo-channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -473,6 +481,12 @@ after it joins, and counts as open only from the cycle after that. Once the
 oldest waiting request has been passed over by eight choices in a row, the
 next choice takes it. While ``CONFIG`` bit 0 is 0, every choice takes the
 oldest waiting request.
+
+The requests of one command do not wait for one another across
+pseudo-channels. When no request of an older command is waiting in the
+partition, a pseudo-channel that holds ``pc_req_ready`` low holds back only the
+requests addressed to it, and the command's requests to every other
+pseudo-channel that accepts them are transferred.
 
 Latency of dependent gathers
 ----------------------------

@@ -180,9 +180,12 @@ Runs
        free. Then every register hazard of the meeting table. Then 20 rounds
        of gather bursts whose returns fill the return buffers while
        ``IOTA`` and ``SPLAT`` keep writing, with ALU commands and slides on
-       the registers just written, each round checked by reductions.
+       the registers just written, each round checked by reductions. Then 15
+       unit-stride gathers behind one to three ``SPLAT`` or ``IOTA``
+       commands each, and five scatters whose lanes 0 to 2 write at channel
+       0 while it is stopped and whose lane 3 writes at channel 3.
      - DR-1, DR-4
-     - 5,272
+     - 6,226
    * - ``slide``
      - Slides up and down by 1, 4, 15, 16, 127, 0 and 131 (taken as 3), then
        slides behind a gather while one partition's channels are stopped, and
@@ -247,6 +250,26 @@ presented at edge ``t + 7``, as the interface specification states for the
 conditions that these runs set up. A link counts only where the channel
 presenting that request had no request waiting for ready from ``t - 8`` on.
 Both runs also require every link to be measured.
+
+Gathers behind SPLAT and IOTA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``sameword`` the bench takes the edge of the first read transfer of the
+first gather and that of the last read transfer of the fifteenth. The span may
+be at most four cycles for every command after the first gather, plus three
+for the reads of the last one, as the interface specification, section Where
+requests meet, states for such a stream.
+
+Lanes of one scatter
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the five scatters at the end of ``sameword`` starts with no request
+waiting. Its lanes 0 to 2 send 12 writes to the stopped channel 0 of each
+partition, and the four writes of lane 3 at channel 3 must all have been
+transferred while channel 0 is still stopped. The specification gives no time
+for this, and the bench allows 100 cycles from the command's transfer. Five
+rounds of one command each place the scatter differently in the partition's
+queues.
 
 Starvation bound
 ~~~~~~~~~~~~~~~~
@@ -357,7 +380,9 @@ Mutants
 -------
 
 Signoff's mutation check, over the partition and over the top, leaves these
-mutants alive. Each changes nothing that a short run can see at the ports.
+mutants alive. The false end of a command in ``pim_address_generator`` and the
+early destination hazard of ``pim_write_tracker``, which survived earlier
+draws, fail ``sameword`` through the two checks above.
 
 .. list-table::
    :header-rows: 1
@@ -370,29 +395,35 @@ mutants alive. Each changes nothing that a short run can see at the ports.
        partition since a core reset. That takes about 16,400 cycles of
        gathers at full rate, which would add a third to the bench time.
    * - pending-release flag ``release_pending`` of ``pim_sequencer``
-     - The flag matters when a release meets another hazard of the head and
-       the element queue is then short of room. The queue is short only
-       behind requests held at a stopped pseudo-channel, and the dependent
-       gather then waits behind those requests whatever the flag does. The
-       specification gives no latency for that case.
-   * - a false last element in ``pim_address_generator``
-     - A false end of a command only adds crossing-rule waits inside the
-       command. They cost cycles only when the lanes drain unevenly, and no
-       figure or bound covers such a stream.
-   * - the hazard of a gather or slide on a register that an ALU write has
-       not reached, ``busy_d`` of ``pim_write_tracker``
-     - In the streams of the bench, slides right behind ``IOTA`` under
-       return priority included, the ALU write reaches its bank before the
-       first write of the slide or gather, so the hazard never decides a
-       value.
+     - The flag carries a release past a second hazard of the head, so that
+       the dependent gather then starts without waiting for credit. Without
+       it the gather waits while the element queue is short or a return
+       buffer has priority. The specification gives no latency for a gather
+       that another hazard holds, and the ports do not show how long that
+       hazard lasted. The flag is also raised while the issue queue is
+       empty, which lets the next command use only the room kept for a
+       release read.
+   * - busy flag of ``pim_slide_port``
+     - The port outlasts its slide in the execute stage only while its last
+       source elements wait in its two registers and its last destination
+       elements cross the network, a few cycles. A younger command that uses
+       the slide's registers is still held by the slide hazard, and no
+       bound of the specification covers the cycles that others gain.
+   * - start value of ``slide_in_ready`` in ``pim_slide_port``
+     - It keeps the ready low in the first cycle after a partition starts a
+       slide. The network waits for that partition's own first source
+       element, so its first destination element arrives at least four
+       cycles after the start and never meets that cycle.
    * - the phase of the rotating first port of the lane rule in
        ``pim_req_path``
      - Any phase keeps the lane rule. The specification does not say which
        port goes first.
    * - the bank select of the second writeback entry in ``pim_lane``
-     - It writes a wrong bank only when two writebacks for one bank wait
-       together as return priority ends. The ``sameword`` bursts bring that
-       about seldom, and never in the lane where the mutant was drawn.
+     - It writes a wrong bank only when the head and the second entry of a
+       writeback queue are for one bank and no return write has priority.
+       Entries queue up only under return priority, and in the ``sameword``
+       bursts such a pair is written only while the priority lasts, when the
+       return write takes the other bank and the wrong write is dropped.
 
 Not covered
 -----------
@@ -434,4 +465,4 @@ Nothing is excluded. Every line and branch is reached by at least two runs,
 except the second writeback of a lane, which sends the second entry of the
 writeback queue to the other bank in the same cycle. Only the return bursts
 of ``sameword`` reach it, so that run must keep them. The twelve runs take
-about 35 s of simulation together.
+about 36 s of simulation together.

@@ -10,6 +10,8 @@ module pim_tb;
   localparam int WARMUP = 200;
   localparam int WINDOW = 1000;
   localparam int STARVE_BOUND = 2000;
+  localparam int MIXED_GATHERS = 15;
+  localparam int APART_WAIT = 100;
   localparam real ELEMENT_RATE = 4.0;
   localparam real ALU_RATE = 256.0;
   localparam bit [27:0] LOAD_BASE = 28'h8000000;
@@ -991,6 +993,76 @@ module pim_tb;
     fence();
     readback(8, 31);
     writeback_bursts();
+    mixed_stream();
+    lanes_apart();
+  endtask
+
+  // a gather right behind ALU commands on other registers starts as soon as they have taken their steps
+  task automatic mixed_stream();
+    longint transfers;
+    longint first;
+    longint last;
+    int steps;
+    bit done;
+
+    fence();
+    transfers = channels.read_transfers;
+    done = 1'b0;
+    fork
+      begin
+        while (channels.read_transfers == transfers)
+          tick();
+        first = cycle;
+        while (channels.read_transfers < transfers + 128 * MIXED_GATHERS)
+          tick();
+        last = cycle;
+        done = 1'b1;
+      end
+    join_none
+    steps = 0;
+    for (int k = 0; k < MIXED_GATHERS; k++) begin
+      for (int m = 0; m <= k % 3; m++) begin
+        send(command(m == 1 ? OP_SPLAT : OP_IOTA, 16 + (k + m) % 4, .scalar(random.next())));
+        steps += k > 0 ? 4 : 0;
+      end
+      send(command(OP_GATHER, 8 + k % 8, 0, iota_register, 28'h0640000 + 28'(k * 128)));
+      steps += k > 0 ? 4 : 0;
+    end
+    fence();
+    $display("mixed stream: %0d gathers in %0d cycles, %0d steps", MIXED_GATHERS, last - first, steps);
+    if (!done || last - first > steps + 3)
+      fail($sformatf("%0d gathers between ALU commands took %0d cycles for %0d steps", MIXED_GATHERS, last - first,
+                     steps));
+    readback(8, 19);
+    fence();
+  endtask
+
+  // channel 0 of every partition is stopped, and the writes of the same scatter to channel 3 must still go out
+  task automatic lanes_apart();
+    bit [63:0] index [ELEMENTS];
+    longint writes [PARTITIONS];
+
+    for (int i = 0; i < ELEMENTS; i++)
+      index[i] = 64'(4 * (i % 16) + (i % 4 == 3 ? 3 : 0));
+    load_values(5, index);
+    fence();
+    for (int round = 0; round < 5; round++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        channels.ready_percent[4 * p] = 0;
+        writes[p] = channels.partition_writes[p];
+      end
+      send(command(OP_SCATTER, 0, 16 + round, 5, 28'h0650000 + 28'(round * 256)));
+      while (commands.size() > 0)
+        tick();
+      tick(APART_WAIT);
+      for (int p = 0; p < PARTITIONS; p++)
+        if (channels.partition_writes[p] != writes[p] + 4)
+          fail($sformatf("partition %0d sent %0d of 4 writes while another channel was stopped", p,
+                         channels.partition_writes[p] - writes[p]));
+      for (int c = 0; c < CHANNELS; c++)
+        channels.ready_percent[c] = 100;
+      fence();
+    end
   endtask
 
   task automatic run_slide();
