@@ -33,8 +33,10 @@ global_route -end_incremental {*}$route_congestion_arguments -congestion_report_
 estimate_parasitics -global_routing
 repair_timing -setup {*}$route_setup_repair_arguments
 # at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
-  puts "hold repair stopped: $message"
+if {$route_hold_repair} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+    puts "hold repair stopped: $message"
+  }
 }
 global_route -start_incremental
 detailed_placement

@@ -7,6 +7,9 @@ set macro_clock_pin_names {rclk wclk}
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
 set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
+# on the global route the partition's hold repair ran over 36 minutes without a step reported, so hold is repaired
+# at the tree stage only, and what the route adds stays open in its reports
+set route_hold_repair 0
 set hold_margin 5
 
 # routing

@@ -7,6 +7,7 @@ set macro_clock_pin_names {}
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
 set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
+set route_hold_repair 1
 set hold_margin 5
 
 # routing
