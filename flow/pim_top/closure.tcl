@@ -7,7 +7,9 @@ set macro_clock_pin_names {}
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
 set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
-set route_hold_repair 1
+# the partition's hold repair on the global-route estimate ran over 36 minutes without a step, and the top has
+# more hold misses, so it too repairs hold at the tree stage only
+set route_hold_repair 0
 set hold_margin 5
 
 # routing
