@@ -53,11 +53,23 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins held out of the tree: [llength $macro_clock_pins]"
 
+# clock pins of clock gates and registers with the clock they start from, since the tree builder has left a
+# clock gate's clock pin open (u_req_path/g_lane[3].u_addr_queue.g_entry[1], RTL of 83bf4bd)
+set clock_sinks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match "ICG*" $master] && ![string match "SDF*" $master] && ![string match "DFF*" $master]} continue
+  set term [$inst findITerm CLK]
+  if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+    lappend clock_sinks [list $term [tree_root [$term getNet]]]
+  }
+}
+
 # clock tree
 clock_tree_synthesis {*}$cts_arguments
 set_propagated_clock [all_clocks]
 
-# macro clock pins onto the register leaves of their own, ungated clock
+# macro clock pins, and any the tree builder left open, onto the register leaves of their own, ungated clock
 set leaves {}
 foreach net [$block getNets] {
   set driver ""
@@ -76,7 +88,14 @@ foreach net [$block getNets] {
   lappend leaves [list $net $x $y [tree_root $net]]
 }
 puts "register leaves: [llength $leaves]"
-foreach entry $macro_clock_pins {
+set open_sinks {}
+foreach entry $clock_sinks {
+  if {[[lindex $entry 0] getNet] eq "NULL"} {
+    lappend open_sinks $entry
+  }
+}
+puts "clock pins left open by the tree builder: [llength $open_sinks]"
+foreach entry [concat $macro_clock_pins $open_sinks] {
   lassign $entry term root
   lassign [$term getAvgXY] found x y
   set best ""
