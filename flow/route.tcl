@@ -5,8 +5,7 @@ set_wire_rc -clock -layer M5
 read_guides $build_dir/grt.guide
 
 # detailed routing
-detailed_route -bottom_routing_layer [lindex $routing_layers 0] -top_routing_layer [lindex $routing_layers 1] \
-  -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
