@@ -4,7 +4,7 @@ Design review
 The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. Each fault below was shown with a failing case, and
 the design carries each fix. The table gives the test or run that covers the
-case and its state at commit 26387ab. "Passes" means that the named model
+case and its state at commit 26387ab, or later where a row names the run. "Passes" means that the named model
 runs and bench runs pass there, and that each model's variant with the fix
 switched off fails.
 
@@ -74,7 +74,9 @@ First review
      - ``ring_clk`` flops have chains of their own at every level.
      - scan shift simulation on the routed netlists; crossings check in
        ``shift``
-     - not built
+     - chains stitched per clock by ``scripts/scan.tcl``; scan flush of the
+       top's tree-stage netlist passes (runs/first_full_pass.rst); routed
+       netlists and the crossings check not yet run
    * - DR-6
      - A registered ``pc_req_ready`` tells the partition of a transfer a
        cycle late, so only every second cycle carries a read.
@@ -83,7 +85,10 @@ First review
        registers directly, with both picks computed in advance.
      - bench run ``workload`` (four elements per cycle); placed timing of
        the ready paths within 445 ps
-     - rate passes; placed ready paths -217 ps, open
+     - rate passes; the partition's worst setup after the tree is -16.8 ps
+       (RTL of 83bf4bd); at the top the ready paths into the partitions are
+       still the worst, -131 ps after the tree (runs/first_full_pass.rst),
+       open
    * - DR-7
      - A hashed pseudo-channel select sends a unit-stride gather one word
        past a 16-word boundary to channels 1, 2, 3 and 1.
@@ -108,7 +113,8 @@ First review
        about 1:3.
      - first synthesis cell count; utilization at placement and after
        routing
-     - 68,658 cells, 90 by 270 um, 49% placed
+     - 76,504 cells at 83bf4bd, 90 by 270 um, 56% placed with scan flops,
+       63% after the tree with 14,005 hold buffers (runs/first_full_pass.rst)
    * - DR-10
      - Sixteen slots held for about ``READ_LATENCY`` + 16 cycles cap the
        gather rate at 3.2 elements per cycle for a 70-cycle round trip.

@@ -18,29 +18,30 @@ doc/images/pim_partition_place.png.
 
 ## State
 
-This is the trial netlist: the specification, the protocol models, the whole
-RTL at full size with its testbench, the constraints, the sign-off
-configuration and both levels taken through placement. Nothing is signed off.
-Scan insertion, clock trees, routing, GDS and the sign-off runs past the
-sources' checks are not built yet.
+The RTL is frozen at commit 83bf4bd (tag `rtl-freeze`). Later RTL changes need
+a reason from a report, a review or a failing test. The flow now runs from
+synthesis through scan insertion, clock trees, global and detailed routing to
+GDS and the partition's timing views (`make gds`, `make views`), and `make
+signoff` chains both levels, the sign-off command and the project's own
+checks. Nothing is signed off.
 
-Closed at commit 26387ab: the twelve bench runs pass on the RTL (`signoff
-run --only lock,design,bench` on both levels), every run's port transcript
-equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`), the
-protocol models pass and each of their broken variants fails as it should
-(`make model`), and both levels place legally.
+Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
+fff2f14 (`signoff run --only lock,design,bench` on both levels), every run's
+port transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`),
+coverage is 100% of lines and branches at both levels, the mutation bars are
+met at both levels, the protocol models pass and each broken variant fails
+(`make model`), and the partition's setup slack after the clock tree is within
+the target (-16.8 ps at SS, placement estimate).
 
-Open, each with its figure in signoff/pending and below: placed setup
-timing at both levels, the cell counts against the plan's estimates, and
-everything that follows placement.
+Open: see the table below and signoff/pending. The first complete pass of the
+restructured RTL is recorded in runs/first_full_pass.rst with every stage it
+reached.
 
 ## Targets and results
 
-Figures come from commit 26387ab unless a row says otherwise. Commit
-a85854f changed the RTL again, cycle-exact (all twelve transcripts match),
-and has not been synthesized or placed yet. Bench figures
-are from `signoff run signoff/pim_top.toml --only lock,design,bench`; flow
-figures from the runs in runs/table.csv.
+Bench figures are from `signoff run signoff/pim_top.toml --only
+lock,design,bench` on the RTL of 83bf4bd; flow figures from the runs in
+runs/table.csv, each naming its commit.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -49,27 +50,27 @@ figures from the runs in runs/table.csv.
 | ALU bits per cycle per partition | at least 256 | 256.0 (workload run) | met |
 | random-index gather rate | reported | 1.533 elements per cycle | reported |
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
-| return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs) | met |
+| return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on the tree-stage netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match at a85854f with the bench of fee03ba | met |
-| partition cells | about 28,000 (plan) | 68,658 at `QUEUE_DEPTH` 4 (synthesis); 60,519 to 69,208 over depths 4 to 12 at the first synthesis | estimate corrected to about 69,000 |
-| top cells of its own | about 16,000 (plan) | 32,945 (synthesis, port buffers excluded) | estimate corrected to about 33,000 plus port buffers |
-| placed cells in all | about 240,000 | about 590,000 by the two counts above | estimate corrected |
-| partition outline | 1:3, 50% | 90 x 270 um, 47.7% after synthesis, 49% placed | met |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists (runs/first_full_pass.rst) | met; routed netlists not yet run |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 956 lines, 357 branches; top 1,236 and 470) | met |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
+| partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd) | estimate corrected to about 77,000 |
+| top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd) | estimate corrected to about 41,000 plus port buffers |
+| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops (83bf4bd) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -286 ps before setup repair (runs/port_buffers_at_pins.rst, RTL of 26387ab) | open |
-| placed setup at SS, top | worst slack no worse than about -55 ps | -164 ps, all at the partitions' pc_req_ready pins; -79 ps in the top's own logic (runs/port_buffers_at_pins.rst) | open |
-| SLVT share | at most 25% of cells | 0% at placement (SLVT is released only after the clock tree) | met so far |
-| mutants, partition | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (RTL of 26387ab, bench of fee03ba) | met |
-| mutants, top | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (RTL of 26387ab, bench of fee03ba) | met |
-| hold at FF, static IR drop, DRC, LVS, coverage, scan flush, flat timing | as the requirements | not run | not built |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -252.7 ps after placement; -16.8 ps after the tree's repair; -97.0 ps on the global route after its repair (runs/first_full_pass.rst) | met after the tree, open on the route |
+| placed setup at SS, top | worst slack no worse than about -55 ps | -210.4 ps after placement (-79.7 ps on functional paths); -128.7 ps after the tree's repair; -159.6 ps on the global route, with the top's tree spreading its registers over 606 ps | open |
+| SLVT share | at most 25% of cells | 1.6% of the partition's logic cells after the tree (scripts/design_figures.tcl) | met so far |
+| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own; SCAN FLUSH PASS on both tree-stage netlists | met on the tree stage |
+| clock trees | port registers within 5% of the period of the mean | partition 81.7 ps at SS; top registers spread over 606 ps | open |
+| reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists, not yet traced | open |
+| sign-off, hold, IR drop, DRC, LVS, flat timing | as the requirements | see runs/first_full_pass.rst | open |
 
 The partition and the top are larger than the plan estimated, with every
-unit at the size that its function needs. The bank queues (with the row
-scoreboard of 16 banks per pseudo-channel), the address generator, the lanes'
-queues and the writeback queues hold most of the partition's 13,918 flops.
-`QUEUE_DEPTH` is 4, the depth nearest the planned count
-(runs/partition_first_synthesis.rst).
+unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
+nearest the planned count (runs/partition_first_synthesis.rst).
 
 ## Using the repository
 
@@ -78,7 +79,10 @@ queues and the writeback queues hold most of the partition's 13,918 flops.
 | `make ci` | the test command: everything `.ci/run` checks (about 20 minutes) |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | the two Murphi protocol models (outside CI, needs the Debian package `rumur`) |
-| `make place LEVEL=pim_partition` | synthesis, floorplan, power grid and placement of one level |
+| `make gds LEVEL=pim_partition` | one level from synthesis to GDS: floorplan, grid, placement with scan, tree, routing |
+| `make views LEVEL=pim_partition` | the partition's abstract and its Liberty view for each corner |
+| `make signoff` | both levels to GDS, `signoff run` on each, then `make own-checks` |
+| `make own-checks` | scan flush, clock and design figures, flat timing, reset X check, netlist transcript |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
 
@@ -86,8 +90,9 @@ queues and the writeback queues hold most of the partition's 13,918 flops.
 is rebuilt from the committed files by `make`.
 
 Sign-off is the installed `signoff` command, configured in `signoff/`. The
-project needs it, Yosys (with `read_slang`), OpenROAD, Verilator and the ASAP7
-platform of OpenROAD-flow-scripts as installed on the machine.
+project needs it, Yosys (with `read_slang`), OpenROAD, KLayout, Verilator,
+Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts as installed on
+the machine.
 
 ## Documents
 
@@ -95,8 +100,10 @@ platform of OpenROAD-flow-scripts as installed on the machine.
 - `doc/interface.rst`: ports, commands, the pseudo-channel contract, the ring and resets
 - `doc/partition.rst`, `doc/request_path.rst`, `doc/top.rst`: the units
 - `doc/model.rst`: the protocol models and what they found
-- `doc/verification.rst`: the testbench and its runs
+- `doc/verification.rst`: the testbench, its runs, coverage and mutants
 - `doc/flow.rst`: floorplan, grid, constraints and the flow
+- `doc/scan.rst`: scan flops and chains
+- `doc/own_checks.rst`, `doc/gate_checks.rst`: the project's own timing, physical and gate-level checks
 - `doc/design_review.rst`: the review table
 - `doc/integration.rst`: notes for chip integration
 - `runs/`: the run table and records
