@@ -373,7 +373,10 @@ Each partition builds its own trees from its south-edge clock pins, one for
 along the south strip, with a branch to each partition's clock pin and one
 branch up a channel near the middle to the north strip. The top's registers
 are balanced against the partitions' insertion delay read from their timing
-views. The register-file clock pins are taken off the macro tree and hung on
+views. That trunk is not built yet: the first full pass builds the top's tree
+with the stock tree builder, the partitions as sinks with their insertion
+delays, and it spreads the top's registers over 606 ps
+(runs/first_full_pass.rst). The register-file clock pins are taken off the macro tree and hung on
 the register tree, because the tree builder otherwise clocks the macros well
 ahead of the flops. Clock gates are the ``ICGx1_ASAP7_75t_R`` cells of
 ``pim_clock_gate``, with ``scan_en`` on their test pins.
