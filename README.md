@@ -14,7 +14,11 @@ pseudo-channel ports on its north edge.
 
 The placed top (`make pictures`, from the top placement of the flow's run
 recorded in runs/top_pin_alignment.rst). The placed partition is in
-doc/images/pim_partition_place.png.
+doc/images/pim_partition_place.png. Both levels after global routing in the
+first full pass (RTL of 83bf4bd, runs/first_full_pass.rst) are in
+doc/images/pim_partition_grt.png and doc/images/pim_top_grt.png, rendered by
+scripts/layout_picture.tcl and scripts/layout_picture.py from the `grt`
+databases, and the worst endpoints of both in runs/first_full_pass_paths.txt.
 
 ## State
 
