@@ -127,5 +127,8 @@ Gate-level checks on the tree-stage netlists
      - RESET X FAIL: ``pc_req_addr`` of several pseudo-channels partly
        unknown at core cycles 248 and 249 after power-on, during the check's
        chained gather; the source of the unknown bits is not traced yet. The
-       earlier pass of this check was on netlists whose ALU added to a
-       constant.
+       Verilator transcript of the same netlists passes, which points at a
+       race between the kit's flop models in Icarus and the tree's
+       zero-delay buffers rather than at the design; that is not shown yet.
+       The earlier pass of this check was on placed netlists without a tree,
+       whose ALU added to a constant.
