@@ -446,7 +446,8 @@ or a ``?:``, or one item of a ``case``, and a module counts once however many
 instances it has. The partition level counts the modules of the partition
 design under the top bench, and the top level counts every module of the top
 design, the partition's included. Each level must reach 90% of its lines and of
-its branches.
+its branches. The figures below are from that check on the RTL of 83bf4bd
+with the bench of fff2f14.
 
 .. list-table::
    :header-rows: 1
