@@ -132,3 +132,12 @@ Gate-level checks on the tree-stage netlists
        zero-delay buffers rather than at the design; that is not shown yet.
        The earlier pass of this check was on placed netlists without a tree,
        whose ALU added to a constant.
+
+Detailed routing
+----------------
+
+The top's detailed routing (seven threads, from its ``grt`` database) had
+finished 80% of its first iteration after 46 minutes, with 21,124 violations
+and 16 GB in use, when it was stopped: beside the partition's routing (27 GB)
+it left the machine 3 GB, and it could not have finished within the session.
+The top has no routed database, GDS or sign-off run in this pass.
