@@ -136,6 +136,13 @@ Gate-level checks on the tree-stage netlists
 Detailed routing
 ----------------
 
+The partition's detailed routing (eight threads, from its ``grt`` database)
+ended its first iteration with 41,972 violations after 42 minutes and its
+second with 9,656 after another 39 (mostly end-of-line spacing on M2 and M3
+and cut spacing on V3), using up to 31 GB. It was in its third iteration when
+the session ended, so the partition has no routed database, GDS, final views
+or sign-off run in this pass.
+
 The top's detailed routing (seven threads, from its ``grt`` database) had
 finished 80% of its first iteration after 46 minutes, with 21,124 violations
 and 16 GB in use, when it was stopped: beside the partition's routing (27 GB)

@@ -15,3 +15,9 @@ port buffers at their pins,pim_partition,place,-286,-268918,not run,not run,not 
 port buffers at their pins,pim_top,place,-164,-5226,not run,not run,not run,200822,port_buffers_at_pins.rst
 tree, every move (a85854f; no scan),pim_partition,cts (stopped in repair_timing),-414,,not run,not run,not run,,tree_stage_repair.rst
 tree, sizing and threshold swaps (a85854f; no scan),pim_partition,cts repair experiment,-14,-127,not run,not run,not run,12276,tree_stage_repair.rst
+first full pass (83bf4bd),pim_partition,place,-253,,not run,not run,not run,13439,first_full_pass.rst
+first full pass (83bf4bd),pim_partition,cts,-17,-708,-3,not run,not run,15027,first_full_pass.rst
+first full pass (83bf4bd),pim_partition,grt,-97,-5013,-38,about 183 cells over by 1 or 2,not run,15054,first_full_pass.rst
+first full pass (83bf4bd),pim_top,place,-210,-6775,not run,not run,not run,202345,first_full_pass.rst
+first full pass (83bf4bd),pim_top,cts,-129,-11217,-90,not run,not run,204115,first_full_pass.rst
+first full pass (83bf4bd),pim_top,grt,-160,-22829,-177,2651 cells over,not run,204133,first_full_pass.rst

@@ -23,23 +23,27 @@ databases, and the worst endpoints of both in runs/first_full_pass_paths.txt.
 ## State
 
 The RTL is frozen at commit 83bf4bd (tag `rtl-freeze`). Later RTL changes need
-a reason from a report, a review or a failing test. The flow now runs from
-synthesis through scan insertion, clock trees, global and detailed routing to
-GDS and the partition's timing views (`make gds`, `make views`), and `make
+a reason from a report, a review or a failing test. The flow runs from
+synthesis through scan insertion, the clock tree, global and detailed routing
+to GDS and the partition's timing views (`make gds`, `make views`), and `make
 signoff` chains both levels, the sign-off command and the project's own
-checks. Nothing is signed off.
+checks. Nothing is signed off, and `make signoff` has not yet run to its end.
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
 fff2f14 (`signoff run --only lock,design,bench` on both levels), every run's
 port transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`),
-coverage is 100% of lines and branches at both levels, the mutation bars are
-met at both levels, the protocol models pass and each broken variant fails
-(`make model`), and the partition's setup slack after the clock tree is within
-the target (-16.8 ps at SS, placement estimate).
+also on both levels' tree-stage netlists, coverage is 100% of lines and
+branches at both levels, the mutation bars are met at both levels, the protocol
+models pass and each broken variant fails (`make model`), the scan chains
+flush on both tree-stage netlists, and the partition's setup slack after the
+clock tree is within the target (-16.8 ps at SS, placement estimate).
 
-Open: see the table below and signoff/pending. The first complete pass of the
-restructured RTL is recorded in runs/first_full_pass.rst with every stage it
-reached.
+Open: the first full pass of the frozen RTL (runs/first_full_pass.rst) reached
+detailed routing at both levels but no routed database, GDS, view or sign-off
+run of a routed level yet. The top's clock tree, its timing and its routing
+congestion, the partition's clock balance at its port registers, the reset X
+check and everything after detailed routing are open; signoff/pending lists
+each with its figure.
 
 ## Targets and results
 
@@ -70,7 +74,8 @@ runs/table.csv, each naming its commit.
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own; SCAN FLUSH PASS on both tree-stage netlists | met on the tree stage |
 | clock trees | port registers within 5% of the period of the mean | partition 81.7 ps at SS; top registers spread over 606 ps | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists, not yet traced | open |
-| sign-off, hold, IR drop, DRC, LVS, flat timing | as the requirements | see runs/first_full_pass.rst | open |
+| routing | no overflow before detailed routing, then clean | partition: about 183 grid cells over capacity after global routing, detailed routing at 9,656 violations after two iterations, in its third when the session ended; top: 2,651 cells over, detailed routing stopped in its first iteration (runs/first_full_pass.rst) | open |
+| sign-off of the routed levels, IR drop at the bump sites, DRC, LVS, flat timing, `make signoff` time | as the requirements | not run: no routed database yet | open |
 
 The partition and the top are larger than the plan estimated, with every
 unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
