@@ -17,10 +17,11 @@ CORNERS := SS TT FF
 COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl
 CLOSURE := $(COMMON) flow/$(LEVEL)/closure.tcl
 PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
-  $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib)
+  $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib) \
+  build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route gds views own-checks signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
   partition-views clean FORCE
 
 all: gds
@@ -45,13 +46,17 @@ $(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
 $(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
 	$(call record_inputs)
 
-$(BUILD)/cts.inputs: flow/cts.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
+$(BUILD)/cts.inputs: flow/cts.tcl scripts/scan.tcl scripts/scan_restitch.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) \
+  $(if $(filter pim_top,$(LEVEL)),flow/pim_top/trunk.tcl build/pim_partition/views/pim_partition_SS.latency) FORCE
 	$(call record_inputs)
 
 $(BUILD)/grt.inputs: flow/grt.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
 	$(call record_inputs)
 
 $(BUILD)/route.inputs: flow/route.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
+	$(call record_inputs)
+
+$(BUILD)/eco.inputs: flow/eco.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
 	$(call record_inputs)
 
 $(BUILD)/gds.inputs: scripts/write_gds.sh $(if $(filter pim_top,$(LEVEL)),build/pim_partition/final.gds) FORCE
@@ -89,8 +94,11 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
 $(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
 	$(OPENROAD) flow/grt.tcl > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
 
-$(BUILD)/final.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
+$(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+
+$(BUILD)/final.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs $(BUILD)/final.odb
 	scripts/write_gds.sh $(LEVEL)
@@ -107,7 +115,8 @@ place: $(BUILD)/place.odb
 global-place: $(BUILD)/global_place.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 

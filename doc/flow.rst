@@ -48,15 +48,21 @@ the list differs, so touching a file restarts nothing.
    * - ``cts``
      - ``flow/cts.tcl``
      - ``cts_tree.odb``, ``cts.odb``
-     - clock trees, budgets against the built tree, setup and hold repair
+     - clock trees (and the top's trunk), scan chains restitched by clock
+       leaf, budgets against the built tree, setup and hold repair
    * - ``grt``
      - ``flow/grt.tcl``
      - ``grt.odb``
      - global routing without overflow, repair on the routed estimate
    * - ``route``
      - ``flow/route.tcl``
+     - ``route.odb``
+     - detailed routing, antenna check
+   * - ``eco``
+     - ``flow/eco.tcl``
      - ``final.odb``
-     - detailed routing, antenna check, filler, final netlist and DEF
+     - hold and setup repair on extracted parasitics, routing of the changed
+       nets, filler, final netlist and DEF
    * - ``gds``
      - ``scripts/write_gds.sh``
      - ``final.gds``
@@ -65,7 +71,8 @@ the list differs, so touching a file restarts nothing.
      - ``flow/views.tcl``
      - ``views/``
      - abstract LEF and one Liberty view per corner from the extracted final
-       database, each corner in a session of its own (partition only)
+       database, each corner in a session of its own, with the mean register
+       clock latency of each clock beside each view (partition only)
 
 Settings are kept per level in ``flow/<level>/settings.tcl`` for the stages
 up to placement and in ``flow/<level>/closure.tcl`` for the clock tree and
@@ -369,17 +376,27 @@ Clocking plan
 -------------
 
 Each partition builds its own trees from its south-edge clock pins, one for
-``core_clk`` and one for ``ring_clk``. The top builds a ``core_clk`` trunk
-along the south strip, with a branch to each partition's clock pin and one
-branch up a channel near the middle to the north strip. The top's registers
-are balanced against the partitions' insertion delay read from their timing
-views. That trunk is not built yet: the first full pass builds the top's tree
-with the stock tree builder, the partitions as sinks with their insertion
-delays, and it spreads the top's registers over 606 ps
-(runs/first_full_pass.rst). The register-file clock pins are taken off the macro tree and hung on
-the register tree, because the tree builder otherwise clocks the macros well
-ahead of the flops. Clock gates are the ``ICGx1_ASAP7_75t_R`` cells of
-``pim_clock_gate``, with ``scan_en`` on their test pins.
+``core_clk`` and one for ``ring_clk``. The register-file clock pins are taken
+off the macro tree and hung on the register tree, because the tree builder
+otherwise clocks the macros well ahead of the flops. Clock gates are the
+``ICGx1_ASAP7_75t_R`` cells of ``pim_clock_gate``, with ``scan_en`` on their
+test pins.
+
+At the top, the partitions' clock pins leave their nets before the tree
+builder runs, so that it builds trees for the top's own registers and clock
+gates only. ``flow/pim_top/trunk.tcl`` then builds a trunk for each clock
+along the south strip, 3 um (``core_clk``) and 6 um (``ring_clk``) below the
+partitions' bottom edge. From the clock port it runs to the middle of the
+strip and splits there into two branches. One is the partition branch, which
+halves evenly three times down to one buffer under each partition's clock pin,
+so that every pin sees the same number of buffers and the same wire length.
+The other drives the tree that the builder made for the top's registers. A
+delay line of ``HB4xp67`` cells goes into whichever branch is earlier, until
+the mean arrival at the top's registers equals the mean arrival at the
+partitions' registers within 5 ps. The partitions' share of that arrival is the
+pin arrival plus the mean register latency that ``flow/views.tcl`` writes
+beside each timing view (``pim_partition_<corner>.latency``). The trunk's
+buffers are ``BUFx12`` and drive at most 100 um of wire each.
 
 The tree is routed on M5, so the flow estimates clock wires with that layer's
 resistance rather than the platform's default. After the tree is built, the
@@ -394,13 +411,27 @@ buffering moves enabled it made no progress in over ten minutes on the
 partition, so it sizes cells, swaps pins and swaps thresholds, for a bounded
 number of steps set in ``closure.tcl``. SLVT cells are withheld until then and
 may enter only on failing paths. Hold repair follows with a 5 ps margin on
-top of the constraints' 10 ps hold uncertainty. With a 20 ps margin nearly
-every link of the scan chains needed a buffer, since clock-to-output and scan
-hold leave a link about 0.3 ps of slack where it crosses from an ungated to a
-gated branch, and the repair stopped at its buffer limit after 15,092 buffers.
-The flow's constraints leave ``scan_en`` free, where the functional mode of
-sign-off holds it at 0, so that hold repair also covers the shift paths
-between neighbouring scan flops.
+top of the constraints' 10 ps hold uncertainty, and may use the kit's
+``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's do-not-use list
+otherwise bars. The flow's constraints leave ``scan_en`` free, where the
+functional mode of sign-off holds it at 0, so that hold repair also covers the
+shift paths between neighbouring scan flops.
+
+Placement stitches the chains before any clock buffer exists, so most links
+joined flops on different leaves of the tree, often one on a gated and one on
+a free branch, and nearly every link then needed a hold buffer (14,005 in the
+partition's first full pass). Once the tree stands,
+``scripts/scan_restitch.tcl`` restitches every chain leaf by leaf. The leaves
+of a clock domain are taken in serpentine bands by their centroid and the
+flops of a leaf by nearest neighbour, and the order is cut into the domain's
+chains with the same ports and lengths as before. Repeaters that carried only
+the old links are removed, and the new links' slew and load are repaired at
+the global route.
+
+The ECO stage (``flow/eco.tcl``) works on the detailed route before fill. It
+extracts parasitics, repairs hold and then setup with sizing and threshold
+swaps, legalizes only the new and resized cells, strips the wires of their
+nets, and routes those nets again before the filler cells go in.
 
 Checks
 ------

@@ -1,4 +1,6 @@
 source flow/platform.tcl
+source scripts/scan.tcl
+source scripts/scan_restitch.tcl
 open_stage place
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 set block [ord::get_db_block]
@@ -65,6 +67,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the top's partitions leave their clock nets for the trunk, built after the tree (flow/pim_top/trunk.tcl)
+if {$clock_trunk_script ne ""} {
+  source $clock_trunk_script
+  set trunk_held [trunk_hold]
+}
+
 # clock tree
 clock_tree_synthesis {*}$cts_arguments
 set_propagated_clock [all_clocks]
@@ -115,6 +123,15 @@ foreach entry [concat $macro_clock_pins $open_sinks] {
   puts "[[$term getInst] getName]/[[$term getMTerm] getName] joins [$best getName]"
 }
 
+if {$clock_trunk_script ne ""} {
+  trunk_build $trunk_held
+}
+
+# scan chains by clock leaf, so that a shift link joins flops of one leaf wherever it can (scripts/scan_restitch.tcl)
+# repair_design crashed (signal 11) when run here after the tree builder, so the new links' slew and load
+# are repaired with the rest at the global route
+scan_restitch
+
 # port budgets now count from the mean clock arrival at the registers
 set ::clock_tree_built 1
 read_constraints func
@@ -134,6 +151,10 @@ save_stage cts_tree
 set_dont_use $dont_use
 estimate_parasitics -placement
 repair_timing -setup {*}$setup_repair_arguments
+# the platform's dont-use pattern *xp* bars the delay cells, which give a hold fix in one cell
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 # at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   puts "hold repair stopped: $message"

@@ -13,14 +13,5 @@ if {![design_is_routed]} {
 # the kit has no antenna rules, so the check runs only to record that nothing is found
 check_antennas -report_file $build_dir/route_antennas.rpt
 
-# filler
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-check_supplies
-
-# reports
-report_design_area
-save_stage final
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# the routed database before fill; the ECO stage (flow/eco.tcl) repairs timing on it and fills it
+save_stage route

@@ -27,3 +27,23 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/views
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$top.lef
 }
+
+# mean clock arrival at the registers of each clock, from the clock port, for the top's trunk to balance against;
+# the model's checks at the ports already count this latency
+set sums [dict create]
+foreach pin [all_registers -clock_pins] {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || [string match ICG* [[[$term getInst] getMaster] getName]] || [[[$term getInst] getMaster] isBlock]} continue
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20 || abs($early) > 1e20} continue
+  foreach clock [get_property $pin clocks] {
+    dict lappend sums [get_name $clock] [expr {($late + $early) / 2.0}]
+  }
+}
+set out [open $build_dir/views/${top}_$corner.latency w]
+puts $out "# mean clock arrival at the registers (ps), $corner, from flow/views.tcl on $stage.odb"
+dict for {clock values} $sums {
+  puts $out [format "%s %.1f %d" $clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [llength $values]]
+}
+close $out

@@ -1,6 +1,8 @@
 # clock tree
 set cts_arguments {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   -sink_clustering_enable -repair_clock_nets}
+# the partition's clock comes from one pin, so it has no trunk of its own
+set clock_trunk_script {}
 set tree_leaf_macros {fakeregfile_64x64}
 set macro_clock_pin_names {rclk wclk}
 # with buffering moves the setup repair made no progress in over ten minutes at this size, and each step takes
@@ -11,6 +13,12 @@ set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -m
 # at the tree stage only, and what the route adds stays open in its reports
 set route_hold_repair 0
 set hold_margin 5
+# delay cells that the hold repair may use
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ECO on the routed database (flow/eco.tcl)
+set eco_hold_margin 5
+set eco_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
 
 # routing
 # each of the router's extra iterations takes about a minute on the partition, and the partition's placement still

@@ -1,6 +1,15 @@
 # clock tree
 set cts_arguments {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   -sink_clustering_enable -repair_clock_nets}
+# the trunk along the south strip to the partitions' clock pins (flow/pim_top/trunk.tcl)
+set clock_trunk_script flow/pim_top/trunk.tcl
+set trunk_clocks {core_clk ring_clk}
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_delay_cell HB4xp67_ASAP7_75t_R
+set trunk_fine_cell BUFx2_ASAP7_75t_L
+set trunk_segment 100.0
+set trunk_rows {core_clk 3.0 ring_clk 6.0}
+set trunk_tolerance 5.0
 set tree_leaf_macros {}
 set macro_clock_pin_names {}
 # with buffering moves the setup repair made no progress in over ten minutes at this size, and each step takes
@@ -11,6 +20,12 @@ set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -m
 # more hold misses, so it too repairs hold at the tree stage only
 set route_hold_repair 0
 set hold_margin 5
+# delay cells that the hold repair may use
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ECO on the routed database (flow/eco.tcl)
+set eco_hold_margin 5
+set eco_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
 
 # routing
 # each of the router's extra iterations takes about a minute on the partition, and the partition's placement still

@@ -1,0 +1,97 @@
+source flow/platform.tcl
+# Timing ECO on the routed database: hold and setup repair on extracted parasitics, then only the changed nets
+# are routed again. Reads route.odb (the detailed route before fill) and writes final.odb.
+open_stage route
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+proc eco_extract {} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+eco_extract
+puts "before the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# cells before the repair, by name and master
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# unchanged cells stay where they are; new and resized cells are legalized around them
+remove_fillers
+global_route -start_incremental
+set_dont_use $dont_use
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
+  puts "hold repair stopped: $message"
+}
+repair_timing -setup {*}$eco_setup_repair_arguments
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the changed cells' nets lose their wires and are routed again
+set nets {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets routed again"
+global_route -end_incremental {*}$route_congestion_arguments
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+check_antennas -report_file $build_dir/eco_antennas.rpt
+
+# filler
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+eco_extract
+puts "after the ECO:"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/final_worst_path.txt
+report_checks -path_delay min -format full_clock_expanded > $build_dir/final_worst_hold_path.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/final_paths.txt
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
