@@ -15,6 +15,7 @@ SIGNOFF := signoff run -j $(THREADS)
 CORNERS := SS TT FF
 
 COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl
+TRUNK := $(if $(filter pim_top,$(LEVEL)),scripts/scan.tcl flow/pim_top/trunk.tcl build/pim_partition/views/pim_partition_SS.latency)
 CLOSURE := $(COMMON) flow/$(LEVEL)/closure.tcl
 PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib) \
@@ -47,16 +48,16 @@ $(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func
 	$(call record_inputs)
 
 $(BUILD)/cts.inputs: flow/cts.tcl scripts/scan.tcl scripts/scan_restitch.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) \
-  $(if $(filter pim_top,$(LEVEL)),flow/pim_top/trunk.tcl build/pim_partition/views/pim_partition_SS.latency) FORCE
+  $(TRUNK) FORCE
 	$(call record_inputs)
 
-$(BUILD)/grt.inputs: flow/grt.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
+$(BUILD)/grt.inputs: flow/grt.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRUNK) FORCE
 	$(call record_inputs)
 
 $(BUILD)/route.inputs: flow/route.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
 	$(call record_inputs)
 
-$(BUILD)/eco.inputs: flow/eco.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
+$(BUILD)/eco.inputs: flow/eco.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRUNK) FORCE
 	$(call record_inputs)
 
 $(BUILD)/gds.inputs: scripts/write_gds.sh $(if $(filter pim_top,$(LEVEL)),build/pim_partition/final.gds) FORCE

@@ -134,8 +134,8 @@ scan_restitch
 
 # port budgets now count from the mean clock arrival at the registers
 set ::clock_tree_built 1
-read_constraints func
 estimate_parasitics -placement
+read_constraints func
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

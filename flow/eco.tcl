@@ -1,18 +1,9 @@
 source flow/platform.tcl
 # Timing ECO on the routed database: hold and setup repair on extracted parasitics, then only the changed nets
 # are routed again. Reads route.odb (the detailed route before fill) and writes final.odb.
-open_stage route
+open_stage route func extracted
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
-
-proc eco_extract {} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
-
-eco_extract
 puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
@@ -27,6 +18,14 @@ foreach inst [$block getInsts] {
 # unchanged cells stay where they are; new and resized cells are legalized around them
 remove_fillers
 global_route -start_incremental
+
+# the top's trunk balanced again on the extracted parasitics (flow/pim_top/trunk.tcl)
+set trunk_nets {}
+if {$clock_trunk_script ne ""} {
+  source scripts/scan.tcl
+  source $clock_trunk_script
+  set trunk_nets [trunk_rebalance]
+}
 set_dont_use $dont_use
 if {[llength $hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -55,6 +54,9 @@ foreach inst [$block getInsts] {
 
 # the changed cells' nets lose their wires and are routed again
 set nets {}
+foreach net $trunk_nets {
+  dict set nets $net 1
+}
 foreach inst $changed {
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -83,7 +85,7 @@ check_placement -verbose
 global_connect
 check_supplies
 
-eco_extract
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 puts "after the ECO:"
 report_design_area
 report_worst_slack -max

@@ -1,6 +1,7 @@
 source flow/platform.tcl
 open_stage cts
-set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : $routing_layers}]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer M5
 
 # global routing
@@ -28,6 +29,13 @@ report_worst_slack -min
 set_dont_use $dont_use
 repair_design
 global_route -start_incremental
+
+# the top's trunk balanced again on the routed estimate (flow/pim_top/trunk.tcl)
+if {$clock_trunk_script ne ""} {
+  source scripts/scan.tcl
+  source $clock_trunk_script
+  trunk_rebalance
+}
 detailed_placement
 global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing

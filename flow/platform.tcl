@@ -98,18 +98,26 @@ proc check_supplies {} {
   }
 }
 
-proc open_stage {stage {mode func}} {
+proc open_stage {stage {mode func} {parasitics placement}} {
   global build_dir platform_dir dont_use
   read_platform
   read_db $build_dir/$stage.odb
+  set_dont_use $dont_use
+  source $platform_dir/setRC.tcl
 
-  # from the clock tree on, port budgets count from the mean clock arrival at the registers
+  # from the clock tree on, port budgets count from a register near the mean clock arrival, which the
+  # constraints choose when they are read, so the wires' parasitics come first, as in sign-off
   if {$stage ni {floorplan pdn place global_place}} {
     set ::clock_tree_built 1
+    set_wire_rc -clock -layer M5
+    if {$parasitics eq "extracted"} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    } else {
+      estimate_parasitics -placement
+    }
   }
-  set_dont_use $dont_use
   read_constraints $mode
-  source $platform_dir/setRC.tcl
 }
 
 proc save_stage {stage} {

@@ -9,7 +9,6 @@ set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 set_dont_use $dont_use
-read_constraints func
 source $platform_dir/setRC.tcl
 if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
@@ -17,8 +16,10 @@ if {$stage eq "final"} {
   write_spef $build_dir/views_$corner.spef
   read_spef $build_dir/views_$corner.spef
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+read_constraints func
 
 # the model must not carry the source latency of the clock ports
 set_clock_latency -source 0 [all_clocks]

@@ -3,6 +3,10 @@
 # each domain is restitched leaf by leaf, cut into chains of the same lengths and ports as before
 # (needs scripts/scan.tcl)
 
+# a link longer than this (um) gets a buffer beside its source flop, so that the flop's own output, which
+# also carries its functional loads, does not drive the long wire
+set restitch_buffer_distance 25.0
+
 proc restitch_leaf_net {inst} {
   [$inst findITerm CLK] getNet
 }
@@ -24,6 +28,29 @@ proc restitch_output_load {name} {
     }
   }
   return [list bterm $term]
+}
+
+# the net that a load at point takes from a source flop's output net
+proc restitch_link {source net point} {
+  global restitch_buffer_distance synthesis_flavour restitch_buffers
+  if {$source eq ""} {
+    return $net
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set from [scan_center [$source getBBox]]
+  if {[scan_distance $from $point] <= $restitch_buffer_distance * $micron} {
+    return $net
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$synthesis_flavour]
+  set name scan_link_[incr restitch_buffers]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}[$source getLocation]
+  $buffer setPlacementStatus PLACED
+  set link [odb::dbNet_create $block ${name}_net]
+  [lindex [scan_signal_iterms $buffer INPUT] 0] connect $net
+  [lindex [scan_signal_iterms $buffer OUTPUT] 0] connect $link
+  return $link
 }
 
 # counts links whose two flops hang on different clock nets
@@ -56,7 +83,8 @@ proc restitch_cross_links {} {
 }
 
 proc scan_restitch {} {
-  global scan_chains scan_flop_masters
+  global scan_chains scan_flop_masters restitch_buffers
+  set restitch_buffers 0
   set block [ord::get_db_block]
   set level [$block getName]
   set chains [dict get $scan_chains $level]
@@ -207,6 +235,7 @@ proc scan_restitch {} {
         set chain [lreverse $chain]
       }
       set previous $in_net
+      set source ""
       set wire 0
       set point $in_pin
       set crossings 0
@@ -220,16 +249,17 @@ proc scan_restitch {} {
           incr crossings
         }
         set previous_clock $clock
-        [$inst findITerm SI] connect $previous
+        [$inst findITerm SI] connect [restitch_link $source $previous $center]
         set output [$inst findITerm QN]
         if {[$output getNet] eq "NULL"} {
           set net [odb::dbNet_create $block [$inst getName]_scan]
           $output connect $net
         }
         set previous [$output getNet]
+        set source $inst
       }
       set wire [expr {$wire + [scan_distance $point $out_pin]}]
-      $out_term connect $previous
+      $out_term connect [restitch_link $source $previous $out_pin]
       puts [format "scan restitch chain %d: %s, %d flops, %d leaf changes, %.0f um of wire" $number $domain \
         [llength $chain] $crossings [expr {$wire / double($micron)}]]
     }
@@ -264,7 +294,7 @@ proc scan_restitch {} {
     }
     set old_nets $next
   }
-  puts "scan restitch: $removed repeaters of the old links removed"
+  puts "scan restitch: $removed repeaters of the old links removed, $restitch_buffers buffers on long links"
   lassign [restitch_cross_links] links cross
   puts "scan restitch: after, $cross of $links links join flops on different clock nets"
 }

@@ -28,6 +28,8 @@ set eco_hold_margin 5
 set eco_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
 
 # routing
+# the trunk's runs of up to 100 um are estimated on M5, and on M2 or M3 they would be about three times slower
+set clock_routing_layers {M4 M7}
 # each of the router's extra iterations takes about a minute on the partition, and the partition's placement still
 # leaves overflow after twelve of them, so the route goes on with it
 set route_adjustment 0.25

@@ -305,3 +305,93 @@ proc trunk_build {held} {
     puts "trunk: $line"
   }
 }
+
+# the delay cells of a line, nearest the line's driver first
+proc trunk_line_cells {clock side} {
+  set block [ord::get_db_block]
+  set driver [$block findInst trunk_${clock}_[expr {$side eq "top" ? "tline0" : "pline0"}]]
+  if {$driver eq "NULL"} {
+    error "trunk: no line driver for $clock $side"
+  }
+  set cells {}
+  set inst $driver
+  while 1 {
+    set net [[trunk_pin $inst INPUT] getNet]
+    set source [scan_driver $net]
+    if {$source eq "NULL" || ![string match trunk_${clock}_${side}_delay* [[$source getInst] getName]]} break
+    set inst [$source getInst]
+    lappend cells $inst
+  }
+  list $driver $cells
+}
+
+proc trunk_cell_delay {inst} {
+  set name [$inst getName]
+  set in [get_property [get_pins $name/[[[trunk_pin $inst INPUT] getMTerm] getName]] arrival_max_rise]
+  set out [get_property [get_pins $name/[[[trunk_pin $inst OUTPUT] getMTerm] getName]] arrival_max_rise]
+  expr {$out - $in}
+}
+
+# the balance again on better parasitics: delay cells leave the later branch, or join the earlier one, by the
+# delays that the current parasitics give them; returns the nets whose pins changed
+proc trunk_rebalance {} {
+  global trunk_clocks trunk_delay_cell trunk_tolerance
+  set block [ord::get_db_block]
+  set touched {}
+  foreach clock $trunk_clocks {
+    set terms {}
+    foreach inst [$block getInsts] {
+      if {[$inst isBlock]} {
+        lappend terms [$inst findITerm $clock]
+      }
+    }
+    lassign [trunk_arrivals $clock $terms [trunk_latency $clock]] top part low high
+    set delta [expr {$part - $top}]
+    set late [expr {$delta < 0 ? "top" : "part"}]
+    set early [expr {$delta < 0 ? "part" : "top"}]
+    lassign [trunk_line_cells $clock $late] driver cells
+    set removed 0
+    set change 0.0
+    foreach cell $cells {
+      set delay [trunk_cell_delay $cell]
+      if {abs(abs($delta) - $change - $delay) >= abs(abs($delta) - $change)} break
+      set input [trunk_pin $driver INPUT]
+      set feed [[trunk_pin $cell INPUT] getNet]
+      set link [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $link
+      $input connect $feed
+      lappend touched $feed
+      set change [expr {$change + $delay}]
+      incr removed
+    }
+    set added 0
+    lassign [trunk_line_cells $clock $early] driver cells
+    if {[llength $cells]} {
+      set step [trunk_cell_delay [lindex $cells 0]]
+    } else {
+      set step 90.0
+    }
+    while {$removed == 0 && $added < 20 && $step < 2.0 * (abs($delta) - $change)} {
+      set number [expr {[llength $cells] + $added + 1}]
+      lassign [$driver getLocation] lx ly
+      set micron [trunk_micron]
+      set cell [trunk_cell trunk_${clock}_${early}_delay$number $trunk_delay_cell \
+        [expr {$lx / double($micron) - 1.0 * $number}] [expr {$ly / double($micron)}]]
+      set input [trunk_pin $driver INPUT]
+      set feed [$input getNet]
+      set link [trunk_net trunk_${clock}_${early}_link$number]
+      $input disconnect
+      [trunk_pin $cell INPUT] connect $feed
+      [trunk_pin $cell OUTPUT] connect $link
+      $input connect $link
+      lappend touched $feed $link
+      set change [expr {$change + $step}]
+      incr added
+    }
+    puts [format "trunk: %s rebalanced, top registers %.1f ps, partition registers %.1f ps; %d delay cells out of the %s line, %d into the %s line, expected gap %.1f ps" \
+      $clock $top $part $removed $late $added $early [expr {abs($delta) - $change}]]
+  }
+  return $touched
+}
