@@ -104,6 +104,15 @@ Inputs change a quarter period after the rising edge. Outputs are judged at 80%
 of the period, once per cycle of their own clock. An output is unknown when it
 has any bit at X or Z.
 
+The check uses its own copy of the kit's sequential models, in which every
+flop and latch output changes 10 ps after the clock edge. Icarus gives the
+clock-tree buffers no delay but still evaluates them one after another within
+the time step, so without it a flop on a shallow branch of the tree changes
+before a flop on a deeper branch has sampled it. With the synthesized top and
+a partition after its clock tree, the partitions' reset flop took the top's
+released reset at the same edge and left reset a cycle early. The clock gates
+keep no delay, since their output is a clock.
+
 .. list-table::
    :header-rows: 1
 
@@ -134,6 +143,16 @@ unknown, because its registers have no reset, so a flop model that starts known
 makes the check fail instead of passing unseen. The check prints the outputs
 it judges, stops at the twentieth unknown value, and ends with ``RESET X
 PASS`` or ``RESET X FAIL``.
+
+Four-state simulation of gates is pessimistic. Where synthesis builds a
+function from both polarities of one signal, an unknown on that signal makes
+the output unknown even when the function does not depend on it. The lane ALU
+is such a place: the operand-queue entries and the accumulator have no reset,
+and until they are written they make single bits of the first ``IOTA`` results
+unknown. Those bits reach the register file and then the gather and scatter
+addresses and data built from it, which is how the tree-stage netlists of
+83bf4bd fail. Trace an unknown data output back to its first unknown flop
+before taking it for a design fault.
 
 Transcript match
 ----------------

@@ -32,10 +32,25 @@ out=${GATES_DIR:-build/gates}/reset_x_check
 mkdir -p "$out"
 scripts/netlist_transcript_cells.sh "$out/cells"
 
+# clock-to-output delay
+# tree buffers have no delay in icarus, so a flop on a shallow leaf would change before a deeper one samples it;
+# every flop and latch output waits 10 ps, and the clock gates none, since their output is a clock
+for flavour in R L SL; do
+  sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' "$out/cells/kit_SEQ_${flavour}.v" \
+    > "$out/cells/kit_SEQ_delayed_${flavour}.v"
+  registers=$(grep -cE '^module +(DFF|SDF|DHL|DLL)' "$out/cells/kit_SEQ_delayed_${flavour}.v" || true)
+  delayed=$(grep -cE '^\s*buf #0\.01 ' "$out/cells/kit_SEQ_delayed_${flavour}.v" || true)
+  if (( registers == 0 || delayed != registers )); then
+    echo "kit_SEQ_${flavour}.v: $delayed of $registers register outputs delayed"
+    echo "RESET X FAIL"
+    exit 1
+  fi
+done
+
 # the kit's own models, sequential primitives included, so every flop starts unknown
 design=("$top" "$partition" model/fakeregfile_64x64.sv)
 for flavour in R L SL; do
-  for group in AO OA INVBUF SIMPLE SEQ PHYSICAL; do
+  for group in AO OA INVBUF SIMPLE SEQ_delayed PHYSICAL; do
     design+=("$out/cells/kit_${group}_${flavour}.v")
   done
 done

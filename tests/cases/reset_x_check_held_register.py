@@ -9,7 +9,7 @@ pattern = re.compile(sys.argv[3] if len(sys.argv) == 4 else r"req_valid\$_SDFF")
 
 text = open(source).read()
 instance = None
-for found in re.finditer(r"^\s*(DFF\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+for found in re.finditer(r"^\s*((?:DFF|SDF)\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
     if pattern.search(found.group(2)):
         instance = found
         break
