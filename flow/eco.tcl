@@ -1,6 +1,4 @@
 source flow/platform.tcl
-# Timing ECO on the routed database: hold and setup repair on extracted parasitics, then only the changed nets
-# are routed again. Reads route.odb (the detailed route before fill) and writes final.odb.
 open_stage route func extracted
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 set block [ord::get_db_block]
@@ -9,75 +7,80 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# cells before the repair, by name and master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# unchanged cells stay where they are; new and resized cells are legalized around them
-remove_fillers
-global_route -start_incremental
-
-# the top's trunk balanced again on the extracted parasitics (flow/pim_top/trunk.tcl)
-set trunk_nets {}
-if {$clock_trunk_script ne ""} {
-  source scripts/scan.tcl
-  source $clock_trunk_script
-  set trunk_nets [trunk_rebalance]
-}
-set_dont_use $dont_use
-if {[llength $hold_delay_cells]} {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-}
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
-  puts "hold repair stopped: $message"
-}
-repair_timing -setup {*}$eco_setup_repair_arguments
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# hold and setup repair, and a new route of the changed nets
+# on the partition the incremental route of the changed nets restarted the detailed route of every net (2.5
+# million violations in its first iteration), so the levels' settings can leave the repair out
+if {$eco_repair} {
+  # cells before the repair, by name and master
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# the changed cells' nets lose their wires and are routed again
-set nets {}
-foreach net $trunk_nets {
-  dict set nets $net 1
-}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets $net 1
+  # unchanged cells stay where they are; new and resized cells are legalized around them
+  remove_fillers
+  global_route -start_incremental
+
+  # the top's trunk balanced again on the extracted parasitics (flow/pim_top/trunk.tcl)
+  set trunk_nets {}
+  if {$clock_trunk_script ne ""} {
+    source scripts/scan.tcl
+    source $clock_trunk_script
+    set trunk_nets [trunk_rebalance]
+  }
+  set_dont_use $dont_use
+  if {[llength $hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
+  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
+    puts "hold repair stopped: $message"
+  }
+  repair_timing -setup {*}$eco_setup_repair_arguments
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [dict keys $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "eco: [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
+
+  # the changed cells' nets lose their wires and are routed again
+  set nets {}
+  foreach net $trunk_nets {
+    dict set nets $net 1
+  }
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+  global_route -end_incremental {*}$route_congestion_arguments
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "nets are left unrouted"
+  }
+  check_antennas -report_file $build_dir/eco_antennas.rpt
 }
-puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental {*}$route_congestion_arguments
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-check_antennas -report_file $build_dir/eco_antennas.rpt
 
 # filler
 filler_placement $filler_cells
