@@ -164,6 +164,20 @@ reversed if that brings its ends nearer its two pins. A port buffer in front
 of a scan pin is looked through at both ends. The last flop of a chain takes
 over the input of the buffer that the tie cell drove, or the port itself.
 
+Once the clock tree stands, ``scan_restitch`` in ``scripts/scan_restitch.tcl``
+stitches every chain again, leaf by leaf. The leaves of a clock are taken in
+the same serpentine bands by the centroid of their flops, the flops of each
+leaf by nearest neighbour from where the last leaf ended, and the order is cut
+into chains of the same lengths and ports as before. A link longer than 25 um
+gets a ``BUFx2`` beside its source flop, so that the flop's output, which also
+carries its functional loads, does not drive the long wire. Repeaters that
+carried only the old links are removed. Stitched by location alone, 12,322 of
+the partition's 14,273 links joined flops on different leaves, and nearly every
+link needed a hold buffer. After the restitch 1,510 do, and the partition's
+tree stage inserted 3,733 hold buffers where it had inserted 14,005
+(runs/second_full_pass.rst). The chains' wire grows from about 2,300 um to
+about 5,600 um each.
+
 Both procedures print their counts. ``scan_stitch`` stops with an error,
 before it changes anything, on a scan flop whose clock reaches neither port, on
 a clock with fewer flops than chains, and on a ``scan_out`` that no tie cell

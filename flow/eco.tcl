@@ -7,6 +7,25 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# threshold swaps on failing setup paths
+# every flavour of a cell has the same footprint, so the swaps need no new routing
+# with the coupling capacitance of the full extraction the repair made no step in 16 minutes, so it works on an
+# extraction that grounds it, and the full one is read again for the reports
+if {$eco_threshold_swaps} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -coupling_threshold 1000
+  write_spef $build_dir/route_grounded.spef
+  read_spef $build_dir/route_grounded.spef
+  set_dont_use $dont_use
+  # each swap calls the global router's callback, which crashes (signal 11) unless the router holds the route;
+  # the incremental route is never ended, since a swap leaves every wire valid
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
+    -max_iterations $eco_threshold_swaps -setup_margin 0
+  read_spef $build_dir/route.spef
+  report_worst_slack -max
+  report_tns
+}
+
 # hold and setup repair, and a new route of the changed nets
 # on the partition the incremental route of the changed nets restarted the detailed route of every net (2.5
 # million violations in its first iteration), so the levels' settings can leave the repair out
@@ -80,6 +99,9 @@ if {$eco_repair} {
     error "nets are left unrouted"
   }
   check_antennas -report_file $build_dir/eco_antennas.rpt
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/final.spef
+  read_spef $build_dir/final.spef
 }
 
 # filler
@@ -88,7 +110,6 @@ check_placement -verbose
 global_connect
 check_supplies
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 puts "after the ECO:"
 report_design_area
 report_worst_slack -max

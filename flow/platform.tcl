@@ -111,8 +111,11 @@ proc open_stage {stage {mode func} {parasitics placement}} {
     set ::clock_tree_built 1
     set_wire_rc -clock -layer M5
     if {$parasitics eq "extracted"} {
+      # timing sees the extracted parasitics only once they are read back
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      write_spef $build_dir/$stage.spef
+      read_spef $build_dir/$stage.spef
     } else {
       estimate_parasitics -placement
     }

@@ -1,5 +1,7 @@
 include = "signoff/pim_partition.limits.toml"
 design = "designs/pim_partition.json"
+# about 100,000 placed cells at each level, so every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/pim_partition/synth.v"
@@ -60,3 +62,25 @@ output_pct = [0, 40]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "constant_output"
+names = ["pc_req_addr[0]", "pc_req_addr[1]", "pc_req_addr[28]", "pc_req_addr[29]", "pc_req_addr[56]", "pc_req_addr[57]", "pc_req_addr[84]", "pc_req_addr[85]"]
+reason = "bits 1:0 of each pseudo-channel's request address carry the pseudo-channel number, which is fixed for each port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_row_hit", "u_ring_node.u_status_snapshot.acknowledge", "u_ring_node.u_status_snapshot.request"]
+reason = "single-bit levels, each into a two-stage pim_sync: the ring's row-hit setting and the status snapshot's request and acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the partition's registered core reset enters the ring node's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_status_snapshot.snapshot"]
+to = ["u_ring_node.ring_status"]
+reason = "the snapshot holds from the core's capture until the next request, and ring_status loads it only while the request and the synchronized acknowledge agree"

@@ -1,5 +1,7 @@
 include = ["signoff/pim_top.limits.toml", "signoff/pim_top.power.toml"]
 design = "designs/pim_top.json"
+# about 100,000 placed cells at each level, so every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/pim_top/synth.v"
