@@ -54,14 +54,67 @@ Partition
      - +37.2 ps setup (TNS 0), -53.5 ps hold with 815 endpoints below zero
        before any repair on the routed database
 
-The ECO stage was first run with its repair on. Its hold repair took the
-hold TNS from -9.0 ns to -0.34 ns with 591 new or resized cells but left
-the worst endpoint at -53.5 ps (RSZ-0064, a scan input in
-``g_lane[1].u_lane/u_return_buffer``). Its incremental route of the 1,166
-touched nets then started the detailed route of every net again: 2.5 million
-violations at 60% of the first iteration. The run was stopped, and the ECO
-stage now runs its repair only where ``eco_repair`` is set, which neither
-level does. The final partition is the detailed route with filler.
+The ECO stage was first run with its buffer repair on, on parasitics that were
+extracted but never read back, so that its timing saw pin loads only (+37.2
+ps setup, where sign-off found -110.6 ps). Its hold repair took the hold TNS
+from -9.0 ns to -0.34 ns with 591 new or resized cells, and its incremental
+route of the 1,166 touched nets then started the detailed route of every net
+again: 2.5 million violations at 60% of the first iteration. That run was
+stopped. The stage now reads its extraction back, leaves the buffer repair
+out (``eco_repair`` 0) and swaps thresholds on failing setup paths, which
+keeps every footprint and every wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition after routing, extracted, SS
+     - before the ECO
+     - after 1,077 threshold swaps
+   * - worst setup slack
+     - -110.6 ps
+     - -29.8 ps (``u_slide_port.u_in_gate.u_icg/ENA``)
+   * - setup TNS, failing endpoints
+     - -35.5 ns, 1,099
+     - -0.05 ns, 2
+   * - worst hold slack (FF)
+     - -32.5 ps
+     - -32.5 ps
+   * - SLVT share of logic cells (``scripts/design_figures.tcl``)
+     - 1.6% after the tree
+     - 4.4%
+
+The final partition has 87,057 standard cells (83,774 logic cells, 14,479
+flops, 3,283 taps), 60.5% utilization of the core with its macros, and
+325,580 filler cells.
+
+Sign-off of the partition
+-------------------------
+
+``signoff run signoff/pim_partition.toml -j 6`` ran on the partition's final
+database and GDS twice. The first run (before the ECO swaps, with the GDS that
+lost 12 wires) took 29 minutes.
+
+.. code-block:: text
+
+   FAIL  structure    8 constant outputs not listed: pc_req_addr[0], pc_req_addr[1], ...
+   FAIL  lvs          gds/wires: 12 wires, vias or pins of the database are missing from the GDS
+   FAIL  electrical   slew/func/SS: 402 pins over; worst place9853/A 0.4615 ns (at most 0.32)
+   FAIL  slack        setup/func/SS: -0.11062 ns; 1097 of 29367 endpoints miss, by 35.46 ns in all
+                      hold/func/FF: -0.03216 ns; 206 of 29367 endpoints miss, by 2.746 ns in all
+   FAIL  crossings    37 crossings with no [[crossing]] entry
+   FAIL  drc          rule/V1.M2.EN.2: 13529 of 'enclosure of V1 by M2 on one side : 5nm'
+                      rule/M3.S.6: 1480, rule/M2.S.6: 330 (corner-to-corner spacing); 49 of 243 windows
+   FAIL  ir           drop/VDD: 0.89314 % (at most 0.5), 6.25 mV at g_lane[3].u_lane/g_bank[1].u_bank/u_macro
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.083245 ns (at most 0.05555); 24 of 1242 port registers over
+                      slew/func/TT: 82.243 ps (at most 60); 67 of 14292 pins over
+   PASS  size, placement, grid, design, equiv, bench, coverage, macros, parasitics, corners, rtl,
+         power, gatesim, mutants, exceptions, constrained, sdc
+
+The constant outputs are the pseudo-channel number bits of the request
+addresses, now listed under ``[[allow]]``, and the three crossings (the
+synchronized ring settings and snapshot handshake, the core reset into the
+ring node, and the qualified status snapshot) are now listed. The GDS is now
+streamed with joined paths.
 
 Top
 ---

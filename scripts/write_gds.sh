@@ -23,11 +23,6 @@ fi
 $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
   --output "$build/klayout.lyt" --lef-files "${lefs[@]}" --reference-dir "$build"
 
-# the DEF reader joins the segments of a wire only where one is too short for its extension, and such joins lost
-# 12 of the partition's M2 wires in the GDS, so every wire is read as one joined path
-sed -i 's|^  </lefdef>|   <joined-paths>true</joined-paths>\n&|' "$build/klayout.lyt"
-grep -q '<joined-paths>true</joined-paths>' "$build/klayout.lyt" || { echo "klayout.lyt: no DEF reader options"; exit 1; }
-
 # the register files are black boxes with no layout
 GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name="$level" -rd in_def="$build/final.def" \
   -rd in_files="${layouts[*]}" -rd seal_file="" -rd out_file="$build/final.new.gds" \

@@ -10,40 +10,47 @@ register stages of a 576-bit bus. The host sends 128-bit vector commands and
 reads 64-bit results. Each partition reaches its own memory through four
 pseudo-channel ports on its north edge.
 
-![placed top: eight partitions in a row over the south strip](doc/images/pim_top_place.png)
+![routed partition: M5 (orange) and M6 (magenta) wiring over the filled rows, register-file columns at the west and east edges](doc/images/pim_partition_final.png)
 
-The placed top (`make pictures`, from the top placement of the flow's run
-recorded in runs/top_pin_alignment.rst). The placed partition is in
-doc/images/pim_partition_place.png. Both levels after global routing in the
-first full pass (RTL of 83bf4bd, runs/first_full_pass.rst) are in
-doc/images/pim_partition_grt.png and doc/images/pim_top_grt.png, rendered by
-scripts/layout_picture.tcl and scripts/layout_picture.py from the `grt`
-databases, and the worst endpoints of both in runs/first_full_pass_paths.txt.
+The routed partition of the second full pass (runs/second_full_pass.rst), its
+M2 to M7 wiring drawn from `build/pim_partition/final.gds` by
+scripts/layout_picture_gds.py. The placed top is in doc/images/pim_top_place.png,
+and both levels after global routing in the first full pass in
+doc/images/pim_partition_grt.png and doc/images/pim_top_grt.png.
 
 ## State
 
 The RTL is frozen at commit 83bf4bd (tag `rtl-freeze`). Later RTL changes need
 a reason from a report, a review or a failing test. The flow runs from
-synthesis through scan insertion, the clock tree, global and detailed routing
-to GDS and the partition's timing views (`make gds`, `make views`), and `make
-signoff` chains both levels, the sign-off command and the project's own
-checks. Nothing is signed off, and `make signoff` has not yet run to its end.
+synthesis through scan insertion, the clock trees (with the top's trunk), the
+scan restitch by clock leaf, global and detailed routing, a threshold-swap ECO
+on the routed database and fill to GDS and the partition's timing views
+(`make gds`, `make views`). `make signoff` chains both levels, the sign-off
+command and the project's own checks; it has not yet run to its end in one
+go, so its time is not known. Nothing is signed off.
+
+The second full pass (runs/second_full_pass.rst, flow of commits 49779e8 to
+f6d3ad7 on the RTL of 83bf4bd) routed the partition with no detailed-routing
+violation and ran the sign-off command on it. The top's detailed route was
+running when this was written.
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
-fff2f14 (`signoff run --only lock,design,bench` on both levels), every run's
-port transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`),
-also on both levels' tree-stage netlists, coverage is 100% of lines and
-branches at both levels, the mutation bars are met at both levels, the protocol
-models pass and each broken variant fails (`make model`), the scan chains
-flush on both tree-stage netlists, and the partition's setup slack after the
-clock tree is within the target (-16.8 ps at SS, placement estimate).
+fff2f14, on both levels, and every run's port transcript equals the trial
+RTL's (tag `trial-rtl`, `scripts/transcript.sh`), also on both levels'
+tree-stage netlists of the first full pass; coverage is 100% of lines and
+branches at both levels; the mutation bars are met at both levels; the
+protocol models pass and each broken variant fails (`make model`); the scan
+chains flush on both levels' tree-stage netlists of the second pass, after the
+restitch (SCAN FLUSH PASS); on the routed partition, sign-off passes its
+design, bench, coverage, mutants, size, equiv, rtl, gatesim, placement, grid,
+macros, parasitics, corners, power, constrained, sdc and exceptions checks.
 
-Open: the first full pass of the frozen RTL (runs/first_full_pass.rst) reached
-detailed routing at both levels but no routed database, GDS, view or sign-off
-run of a routed level yet. The top's clock tree, its timing and its routing
-congestion, the partition's clock balance at its port registers, the reset X
-check and everything after detailed routing are open; signoff/pending lists
-each with its figure.
+Open, each in signoff/pending with its figure: the partition's setup and hold
+after routing (-29.8 ps setup at SS after the ECO, -32.5 ps hold at FF), its
+slew limits, its clock balance at the port registers and its clock slew, its
+DRC markers (corner spacing on M2 and M3, V1 enclosure), its static IR drop
+(0.89% against 0.5%), and the top's timing, clock balance and routing; the
+reset X check fails on four-state pessimism in the lane ALU (doc/gate_checks.rst).
 
 ## Targets and results
 
