@@ -21,3 +21,10 @@ first full pass (83bf4bd),pim_partition,grt,-97,-5013,-38,about 183 cells over b
 first full pass (83bf4bd),pim_top,place,-210,-6775,not run,not run,not run,202345,first_full_pass.rst
 first full pass (83bf4bd),pim_top,cts,-129,-11217,-90,not run,not run,204115,first_full_pass.rst
 first full pass (83bf4bd),pim_top,grt,-160,-22829,-177,2651 cells over,not run,204133,first_full_pass.rst
+second full pass (83bf4bd; flow 49779e8),pim_partition,place,-87,-23192,not run,not run,not run,13433,second_full_pass.rst
+second full pass (83bf4bd; flow 49779e8),pim_partition,cts (restitched chains),-47,-566,5,not run,not run,,second_full_pass.rst
+second full pass (83bf4bd; flow 49779e8),pim_partition,grt,-65,-22217,-40,388 cells over by 1 or 2,not run,14407,second_full_pass.rst
+second full pass (83bf4bd; flow 1fc247d),pim_partition,route and fill (extracted),-111,-35538,-33,0,0 router violations,14407,second_full_pass.rst
+second full pass (83bf4bd; flow 49779e8),pim_top,place,-166,-5835,not run,not run,not run,202338,second_full_pass.rst
+second full pass (83bf4bd; flow 015266e),pim_top,cts (trunk),-689,-10043,-47,not run,not run,203318,second_full_pass.rst
+second full pass (83bf4bd; flow 015266e),pim_top,grt,-171,-60485,-81,936 cells over,not run,203340,second_full_pass.rst

@@ -12,7 +12,7 @@ gds = "build/pim_partition/final.gds"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops and their chains are stitched by location after global placement"
+reason = "scan flops replace the plain flops, and their chains are stitched by location after global placement and again by clock leaf after the tree"
 
 [[mode]]
 name = "func"

@@ -228,10 +228,17 @@ proc trunk_build {held} {
     set rx [expr {$rx / double($micron)}]
     set ry [expr {$ry / double($micron)}]
 
-    # from the root along the strip to the centre of the trunk
+    # from the root down the west channel to the strip, then along it to the centre of the trunk
+    # a straight run from a west-edge port at the partitions' height put its repeaters and wires over u_part0 and
+    # u_part1, and the detailed route was left with M6 shorts against their abstracts
     set xs [lmap pin $pins {lindex $pin 1}]
     set centre [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
-    set net [trunk_run trunk_${clock}_feed $trunk_buffer $rx $ry $centre $y_trunk $root $trunk_segment]
+    set core [$block getCoreArea]
+    set x_channel [expr {[$core xMin] / double($micron) + 2.0}]
+    set net [trunk_stage trunk_${clock}_port $trunk_buffer $x_channel $ry $root]
+    set net [trunk_run trunk_${clock}_down $trunk_buffer $x_channel $ry $x_channel $y_trunk $net $trunk_segment]
+    set net [trunk_stage trunk_${clock}_corner $trunk_buffer $x_channel $y_trunk $net]
+    set net [trunk_run trunk_${clock}_feed $trunk_buffer $x_channel $y_trunk $centre $y_trunk $net $trunk_segment]
     set centre_net [trunk_stage trunk_${clock}_centre $trunk_buffer $centre $y_trunk $net]
 
     # the partition branch: a delay line (one buffer at first), then even halves down to each pin
