@@ -60,61 +60,75 @@ ps setup, where sign-off found -110.6 ps). Its hold repair took the hold TNS
 from -9.0 ns to -0.34 ns with 591 new or resized cells, and its incremental
 route of the 1,166 touched nets then started the detailed route of every net
 again: 2.5 million violations at 60% of the first iteration. That run was
-stopped. The stage now reads its extraction back, leaves the buffer repair
-out (``eco_repair`` 0) and swaps thresholds on failing setup paths, which
-keeps every footprint and every wire.
+stopped, and the buffer repair is off (``eco_repair`` 0).
 
-.. list-table::
-   :header-rows: 1
-
-   * - partition after routing, extracted, SS
-     - before the ECO
-     - after 1,077 threshold swaps
-   * - worst setup slack
-     - -110.6 ps
-     - -29.8 ps (``u_slide_port.u_in_gate.u_icg/ENA``)
-   * - setup TNS, failing endpoints
-     - -35.5 ns, 1,099
-     - -0.05 ns, 2
-   * - worst hold slack (FF)
-     - -32.5 ps
-     - -32.5 ps
-   * - SLVT share of logic cells (``scripts/design_figures.tcl``)
-     - 1.6% after the tree
-     - 4.4%
+A second ECO read its extraction back and swapped thresholds on failing setup
+paths, on the assumption that a swap keeps every wire. It took setup at SS
+from -110.6 ps to -29.8 ps (TNS -35.5 ns to -0.05 ns, 1,077 swaps), but
+sign-off then found 2,741 nets without parasitics and the same 2,741 open in
+its layout check, the nets of the swapped cells. The gain was not real, and
+the swaps are off (``eco_threshold_swaps`` 0). The final partition is the
+detailed route with filler.
 
 The final partition has 87,057 standard cells (83,774 logic cells, 14,479
-flops, 3,283 taps), 60.5% utilization of the core with its macros, and
-325,580 filler cells.
+flops, 3,283 taps), 60.5% utilization of the core with its macros, 3.2% SLVT
+logic cells, and 325,580 filler cells (``scripts/design_figures.tcl``).
 
 Sign-off of the partition
 -------------------------
 
-``signoff run signoff/pim_partition.toml -j 6`` ran on the partition's final
-database and GDS twice. The first run (before the ECO swaps, with the GDS that
-lost 12 wires) took 29 minutes.
+``signoff run signoff/pim_partition.toml -j 6`` ran three times on the
+partition's final database and GDS. The first run (fill only, 29 minutes)
+failed structure on the eight tied pseudo-channel address bits and crossings
+on three unlisted crossings, both now listed in the configuration. The
+second ran on the swapped database and was stopped once it showed the opens.
+The third ran on the final partition of 1fc247d (fill only, -j 5; its IR
+check ended after 32 minutes).
 
 .. code-block:: text
 
-   FAIL  structure    8 constant outputs not listed: pc_req_addr[0], pc_req_addr[1], ...
+   PASS  size, structure, placement, grid, design, equiv, crossings, coverage, parasitics,
+         corners, macros, bench, rtl, exceptions, constrained, sdc, power, gatesim
    FAIL  lvs          gds/wires: 12 wires, vias or pins of the database are missing from the GDS
    FAIL  electrical   slew/func/SS: 402 pins over; worst place9853/A 0.4615 ns (at most 0.32)
    FAIL  slack        setup/func/SS: -0.11062 ns; 1097 of 29367 endpoints miss, by 35.46 ns in all
+                      output_setup/func/SS: -0.059391 ns, u_sequencer/done_credit to done_credit
                       hold/func/FF: -0.03216 ns; 206 of 29367 endpoints miss, by 2.746 ns in all
-   FAIL  crossings    37 crossings with no [[crossing]] entry
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.083245 ns (at most 0.05555); 24 of 1242 over
+                      slew/func/TT: 82.243 ps (at most 60); 67 of 14292 pins over
    FAIL  drc          rule/V1.M2.EN.2: 13529 of 'enclosure of V1 by M2 on one side : 5nm'
                       rule/M3.S.6: 1480, rule/M2.S.6: 330 (corner-to-corner spacing); 49 of 243 windows
    FAIL  ir           drop/VDD: 0.89314 % (at most 0.5), 6.25 mV at g_lane[3].u_lane/g_bank[1].u_bank/u_macro
-   FAIL  clocks       port_skew/func/SS/core_clk: 0.083245 ns (at most 0.05555); 24 of 1242 port registers over
-                      slew/func/TT: 82.243 ps (at most 60); 67 of 14292 pins over
-   PASS  size, placement, grid, design, equiv, bench, coverage, macros, parasitics, corners, rtl,
-         power, gatesim, mutants, exceptions, constrained, sdc
+   N/A   lock (the run's checkout has no lock folder beside it), frozen, rebuilt, antenna
 
-The constant outputs are the pseudo-channel number bits of the request
-addresses, now listed under ``[[allow]]``, and the three crossings (the
-synchronized ring settings and snapshot handshake, the core reset into the
-ring node, and the qualified status snapshot) are now listed. The GDS is now
-streamed with joined paths.
+The worst setup path runs from a return buffer's head register through the
+lane's return logic and the sequencer into the completion tracker, and half
+of its 1.14 ns of data delay is on long nets (a 40.6 fF fanout of 24, a 32.9
+fF net ahead of a 158.6 ps gate). The 12 wires that the GDS lacks are short M2
+segments that KLayout's DEF reader joins into a neighbouring path and drops,
+with a warning for each; reading every wire as a joined path instead opened
+2,741 nets. The DRC markers cluster around x = 45 um, y = 145 um, between the
+register-file columns, where the global route was over capacity. Each failure
+is in signoff/pending with its figure.
+
+Own checks on the final partition netlist (with the top's tree-stage
+netlist around it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/scan_flush.sh``
+     - SCAN FLUSH PASS, nine chains
+   * - ``scripts/netlist_transcript.sh``
+     - NETLIST TRANSCRIPT PASS, twelve runs, return to dependent request 7
+       cycles (limit 8); build 661 s, runs 22 s
+   * - ``scripts/reset_x_check.sh``
+     - RESET X FAIL, the four-state pessimism of the lane ALU
+       (doc/gate_checks.rst); build 75 s, simulation 107 s
+   * - ``scripts/design_figures.tcl``
+     - DESIGN_FIGURES PASS, SLVT 3.2% of logic cells, 60.5% utilization
 
 Top
 ---
@@ -157,3 +171,14 @@ estimate, and the -171.3 ps on the pseudo-channel inputs comes from that. The
 stages now set the parasitics before they read the constraints (015266e), as
 sign-off reads its SPEF before the SDC; the top's global route was not run
 again with that change.
+
+The top's detailed route (eight threads, from this global route) fell from
+26,798 violations after its first iteration to about 100 after twenty, and
+then stayed there: M6 shorts of ``core_clk``, ``trunk_core_clk_feed_r2_net``
+and ``trunk_ring_clk_feed_r2_net`` against the abstracts of ``u_part0`` and
+``u_part1``. The trunk's feed ran in a straight line from the clock ports on
+the west edge, at the partitions' height, to the middle of the south strip, so
+its repeaters and wires lay over the two partitions. ``trunk.tcl`` now puts a
+buffer at each port and runs the feed down the west channel to the trunk's
+row first (3a72000). That version builds and balances on the top's placement
+(``core_clk`` 930.9 against 936.5 ps at SS), and has not been routed.

@@ -67,22 +67,23 @@ runs/table.csv, each naming its commit.
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on the tree-stage netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists (runs/first_full_pass.rst) | met; routed netlists not yet run |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst) | met; routed netlists in runs/second_full_pass.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (partition 956 lines, 357 branches; top 1,236 and 470) | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd) | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd) | estimate corrected to about 41,000 plus port buffers |
-| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops (83bf4bd) | outline kept |
+| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 60.5% routed with 87,057 cells (second full pass, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -252.7 ps after placement; -16.8 ps after the tree's repair; -97.0 ps on the global route after its repair (runs/first_full_pass.rst) | met after the tree, open on the route |
-| placed setup at SS, top | worst slack no worse than about -55 ps | -210.4 ps after placement (-79.7 ps on functional paths); -128.7 ps after the tree's repair; -159.6 ps on the global route, with the top's tree spreading its registers over 606 ps | open |
-| SLVT share | at most 25% of cells | 1.6% of the partition's logic cells after the tree (scripts/design_figures.tcl) | met so far |
-| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own; SCAN FLUSH PASS on both tree-stage netlists | met on the tree stage |
-| clock trees | port registers within 5% of the period of the mean | partition 81.7 ps at SS; top registers spread over 606 ps | open |
-| reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists, not yet traced | open |
-| routing | no overflow before detailed routing, then clean | partition: about 183 grid cells over capacity after global routing, detailed routing at 9,656 violations after two iterations, in its third when the session ended; top: 2,651 cells over, detailed routing stopped in its first iteration (runs/first_full_pass.rst) | open |
-| sign-off of the routed levels, IR drop at the bump sites, DRC, LVS, flat timing, `make signoff` time | as the requirements | not run: no routed database yet | open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | second full pass: -87.2 ps after placement, -47.0 ps after the tree's repair, -64.6 ps on the global route, -110.6 ps routed and extracted (sign-off, 1,097 endpoints); first full pass -16.8 ps after the tree (runs/second_full_pass.rst, runs/first_full_pass.rst) | met after the tree, open after routing |
+| placed setup at SS, top | worst slack no worse than about -55 ps | second full pass: -165.7 ps after placement (-67.1 ps on functional paths), -171.3 ps on the global route, set by a port-budget reference register chosen before the parasitics (runs/second_full_pass.rst) | open |
+| SLVT share | at most 25% of cells | routed partition 3.2% of its 83,774 logic cells (scripts/design_figures.tcl, second full pass) | met |
+| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both tree-stage netlists of the second pass | met on the tree stage |
+| clock trees | port registers within 5% of the period of the mean | routed partition 83.2 ps at SS (sign-off, 24 of 1,242 over); top trunk balanced to 6 ps against the partitions, but its own registers spread over 257.8 ps and their port registers 182.9 ps from the mean (tree stage) | open |
+| reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
+| routing | no overflow before detailed routing, then clean | partition: 388 grid cells over by one or two tracks after global routing, detailed routing clean after 15 iterations (54 minutes, 9 threads); top: 936 cells over, detailed routing left with about 130 M6 shorts where the trunk's feed crossed two partitions (runs/second_full_pass.rst) | partition routed, top open |
+| sign-off of the routed partition | SIGNOFF PASS | 21 checks pass; slack, electrical, clocks, lvs (12 wires lost in the stream), drc and ir (0.89% against 0.5%) fail, each in signoff/pending (runs/second_full_pass.rst) | open |
+| sign-off of the top, IR drop at the bump sites, flat timing, `make signoff` time | as the requirements | not run: the top has no clean routed database yet | open |
 
 The partition and the top are larger than the plan estimated, with every
 unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
