@@ -74,9 +74,12 @@ First review
      - ``ring_clk`` flops have chains of their own at every level.
      - scan shift simulation on the routed netlists; crossings check in
        ``shift``
-     - chains stitched per clock by ``scripts/scan.tcl``; scan flush of the
-       top's tree-stage netlist passes (runs/first_full_pass.rst); routed
-       netlists and the crossings check not yet run
+     - chains stitched per clock by ``scripts/scan.tcl`` and restitched per
+       clock leaf after the tree; scan flush passes on both levels'
+       tree-stage netlists and on the routed partition's netlist; the
+       partition's crossings check passes in ``func``, and sign-off does not
+       search ``shift`` (runs/second_full_pass.rst); the routed top not yet
+       run
    * - DR-6
      - A registered ``pc_req_ready`` tells the partition of a transfer a
        cycle late, so only every second cycle carries a read.
@@ -85,10 +88,12 @@ First review
        registers directly, with both picks computed in advance.
      - bench run ``workload`` (four elements per cycle); placed timing of
        the ready paths within 445 ps
-     - rate passes; the partition's worst setup after the tree is -16.8 ps
-       (RTL of 83bf4bd); at the top the ready paths into the partitions are
-       still the worst, -131 ps after the tree (runs/first_full_pass.rst),
-       open
+     - rate passes; the partition's worst setup after the tree is -47.0 ps
+       in the second full pass (-16.8 ps in the first), and the routed
+       partition's worst paths are in the return logic, not on the ready
+       inputs; at the top the ready inputs into the partitions are the worst
+       on the global route, -171.3 ps, with a port-budget reference chosen
+       before the parasitics (runs/second_full_pass.rst), open
    * - DR-7
      - A hashed pseudo-channel select sends a unit-stride gather one word
        past a 16-word boundary to channels 1, 2, 3 and 1.
@@ -113,8 +118,10 @@ First review
        about 1:3.
      - first synthesis cell count; utilization at placement and after
        routing
-     - 76,504 cells at 83bf4bd, 90 by 270 um, 56% placed with scan flops,
-       63% after the tree with 14,005 hold buffers (runs/first_full_pass.rst)
+     - 76,504 cells at 83bf4bd, 90 by 270 um, 56% placed with scan flops;
+       61% after the tree with 3,733 hold buffers and 60.5% routed
+       (runs/second_full_pass.rst), where the first full pass reached 63%
+       with 14,005 hold buffers
    * - DR-10
      - Sixteen slots held for about ``READ_LATENCY`` + 16 cycles cap the
        gather rate at 3.2 elements per cycle for a 70-cycle round trip.

@@ -386,8 +386,9 @@ At the top, the partitions' clock pins leave their nets before the tree
 builder runs, so that it builds trees for the top's own registers and clock
 gates only. ``flow/pim_top/trunk.tcl`` then builds a trunk for each clock
 along the south strip, 3 um (``core_clk``) and 6 um (``ring_clk``) below the
-partitions' bottom edge. From the clock port it runs to the middle of the
-strip and splits there into two branches. One is the partition branch, which
+partitions' bottom edge. From a buffer at the clock port it runs down the west
+channel to that row and along the strip to its middle, where it splits into
+two branches. One is the partition branch, which
 halves evenly three times down to one buffer under each partition's clock pin,
 so that every pin sees the same number of buffers and the same wire length.
 The other drives the tree that the builder made for the top's registers. A
@@ -396,7 +397,15 @@ the mean arrival at the top's registers equals the mean arrival at the
 partitions' registers within 5 ps. The partitions' share of that arrival is the
 pin arrival plus the mean register latency that ``flow/views.tcl`` writes
 beside each timing view (``pim_partition_<corner>.latency``). The trunk's
-buffers are ``BUFx12`` and drive at most 100 um of wire each.
+buffers are ``BUFx12`` and drive at most 100 um of wire each, and the top's
+clock nets are routed on M4 to M7. The global-route stage balances the two
+branches again on the routed estimate, by moving delay cells out of the later
+branch or into the earlier one by the delays that the estimate gives them.
+
+Every stage after the tree sets the wires' parasitics before it reads the
+constraints, since the port budgets count from the register nearest the mean
+clock arrival, which the constraints choose when they are read. Sign-off reads
+its SPEF before its SDC in the same way.
 
 The tree is routed on M5, so the flow estimates clock wires with that layer's
 resistance rather than the platform's default. After the tree is built, the
@@ -428,10 +437,15 @@ chains with the same ports and lengths as before. Repeaters that carried only
 the old links are removed, and the new links' slew and load are repaired at
 the global route.
 
-The ECO stage (``flow/eco.tcl``) works on the detailed route before fill. It
-extracts parasitics, repairs hold and then setup with sizing and threshold
-swaps, legalizes only the new and resized cells, strips the wires of their
-nets, and routes those nets again before the filler cells go in.
+The ECO stage (``flow/eco.tcl``) works on the detailed route before fill and
+reads back its own extraction. Two repairs are written and both are off
+(``eco_repair`` and ``eco_threshold_swaps`` in ``closure.tcl``). The buffer
+repair fixes hold and setup, legalizes only the new and resized cells, strips
+the wires of their nets and routes them again, but on the partition that
+route restarted the detailed route of every net. The threshold swaps keep
+every footprint, but they left the swapped cells' nets without parasitics
+(runs/second_full_pass.rst). The stage therefore places the filler cells and
+writes the final database, DEF and netlist.
 
 Checks
 ------
