@@ -82,13 +82,14 @@ partition's final database and GDS. The first run (fill only, 29 minutes)
 failed structure on the eight tied pseudo-channel address bits and crossings
 on three unlisted crossings, both now listed in the configuration. The
 second ran on the swapped database and was stopped once it showed the opens.
-The third ran on the final partition of 1fc247d (fill only, -j 5; its IR
-check ended after 32 minutes).
+The third ran on the final partition of 1fc247d (fill only, -j 5) and took
+41 minutes, most of it in its routing check; its whole output is in
+runs/second_full_pass_signoff_partition.txt.
 
 .. code-block:: text
 
    PASS  size, structure, placement, grid, design, equiv, crossings, coverage, parasitics,
-         corners, macros, bench, rtl, exceptions, constrained, sdc, power, gatesim
+         corners, macros, bench, rtl, exceptions, constrained, sdc, power, gatesim, mutants
    FAIL  lvs          gds/wires: 12 wires, vias or pins of the database are missing from the GDS
    FAIL  electrical   slew/func/SS: 402 pins over; worst place9853/A 0.4615 ns (at most 0.32)
    FAIL  slack        setup/func/SS: -0.11062 ns; 1097 of 29367 endpoints miss, by 35.46 ns in all
@@ -99,7 +100,12 @@ check ended after 32 minutes).
    FAIL  drc          rule/V1.M2.EN.2: 13529 of 'enclosure of V1 by M2 on one side : 5nm'
                       rule/M3.S.6: 1480, rule/M2.S.6: 330 (corner-to-corner spacing); 49 of 243 windows
    FAIL  ir           drop/VDD: 0.89314 % (at most 0.5), 6.25 mV at g_lane[3].u_lane/g_bank[1].u_bank/u_macro
-   N/A   lock (the run's checkout has no lock folder beside it), frozen, rebuilt, antenna
+   FAIL  routing      rules/Corner_Spacing/M3: 7528, M4: 3209, M2: 1561, M5: 83, M6: 4 in violations.txt
+   ERROR record       runs/signoff.csv has no row for pim_partition
+   N/A   lock (the run's checkout has no lock folder beside it), frozen, rebuilt, antenna,
+         levels, goals, faults
+   SIGNOFF FAIL pim_partition (not signed off): 19 passed; failed: routing, ir, drc, lvs,
+         slack, clocks, electrical, record
 
 The worst setup path runs from a return buffer's head register through the
 lane's return logic and the sequencer into the completion tracker, and half
@@ -108,7 +114,9 @@ fF net ahead of a 158.6 ps gate). The 12 wires that the GDS lacks are short M2
 segments that KLayout's DEF reader joins into a neighbouring path and drops,
 with a warning for each; reading every wire as a joined path instead opened
 2,741 nets. The DRC markers cluster around x = 45 um, y = 145 um, between the
-register-file columns, where the global route was over capacity. Each failure
+register-file columns, where the global route was over capacity. Sign-off's
+routing check finds the technology LEF's corner-spacing rules broken more
+than 12,000 times, where the detailed router reported none. Each failure
 is in signoff/pending with its figure.
 
 Own checks on the final partition netlist (with the top's tree-stage

@@ -42,15 +42,18 @@ branches at both levels; the mutation bars are met at both levels; the
 protocol models pass and each broken variant fails (`make model`); the scan
 chains flush on both levels' tree-stage netlists of the second pass, after the
 restitch (SCAN FLUSH PASS); on the routed partition, sign-off passes its
-design, bench, coverage, mutants, size, equiv, rtl, gatesim, placement, grid,
-macros, parasitics, corners, power, constrained, sdc and exceptions checks.
+design, bench, coverage, mutants, size, structure, equiv, rtl, gatesim,
+crossings, placement, grid, macros, parasitics, corners, power, constrained,
+sdc and exceptions checks, and the final netlist passes the scan flush and
+the netlist transcript.
 
 Open, each in signoff/pending with its figure: the partition's setup and hold
-after routing (-29.8 ps setup at SS after the ECO, -32.5 ps hold at FF), its
-slew limits, its clock balance at the port registers and its clock slew, its
-DRC markers (corner spacing on M2 and M3, V1 enclosure), its static IR drop
+after routing (-110.6 ps setup at SS, -32.2 ps hold at FF), its slew limits,
+its clock balance at the port registers and its clock slew, its corner-spacing
+and DRC markers, the 12 wires that the stream-out loses, its static IR drop
 (0.89% against 0.5%), and the top's timing, clock balance and routing; the
-reset X check fails on four-state pessimism in the lane ALU (doc/gate_checks.rst).
+reset X check fails on four-state pessimism in the lane ALU
+(doc/gate_checks.rst).
 
 ## Targets and results
 
@@ -82,7 +85,7 @@ runs/table.csv, each naming its commit.
 | clock trees | port registers within 5% of the period of the mean | routed partition 83.2 ps at SS (sign-off, 24 of 1,242 over); top trunk balanced to 6 ps against the partitions, but its own registers spread over 257.8 ps and their port registers 182.9 ps from the mean (tree stage) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
 | routing | no overflow before detailed routing, then clean | partition: 388 grid cells over by one or two tracks after global routing, detailed routing clean after 15 iterations (54 minutes, 9 threads); top: 936 cells over, detailed routing left with about 130 M6 shorts where the trunk's feed crossed two partitions (runs/second_full_pass.rst) | partition routed, top open |
-| sign-off of the routed partition | SIGNOFF PASS | 21 checks pass; slack, electrical, clocks, lvs (12 wires lost in the stream), drc and ir (0.89% against 0.5%) fail, each in signoff/pending (runs/second_full_pass.rst) | open |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing (corner spacing), ir (0.89% against 0.5%), drc, lvs (12 wires lost in the stream), slack, clocks, electrical and record fail, each in signoff/pending (runs/second_full_pass.rst) | open |
 | sign-off of the top, IR drop at the bump sites, flat timing, `make signoff` time | as the requirements | not run: the top has no clean routed database yet | open |
 
 The partition and the top are larger than the plan estimated, with every
