@@ -23,8 +23,9 @@ doc/images/pim_partition_grt.png and doc/images/pim_top_grt.png.
 The RTL is frozen at commit 83bf4bd (tag `rtl-freeze`). Later RTL changes need
 a reason from a report, a review or a failing test. The flow runs from
 synthesis through scan insertion, the clock trees (with the top's trunk), the
-scan restitch by clock leaf, global and detailed routing, a threshold-swap ECO
-on the routed database and fill to GDS and the partition's timing views
+scan restitch by clock leaf, global and detailed routing, an ECO stage on the
+routed database (both of its repairs are off, runs/second_full_pass.rst) and
+fill to GDS and the partition's timing views
 (`make gds`, `make views`). `make signoff` chains both levels, the sign-off
 command and the project's own checks; it has not yet run to its end in one
 go, so its time is not known. Nothing is signed off.
