@@ -182,7 +182,9 @@ again with that change.
 
 The top's detailed route (eight threads, from this global route) fell from
 26,798 violations after its first iteration to about 100 after twenty, and
-then stayed there: M6 shorts of ``core_clk``, ``trunk_core_clk_feed_r2_net``
+stayed near it until it was stopped in its 41st iteration (84 violations,
+2 hours 10 minutes, 18.4 GB peak), so the top has no routed database, GDS or
+sign-off run in this pass. The violations were M6 shorts of ``core_clk``, ``trunk_core_clk_feed_r2_net``
 and ``trunk_ring_clk_feed_r2_net`` against the abstracts of ``u_part0`` and
 ``u_part1``. The trunk's feed ran in a straight line from the clock ports on
 the west edge, at the partitions' height, to the middle of the south strip, so
