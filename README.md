@@ -31,9 +31,12 @@ command and the project's own checks; it has not yet run to its end in one
 go, so its time is not known. Nothing is signed off.
 
 The second full pass (runs/second_full_pass.rst, flow of commits 49779e8 to
-f6d3ad7 on the RTL of 83bf4bd) routed the partition with no detailed-routing
-violation and ran the sign-off command on it. The top's detailed route was
-running when this was written.
+1fc247d on the RTL of 83bf4bd) routed the partition with no detailed-routing
+violation and ran the sign-off command on it in full (SIGNOFF FAIL, 19 checks
+pass). The top's detailed route was stopped in its 41st iteration with 84
+violations, M6 shorts where the first version of its clock trunk's feed
+crossed two partitions, so the top has no routed database or sign-off run
+yet.
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
 fff2f14, on both levels, and every run's port transcript equals the trial
