@@ -192,3 +192,19 @@ its repeaters and wires lay over the two partitions. ``trunk.tcl`` now puts a
 buffer at each port and runs the feed down the west channel to the trunk's
 row first (3a72000). That version builds and balances on the top's placement
 (``core_clk`` 930.9 against 936.5 ps at SS), and has not been routed.
+
+The top's tree and global route were run again with the new feed and the
+partition's final views (tree stage at twelve threads). The tree stage
+inserted 5,115 hold buffers and balanced ``core_clk`` at 930.9 against 936.5
+ps. The global route still finished with congestion (GRT-0115; the stage
+wrote no new congestion report) and read -250.7 ps setup (TNS -91.0 ns) and
+-141.8 ps hold after repair, worst at the pseudo-channel ready inputs of the
+partitions. The port-budget reference register lay at 1,421.8 ps and the
+partitions' clock pins at 704.9 ps, with a partition setup arc of 141.7 ps.
+
+The trunk's measure took each register's arrival as the mean of its late
+arrival at SS and its early arrival at FF, since both corners are loaded in
+the flow's sessions, and added the partitions' latency at SS, which made the
+partitions look later than they are. On the late arrival at SS alone the top's
+registers were 1,226.9 ps against 1,091.2 ps for the partitions' registers on
+the tree-stage database. ``trunk_arrivals`` now takes the late arrival only.

@@ -92,8 +92,9 @@ proc trunk_hold {} {
   return $held
 }
 
-# mean clock arrival (ps) at the top's own registers of a clock, and at the partitions' registers, taken as the
-# arrival at the partition clock pin plus the partition's internal latency
+# mean late clock arrival (ps) at the top's own registers of a clock, and at the partitions' registers, taken as
+# the arrival at the partition clock pin plus the partition's internal latency at SS
+# with the slow and fast corners loaded, the early arrival is the fast corner's, so only the late one is used
 proc trunk_arrivals {clock pins latency} {
   set values {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
@@ -102,9 +103,8 @@ proc trunk_arrivals {clock pins latency} {
     set master [[$term getInst] getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]]} continue
     set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || abs($late) > 1e20} continue
-    lappend values [expr {($late + $early) / 2.0}]
+    lappend values $late
   }
   if {![llength $values]} {
     error "trunk: no register of $clock has a clock arrival"
@@ -114,11 +114,10 @@ proc trunk_arrivals {clock pins latency} {
   foreach term $pins {
     set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
     set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || abs($late) > 1e20} {
       error "trunk: no clock arrival at [get_full_name $pin]"
     }
-    lappend part [expr {($late + $early) / 2.0 + $latency}]
+    lappend part [expr {$late + $latency}]
   }
   list $top [expr {[tcl::mathop::+ {*}$part] / double([llength $part])}] \
     [tcl::mathfunc::min {*}$part] [tcl::mathfunc::max {*}$part]
