@@ -208,3 +208,35 @@ the flow's sessions, and added the partitions' latency at SS, which made the
 partitions look later than they are. On the late arrival at SS alone the top's
 registers were 1,226.9 ps against 1,091.2 ps for the partitions' registers on
 the tree-stage database. ``trunk_arrivals`` now takes the late arrival only.
+
+With that measure, the tree stage (fourteen threads) balanced ``core_clk`` at
+1,093.6 against 1,092.4 ps at SS and inserted 7,998 hold buffers, and the
+global route stayed balanced on its own estimate (1,210.3 against 1,214.5 ps)
+and read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, global route after repair, SS
+     - straight feed
+     - feed down the west channel
+     - and the late arrival alone
+   * - worst setup slack
+     - -171.3 ps
+     - -250.7 ps
+     - -92.5 ps (``res_valid`` output)
+   * - setup TNS
+     - -60.5 ns
+     - -91.0 ns
+     - -5.8 ns, 360 endpoints
+   * - worst hold slack
+     - -80.5 ps
+     - -141.8 ps
+     - -117.5 ps
+   * - worst register path, worst pseudo-channel path
+     - not read
+     - not read
+     - -44.1 ps (``u_dispatcher/command_data``), -49.7 ps
+       (``pc_req_valid[13]``)
+
+This global route has not been routed in detail.

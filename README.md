@@ -83,7 +83,7 @@ runs/table.csv, each naming its commit.
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 60.5% routed with 87,057 cells (second full pass, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
 | placed setup at SS, partition | worst slack no worse than about -55 ps | second full pass: -87.2 ps after placement, -47.0 ps after the tree's repair, -64.6 ps on the global route, -110.6 ps routed and extracted (sign-off, 1,097 endpoints); first full pass -16.8 ps after the tree (runs/second_full_pass.rst, runs/first_full_pass.rst) | met after the tree, open after routing |
-| placed setup at SS, top | worst slack no worse than about -55 ps | second full pass: -165.7 ps after placement (-67.1 ps on functional paths), -171.3 ps on the global route, set by a port-budget reference register chosen before the parasitics (runs/second_full_pass.rst) | open |
+| placed setup at SS, top | worst slack no worse than about -55 ps | second full pass: -165.7 ps after placement (-67.1 ps on functional paths); on the global route after the trunk's fixes -92.5 ps at the `res_valid` and `cmd_ready` outputs, -44.1 ps on register paths, -49.7 ps on the pseudo-channel outputs, hold -117.5 ps (flow of b9b8db0, runs/second_full_pass.rst) | open |
 | SLVT share | at most 25% of cells | routed partition 3.2% of its 83,774 logic cells (scripts/design_figures.tcl, second full pass) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both tree-stage netlists of the second pass | met on the tree stage |
 | clock trees | port registers within 5% of the period of the mean | routed partition 83.2 ps at SS (sign-off, 24 of 1,242 over); top trunk balanced to 6 ps against the partitions, but its own registers spread over 257.8 ps and their port registers 182.9 ps from the mean (tree stage) | open |
