@@ -2,13 +2,17 @@ Second full pass of the frozen RTL
 ==================================
 
 The RTL of 83bf4bd was taken through the flow again with the changes of
-49779e8, 015266e and the ECO setting of this record's commit: scan chains
-restitched by clock leaf after the tree, HB delay cells for hold repair, the
-top's clock trunk, constraints read after the parasitics, and a routed stage
-before fill. The partition ran at eight threads from synthesis to the global
-route and at nine in detailed routing. The top ran at five threads from the
-partition's tree-stage views (``VIEW_STAGE=cts``) and at eight in detailed
-routing.
+49779e8 to b9b8db0: scan chains restitched by clock leaf after the tree, HB
+delay cells for hold repair, the top's clock trunk, constraints read after the
+parasitics, and an ECO stage between the detailed route and fill. Each table
+row names the flow it ran with where that differs. The partition ran at eight
+threads from synthesis to the global route and at nine in detailed routing;
+its final database, GDS, views and sign-off run are of the flow of 1fc247d.
+The top was placed at five threads from the partition's tree-stage views
+(``VIEW_STAGE=cts``); its first tree, global route and detailed route ran at
+five and eight threads with the flow of 015266e, and its last tree and global
+route at fourteen threads with the flow of b9b8db0 and the partition's final
+views.
 
 Partition
 ---------

@@ -36,7 +36,9 @@ violation and ran the sign-off command on it in full (SIGNOFF FAIL, 19 checks
 pass). The top's detailed route was stopped in its 41st iteration with 84
 violations, M6 shorts where the first version of its clock trunk's feed
 crossed two partitions, so the top has no routed database or sign-off run
-yet.
+yet. With the feed moved to the west channel and the trunk balanced on the
+late arrival at SS (b9b8db0), the top's tree and global route were run again:
+-92.5 ps setup at SS on the routed estimate, -44.1 ps on register paths.
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
 fff2f14, on both levels, and every run's port transcript equals the trial
