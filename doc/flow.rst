@@ -393,7 +393,7 @@ halves evenly three times down to one buffer under each partition's clock pin,
 so that every pin sees the same number of buffers and the same wire length.
 The other drives the tree that the builder made for the top's registers. A
 delay line of ``HB4xp67`` cells goes into whichever branch is earlier, until
-the mean arrival at the top's registers equals the mean arrival at the
+the mean late arrival at SS at the top's registers equals that at the
 partitions' registers within 5 ps. The partitions' share of that arrival is the
 pin arrival plus the mean register latency that ``flow/views.tcl`` writes
 beside each timing view (``pim_partition_<corner>.latency``). The trunk's
