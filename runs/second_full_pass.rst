@@ -244,3 +244,15 @@ and read:
        (``pc_req_valid[13]``)
 
 This global route has not been routed in detail.
+
+On that database the own checks read: SCAN FLUSH PASS on all fourteen chains
+of the top's tree-stage netlist; 84,702 standard cells (62,829 logic cells),
+75.8% utilization and 3.1% SLVT logic cells (``scripts/design_figures.tcl``);
+and, on the placement estimate with the platform's clock-wire resistance
+(``scripts/clock_figures.tcl``), the top's ``core_clk`` registers from 1,078.6
+to 1,336.1 ps (mean 1,153.4 ps), port registers 182.7 ps from the mean, the
+partitions' clock pins within 4.5 ps of each other, and the partitions' mean
+register arrival 1,289.3 ps, 135.9 ps after the top's. The trunk's own
+measure on the routed estimate put the two means 4.2 ps apart. The two
+estimates disagree on the trunk's long wires, and only an extraction of the
+routed top will settle it.
