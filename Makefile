@@ -57,7 +57,7 @@ $(BUILD)/grt.inputs: flow/grt.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRU
 $(BUILD)/route.inputs: flow/route.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
 	$(call record_inputs)
 
-$(BUILD)/eco.inputs: flow/eco.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRUNK) FORCE
+$(BUILD)/eco.inputs: flow/eco.tcl flow/eco_swaps.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRUNK) FORCE
 	$(call record_inputs)
 
 $(BUILD)/gds.inputs: scripts/write_gds.sh $(if $(filter pim_top,$(LEVEL)),build/pim_partition/final.gds) FORCE
@@ -98,7 +98,10 @@ $(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
 $(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 
-$(BUILD)/final.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb
+$(BUILD)/eco_swaps.txt: $(BUILD)/eco.inputs $(BUILD)/route.odb
+	$(OPENROAD) flow/eco_swaps.tcl > $(BUILD)/eco_swaps.log 2>&1 || { tail -20 $(BUILD)/eco_swaps.log; exit 1; }
+
+$(BUILD)/final.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb $(BUILD)/eco_swaps.txt
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs $(BUILD)/final.odb

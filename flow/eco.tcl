@@ -7,21 +7,42 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# threshold swaps on failing setup paths
-# every flavour of a cell has the same footprint, so the swaps need no new routing
-# with the coupling capacitance of the full extraction the repair made no step in 16 minutes, so it works on an
-# extraction that grounds it, and the full one is read again for the reports
+# threshold swaps on failing setup paths, chosen by flow/eco_swaps.tcl in a session of its own
+# every flavour of a cell has the same footprint and pins, so a plain master swap keeps each wire
 if {$eco_threshold_swaps} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -coupling_threshold 1000
-  write_spef $build_dir/route_grounded.spef
-  read_spef $build_dir/route_grounded.spef
-  set_dont_use $dont_use
-  # each swap calls the global router's callback, which crashes (signal 11) unless the router holds the route;
-  # the incremental route is never ended, since a swap leaves every wire valid
-  global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
-    -max_iterations $eco_threshold_swaps -setup_margin 0
-  read_spef $build_dir/route.spef
+  set db [ord::get_db]
+  set in [open $build_dir/eco_swaps.txt]
+  set count 0
+  foreach line [split [read $in] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    set new [$db findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL"} {
+      error "swap list names $name or $master, which the database lacks"
+    }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "swap of $name from [$old getName] to $master changes the footprint"
+    }
+    if {![$inst swapMaster $new]} {
+      error "swap of $name to $master failed"
+    }
+    incr count
+  }
+  close $in
+  puts "eco: $count threshold swaps applied"
+  # every signal net with two or more pins keeps its wire
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr open
+    }
+  }
+  if {$open} {
+    error "$open nets lost their wires in the swaps"
+  }
   report_worst_slack -max
   report_tns
 }

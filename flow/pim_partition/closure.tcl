@@ -18,10 +18,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 
 # ECO on the routed database (flow/eco.tcl)
 set eco_repair 0
-# the most threshold swaps that the ECO makes on the routed database
-# on the partition 1,077 swaps left 2,741 nets of the swapped cells without parasitics and open in the layout
-# check, so the swaps are off
-set eco_threshold_swaps 0
+# the most steps of the threshold-swap repair on the routed database (flow/eco_swaps.tcl chooses the swaps in a
+# session of its own, flow/eco.tcl applies them with plain master swaps that keep every wire), and the setup margin
+# that it repairs to, for the difference between the flow's extraction with grounded coupling and sign-off's
+set eco_threshold_swaps 600
+set eco_swap_setup_margin 10
 set eco_hold_margin 5
 set eco_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
 

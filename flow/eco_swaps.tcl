@@ -1,0 +1,56 @@
+# Threshold swaps chosen on the routed database, in a session of their own
+# repair_timing calls the global router's callback on each swap, which crashes unless the router holds the route,
+# and a route held that way takes the wires off the swapped cells' nets (1,077 swaps left 2,741 nets open); so the
+# repair runs here only to choose the swaps, and flow/eco.tcl applies the list to the untouched routed database
+# with plain master swaps, which keep every wire (every flavour of a cell has the same footprint and pins)
+source flow/platform.tcl
+if {!$eco_threshold_swaps} {
+  set out [open $build_dir/eco_swaps.txt w]
+  puts $out "# threshold swaps chosen by flow/eco_swaps.tcl on route.odb (generated): none, since the level's settings turn them off"
+  close $out
+  exit
+}
+read_platform
+read_db $build_dir/route.odb
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+# with the coupling capacitance of the full extraction the repair made no step in 16 minutes, so it works on an
+# extraction that grounds it; flow/eco.tcl reports timing on the full extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -coupling_threshold 1000
+write_spef $build_dir/route_grounded.spef
+read_spef $build_dir/route_grounded.spef
+read_constraints func
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+report_worst_slack -max
+report_tns
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
+  -max_iterations $eco_threshold_swaps -setup_margin $eco_swap_setup_margin
+report_worst_slack -max
+report_tns
+
+set out [open $build_dir/eco_swaps.txt.new w]
+puts $out "# threshold swaps chosen by flow/eco_swaps.tcl on route.odb (generated): instance and new master"
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "the swap repair added $name, which a swap cannot do"
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict get $before $name] ne $master} {
+    puts $out [list $name $master]
+    incr count
+  }
+}
+close $out
+file rename -force $build_dir/eco_swaps.txt.new $build_dir/eco_swaps.txt
+puts "eco_swaps: $count swaps"
