@@ -47,9 +47,10 @@ if {$eco_threshold_swaps} {
   report_tns
 }
 
-# hold and setup repair, and a new route of the changed nets
-# on the partition the incremental route of the changed nets restarted the detailed route of every net (2.5
-# million violations in its first iteration), so the levels' settings can leave the repair out
+# port buffers, electrical, hold and setup repair, and a new route of the changed nets
+# on the partition the detailed route of the changed nets ran into millions of violations in its first iteration
+# (2.5 million with setup sizing, 2.55 million with buffers only), while one with five hold buffers alone had none
+# at 30%; the levels' settings leave the repair out until the cause is found
 if {$eco_repair} {
   # cells before the repair, by name and master
   set before [dict create]
@@ -72,10 +73,39 @@ if {$eco_repair} {
   if {[llength $hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
   }
+  # an input port that meets logic directly gets back its port buffer, which a repair may have taken out
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [$term getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour -net [$net getName] -location [list $x $y] \
+      -buffer_name eco_port_[$term getId]
+    puts "eco: port buffer on [$term getName]"
+  }
+
+  # slew and capacitance on the extracted wires, whose detours round the register-file pins the global route
+  # did not show
+  if {$eco_repair_design} {
+    repair_design
+  }
   if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
     puts "hold repair stopped: $message"
   }
-  repair_timing -setup {*}$eco_setup_repair_arguments
+  # a setup repair that resizes cells changes their footprints; a level can leave it out with empty arguments
+  if {[llength $eco_setup_repair_arguments]} {
+    repair_timing -setup {*}$eco_setup_repair_arguments
+  }
 
   set changed {}
   foreach inst [$block getInsts] {

@@ -24,14 +24,20 @@ set hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed database (flow/eco.tcl)
+# the repair (port buffers, electrical and hold repair with delay cells, then a new route of the changed nets) is
+# off: on the partition of 1fc247d its 1,433 new or resized cells and 2,815 rerouted nets brought the detailed
+# route's first iteration to 2.55 million violations at 60%, as the earlier repair with setup sizing had, so the
+# stage swaps thresholds and fills only
 set eco_repair 0
 # the most steps of the threshold-swap repair on the routed database (flow/eco_swaps.tcl chooses the swaps in a
 # session of its own, flow/eco.tcl applies them with plain master swaps that keep every wire), and the setup margin
 # that it repairs to, for the difference between the flow's extraction with grounded coupling and sign-off's
 set eco_threshold_swaps 600
+# electrical repair in the ECO, before its hold repair
+set eco_repair_design 1
 set eco_swap_setup_margin 10
-set eco_hold_margin 5
-set eco_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
+set eco_hold_margin 10
+set eco_setup_repair_arguments {}
 
 # routing
 # the trunk's runs of up to 100 um are estimated on M5, and on M2 or M3 they would be about three times slower
