@@ -33,3 +33,32 @@ name = "pim_partition"
 lef = "build/pim_partition/views/pim_partition.lef"
 lib = { slow = "build/pim_partition/views/pim_partition_SS.lib", typical = "build/pim_partition/views/pim_partition_TT.lib", fast = "build/pim_partition/views/pim_partition_FF.lib" }
 gds = "build/pim_partition/final.gds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_master.u_status_snapshot.acknowledge", "u_ring_master.u_status_snapshot.request"]
+reason = "single-bit levels of the ring master's status handshake, each into a two-stage pim_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_n"]
+reason = "the synchronised core reset, read by the ring as a status bit through a two-stage pim_sync in the ring master"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_status_snapshot.snapshot"]
+reason = "the core's idle status held in snapshot, loaded by the ring only when its request and the synchronised acknowledge agree (pim_status_snapshot's four-phase handshake)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_n", "u_core_reset_sync.stages"]
+modes = ["func"]
+reason = "the core reset port enters the top's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset_n", "u_ring_reset_sync.stages"]
+modes = ["func"]
+reason = "the ring reset port enters the top's two-stage reset synchronizer"
