@@ -1,5 +1,7 @@
 source flow/platform.tcl
-open_stage route func extracted
+# the routed database's parasitics come from flow/eco_swaps.tcl's session: an extraction here would take the
+# detailed router's patches off the wires that this stage saves
+open_stage route func spef
 set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
 set block [ord::get_db_block]
 puts "before the ECO:"
@@ -150,9 +152,8 @@ if {$eco_repair} {
     error "nets are left unrouted"
   }
   check_antennas -report_file $build_dir/eco_antennas.rpt
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/final.spef
-  read_spef $build_dir/final.spef
+  # the repaired route's parasitics are estimated, since an extraction would take the router's patches off
+  estimate_parasitics -global_routing
 }
 
 # filler

@@ -4,21 +4,26 @@
 # repair runs here only to choose the swaps, and flow/eco.tcl applies the list to the untouched routed database
 # with plain master swaps, which keep every wire (every flavour of a cell has the same footprint and pins)
 source flow/platform.tcl
-if {!$eco_threshold_swaps} {
-  set out [open $build_dir/eco_swaps.txt w]
-  puts $out "# threshold swaps chosen by flow/eco_swaps.tcl on route.odb (generated): none, since the level's settings turn them off"
-  close $out
-  exit
-}
 read_platform
 read_db $build_dir/route.odb
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
+# extract_parasitics takes the detailed router's patches off the wires of the database that it reads (route.odb
+# holds 147,260 on the partition, the database after an extraction none), so the routed database is extracted
+# only here, where it is never saved, and flow/eco.tcl reads this SPEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+if {!$eco_threshold_swaps} {
+  set out [open $build_dir/eco_swaps.txt w]
+  puts $out "# threshold swaps chosen by flow/eco_swaps.tcl on route.odb (generated): none, since the level's settings turn them off"
+  close $out
+  exit
+}
 # with the coupling capacitance of the full extraction the repair made no step in 16 minutes, so it works on an
 # extraction that grounds it; flow/eco.tcl reports timing on the full extraction
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -coupling_threshold 1000
 write_spef $build_dir/route_grounded.spef
 read_spef $build_dir/route_grounded.spef

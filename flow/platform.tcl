@@ -110,7 +110,10 @@ proc open_stage {stage {mode func} {parasitics placement}} {
   if {$stage ni {floorplan pdn place global_place}} {
     set ::clock_tree_built 1
     set_wire_rc -clock -layer M5
-    if {$parasitics eq "extracted"} {
+    if {$parasitics eq "spef"} {
+      # parasitics that another session extracted, since an extraction takes the router's patches off the wires
+      read_spef $build_dir/$stage.spef
+    } elseif {$parasitics eq "extracted"} {
       # timing sees the extracted parasitics only once they are read back
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
