@@ -76,10 +76,10 @@ First review
        ``shift``
      - chains stitched per clock by ``scripts/scan.tcl`` and restitched per
        clock leaf after the tree; scan flush passes on both levels'
-       tree-stage netlists and on the routed partition's netlist; the
-       partition's crossings check passes in ``func``, and sign-off does not
-       search ``shift`` (runs/second_full_pass.rst); the routed top not yet
-       run
+       tree-stage netlists and on both levels' final netlists; the
+       crossings check passes in ``func`` at both levels, and sign-off does
+       not search ``shift`` (runs/second_full_pass.rst,
+       runs/second_pass_eco.rst)
    * - DR-6
      - A registered ``pc_req_ready`` tells the partition of a transfer a
        cycle late, so only every second cycle carries a read.

@@ -61,8 +61,8 @@ the list differs, so touching a file restarts nothing.
    * - ``eco``
      - ``flow/eco.tcl``
      - ``final.odb``
-     - hold and setup repair on extracted parasitics, routing of the changed
-       nets, filler, final netlist and DEF
+     - threshold swaps on extracted parasitics (chosen by
+       ``flow/eco_swaps.tcl``), filler, final netlist and DEF
    * - ``gds``
      - ``scripts/write_gds.sh``
      - ``final.gds``
@@ -438,14 +438,20 @@ the old links are removed, and the new links' slew and load are repaired at
 the global route.
 
 The ECO stage (``flow/eco.tcl``) works on the detailed route before fill and
-reads back its own extraction. Two repairs are written and both are off
-(``eco_repair`` and ``eco_threshold_swaps`` in ``closure.tcl``). The buffer
-repair fixes hold and setup, legalizes only the new and resized cells, strips
-the wires of their nets and routes them again, but on the partition that
-route restarted the detailed route of every net. The threshold swaps keep
-every footprint, but they left the swapped cells' nets without parasitics
-(runs/second_full_pass.rst). The stage therefore places the filler cells and
-writes the final database, DEF and netlist.
+reads back its own extraction. Its threshold swaps are on at both levels
+(``eco_threshold_swaps`` in ``closure.tcl``): ``flow/eco_swaps.tcl`` runs the
+swap repair in a session of its own on an extraction with grounded coupling,
+only to write the list of swaps, and ``flow/eco.tcl`` applies the list to the
+untouched routed database by plain master swaps. A swap keeps the footprint and
+every wire, while a swap made inside the global router's incremental mode loses
+its nets' wires when that mode ends, which is why the repair cannot run in the
+stage's own session (runs/second_pass_eco.rst). The stage fails if a footprint
+changes or any multi-pin net loses its wire. Its repair (``eco_repair``: port
+buffers where a repair took them out, electrical repair, hold repair with delay
+cells, optional setup sizing, then a new route of the changed nets with the
+other cells locked) is off: on the partition the new route ran into millions
+of violations in its first iteration. The stage then places the filler cells
+and writes the final database, DEF and netlist.
 
 Checks
 ------

@@ -28,3 +28,6 @@ second full pass (83bf4bd; flow 1fc247d),pim_partition,route and fill (extracted
 second full pass (83bf4bd; flow 49779e8),pim_top,place,-166,-5835,not run,not run,not run,202338,second_full_pass.rst
 second full pass (83bf4bd; flow 015266e),pim_top,cts (trunk),-689,-10043,-47,not run,not run,203318,second_full_pass.rst
 second full pass (83bf4bd; flow 015266e),pim_top,grt,-171,-60485,-81,936 cells over,not run,203340,second_full_pass.rst
+second full pass (83bf4bd; flow b9b8db0),pim_top,grt (feed in the west channel),-93,-5800,-118,not read,not run,,second_full_pass.rst
+second pass ECO (83bf4bd; flow 9be4338),pim_partition,final (1375 threshold swaps; sign-off),-29,-41,-32,0,0 router violations,14407,second_pass_eco.rst
+second pass (83bf4bd; flow fbac538),pim_top,route,,,,0,0 router violations,,second_pass_eco.rst

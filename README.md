@@ -14,9 +14,12 @@ pseudo-channel ports on its north edge.
 
 The routed partition of the second full pass (runs/second_full_pass.rst), its
 M2 to M7 wiring drawn from `build/pim_partition/final.gds` by
-scripts/layout_picture_gds.py. The placed top is in doc/images/pim_top_place.png,
-and both levels after global routing in the first full pass in
-doc/images/pim_partition_grt.png and doc/images/pim_top_grt.png.
+scripts/layout_picture_gds.py. The routed top with its eight partitions and
+the M7 straps that join them is in doc/images/pim_top_final.png (same script,
+the top's GDS of the flow of 9be4338, runs/second_pass_eco.rst); the placed
+top is in doc/images/pim_top_place.png, and both levels after global routing
+in the first full pass in doc/images/pim_partition_grt.png and
+doc/images/pim_top_grt.png.
 
 ## State
 
@@ -24,42 +27,46 @@ The RTL is frozen at commit 83bf4bd (tag `rtl-freeze`). Later RTL changes need
 a reason from a report, a review or a failing test. The flow runs from
 synthesis through scan insertion, the clock trees (with the top's trunk), the
 scan restitch by clock leaf, global and detailed routing, an ECO stage on the
-routed database (both of its repairs are off, runs/second_full_pass.rst) and
-fill to GDS and the partition's timing views
+routed database (threshold swaps chosen in a session of their own and applied
+by plain master swaps; its repair with a new route is off,
+runs/second_pass_eco.rst) and fill to GDS and the partition's timing views
 (`make gds`, `make views`). `make signoff` chains both levels, the sign-off
 command and the project's own checks; it has not yet run to its end in one
 go, so its time is not known. Nothing is signed off.
 
-The second full pass (runs/second_full_pass.rst, flow of commits 49779e8 to
-1fc247d on the RTL of 83bf4bd) routed the partition with no detailed-routing
-violation and ran the sign-off command on it in full (SIGNOFF FAIL, 19 checks
-pass). The top's detailed route was stopped in its 41st iteration with 84
-violations, M6 shorts where the first version of its clock trunk's feed
-crossed two partitions, so the top has no routed database or sign-off run
-yet. With the feed moved to the west channel and the trunk balanced on the
-late arrival at SS (b9b8db0), the top's tree and global route were run again:
--92.5 ps setup at SS on the routed estimate, -44.1 ps on register paths.
+Both levels are now routed, filled and streamed, and the sign-off command has
+run on each in full (runs/second_pass_eco.rst; figures below are of the flow of
+9be4338 on the RTL of 83bf4bd). The top's detailed route ended with no
+violation after 22 iterations (61 minutes, 12 threads). The ECO's threshold
+swaps took setup at SS on the routed, extracted databases from -110.6 to
+-29.1 ps on the partition and to -23.3 ps at the top (sign-off). Hold at FF
+(-32.2 ps in the partition, -120.6 ps at the top's pseudo-channel inputs),
+slew limits, clock balance, IR drop, the partition's DRC and corner-spacing
+markers and its 12 stream-out wires stay open, each with its figure in
+signoff/pending. Both sign-off runs noted that no routed wire had a patch:
+the ECO stage's extraction had taken the router's patches off the final
+databases. Since 9c42c16 they keep them (147,260 patch rectangles in the
+partition's final DEF, 97,082 in the top's) and both streams show no joined
+wire end; whether that clears the corner-spacing, DRC and stream-out items
+has not yet been judged by sign-off.
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
 fff2f14, on both levels, and every run's port transcript equals the trial
-RTL's (tag `trial-rtl`, `scripts/transcript.sh`), also on both levels'
-tree-stage netlists of the first full pass; coverage is 100% of lines and
-branches at both levels; the mutation bars are met at both levels; the
+RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage is 100% of lines
+and branches at both levels; the mutation bars are met at both levels; the
 protocol models pass and each broken variant fails (`make model`); the scan
-chains flush on both levels' tree-stage netlists of the second pass, after the
-restitch (SCAN FLUSH PASS); on the routed partition, sign-off passes its
-design, bench, coverage, mutants, size, structure, equiv, rtl, gatesim,
-crossings, placement, grid, macros, parasitics, corners, power, constrained,
-sdc and exceptions checks, and the final netlist passes the scan flush and
-the netlist transcript.
+chains flush on both levels' final netlists (SCAN FLUSH PASS, 9 chains in the
+partition, 14 at the top); sign-off's design, bench, coverage, mutants, size,
+structure, equiv, rtl, gatesim, crossings, placement, grid, parasitics,
+corners, power, constrained, sdc and exceptions checks pass at both levels,
+and macros in the partition.
 
-Open, each in signoff/pending with its figure: the partition's setup and hold
-after routing (-110.6 ps setup at SS, -32.2 ps hold at FF), its slew limits,
-its clock balance at the port registers and its clock slew, its corner-spacing
-and DRC markers, the 12 wires that the stream-out loses, its static IR drop
-(0.89% against 0.5%), and the top's timing, clock balance and routing; the
-reset X check fails on four-state pessimism in the lane ALU
-(doc/gate_checks.rst).
+Open, each in signoff/pending with its figure: at both levels hold after
+routing, slew limits, clock balance at the port registers; the partition's
+clock slew, corner-spacing and DRC markers, the 12 wires that the stream-out
+loses and its static IR drop (0.89% against 0.5%); at the top the checks
+listed under its sign-off run in runs/second_pass_eco.rst; the reset X check
+fails on four-state pessimism in the lane ALU (doc/gate_checks.rst).
 
 ## Targets and results
 
@@ -74,9 +81,9 @@ runs/table.csv, each naming its commit.
 | ALU bits per cycle per partition | at least 256 | 256.0 (workload run) | met |
 | random-index gather rate | reported | 1.533 elements per cycle | reported |
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
-| return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on the tree-stage netlists) | met |
+| return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst) | met; routed netlists in runs/second_full_pass.rst |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the flow of 9be4338 (runs/second_pass_eco.rst) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (partition 956 lines, 357 branches; top 1,236 and 470) | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
@@ -84,15 +91,18 @@ runs/table.csv, each naming its commit.
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd) | estimate corrected to about 41,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 60.5% routed with 87,057 cells (second full pass, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | second full pass: -87.2 ps after placement, -47.0 ps after the tree's repair, -64.6 ps on the global route, -110.6 ps routed and extracted (sign-off, 1,097 endpoints); first full pass -16.8 ps after the tree (runs/second_full_pass.rst, runs/first_full_pass.rst) | met after the tree, open after routing |
-| placed setup at SS, top | worst slack no worse than about -55 ps | second full pass: -165.7 ps after placement (-67.1 ps on functional paths); on the global route after the trunk's fixes -92.5 ps at the `res_valid` and `cmd_ready` outputs, -44.1 ps on register paths, -49.7 ps on the pseudo-channel outputs, hold -117.5 ps (flow of b9b8db0, runs/second_full_pass.rst) | open |
-| SLVT share | at most 25% of cells | routed partition 3.2% of its 83,774 logic cells (scripts/design_figures.tcl, second full pass) | met |
-| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both tree-stage netlists of the second pass | met on the tree stage |
-| clock trees | port registers within 5% of the period of the mean | routed partition 83.2 ps at SS (sign-off, 24 of 1,242 over); top trunk balanced to 6 ps against the partitions, but its own registers spread over 257.8 ps and their port registers 182.9 ps from the mean (tree stage) | open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | second full pass: -87.2 ps after placement, -47.0 ps after the tree's repair, -64.6 ps on the global route; routed and extracted -110.6 ps before and -29.1 ps after the ECO's 1,375 threshold swaps (sign-off, 2 endpoints; flow of 9be4338, runs/second_pass_eco.rst) | met after the tree and after the routed ECO; hold -32.2 ps at FF open |
+| placed setup at SS, top | worst slack no worse than about -55 ps | second full pass: -165.7 ps after placement (-67.1 ps on functional paths), -92.5 ps on the global route (flow of b9b8db0); routed and extracted -23.3 ps after the ECO's 986 threshold swaps by its views, -100.8 ps in flat timing across the hierarchy; hold -120.6 ps at FF (sign-off, flow of 9be4338, runs/second_pass_eco.rst) | placed figure open; routed within the bound by the views, not in flat timing |
+| SLVT share | at most 25% of cells | final partition 4.8% of its 83,774 logic cells, final top 4.6% of its 62,829 (scripts/design_figures.tcl, flow of 9be4338) | met |
+| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists (flow of 9be4338) | met |
+| clock trees | port registers within 5% of the period of the mean | partition 83.2 ps at SS (sign-off, 24 of 1,242 over); top port registers 182.7 ps from the mean and the partitions' registers 92.4 ps after the top's (scripts/clock_figures.tcl on the final top, placement estimate) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
-| routing | no overflow before detailed routing, then clean | partition: 388 grid cells over by one or two tracks after global routing, detailed routing clean after 15 iterations (54 minutes, 9 threads); top: 936 cells over, detailed routing left with about 130 M6 shorts where the trunk's feed crossed two partitions (runs/second_full_pass.rst) | partition routed, top open |
-| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing (corner spacing), ir (0.89% against 0.5%), drc, lvs (12 wires lost in the stream), slack, clocks, electrical and record fail, each in signoff/pending (runs/second_full_pass.rst) | open |
-| sign-off of the top, IR drop at the bump sites, flat timing, `make signoff` time | as the requirements | not run: the top has no clean routed database yet | open |
+| routing | no overflow before detailed routing, then clean | partition: 388 grid cells over by one or two tracks after global routing, detailed routing clean after 15 iterations (54 minutes, 9 threads); top: congestion after global routing, detailed routing clean after 22 iterations (61 minutes, 12 threads, runs/second_pass_eco.rst) | overflow open, both levels routed clean |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the flow of 9be4338: 19 checks pass; record failed only on a stale pending row, now removed; routing, ir, drc, lvs, slack, clocks and electrical open in signoff/pending (runs/second_pass_eco.rst) | open |
+| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the flow of 9be4338: 19 checks pass; macros (top placed with the tree-stage abstract), routing, ir, drc, lvs, slack, clocks, electrical and levels fail, each in signoff/pending (runs/second_pass_eco.rst) | open |
+| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.89% (its M6 pins ideal); top 8.64% on VDD and 12.71% on VSS at the 55 um microbump sites (sign-off, flow of 9be4338) | open |
+| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL: setup -100.8 ps, hold -131.6 ps at SS in `func` (scripts/flat_timing.sh, flow of 9be4338) | open |
+| `make signoff` time | noted | not run as one command | open |
 
 The partition and the top are larger than the plan estimated, with every
 unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
