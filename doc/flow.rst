@@ -324,8 +324,12 @@ Partition power grid
 --------------------
 
 The standard-cell rows have M1 and M2 rails of 18 nm. M5 straps of 0.12 um run
-north to south at a 4.32 um pitch, so that each 8.36 um macro is crossed by
-two straps of each supply, which connect to its M4 rails. M6 straps of 0.288 um
+north to south at a 4.32 um pitch. Each 8.36 um macro has a grid of its own
+with M5 straps of the same width at a 2.16 um pitch, so that four straps of
+each supply cross it and join its M4 rails to the M6 straps. With only the
+core straps, two of each supply, the register files of lanes 2 and 3 dropped
+6.3 mV (0.89%), and at a 1.08 um pitch the straps left no M5 track over the
+macros, so that the global route overflowed along their south edge. M6 straps of 0.288 um
 run east to west at a 5.4 um pitch and are the partition's supply pins, which
 the top reaches from M7. Every supply pin of every instance is checked for a
 net after the grid and after placement, and ``check_power_grid`` checks both
@@ -365,10 +369,18 @@ Top power grid
 --------------
 
 The strips and channels have the partition's rails and M5 and M6 straps. M7
-straps of 0.544 um run north to south over the whole die at a 10.8 um pitch,
+straps of 0.544 um run north to south over the whole die at a 2.7 um pitch,
 join the partitions' M6 pins and are the top's supply pins, fed at the
-microbump sites. Over each partition about eight pairs of straps leave more
-than a thousand M7 tracks free for the 72 bus bits. The V6 arrays are drawn at
+microbump sites. Each partition draws about 100 mA through them. At a 10.8 um
+pitch the drop was 8.64% on VDD and 12.71% on VSS, nearly all of it in the
+spreading of each bump's current through the thin M7 and M6 straps, so the
+pitch is a quarter of that. The straps leave about 22 of the 42 M7 tracks in
+each pitch free, some 700 over each partition, for its 72 bus bits and the
+pseudo-channel nets.
+
+Each microbump lands on a pad of 16 um that meets every M7 strap of its supply
+beneath it, so ``scripts/bump_sources.tcl`` gives sign-off feed points on each
+of those straps at 4 um steps along the pad, in place of one point a bump. The V6 arrays are drawn at
 a 0.34 um by 0.08 um cut pitch, because pdngen's own arrays break the V6
 spacing rule. The top's share of the static drop is 1.5%.
 
@@ -378,7 +390,12 @@ Clocking plan
 Each partition builds its own trees from its south-edge clock pins, one for
 ``core_clk`` and one for ``ring_clk``. The register-file clock pins are taken
 off the macro tree and hung on the register tree, because the tree builder
-otherwise clocks the macros well ahead of the flops. Clock gates are the
+otherwise clocks the macros well ahead of the flops. Each register file gets a
+leaf buffer of its own beside its clock pins, driven from the net above the
+nearest register leaf. Hung on the leaf net itself, the pins sat 37 ps of wire
+from an overloaded leaf buffer, and the write data missed its 50 ps hold
+requirement by 28 ps. The trees are routed on M4 to M6, the layers that their
+estimate assumes. Clock gates are the
 ``ICGx1_ASAP7_75t_R`` cells of ``pim_clock_gate``, with ``scan_en`` on their
 test pins.
 

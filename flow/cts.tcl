@@ -103,8 +103,8 @@ foreach entry $clock_sinks {
   }
 }
 puts "clock pins left open by the tree builder: [llength $open_sinks]"
-foreach entry [concat $macro_clock_pins $open_sinks] {
-  lassign $entry term root
+
+proc nearest_leaf {leaves term root} {
   lassign [$term getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
@@ -119,8 +119,56 @@ foreach entry [concat $macro_clock_pins $open_sinks] {
   if {$best eq ""} {
     error "no register leaf for [[$term getInst] getName]/[[$term getMTerm] getName]"
   }
-  $term connect $best
-  puts "[[$term getInst] getName]/[[$term getMTerm] getName] joins [$best getName]"
+  return $best
+}
+
+foreach entry $open_sinks {
+  lassign $entry term root
+  set leaf [nearest_leaf $leaves $term $root]
+  $term connect $leaf
+  puts "[[$term getInst] getName]/[[$term getMTerm] getName] joins [$leaf getName]"
+}
+
+# each register file gets a leaf buffer of its own beside its clock pins, driven from the net that drives the
+# nearest register leaf, so that it is clocked with the registers; hung on the leaf net itself, its pins sat
+# 37 ps of wire from an overloaded leaf buffer, which cost the write data 28 ps of hold
+set macro_buffers 0
+foreach entry $macro_clock_pins {
+  lassign $entry term root
+  set macro [$term getInst]
+  set name [$macro getName]
+  if {![info exists macro_buffer($name)]} {
+    set leaf [nearest_leaf $leaves $term $root]
+    set leaf_driver ""
+    foreach pin [$leaf getITerms] {
+      if {[$pin isOutputSignal]} {
+        set leaf_driver [$pin getInst]
+      }
+    }
+    set parent ""
+    foreach pin [$leaf_driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set parent [$pin getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$macro_buffers]
+    set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+    $net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $parent
+      } elseif {[$pin isOutputSignal]} {
+        $pin connect $net
+      }
+    }
+    lassign [$term getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set macro_buffer($name) $net
+    incr macro_buffers
+    puts "$name: clock buffer [$buffer getName] from [$parent getName], beside [$leaf getName]"
+  }
+  $term connect $macro_buffer($name)
 }
 
 if {$clock_trunk_script ne ""} {

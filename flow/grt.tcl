@@ -27,7 +27,7 @@ report_worst_slack -min
 
 # electrical and timing repair on the routed estimate
 set_dont_use $dont_use
-repair_design
+repair_design {*}$route_design_repair_arguments
 global_route -start_incremental
 
 # the top's trunk balanced again on the routed estimate (flow/pim_top/trunk.tcl)

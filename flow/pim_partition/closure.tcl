@@ -9,10 +9,12 @@ set macro_clock_pin_names {rclk wclk}
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
 set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
-# on the global route the partition's hold repair ran over 36 minutes without a step reported, so hold is repaired
-# at the tree stage only, and what the route adds stays open in its reports
-set route_hold_repair 0
-set hold_margin 5
+# the hold repair on the global route mends what the tree stage's repair could not reach on the placement
+# estimate, chiefly the register files' write data, whose 50 ps hold requirement missed by 27 ps
+set route_hold_repair 1
+# the tree's hold repair sees the placement estimate, on which hold read 45 ps better than on the global route
+# (+5.0 against -39.8 ps in the second full pass), so it repairs with a margin
+set hold_margin 15
 # delay cells that the hold repair may use
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -34,6 +36,10 @@ set eco_hold_margin 10
 set eco_setup_repair_arguments {}
 
 # routing
+# the tree is estimated on M5, so it is routed on M4 to M6, away from the resistive lower layers
+set clock_routing_layers {M4 M6}
+# slew at sign-off rose over the limit on long nets that the detailed route bent round the register-file pins
+set route_design_repair_arguments {-slew_margin 20 -cap_margin 10}
 # each of the router's extra iterations takes about a minute on the partition, and the partition's placement still
 # leaves overflow after twelve of them, so the route goes on with it
 set route_adjustment 0.25

@@ -17,10 +17,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# register-file rails on M4, reached by the M5 straps that cross them
+# register-file rails on M4
+# the core straps cross a register file only twice a net, which left its rails 6 mV down, so
+# the macro grid adds its own M5 straps at half the core pitch; at a quarter they left no M5 track free over
+# the register files, and the global route overflowed along their south edge
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 {*}$macro_m5_straps
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_supplies

@@ -40,6 +40,7 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set macro_m5_straps {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.84}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # placement

@@ -40,6 +40,7 @@ set eco_hold_margin 10
 set eco_setup_repair_arguments {}
 
 # routing
+set route_design_repair_arguments {}
 # the trunk's runs of up to 100 um are estimated on M5, and on M2 or M3 they would be about three times slower
 set clock_routing_layers {M4 M7}
 # each of the router's extra iterations takes about a minute on the partition, and the partition's placement still
