@@ -5,12 +5,15 @@ BUILD := build/$(LEVEL)
 RTL_FILES := $(shell jq -r '.files[]' designs/$(LEVEL).json)
 PARAMETERS := $(if $(QUEUE_DEPTH),QUEUE_DEPTH $(QUEUE_DEPTH))
 STAGE_LIMIT ?= 3600
+# the partition's detailed route ran past an hour once, in its stubborn-tile iterations at 33 violations
+ROUTE_LIMIT ?= 10800
 
 export LEVEL
 export TMPDIR := /tmp
 
 YOSYS := yosys
 OPENROAD := timeout $(STAGE_LIMIT) openroad -threads $(THREADS) -no_init -exit
+OPENROAD_ROUTE := timeout $(ROUTE_LIMIT) openroad -threads $(THREADS) -no_init -exit
 SIGNOFF := signoff run -j $(THREADS)
 CORNERS := SS TT FF
 
@@ -96,7 +99,7 @@ $(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
 	$(OPENROAD) flow/grt.tcl > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
-	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	$(OPENROAD_ROUTE) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 
 $(BUILD)/eco_swaps.txt: $(BUILD)/eco.inputs $(BUILD)/route.odb
 	$(OPENROAD) flow/eco_swaps.tcl > $(BUILD)/eco_swaps.log 2>&1 || { tail -20 $(BUILD)/eco_swaps.log; exit 1; }

@@ -436,10 +436,13 @@ Setup repair runs after the tree and again on the global route. With the
 buffering moves enabled it made no progress in over ten minutes on the
 partition, so it sizes cells, swaps pins and swaps thresholds, for a bounded
 number of steps set in ``closure.tcl``. SLVT cells are withheld until then and
-may enter only on failing paths. Hold repair follows with a 5 ps margin on
-top of the constraints' 10 ps hold uncertainty, and may use the kit's
-``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's do-not-use list
-otherwise bars. The flow's constraints leave ``scan_en`` free, where the
+may enter only on failing paths. Hold repair follows, after the tree and
+again on the global route, with a margin on top of the constraints' 10 ps hold
+uncertainty (15 ps in the partition, whose hold read about 20 ps worse on the
+global route than on the tree's placement estimate, 5 ps at the top), and may
+use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's
+do-not-use list otherwise bars. The repair on the global route is what reaches
+the register files' write data, whose hold requirement is 50 ps. The flow's constraints leave ``scan_en`` free, where the
 functional mode of sign-off holds it at 0, so that hold repair also covers the
 shift paths between neighbouring scan flops.
 

@@ -31,3 +31,8 @@ second full pass (83bf4bd; flow 015266e),pim_top,grt,-171,-60485,-81,936 cells o
 second full pass (83bf4bd; flow b9b8db0),pim_top,grt (feed in the west channel),-93,-5800,-118,not read,not run,,second_full_pass.rst
 second pass ECO (83bf4bd; flow 9be4338),pim_partition,final (1375 threshold swaps; sign-off),-29,-41,-32,0,0 router violations,14407,second_pass_eco.rst
 second pass (83bf4bd; flow fbac538),pim_top,route,,,,0,0 router violations,,second_pass_eco.rst
+third pass (83bf4bd; macro straps 1.08 um),pim_partition,grt,-47,-5491,-28,660 cells over,not run,,third_pass.rst
+third pass (83bf4bd; flow f293e21),pim_partition,cts,-44,-3872,-8,not run,not run,14870,third_pass.rst
+third pass (83bf4bd; flow f293e21),pim_partition,grt (hold repaired),-48,-7715,13,497 cells over,not run,15031,third_pass.rst
+third pass (83bf4bd; flow f293e21),pim_partition,route (extracted),-117,-40145,6,497 cells over,0 router violations,15031,third_pass.rst
+third pass (83bf4bd; flow f293e21),pim_partition,final (1070 threshold swaps; sign-off),-30,-30,-11,497 cells over,0 router violations,15031,third_pass.rst

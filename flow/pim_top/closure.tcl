@@ -16,9 +16,9 @@ set macro_clock_pin_names {}
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
 set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
-# the partition's hold repair on the global-route estimate ran over 36 minutes without a step, and the top has
-# more hold misses, so it too repairs hold at the tree stage only
-set route_hold_repair 0
+# hold is repaired again on the global route (a trial top with the partition's tree-stage views: -59.7 ps with
+# 1,142 endpoints before, -23.1 ps after, on pc_req_ready into the partitions)
+set route_hold_repair 1
 set hold_margin 5
 # delay cells that the hold repair may use
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -12,7 +12,7 @@ pseudo-channel ports on its north edge.
 
 ![routed partition: M5 (orange) and M6 (magenta) wiring over the filled rows, register-file columns at the west and east edges](doc/images/pim_partition_final.png)
 
-The routed partition of the second full pass (runs/second_full_pass.rst), its
+The routed partition of the third pass (runs/third_pass.rst), its
 M2 to M7 wiring drawn from `build/pim_partition/final.gds` by
 scripts/layout_picture_gds.py. The routed top with its eight partitions and
 the M7 straps that join them is in doc/images/pim_top_final.png (same script,
@@ -34,38 +34,36 @@ runs/second_pass_eco.rst) and fill to GDS and the partition's timing views
 command and the project's own checks; it has not yet run to its end in one
 go, so its time is not known. Nothing is signed off.
 
-Both levels are now routed, filled and streamed, and the sign-off command has
-run on each in full (runs/second_pass_eco.rst; figures below are of the flow of
-9be4338 on the RTL of 83bf4bd). The top's detailed route ended with no
-violation after 22 iterations (61 minutes, 12 threads). The ECO's threshold
-swaps took setup at SS on the routed, extracted databases from -110.6 to
--29.1 ps on the partition and to -23.3 ps at the top (sign-off). Hold at FF
-(-32.2 ps in the partition, -120.6 ps at the top's pseudo-channel inputs),
-slew limits, clock balance, IR drop, the partition's DRC and corner-spacing
-markers and its 12 stream-out wires stay open, each with its figure in
-signoff/pending. Both sign-off runs noted that no routed wire had a patch:
-the ECO stage's extraction had taken the router's patches off the final
-databases. Since 9c42c16 they keep them (147,260 patch rectangles in the
-partition's final DEF, 97,082 in the top's) and both streams show no joined
-wire end; whether that clears the corner-spacing, DRC and stream-out items
-has not yet been judged by sign-off.
+The third pass (runs/third_pass.rst, flow of f293e21 on the RTL of 83bf4bd,
+rebuilt from synthesis on a new machine) gave the register files a denser M5
+grid and leaf buffers of their own, routes the clock trees on M4 to M6, repairs
+hold again on the global route, and gives the top's M7 straps a 2.7 um pitch.
+The routed partition's sign-off now passes routing, DRC and LVS and leaves
+setup -29.8 ps on one clock-gate enable, hold -8.0 ps at FF on 4 endpoints
+and -10.9 ps at SS on one input, 70 slew pins, the port-register skew (81.0 ps
+against 55.6 ps) and a static drop of 0.63% against 0.5%. The top of this
+pass has reached its global route only, so its figures below are still those
+of the second pass (flow of 9be4338, runs/second_pass_eco.rst), whose top was
+placed from the partition's tree-stage views.
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
 fff2f14, on both levels, and every run's port transcript equals the trial
 RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage is 100% of lines
 and branches at both levels; the mutation bars are met at both levels; the
 protocol models pass and each broken variant fails (`make model`); the scan
-chains flush on both levels' final netlists (SCAN FLUSH PASS, 9 chains in the
-partition, 14 at the top); sign-off's design, bench, coverage, mutants, size,
-structure, equiv, rtl, gatesim, crossings, placement, grid, parasitics,
-corners, power, constrained, sdc and exceptions checks pass at both levels,
-and macros in the partition.
+chains flush on both levels' final netlists of the second pass (SCAN FLUSH
+PASS, 9 chains in the partition, 14 at the top); sign-off's design, bench,
+coverage, mutants, size, structure, equiv, rtl, gatesim, crossings, placement,
+grid, parasitics, corners, power, constrained, sdc and exceptions checks pass
+at both levels, and macros, routing, DRC and LVS on the partition of the third
+pass. The project's own checks have not yet run on the third pass's
+partition, except its clock and design figures.
 
-Open, each in signoff/pending with its figure: at both levels hold after
-routing, slew limits, clock balance at the port registers; the partition's
-clock slew, corner-spacing and DRC markers, the 12 wires that the stream-out
-loses and its static IR drop (0.89% against 0.5%); at the top the checks
-listed under its sign-off run in runs/second_pass_eco.rst; the reset X check
+Open, each in signoff/pending with its figure: at both levels setup on a
+clock-gate enable, hold, slew limits, clock balance at the port registers,
+static IR drop and the overflow of the first global route; at the top the
+checks listed under its sign-off run in runs/second_pass_eco.rst, until the
+third pass's top is routed and judged; the reset X check
 fails on four-state pessimism in the lane ALU (doc/gate_checks.rst).
 
 ## Targets and results
@@ -89,18 +87,18 @@ runs/table.csv, each naming its commit.
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd) | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd) | estimate corrected to about 41,000 plus port buffers |
-| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 60.5% routed with 87,057 cells (second full pass, scripts/design_figures.tcl) | outline kept |
+| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.1% routed with 92,975 cells (third pass, flow of f293e21, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | second full pass: -87.2 ps after placement, -47.0 ps after the tree's repair, -64.6 ps on the global route; routed and extracted -110.6 ps before and -29.1 ps after the ECO's 1,375 threshold swaps (sign-off, 2 endpoints; flow of 9be4338, runs/second_pass_eco.rst) | met after the tree and after the routed ECO; hold -32.2 ps at FF open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | third pass (flow of f293e21): -87.2 ps after placement, -44.3 ps after the tree's repair, -48.0 ps on the global route; routed and extracted -117.4 ps before and -29.8 ps after the ECO's 1,070 threshold swaps (sign-off, 1 endpoint, runs/third_pass.rst) | met after the tree and after the routed ECO; hold -8.0 ps at FF and -10.9 ps at SS open |
 | placed setup at SS, top | worst slack no worse than about -55 ps | second full pass: -165.7 ps after placement (-67.1 ps on functional paths), -92.5 ps on the global route (flow of b9b8db0); routed and extracted -23.3 ps after the ECO's 986 threshold swaps by its views, -100.8 ps in flat timing across the hierarchy; hold -120.6 ps at FF (sign-off, flow of 9be4338, runs/second_pass_eco.rst) | placed figure open; routed within the bound by the views, not in flat timing |
-| SLVT share | at most 25% of cells | final partition 4.8% of its 83,774 logic cells, final top 4.6% of its 62,829 (scripts/design_figures.tcl, flow of 9be4338) | met |
+| SLVT share | at most 25% of cells | final partition 4.1% of its 89,692 logic cells (third pass, flow of f293e21), final top 4.6% of its 62,829 (second pass, flow of 9be4338; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists (flow of 9be4338) | met |
-| clock trees | port registers within 5% of the period of the mean | partition 83.2 ps at SS (sign-off, 24 of 1,242 over); top port registers 182.7 ps from the mean and the partitions' registers 92.4 ps after the top's (scripts/clock_figures.tcl on the final top, placement estimate) | open |
+| clock trees | port registers within 5% of the period of the mean | partition 81.0 ps at SS (sign-off of the third pass, 25 of 1,242 over; clock slew passes); top port registers 182.7 ps from the mean and the partitions' registers 92.4 ps after the top's (scripts/clock_figures.tcl on the second pass's final top, placement estimate) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
-| routing | no overflow before detailed routing, then clean | partition: 388 grid cells over by one or two tracks after global routing, detailed routing clean after 15 iterations (54 minutes, 9 threads); top: congestion after global routing, detailed routing clean after 22 iterations (61 minutes, 12 threads, runs/second_pass_eco.rst) | overflow open, both levels routed clean |
-| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the flow of 9be4338: 19 checks pass; record failed only on a stale pending row, now removed; routing, ir, drc, lvs, slack, clocks and electrical open in signoff/pending (runs/second_pass_eco.rst) | open |
+| routing | no overflow before detailed routing, then clean | partition: 497 grid cells over by one or two tracks after global routing, detailed routing clean after 13 iterations (47 minutes, 14 threads; third pass); top: congestion after global routing, detailed routing clean after 22 iterations (61 minutes, 12 threads, second pass, runs/second_pass_eco.rst) | overflow open, both levels routed clean |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the flow of f293e21: 20 checks pass; routing, drc and lvs failed only on pending rows that had nothing left to hold, now removed; ir, slack, clocks and electrical open in signoff/pending (runs/third_pass.rst) | open |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the flow of 9be4338: 19 checks pass; macros (top placed with the tree-stage abstract), routing, ir, drc, lvs, slack, clocks, electrical and levels fail, each in signoff/pending (runs/second_pass_eco.rst) | open |
-| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.89% (its M6 pins ideal); top 8.64% on VDD and 12.71% on VSS at the 55 um microbump sites (sign-off, flow of 9be4338) | open |
+| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.63% (its M6 pins ideal; sign-off of the third pass); top 8.64% on VDD and 12.71% on VSS at the 55 um microbump sites (sign-off of the second pass, flow of 9be4338, M7 straps at 10.8 um; the third pass's 2.7 um straps are not yet judged) | open |
 | flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL: setup -100.8 ps, hold -131.6 ps at SS in `func` (scripts/flat_timing.sh, flow of 9be4338) | open |
 | `make signoff` time | noted | not run as one command | open |
 
