@@ -36,3 +36,6 @@ third pass (83bf4bd; flow f293e21),pim_partition,cts,-44,-3872,-8,not run,not ru
 third pass (83bf4bd; flow f293e21),pim_partition,grt (hold repaired),-48,-7715,13,497 cells over,not run,15031,third_pass.rst
 third pass (83bf4bd; flow f293e21),pim_partition,route (extracted),-117,-40145,6,497 cells over,0 router violations,15031,third_pass.rst
 third pass (83bf4bd; flow f293e21),pim_partition,final (1070 threshold swaps; sign-off),-30,-30,-11,497 cells over,0 router violations,15031,third_pass.rst
+third pass (83bf4bd; flow e78e778; final partition views),pim_top,place,-199,-5905,not run,not run,not run,202337,third_pass.rst
+third pass (83bf4bd; flow e78e778; final partition views),pim_top,cts (trunk),-735,,-72,not run,not run,203459,third_pass.rst
+third pass (83bf4bd; flow e78e778; final partition views),pim_top,grt (hold repaired),-272,-8409,-95,0 (no congestion reported),not run,203638,third_pass.rst

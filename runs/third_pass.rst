@@ -195,6 +195,52 @@ rows are removed.
      - open
      - clean
 
+``scripts/scan_flush.sh`` on the final partition's netlist (written by
+``scripts/netlist_transcript_write.tcl``) shifted every chain through: SCAN
+FLUSH PASS, 8 ``core_clk`` chains of 1,770 to 1,771 stages and the
+``ring_clk`` chain of 115. The other own checks, which need both levels, have
+not run on this pass.
+
 What is left: the slide port's clock-gate enable, the few hold endpoints that
 the threshold swaps opened, 70 slew pins, one scan input without a port
 buffer, the port-register skew and 0.13% of drop at the register files.
+
+Top on the final partition views
+--------------------------------
+
+The top was floorplanned, placed, given its tree and globally routed from the
+final partition's abstract and views (6 threads), so that its wires see the
+obstructions of the routed partition; the second pass had placed it from the
+tree-stage abstract, whose obstructions ran from 0.540 to 89.424 um against
+0.025 to 89.561 um. Detailed routing, the ECO and sign-off of this top have not
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup
+     - FF hold
+     - other
+   * - placement
+     - -199.0 ps (TNS -5.9 ns)
+     - not run
+     - 75% utilization (second pass: -165.7 ps)
+   * - tree with the trunk
+     - -734.8 ps
+     - -72.4 ps
+     - trunk: top registers 1,089.1 ps, partition registers 1,083.5 ps
+   * - global route, after repair
+     - -272.1 ps
+     - -94.7 ps
+     - no congestion reported (second pass: 936 cells); 1,652 hold buffers
+
+The worst setup path on the global route runs from ``scan_in[10]`` on the
+west edge into the scan input of a dispatcher flop in the south strip, on an
+unbuffered wire with a 730.7 ps slew. The flow times it against ``core_clk``
+only because it leaves ``scan_en`` free, but the slew is real and is the next
+electrical repair at the top. The worst functional endpoints are the
+dispatcher's ``command_data`` registers, -73.7 ps behind the host inputs. The
+worst hold endpoints are again the ``pc_req_ready`` inputs into the partitions (-94.7 ps at
+``u_part5``), where the repair stopped short of its margin. Both are the next
+work at the top, ahead of its detailed route.
