@@ -56,8 +56,8 @@ PASS, 9 chains in the partition, 14 at the top); sign-off's design, bench,
 coverage, mutants, size, structure, equiv, rtl, gatesim, crossings, placement,
 grid, parasitics, corners, power, constrained, sdc and exceptions checks pass
 at both levels, and macros, routing, DRC and LVS on the partition of the third
-pass. The project's own checks have not yet run on the third pass's
-partition, except its clock and design figures.
+pass. Of the project's own checks, only the clock and design figures and the
+scan flush (SCAN FLUSH PASS) have run on the third pass's partition.
 
 Open, each in signoff/pending with its figure: at both levels setup on a
 clock-gate enable, hold, slew limits, clock balance at the port registers,
