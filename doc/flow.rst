@@ -409,15 +409,23 @@ two branches. One is the partition branch, which
 halves evenly three times down to one buffer under each partition's clock pin,
 so that every pin sees the same number of buffers and the same wire length.
 The other drives the tree that the builder made for the top's registers. A
-delay line of ``HB4xp67`` cells goes into whichever branch is earlier, until
-the mean late arrival at SS at the top's registers equals that at the
-partitions' registers within 5 ps. The partitions' share of that arrival is the
-pin arrival plus the mean register latency that ``flow/views.tcl`` writes
-beside each timing view (``pim_partition_<corner>.latency``). The trunk's
-buffers are ``BUFx12`` and drive at most 100 um of wire each, and the top's
-clock nets are routed on M4 to M7. The global-route stage balances the two
-branches again on the routed estimate, by moving delay cells out of the later
-branch or into the earlier one by the delays that the estimate gives them.
+delay line goes into whichever branch is earlier, until the mean late arrival
+at SS at the top's registers equals that at the partitions' registers within
+5 ps. The partitions' share of that arrival is the pin arrival plus the mean
+register latency that ``flow/views.tcl`` writes beside each timing view
+(``pim_partition_<corner>.latency``). Each coarse step of the line is a
+``BUFx12`` placed 100 um from the cell that feeds it, or back beside the
+line's driver, so that its delay is a buffer and a run of wire, as in the
+partition branches. A line of ``HB4xp67`` delay cells, whose delay grows
+about 2.2 times from FF to SS against 1.4 times for the branches' buffered
+wire, balanced the levels at SS but left the partitions' registers 85 to
+99 ps behind the top's at FF, and the inputs that the top passes straight to
+the partitions (``pc_req_ready``, ``pc_ret_*``) missed hold by up to 103 ps
+(runs/fourth_pass_trials.rst). The trunk's buffers are ``BUFx12`` and drive
+at most 100 um of wire each, and the top's clock nets are routed on M4 to
+M7. The global-route stage balances the two branches again on the routed
+estimate, by moving delay cells out of the later branch or into the earlier
+one by the delays that the estimate gives them.
 
 Every stage after the tree sets the wires' parasitics before it reads the
 constraints, since the port budgets count from the register nearest the mean
@@ -455,7 +463,14 @@ of a clock domain are taken in serpentine bands by their centroid and the
 flops of a leaf by nearest neighbour, and the order is cut into the domain's
 chains with the same ports and lengths as before. Repeaters that carried only
 the old links are removed, and the new links' slew and load are repaired at
-the global route.
+the global route. The scan inputs meet their first flops only when the chains
+are stitched, after the port buffers went in, so placement then gives each of
+them a buffer at its pin.
+
+The global-route stage runs the electrical repair once more after its last
+incremental route, because an incremental route can move a repaired net to a
+slower layer (a 226 um run of a top scan input on M2 reached 730 ps of slew on
+the third pass).
 
 The ECO stage (``flow/eco.tcl``) works on the detailed route before fill and
 reads back its own extraction. Its threshold swaps are on at both levels
@@ -465,7 +480,10 @@ only to write the list of swaps, and ``flow/eco.tcl`` applies the list to the
 untouched routed database by plain master swaps. A swap keeps the footprint and
 every wire, while a swap made inside the global router's incremental mode loses
 its nets' wires when that mode ends, which is why the repair cannot run in the
-stage's own session (runs/second_pass_eco.rst). The stage fails if a footprint
+stage's own session (runs/second_pass_eco.rst). Since no hold repair follows
+the swaps, a swapped cell whose paths then have less than 5 ps of hold slack
+(``eco_swap_hold_margin``) gets its old cell back and is kept out of the next
+round of the repair, for up to three rounds. The stage fails if a footprint
 changes or any multi-pin net loses its wire. Its repair (``eco_repair``: port
 buffers where a repair took them out, electrical repair, hold repair with delay
 cells, optional setup sizing, then a new route of the changed nets with the

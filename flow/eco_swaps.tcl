@@ -37,9 +37,36 @@ foreach inst [$block getInsts] {
 report_worst_slack -max
 report_tns
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
-  -max_iterations $eco_threshold_swaps -setup_margin $eco_swap_setup_margin
+
+# a swap on a path that then misses hold is taken back and kept out of the next round of the repair, since no
+# hold repair follows the swaps (on the third pass they took the partition's hold from +6.0 to -11.2 ps)
+set db [ord::get_db]
+set reverted 0
+for {set round 0} {$round < 3} {incr round} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
+    -max_iterations $eco_threshold_swaps -setup_margin $eco_swap_setup_margin
+  report_worst_slack -max
+  report_worst_slack -min
+  set undo {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $before $name] eq [[$inst getMaster] getName]} continue
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[get_property $output slack_min] < $eco_swap_hold_margin} {
+      lappend undo $inst
+    }
+  }
+  if {![llength $undo]} break
+  foreach inst $undo {
+    $inst swapMaster [$db findMaster [dict get $before [$inst getName]]]
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  incr reverted [llength $undo]
+  puts "eco_swaps: round $round, [llength $undo] swaps taken back for hold"
+}
+puts "eco_swaps: $reverted swaps taken back for hold in all"
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 set out [open $build_dir/eco_swaps.txt.new w]

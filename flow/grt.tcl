@@ -49,6 +49,14 @@ if {$route_hold_repair} {
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt
+
+# the incremental routes can take a repaired net to a slower layer (a 226 um scan input run on M2 at the top, 730 ps
+# slew), so the electrical repair runs again on the final routes
+estimate_parasitics -global_routing
+repair_design {*}$route_design_repair_arguments
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_final.rpt
 check_placement -verbose
 global_connect
 check_supplies

@@ -34,6 +34,21 @@ foreach term [$block getBTerms] {
 # after the port buffers have moved, since a scan input's net has a load once stitched and its first flop would follow it
 scan_stitch
 
+# the scan inputs meet their first flops only once stitched, after the port buffers went in, so each gets its
+# buffer at its pin here
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_[$term getId]
+  puts "place: port buffer on [$term getName]"
+}
+
 # the detailed placer takes a partial blockage for a full one, so the density limits serve global placement only
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] < 100} {

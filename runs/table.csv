@@ -39,3 +39,9 @@ third pass (83bf4bd; flow f293e21),pim_partition,final (1070 threshold swaps; si
 third pass (83bf4bd; flow e78e778; final partition views),pim_top,place,-199,-5905,not run,not run,not run,202337,third_pass.rst
 third pass (83bf4bd; flow e78e778; final partition views),pim_top,cts (trunk),-735,,-72,not run,not run,203459,third_pass.rst
 third pass (83bf4bd; flow e78e778; final partition views),pim_top,grt (hold repaired),-272,-8409,-95,0 (no congestion reported),not run,203638,third_pass.rst
+fourth-pass trial (83bf4bd; trunk line of BUFx12 and wire),pim_top,grt (hold repaired),-128,-6175,-46,0 (no congestion reported),not run,203358,fourth_pass_trials.rst
+fourth-pass trial (83bf4bd; trunk line and scan input buffers),pim_top,place,-859,-6681,not run,not run,not run,,fourth_pass_trials.rst
+fourth-pass trial (83bf4bd; trunk line and scan input buffers),pim_top,grt (hold repaired),-102,-6490,-34,0 (no congestion reported),not run,203468,fourth_pass_trials.rst
+fourth-pass trial (83bf4bd; hold margin 25 ps),pim_partition,cts,-38,-469,-44,not run,not run,15612,fourth_pass_trials.rst
+fourth-pass trial (83bf4bd; slide inputs at 600 ps),pim_partition,grt (hold repaired; route stopped),-244,-3174,10,congested,not run,14981,fourth_pass_trials.rst
+fourth-pass trial (83bf4bd; third pass's tree with final electrical repair),pim_partition,grt (hold repaired),-56,-12229,13,congested,not run,15049,fourth_pass_trials.rst

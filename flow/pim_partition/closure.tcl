@@ -29,6 +29,8 @@ set eco_repair 0
 # that it repairs to, for the difference between the flow's extraction with grounded coupling and sign-off's
 set eco_threshold_swaps 600
 set eco_swap_setup_margin 10
+# a swap is kept only where its paths' hold slack stays above this (ps)
+set eco_swap_hold_margin 5
 # electrical repair in the ECO, before its hold repair
 set eco_repair_design 1
 # hold inside a block reads a few picoseconds worse in flat timing than in the block alone

@@ -5,7 +5,9 @@ set cts_arguments {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUF
 set clock_trunk_script flow/pim_top/trunk.tcl
 set trunk_clocks {core_clk ring_clk}
 set trunk_buffer BUFx12_ASAP7_75t_L
-set trunk_delay_cell HB4xp67_ASAP7_75t_R
+set trunk_delay_cell BUFx12_ASAP7_75t_L
+# each coarse delay step is a buffer and a run of this length (um), see trunk_delay_place
+set trunk_delay_spacing 100.0
 set trunk_fine_cell BUFx2_ASAP7_75t_L
 set trunk_segment 100.0
 set trunk_rows {core_clk 3.0 ring_clk 6.0}
@@ -36,6 +38,8 @@ set eco_threshold_swaps 600
 # electrical repair in the ECO, before its hold repair
 set eco_repair_design 1
 set eco_swap_setup_margin 10
+# a swap is kept only where its paths' hold slack stays above this (ps)
+set eco_swap_hold_margin 5
 set eco_hold_margin 10
 set eco_setup_repair_arguments {}
 

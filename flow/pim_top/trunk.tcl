@@ -140,6 +140,33 @@ proc trunk_latency {clock} {
   error "trunk: $file gives no latency for $clock"
 }
 
+# where a delay cell goes (um): a coarse cell stands one spacing west of the line's driver, or back beside it,
+# opposite the cell that feeds it, so that each coarse step is a buffer and a wire of the spacing's length
+# delay cells alone slow down about twice as much from the fast to the slow corner as the partitions' branches,
+# whose delay is mostly wire, so a line balanced at the slow corner left the top's registers about 150 ps ahead
+# of the partitions' at the fast corner; a line of buffers and wires scales as the branches do
+proc trunk_delay_place {driver feed master} {
+  global trunk_delay_cell trunk_delay_spacing
+  set micron [trunk_micron]
+  lassign [$driver getLocation] dx dy
+  set dx [expr {$dx / double($micron)}]
+  set dy [expr {$dy / double($micron)}]
+  set source [scan_driver $feed]
+  if {$source eq "NULL"} {
+    set px $dx
+  } else {
+    lassign [[$source getInst] getLocation] px py
+    set px [expr {$px / double($micron)}]
+  }
+  if {$master ne $trunk_delay_cell} {
+    return [list [expr {$px - 1.0}] $dy]
+  }
+  if {$px > $dx - $trunk_delay_spacing / 2.0} {
+    return [list [expr {$dx - $trunk_delay_spacing}] $dy]
+  }
+  list $dx $dy
+}
+
 # even halves of a row of pins, each half fed from its middle, down to one buffer under each pin
 proc trunk_split {clock pins from x y level} {
   global trunk_buffer trunk_segment
@@ -277,11 +304,10 @@ proc trunk_build {held} {
       set side [expr {$delta > 0 ? "top" : "part"}]
       set driver [dict get $lines $side]
       set number [expr {[dict get $added $side] + 1}]
-      lassign [$driver getLocation] lx ly
-      set cell [trunk_cell trunk_${clock}_${side}_delay$number $master \
-        [expr {$lx / double($micron) - 1.0 * $number}] [expr {$ly / double($micron)}]]
       set input [trunk_pin $driver INPUT]
       set feed [$input getNet]
+      lassign [trunk_delay_place $driver $feed $master] lx ly
+      set cell [trunk_cell trunk_${clock}_${side}_delay$number $master $lx $ly]
       set link [trunk_net trunk_${clock}_${side}_link$number]
       $input disconnect
       [trunk_pin $cell INPUT] connect $feed
@@ -381,12 +407,10 @@ proc trunk_rebalance {} {
     }
     while {$removed == 0 && $added < 20 && $step < 2.0 * (abs($delta) - $change)} {
       set number [expr {[llength $cells] + $added + 1}]
-      lassign [$driver getLocation] lx ly
-      set micron [trunk_micron]
-      set cell [trunk_cell trunk_${clock}_${early}_delay$number $trunk_delay_cell \
-        [expr {$lx / double($micron) - 1.0 * $number}] [expr {$ly / double($micron)}]]
       set input [trunk_pin $driver INPUT]
       set feed [$input getNet]
+      lassign [trunk_delay_place $driver $feed $trunk_delay_cell] lx ly
+      set cell [trunk_cell trunk_${clock}_${early}_delay$number $trunk_delay_cell $lx $ly]
       set link [trunk_net trunk_${clock}_${early}_link$number]
       $input disconnect
       [trunk_pin $cell INPUT] connect $feed
