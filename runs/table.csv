@@ -45,3 +45,5 @@ fourth-pass trial (83bf4bd; trunk line and scan input buffers),pim_top,grt (hold
 fourth-pass trial (83bf4bd; hold margin 25 ps),pim_partition,cts,-38,-469,-44,not run,not run,15612,fourth_pass_trials.rst
 fourth-pass trial (83bf4bd; slide inputs at 600 ps),pim_partition,grt (hold repaired; route stopped),-244,-3174,10,congested,not run,14981,fourth_pass_trials.rst
 fourth-pass trial (83bf4bd; third pass's tree with final electrical repair),pim_partition,grt (hold repaired),-56,-12229,13,congested,not run,15049,fourth_pass_trials.rst
+third pass (83bf4bd; flow e78e778; final partition views),pim_top,route,not extracted,,,0 (no congestion reported),1 router violation (M3 short),203638,third_pass.rst
+third pass (83bf4bd; flow e78e778; final partition views),pim_top,final (746 threshold swaps; sign-off),-65,-115,-106,0 (no congestion reported),1 short,203638,third_pass.rst

@@ -241,6 +241,71 @@ unbuffered wire with a 730.7 ps slew. The flow times it against ``core_clk``
 only because it leaves ``scan_en`` free, but the slew is real and is the next
 electrical repair at the top. The worst functional endpoints are the
 dispatcher's ``command_data`` registers, -73.7 ps behind the host inputs. The
-worst hold endpoints are again the ``pc_req_ready`` inputs into the partitions (-94.7 ps at
-``u_part5``), where the repair stopped short of its margin. Both are the next
-work at the top, ahead of its detailed route.
+worst hold endpoints are again the ``pc_req_ready`` inputs into the partitions
+(-94.7 ps at ``u_part5``), where the repair stopped short of its margin; their
+cause is traced in runs/fourth_pass_trials.rst.
+
+Detailed route, ECO and sign-off of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route (12 threads) went 26,765, 6,490, 5,508, 1,228, 876, 669,
+545, 515, 467, 395, 131, 72, 34 and 33 violations, then spent 57 iterations
+in all, most of them in stubborn-tile iterations between one and four
+violations, and ended after 1 h 56 min (22.7 GB peak) with one M3 short
+between ``net2378`` and ``net7106`` at 258.2, 320.1 um, near the north edge:
+1,045,571 um of wire and 749,481 vias. The ECO's threshold-swap repair chose
+746 swaps, which took the flow's setup at SS from -98.7 ps (TNS -13.1 ns) to
+-65.8 ps (TNS -0.27 ns); hold at FF stayed at -111.9 ps.
+
+``signoff run signoff/pim_top.toml -j 8 --record`` took 2 h 25 min; its
+verdicts and failed items are in runs/third_pass_signoff_top.txt.
+
+.. code-block:: text
+
+   SIGNOFF FAIL pim_top (not signed off): 20 passed; failed: macros, drc;
+     open: routing, ir, lvs, slack, clocks, electrical, levels
+   fail setup/func/SS: -0.044822 ns, u_part0/slide_in_ready to u_dispatcher/slides_in_flight[0]$_SDFF_PN0_/D; 54 of 20685
+   fail output_setup/func/SS: -0.064854 ns, core_reset_n$_DFF_PN0_/QN to cmd_ready; 2 of 4129
+   fail hold/func/FF: -0.10594 ns, pc_req_ready[11] to u_part2/pc_req_ready[3]; 1210 of 20685
+   fail drop/VDD: 4.4581 % (at most 1.5), 31.2 mV at u_part7 (770.31, 184.277)
+   fail drop/VSS: 4.376 % (at most 1.5), 30.6 mV at u_part4 (464.454, 183.893)
+
+Macros and DRC failed only on their pending rows: with the top placed from
+the final abstract, the macro views agree, and the sampled DRC windows show
+no marker beyond those of stock blocks. Those rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second pass (flow of 9be4338)
+     - third pass (flow of e78e778)
+   * - setup at SS
+     - -23.3 ps, 35 endpoints
+     - -44.8 ps, 54 endpoints; ``cmd_ready`` output -64.9 ps
+   * - hold at FF
+     - -120.6 ps, 2,312 endpoints
+     - -105.9 ps, 1,210 endpoints
+   * - slew at SS
+     - 217 pins over, worst 608.1 ps
+     - 234 pins over, worst 541.6 ps
+   * - static drop, VDD / VSS
+     - 8.64% / 12.71%
+     - 4.46% / 4.38%
+   * - routing, LVS
+     - corner-spacing markers; 9 wire ends and 3 shorts
+     - 1 M3 short
+   * - macros, DRC
+     - open
+     - clean
+
+The project's own checks ran on both levels' final databases of this pass
+(``make own-checks``): SCAN FLUSH PASS on both netlists; DESIGN_FIGURES PASS
+(top: 86,224 standard cells, 64,351 logic cells, SLVT 3.6%, 75.8%
+utilization with the partitions); CLOCK_FIGURES FAIL (top port registers
+171.0 ps from the mean at SS, the partitions' mean register arrival 102.8 ps
+after the top's at SS and 108.5 ps at FF, placement estimate); FLAT_TIMING
+FAIL (setup -100.5 ps at SS into ``u_part6/issue_data_q``, hold -115.9 ps at
+SS and -72.2 ps at FF into the reduction network's queues in ``func``);
+RESET X FAIL as before (doc/gate_checks.rst). The netlist transcript result
+is given in the README.
