@@ -307,5 +307,7 @@ utilization with the partitions); CLOCK_FIGURES FAIL (top port registers
 after the top's at SS and 108.5 ps at FF, placement estimate); FLAT_TIMING
 FAIL (setup -100.5 ps at SS into ``u_part6/issue_data_q``, hold -115.9 ps at
 SS and -72.2 ps at FF into the reduction network's queues in ``func``);
-RESET X FAIL as before (doc/gate_checks.rst). The netlist transcript result
-is given in the README.
+RESET X FAIL as before (doc/gate_checks.rst); NETLIST TRANSCRIPT PASS (every
+run of the bench on both final netlists matches the trial RTL's transcript,
+return to dependent request 7 cycles against a limit of 8 on the chain and
+release runs).

@@ -65,8 +65,9 @@ coverage, mutants, size, structure, equiv, rtl, gatesim, crossings, placement,
 grid, parasitics, corners, power, constrained, sdc and exceptions checks pass
 at both levels, and macros, routing, DRC and LVS on the partition of the third
 pass and on the top of the third pass. The project's own checks ran on both
-levels' final databases of the third pass (`make own-checks`): SCAN FLUSH PASS
-and DESIGN_FIGURES PASS; CLOCK_FIGURES, FLAT_TIMING and RESET X fail (below).
+levels' final databases of the third pass (`make own-checks`): SCAN FLUSH PASS,
+DESIGN_FIGURES PASS and NETLIST TRANSCRIPT PASS; CLOCK_FIGURES, FLAT_TIMING and
+RESET X fail (below).
 
 Open, each in signoff/pending with its figure: at both levels setup, hold,
 slew limits, clock balance at the port registers and static IR drop; the
@@ -90,7 +91,7 @@ runs/table.csv, each naming its commit.
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the flow of 9be4338 (runs/second_pass_eco.rst) | met |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (partition 956 lines, 357 branches; top 1,236 and 470) | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
