@@ -47,10 +47,17 @@ for {set round 0} {$round < 3} {incr round} {
     -max_iterations $eco_threshold_swaps -setup_margin $eco_swap_setup_margin
   report_worst_slack -max
   report_worst_slack -min
+  # the repair can pick a cell of another size where the library gives both one footprint, which a plain
+  # master swap on the routed database cannot take, so such a change is taken back too
   set undo {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict get $before $name] eq [[$inst getMaster] getName]} continue
+    set old [$db findMaster [dict get $before $name]]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      lappend undo $inst
+      continue
+    }
     set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     if {[get_property $output slack_min] < $eco_swap_hold_margin} {
       lappend undo $inst
@@ -62,9 +69,9 @@ for {set round 0} {$round < 3} {incr round} {
     set_dont_touch [get_cells [$inst getName]]
   }
   incr reverted [llength $undo]
-  puts "eco_swaps: round $round, [llength $undo] swaps taken back for hold"
+  puts "eco_swaps: round $round, [llength $undo] swaps taken back for hold or size"
 }
-puts "eco_swaps: $reverted swaps taken back for hold in all"
+puts "eco_swaps: $reverted swaps taken back for hold or size in all"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
