@@ -483,7 +483,9 @@ its nets' wires when that mode ends, which is why the repair cannot run in the
 stage's own session (runs/second_pass_eco.rst). Since no hold repair follows
 the swaps, a swapped cell whose paths then have less than 5 ps of hold slack
 (``eco_swap_hold_margin``) gets its old cell back and is kept out of the next
-round of the repair, for up to three rounds. The stage fails if a footprint
+round of the repair, for up to three rounds, and so does a cell that the repair
+changed to another size of the same footprint class, which a plain master swap
+cannot take. The stage fails if a footprint
 changes or any multi-pin net loses its wire. Its repair (``eco_repair``: port
 buffers where a repair took them out, electrical repair, hold repair with delay
 cells, optional setup sizing, then a new route of the changed nets with the

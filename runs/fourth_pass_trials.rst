@@ -94,7 +94,8 @@ less than 5 ps of hold slack after the repair and keeps those cells out of
 another round of the repair. On the third pass's routed partition (2
 threads, one round, grounded coupling): 1,068 swaps, setup +2.7 ps and hold
 -11.2 ps; 25 swaps taken back, setup -25.8 ps (TNS -52.6 ps) and hold +5.6 ps.
-The rounds that follow were added after this run and have not run yet.
+The rounds that follow were added after this run; they ran on the partition
+below.
 
 Partition runs that were stopped
 --------------------------------
@@ -113,3 +114,62 @@ timing-driven global placement: -100.6 ps after placement against -87.2 ps,
 into a register file's write data (``g_arbiter[0]/net22306``) took 520 um of
 route, 234 um of it on M2, round the congested band at the register files. Its
 detailed route was stopped, and the budget change was not taken.
+
+Partition routed and signed off with the flow of 97b25c4
+--------------------------------------------------------
+
+The partition ran again from placement with the flow of 206df2d (placement
+and tree at 6 threads, global route at 6, detailed route at 12) in the scratch
+tree. Placement gave the third pass's -87.22 ps, the tree stage -44.3 ps and
+-7.9 ps, and the global route -41.3 ps setup and +4.3 ps hold at FF (third
+pass -48.0 ps and +13.2 ps). The detailed route went 44,042, 10,053, 8,450,
+1,052, 318, 175, 112, 80, 71, 71, 46, 26, 26 and 0 violations in 52 minutes
+(32.7 GB peak), with 843,511 um of wire and 1,102,174 vias.
+
+The swap repair's first run on this route failed in ``flow/eco.tcl``: its
+second round had put an ``INVx2`` in place of an ``INVx1`` (``_1875_``, on the
+slide port's clock-gate enable) that the library gives the same footprint,
+and a plain master swap cannot take a wider cell. Since 97b25c4 such changes
+are taken back with the hold misses. The run then took back 2 swaps in its
+first round and 5 in its second, kept 660, and the flow read -22.6 ps setup
+(TNS -46.7 ps) and -0.2 ps hold. ``scripts/design_figures.tcl``: 92,961
+standard cells (89,678 logic cells, 9,203 hold cells), 63.2% utilization with
+the macros, SLVT 4.0%.
+
+``signoff run signoff/pim_partition.toml -j 12 --record`` took 20 minutes
+(runs/fourth_pass_signoff_partition.txt; the scratch tree has no lock to
+compare):
+
+.. code-block:: text
+
+   SIGNOFF OPEN pim_partition (not signed off): 22 passed; open: ir, slack, clocks, electrical
+   fail slew/func/SS: 18 pins over; worst place10317/A 0.3518 ns (at most 0.32)
+   fail setup/func/SS: -0.021533 ns, slide_in_valid to u_slide_port.u_in_gate.u_icg/ENA; 3 of 29367
+   fail drop/VDD: 0.62971 % (at most 0.5), 4.41 mV at g_lane[3].u_lane/g_bank[0].u_bank/u_macro
+   fail port_skew/func/SS/core_clk: 0.061084 ns (at most 0.05555); 19 of 1242 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third pass (flow of f293e21)
+     - fourth pass (flow of 97b25c4)
+   * - setup at SS
+     - -29.8 ps, 1 endpoint
+     - -21.5 ps, 3 endpoints (the same clock-gate enable)
+   * - hold
+     - -8.0 ps at FF, -10.9 ps at SS
+     - passes at every corner
+   * - slew at SS
+     - 70 pins over, worst 451.1 ps; ``scan_in[2]`` unbuffered
+     - 18 pins over, worst 351.8 ps; every port buffered
+   * - port skew at SS
+     - 81.0 ps, 25 registers over
+     - 61.1 ps, 19 registers over
+   * - static drop
+     - 0.63% / 0.63%
+     - 0.63% / 0.63%
+
+The top has not been built on this partition: its views differ from the
+third pass's only by the threshold swaps, and the top's own changes of
+206df2d are judged on trial global routes only.

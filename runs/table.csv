@@ -47,3 +47,5 @@ fourth-pass trial (83bf4bd; slide inputs at 600 ps),pim_partition,grt (hold repa
 fourth-pass trial (83bf4bd; third pass's tree with final electrical repair),pim_partition,grt (hold repaired),-56,-12229,13,congested,not run,15049,fourth_pass_trials.rst
 third pass (83bf4bd; flow e78e778; final partition views),pim_top,route,not extracted,,,0 (no congestion reported),1 router violation (M3 short),203638,third_pass.rst
 third pass (83bf4bd; flow e78e778; final partition views),pim_top,final (746 threshold swaps; sign-off),-65,-115,-106,0 (no congestion reported),1 short,203638,third_pass.rst
+fourth pass (83bf4bd; flow 206df2d),pim_partition,grt (hold repaired),-41,-4167,4,congested,not run,15043,fourth_pass_trials.rst
+fourth pass (83bf4bd; flow 97b25c4),pim_partition,final (660 threshold swaps; sign-off),-22,-43,2,congested,0 router violations,15043,fourth_pass_trials.rst

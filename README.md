@@ -48,11 +48,14 @@ macros and DRC and leaves one M3 short from its detailed route, setup -44.8 ps,
 hold -105.9 ps at FF on the inputs passed to the partitions, 234 slew pins,
 one port register's skew and a static drop of 4.46% against 1.5%.
 
-The flow of 206df2d, judged on trial global routes only, balances the top's
-trunk with a line of buffers and wire in place of delay cells (hold misses on
-the global route from 419 to 8), takes back threshold swaps that open hold,
+The flow of 97b25c4 balances the top's trunk with a line of buffers and wire
+in place of delay cells (on a trial global route the hold misses fell from
+419 to 8), takes back threshold swaps that open hold or change a cell's size,
 repairs slew after the global route's last incremental route and buffers the
-scan inputs (runs/fourth_pass_trials.rst). No level has been routed with it.
+scan inputs (runs/fourth_pass_trials.rst). The partition was routed and signed
+off with it in a scratch tree: hold now passes, setup -21.5 ps on the same
+clock-gate enable, 18 slew pins, port skew 61.1 ps, drop 0.63%. The top has
+not yet been routed with it, so the top's figures below are the third pass's.
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
 fff2f14, on both levels, and every run's port transcript equals the trial
@@ -99,14 +102,14 @@ runs/table.csv, each naming its commit.
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd) | estimate corrected to about 41,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.1% routed with 92,975 cells (third pass, flow of f293e21, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | third pass (flow of f293e21): -87.2 ps after placement, -44.3 ps after the tree's repair, -48.0 ps on the global route; routed and extracted -117.4 ps before and -29.8 ps after the ECO's 1,070 threshold swaps (sign-off, 1 endpoint, runs/third_pass.rst) | met after the tree and after the routed ECO; hold -8.0 ps at FF and -10.9 ps at SS open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -87.2 ps after placement, -44.3 ps after the tree's repair; global route -48.0 ps (third pass, flow of f293e21) and -41.3 ps (fourth pass, flow of 97b25c4); routed, -21.5 ps at sign-off after 660 threshold swaps (3 endpoints, one clock-gate enable), hold passes (fourth pass, runs/fourth_pass_trials.rst) | met after the tree; placement and the routed clock-gate enable open |
 | placed setup at SS, top | worst slack no worse than about -55 ps | third pass (flow of e78e778): -199.0 ps after placement on a scan input path that the flow times at the functional period, -81.3 ps on functional paths (reduction network's level-2 sums); second pass -165.7 ps (-67.1 ps functional); routed, -44.8 ps setup and -105.9 ps hold at FF in sign-off (runs/third_pass.rst) | open: missed on every pass, best -103 ps (runs/top_pin_alignment.rst); limited by the reduction network's level-2 paths and the bus outputs |
-| SLVT share | at most 25% of cells | final partition 4.1% of its 89,692 logic cells, final top 3.6% of its 64,351 (third pass; scripts/design_figures.tcl) | met |
+| SLVT share | at most 25% of cells | final partition 4.0% of its 89,678 logic cells (fourth pass), final top 3.6% of its 64,351 (third pass; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the third pass (14 chains at the top, 9 in the partition) | met |
-| clock trees | port registers within 5% of the period of the mean | partition 81.0 ps at SS (sign-off of the third pass, 25 of 1,242 over); top 84.1 ps at SS at one of 1,370 port registers, the reset flop (sign-off of the third pass); partitions' registers 102.8 ps (SS) and 108.5 ps (FF) after the top's (scripts/clock_figures.tcl on the third pass's final top, placement estimate) | open |
+| clock trees | port registers within 5% of the period of the mean | partition 61.1 ps at SS (sign-off of the fourth pass, 19 of 1,242 over; third pass 81.0 ps); top 84.1 ps at SS at one of 1,370 port registers, the reset flop (sign-off of the third pass); partitions' registers 102.8 ps (SS) and 108.5 ps (FF) after the top's (scripts/clock_figures.tcl on the third pass's final top, placement estimate) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
 | routing | no overflow before detailed routing, then clean | partition: 497 grid cells over by one or two tracks after global routing, detailed routing clean after 13 iterations (47 minutes, 14 threads); top: no congestion after global routing, detailed routing left one M3 short after 57 iterations (1 h 56 min, 12 threads; third pass) | partition overflow and the top's short open |
-| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the flow of f293e21: 20 checks pass; routing, drc and lvs failed only on pending rows that had nothing left to hold, now removed; ir, slack, clocks and electrical open in signoff/pending (runs/third_pass.rst) | open |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF OPEN on the fourth pass (flow of 97b25c4, scratch tree): 22 checks pass; ir, slack, clocks and electrical open in signoff/pending (runs/fourth_pass_trials.rst); the third pass (flow of f293e21) also failed hold | open |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the third pass (flow of e78e778): 20 checks pass; macros and DRC failed only on pending rows that had nothing left to hold, now removed; routing, ir, lvs, slack, clocks, electrical and levels open in signoff/pending (runs/third_pass.rst) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.63% (its M6 pins ideal); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites with M7 straps at 2.7 um (8.64% and 12.71% at 10.8 um in the second pass); sign-off of the third pass | open |
 | flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL: setup -100.5 ps at SS into the partitions' issue_data_q, hold -115.9 ps at SS and -72.2 ps at FF into the reduction network's queues, `func` (scripts/flat_timing.sh on the third pass) | open |
