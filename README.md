@@ -39,8 +39,8 @@ The third pass (runs/third_pass.rst, flow of f293e21 and e78e778 on the RTL of
 83bf4bd, rebuilt from synthesis on a new machine) gave the register files a
 denser M5 grid and leaf buffers of their own, routes the clock trees on M4 to
 M6, repairs hold again on the global route, and gives the top's M7 straps a
-2.7 um pitch. Both levels of this pass are routed and signed off as far as
-they go. The partition passes routing, DRC and LVS and leaves setup -29.8 ps
+2.7 um pitch. Both levels of this pass are routed and have run through the
+sign-off command. The partition passes routing, DRC and LVS and leaves setup -29.8 ps
 on one clock-gate enable, hold -8.0 ps at FF and -10.9 ps at SS, 70 slew
 pins, the port-register skew (81.0 ps against 55.6 ps) and a static drop of
 0.63% against 0.5%. The top, placed from the final partition views, passes
