@@ -25,7 +25,7 @@ PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
   partition-views clean FORCE
 
 all: gds
@@ -206,7 +206,11 @@ pictures:
 
 # the project's own checks on the final databases and the sign-off command's netlists and parasitics
 CHECKS := build/checks
-own-checks:
+own-checks: own-checks-layout flat-timing
+	@grep -h "PASS$$\|FAIL$$" $(CHECKS)/*.log | grep -v "^scan flush chain" | sort | uniq
+
+# the checks that read only the final databases
+own-checks-layout:
 	@mkdir -p $(CHECKS)
 	for level in pim_partition pim_top; do \
 	  ODB=build/$$level/final.odb NETLIST=$(CHECKS)/$$level.v $(OPENROAD) scripts/netlist_transcript_write.tcl \
@@ -221,16 +225,35 @@ own-checks:
 	  done; \
 	  LEVEL=$$level STAGE=final $(OPENROAD) scripts/design_figures.tcl > $(CHECKS)/design_$$level.log 2>&1; \
 	done
-	-OUT_DIR=$(CHECKS)/flat scripts/flat_timing.sh > $(CHECKS)/flat_timing.log 2>&1
 	-GATES_DIR=$(CHECKS)/gates scripts/reset_x_check.sh $(CHECKS)/pim_top.v $(CHECKS)/pim_partition.v > $(CHECKS)/reset_x.log 2>&1
 	-GATES_DIR=$(CHECKS)/gates scripts/netlist_transcript.sh $(CHECKS)/pim_top.v $(CHECKS)/pim_partition.v \
 	  > $(CHECKS)/netlist_transcript.log 2>&1
-	@grep -h "PASS$$\|FAIL$$" $(CHECKS)/*.log | grep -v "^scan flush chain" | sort | uniq
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the own checks
+# flat timing reads the sign-off command's netlists and parasitics of both levels
+flat-timing:
+	@mkdir -p $(CHECKS)
+	-OUT_DIR=$(CHECKS)/flat scripts/flat_timing.sh > $(CHECKS)/flat_timing.log 2>&1
+
+# every level from a clean checkout to GDS, the sign-off command on each, then the own checks; parts that share
+# no input run side by side: the top's synthesis beside the partition's flow, the partition's sign-off beside the
+# top's flow, and the checks on the final databases beside the top's sign-off. Stage times go to
+# build/signoff/times.txt.
+SIGNOFF_SIDE_THREADS ?= 4
+TIMES := build/signoff/times.txt
 signoff:
-	$(MAKE) gds views LEVEL=pim_partition
-	-$(SIGNOFF) signoff/pim_partition.toml --out build/signoff/pim_partition
-	$(MAKE) gds LEVEL=pim_top
-	-$(SIGNOFF) signoff/pim_top.toml --out build/signoff/pim_top
-	$(MAKE) own-checks
+	@mkdir -p build/signoff
+	@echo "start $$(date -u +%FT%TZ) THREADS=$(THREADS)" > $(TIMES)
+	$(MAKE) synth LEVEL=pim_top > build/signoff/synth_pim_top.log 2>&1 & \
+	$(MAKE) gds views LEVEL=pim_partition; status=$$?; wait; exit $$status
+	@echo "partition views $$(date -u +%FT%TZ)" >> $(TIMES)
+	{ signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/pim_partition.toml --out build/signoff/pim_partition \
+	    > build/signoff/pim_partition.log 2>&1; echo "partition sign-off $$(date -u +%FT%TZ)" >> $(TIMES); } & \
+	$(MAKE) gds LEVEL=pim_top; status=$$?; wait; exit $$status
+	@echo "top gds $$(date -u +%FT%TZ)" >> $(TIMES)
+	{ $(SIGNOFF) signoff/pim_top.toml --out build/signoff/pim_top > build/signoff/pim_top.log 2>&1; \
+	    echo "top sign-off $$(date -u +%FT%TZ)" >> $(TIMES); } & \
+	$(MAKE) own-checks-layout; wait
+	$(MAKE) flat-timing
+	@echo "end $$(date -u +%FT%TZ)" >> $(TIMES)
+	@grep -h "^SIGNOFF" build/signoff/pim_partition.log build/signoff/pim_top.log || true
+	@grep -h "PASS$$\|FAIL$$" $(CHECKS)/*.log | grep -v "^scan flush chain" | sort | uniq

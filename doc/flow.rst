@@ -82,7 +82,16 @@ partition's views if they are out of date. ``THREADS`` (8 by default) fixes the
 thread count of every OpenROAD session, so that runs repeat. Two runs side by
 side take ``THREADS=4`` each. ``QUEUE_DEPTH`` overrides the partition parameter
 for a synthesis run. Every OpenROAD stage is limited to ``STAGE_LIMIT``
-seconds (3,600 by default).
+seconds (3,600 by default), the detailed route to ``ROUTE_LIMIT`` (10,800).
+
+``make signoff`` rebuilds both levels from the sources to GDS, runs
+``signoff run`` on each and then the project's own checks. Parts that share no
+input run side by side: the top's synthesis beside the partition's flow, the
+partition's sign-off (``SIGNOFF_SIDE_THREADS``, 4 by default) beside the top's
+flow, and the checks that read only the final databases
+(``make own-checks-layout``) beside the top's sign-off. Flat timing
+(``make flat-timing``) reads the sign-off command's parasitics and comes last.
+The time of each part is written to ``build/signoff/times.txt``.
 
 Synthesis
 ---------
@@ -466,6 +475,12 @@ the old links are removed, and the new links' slew and load are repaired at
 the global route. The scan inputs meet their first flops only when the chains
 are stitched, after the port buffers went in, so placement then gives each of
 them a buffer at its pin.
+
+The detailed route of the top ends at its 40th iteration
+(``route_end_iteration`` in ``flow/pim_top/closure.tcl``): on the third pass the
+router was down to one violation at the 39th iteration and spent its last 25
+iterations, 41 minutes, without removing it. The partition keeps the router's
+default of 64, and reached no violation on the third and fourth passes.
 
 The global-route stage runs the electrical repair once more after its last
 incremental route, because an incremental route can move a repaired net to a

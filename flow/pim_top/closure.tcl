@@ -52,4 +52,8 @@ set clock_routing_layers {M4 M7}
 set route_adjustment 0.25
 set route_congestion_iterations 5
 set route_congestion_arguments {-allow_congestion}
+# the detailed route's last iteration: on the third pass (12 threads) the violations were down to one at the 39th
+# iteration, after 75 minutes, and the 25 iterations after it (41 minutes, 36 of them in the last stubborn-tile
+# iteration) left that one short in place (runs/third_pass.rst)
+set route_end_iteration 40
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
