@@ -400,10 +400,16 @@ Each partition builds its own trees from its south-edge clock pins, one for
 ``core_clk`` and one for ``ring_clk``. The register-file clock pins are taken
 off the macro tree and hung on the register tree, because the tree builder
 otherwise clocks the macros well ahead of the flops. Each register file gets a
-leaf buffer of its own beside its clock pins, driven from the net above the
-nearest register leaf. Hung on the leaf net itself, the pins sat 37 ps of wire
-from an overloaded leaf buffer, and the write data missed its 50 ps hold
-requirement by 28 ps. The trees are routed on M4 to M6, the layers that their
+leaf buffer of its own beside its clock pins. Hung on the leaf net itself, the
+pins sat 37 ps of wire from an overloaded leaf buffer, and the write data
+missed its 50 ps hold requirement by 28 ps. The leaf buffers of the register
+files whose nearest register leaves share a parent net hang on a branch buffer
+of their own (``clkbuf_macro_branch_*``, the parent driver's cell, beside it),
+driven from the net that drives the parent. Hung on the parent net itself, as
+up to the fourth pass, two register files' buffers on a parent with 15 loads
+made its register leaves the latest of the tree (port registers 61.1 ps after
+the mean at sign-off); at the tree stage the branch buffers took the port
+registers' offset from 95.7 to 52.2 ps (runs/fifth_pass_trials.rst). The trees are routed on M4 to M6, the layers that their
 estimate assumes. Clock gates are the
 ``ICGx1_ASAP7_75t_R`` cells of ``pim_clock_gate``, with ``scan_en`` on their
 test pins.

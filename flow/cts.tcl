@@ -129,34 +129,69 @@ foreach entry $open_sinks {
   puts "[[$term getInst] getName]/[[$term getMTerm] getName] joins [$leaf getName]"
 }
 
-# each register file gets a leaf buffer of its own beside its clock pins, driven from the net that drives the
-# nearest register leaf, so that it is clocked with the registers; hung on the leaf net itself, its pins sat
-# 37 ps of wire from an overloaded leaf buffer, which cost the write data 28 ps of hold
+# each register file gets a leaf buffer of its own beside its clock pins, so that it is clocked with the registers;
+# hung on the leaf net itself, its pins sat 37 ps of wire from an overloaded leaf buffer, which cost the write data
+# 28 ps of hold. The leaf buffers of the register files that share the nearest register leaf's parent net hang on a
+# branch buffer of their own, driven from the parent's own driving net, since on the parent net they slowed the
+# parent's register leaves (fourth pass: port registers 61.1 ps late, on a parent net with 15 loads and two register
+# files' buffers)
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+proc input_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return [$pin getNet]
+    }
+  }
+  return "NULL"
+}
 set macro_buffers 0
+set branch_buffers 0
 foreach entry $macro_clock_pins {
   lassign $entry term root
   set macro [$term getInst]
   set name [$macro getName]
   if {![info exists macro_buffer($name)]} {
     set leaf [nearest_leaf $leaves $term $root]
-    set leaf_driver ""
-    foreach pin [$leaf getITerms] {
-      if {[$pin isOutputSignal]} {
-        set leaf_driver [$pin getInst]
+    set leaf_driver [net_driver $leaf]
+    set parent [input_net $leaf_driver]
+    set parent_driver [net_driver $parent]
+    set feed $parent
+    if {$parent_driver ne "" && [string match "BUF*" [[$parent_driver getMaster] getName]] &&
+        [input_net $parent_driver] ne "NULL"} {
+      set key [$parent getName]
+      if {![info exists branch_net($key)]} {
+        set branch [odb::dbInst_create $block [$parent_driver getMaster] clkbuf_macro_branch_$branch_buffers]
+        set net [odb::dbNet_create $block clknet_macro_branch_$branch_buffers]
+        $net setSigType CLOCK
+        foreach pin [$branch getITerms] {
+          if {[$pin isInputSignal]} {
+            $pin connect [input_net $parent_driver]
+          } elseif {[$pin isOutputSignal]} {
+            $pin connect $net
+          }
+        }
+        lassign [$parent_driver getLocation] x y
+        $branch setLocation $x $y
+        $branch setPlacementStatus PLACED
+        set branch_net($key) $net
+        incr branch_buffers
+        puts "[$branch getName] beside [$parent_driver getName], from [[input_net $parent_driver] getName]"
       }
-    }
-    set parent ""
-    foreach pin [$leaf_driver getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        set parent [$pin getNet]
-      }
+      set feed $branch_net($key)
     }
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK
     foreach pin [$buffer getITerms] {
       if {[$pin isInputSignal]} {
-        $pin connect $parent
+        $pin connect $feed
       } elseif {[$pin isOutputSignal]} {
         $pin connect $net
       }
@@ -166,7 +201,7 @@ foreach entry $macro_clock_pins {
     $buffer setPlacementStatus PLACED
     set macro_buffer($name) $net
     incr macro_buffers
-    puts "$name: clock buffer [$buffer getName] from [$parent getName], beside [$leaf getName]"
+    puts "$name: clock buffer [$buffer getName] from [$feed getName], beside [$leaf getName]"
   }
   $term connect $macro_buffer($name)
 }

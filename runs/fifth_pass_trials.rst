@@ -1,0 +1,75 @@
+Trials for the fifth pass: register-file clock branches, repair with a new route
+================================================================================
+
+These runs were made in a scratch tree beside the timed ``make signoff`` run
+(runs/make_signoff.rst), on the RTL of 83bf4bd, each from a database of the
+partition's fourth pass (flow of 97b25c4, runs/fourth_pass_trials.rst), at 3
+threads. Each is judged at the stage named; none was routed.
+
+Register-file clock branches
+----------------------------
+
+On the fourth pass the port registers of the bank queues of channels 2 and 3
+were the latest of the partition's ``core_clk`` tree (up to 61.1 ps after the
+mean at sign-off, against 55.6 ps). A walk up their tree (final database of
+the fourth pass) found their leaf buffers on ``clknet_4_7_0_core_clk_regs``, a
+``BUFx12`` net with 15 loads, two of them the leaf buffers of the register
+files of lane 3 (``clkbuf_macro_6`` and ``clkbuf_macro_7``, about 30 um east
+and 45 to 75 um north of the net's driver). Every register file's leaf buffer
+hung on the parent net of its nearest register leaf, so the parents of
+register-file leaves carried the most load.
+
+``flow/cts.tcl`` now gives the register files that share a parent net a branch
+buffer of their own: the parent driver's cell, placed beside it, driven from
+the net that drives the parent (7 branch buffers for the 8 register files).
+``flow/cts.tcl`` was run alone on the fourth pass's placed database, and
+``scripts/clock_figures.tcl`` read both tree-stage databases at SS (``func``,
+parasitics estimated from placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - fourth pass
+     - with branch buffers
+   * - port registers, min / mean / max
+     - 390.5 / 441.3 / 526.4
+     - 420.2 / 455.8 / 501.3
+   * - port offset from the mean (limit 55.6)
+     - 95.7 (FAIL)
+     - 52.2 (pass)
+   * - skew of all 14,172 registers
+     - 140.4
+     - 92.5
+   * - register-file clock pins, min / max
+     - 480.6 / 561.0
+     - 466.9 / 503.4
+   * - tree stage after repair: setup, hold, TNS
+     - -44.27 ps, -7.86 ps, -3,868 ps
+     - -12.65 ps, +9.40 ps, -60.8 ps
+
+The flow keeps the branch buffers. They are not yet routed: the next
+partition pass routes them.
+
+Repair with a new route of the changed nets
+-------------------------------------------
+
+``flow/eco.tcl``'s repair block (off at both levels since the partition's
+detailed route of 2,815 changed nets read 2.55 million violations in its first
+iteration, runs/second_pass_eco.rst) was switched on in the scratch tree and
+run on the fourth pass's routed partition after its 660 threshold swaps, with
+clone moves added to the setup repair
+(``-sequence sizeup,swap,vt_swap,clone -max_iterations 50``). The repair
+inserted 11 buffers for 12 slew violations, 76 hold buffers (worst hold on the
+flow's timing -0.23 ps, repaired to a 10 ps margin) and resized 6 cells on the
+slide port's clock-gate enable (-22.6 ps to +1.5 ps on the flow's timing).
+Its 91 new or resized cells were legalized within 5.9 um and 181 nets lost
+their wires. The resizer warned that it had no estimated parasitics (EST-0027)
+and used wire-load models for the changed nets, since the stage reads the
+routed database's SPEF.
+
+The detailed route of those nets ended its first iteration with 886
+violations after 22 minutes at 3 threads (32 GB), and was stopped in its
+second iteration to leave the memory to the timed run's detailed route. The
+violations did not grow as in the run of the second pass, but the route is not
+known to converge; the ECO stays off.
