@@ -233,6 +233,7 @@ save_stage cts_tree
 # SLVT joins here, for the failing paths only
 set_dont_use $dont_use
 estimate_parasitics -placement
+set held [clock_cells_hold]
 repair_timing -setup {*}$setup_repair_arguments
 # the platform's dont-use pattern *xp* bars the delay cells, which give a hold fix in one cell
 if {[llength $hold_delay_cells]} {
@@ -242,6 +243,7 @@ if {[llength $hold_delay_cells]} {
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   puts "hold repair stopped: $message"
 }
+clock_cells_release $held
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -42,6 +42,8 @@ global_route -start_incremental
 # hold repair follows the swaps (on the third pass they took the partition's hold from +6.0 to -11.2 ps)
 set db [ord::get_db]
 set reverted 0
+# the clock tree's buffers stay as they are (flow/platform.tcl, clock_cells_hold); this session is not saved
+clock_cells_hold
 for {set round 0} {$round < 3} {incr round} {
   repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
     -max_iterations $eco_threshold_swaps -setup_margin $eco_swap_setup_margin

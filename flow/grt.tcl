@@ -39,6 +39,7 @@ if {$clock_trunk_script ne ""} {
 detailed_placement
 global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
+set held [clock_cells_hold]
 repair_timing -setup {*}$route_setup_repair_arguments
 # at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
 if {$route_hold_repair} {
@@ -46,6 +47,7 @@ if {$route_hold_repair} {
     puts "hold repair stopped: $message"
   }
 }
+clock_cells_release $held
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt

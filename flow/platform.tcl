@@ -126,6 +126,31 @@ proc open_stage {stage {mode func} {parasitics placement}} {
   read_constraints $mode
 }
 
+# the timing repair's threshold swaps and sizing reach the clock tree's buffers on a launching clock path: at the
+# partition's global route (fourth pass) six buffers at the root of the gated tree went to SLVT and put the
+# reduction port's registers 21 ps ahead of the rest, so the drivers of clock nets are held from every repair;
+# returns the cells that this call marked, for clock_cells_release
+proc clock_cells_hold {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && ![[$pin getInst] isDoNotTouch]} {
+        [$pin getInst] setDoNotTouch 1
+        lappend held [$pin getInst]
+      }
+    }
+  }
+  puts "clock cells held from the repair: [llength $held]"
+  return $held
+}
+
+proc clock_cells_release {held} {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb.new

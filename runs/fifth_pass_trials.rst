@@ -48,8 +48,32 @@ parasitics estimated from placement):
      - -44.27 ps, -7.86 ps, -3,868 ps
      - -12.65 ps, +9.40 ps, -60.8 ps
 
-The flow keeps the branch buffers. They are not yet routed: the next
-partition pass routes them.
+The flow keeps the branch buffers. On the global route of the same trial
+(``flow/grt.tcl`` alone, 3 threads) the stage read setup -33.69 ps, hold
++9.00 ps and TNS -1,980 ps, against -41.25 ps, +4.33 ps and -4,167 ps on the
+fourth pass. ``scripts/clock_figures.tcl`` there read a port offset of 68.7 ps
+(max 57.0 ps after the mean, min 54.4 ps before it): the late side stayed
+fixed, and the early side had moved 21 ps.
+
+Clock buffers swapped by the timing repair
+------------------------------------------
+
+The earliest registers on that global route were the reduction port's
+``value`` registers, behind ``u_reduction_port/u_value_gate``. A walk up their
+tree found ``clkbuf_0_core_clk``, ``clkbuf_1_0_0_core_clk`` and
+``clkbuf_2_1__f_core_clk`` (the gated tree's root) in SLVT on the global
+route and in LVT on the tree stage: the global route's setup repair had
+swapped them, together with three more. The fourth pass's tree stage already
+held six clock-net drivers in SLVT (5 ``BUFx12``, 1 ``BUFx8``, counted on its
+``cts.odb``), and its sign-off shows ``clkbuf_0_core_clk`` in SLVT on the
+clock paths of the slide port's clock-gate enable. The repair speeds a
+launching clock path that way, and moves every register below the buffer.
+
+The flow now holds the drivers of clock nets (``clock_cells_hold`` in
+``flow/platform.tcl``, odb's do-not-touch flag) during the setup and hold
+repairs of the tree and global-route stages, and in the swap session of the
+ECO stage, and releases them after, so that the top's trunk balancing can
+still change its delay line.
 
 Repair with a new route of the changed nets
 -------------------------------------------
@@ -73,3 +97,13 @@ violations after 22 minutes at 3 threads (32 GB), and was stopped in its
 second iteration to leave the memory to the timed run's detailed route. The
 violations did not grow as in the run of the second pass, but the route is not
 known to converge; the ECO stays off.
+
+The tree and global-route stages were run again in the scratch tree with the
+branch buffers and the held clock cells (3 threads). The tree stage read the
+same -12.65 ps and +9.40 ps (2,089 clock cells held; its repair had swapped
+none on the branch-buffer trial). The global route read setup -24.14 ps
+(``u_issue_gate.u_icg/ENA``), hold +9.00 ps and TNS -128 ps, and
+``scripts/clock_figures.tcl`` read a port offset of 50.7 ps at SS (max 44.2
+ps after the mean, min 35.1 ps before it) and 52.3 ps at FF, both under the
+55.6 ps limit, with a register skew of 91.2 ps at SS.
+
