@@ -334,8 +334,11 @@ Partition power grid
 
 The standard-cell rows have M1 and M2 rails of 18 nm. M5 straps of 0.12 um run
 north to south at a 4.32 um pitch. Each 8.36 um macro has a grid of its own
-with M5 straps of the same width at a 2.16 um pitch, so that four straps of
-each supply cross it and join its M4 rails to the M6 straps. With only the
+with M5 straps of 0.216 um at a 2.16 um pitch, so that four straps of each
+supply cross it and join its M4 rails to the M6 straps. Up to the fourth pass
+these straps were 0.12 um wide, and the vias over the register files carried
+most of the partition's drop (4.41 mV); with sign-off's own IR script on a
+rebuilt grid the wider straps gave 2.79 mV (runs/fifth_pass_trials.rst). With only the
 core straps, two of each supply, the register files of lanes 2 and 3 dropped
 6.3 mV (0.89%), and at a 1.08 um pitch the straps left no M5 track over the
 macros, so that the global route overflowed along their south edge. M6 straps of 0.288 um

@@ -107,3 +107,64 @@ none on the branch-buffer trial). The global route read setup -24.14 ps
 ps after the mean, min 35.1 ps before it) and 52.3 ps at FF, both under the
 55.6 ps limit, with a register skew of 91.2 ps at SS.
 
+
+The partition's static drop
+---------------------------
+
+Sign-off of the fourth pass read 0.63% (4.41 mV) on VDD, at the register
+file of lane 3, bank 0. Its ``ir/VDD.voltage.csv`` holds only the cells' M1
+nodes: the median cell reads 0.14 mV and the 90th percentile 0.32 mV; the 208
+nodes over 1.5 mV are the eight register files (4.18 to 4.41 mV) and the rows
+beside their clock pins at x = 10 and 80 um (up to 3.93 mV, at
+``clkbuf_macro_2`` and the fillers that share its rail). Its
+``ir/VDD.current.csv`` puts the largest currents in the vias over the register
+files: 0.78 mA through one M5-M6 via and 0.30 mA through one M4-M5 via,
+against at most 40 uA in any standard-cell via stack. Each register file
+draws 6.2 mW in sign-off's power analysis.
+
+To compare grids, sign-off's own script of that run (``ir/VDD.tcl``, with its
+resistances, feed points and instance powers) was run on the fourth pass's
+floorplan database with the grid rebuilt by ``flow/pim_partition/pdn.tcl``'s
+commands, so that only the register files draw current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst drop on VDD
+   * - as built (M5 straps of 0.12 um at 2.16 um over the register files)
+     - 4.41 mV (the figure of the full sign-off run)
+   * - M5 straps of 0.216 um over the register files, same pitch
+     - 2.79 mV (0.40%)
+   * - extra M6 straps of the macro grid between the core's
+     - not measured: the solver found the register files unconnected
+       (PSM-0069)
+
+The wider straps take 0.58 um of each 2.16 um of M5 over the register files,
+against 0.38 um. A partition run from the grid stage with them and with the
+branch buffers and held clock cells above (scratch tree, 2 threads) read the
+same placement (-87.22 ps), and on its global route setup -26.86 ps, hold
++8.99 ps and TNS -454 ps (-24.14 ps, +9.00 ps and -128 ps with the narrow
+straps). The first global route's congestion report listed 535 grid cells over
+capacity (653 tracks, 530 of them vertical), against 463 (559, 461) on the
+timed run's partition, whose detailed route ended clean. The flow takes the
+wider straps; the next partition pass routes them.
+
+Top: buffer distance in the tree builder
+----------------------------------------
+
+On the third pass's routed top the reset and ring-master registers at the
+west end (``core_reset_n``, ``u_core_reset_sync``, ``u_ring_master``,
+``u_ring_reset_sync``, x = 20 to 30 um) were 80 to 84 ps after the mean
+(port skew, sign-off) and their ``ring_clk`` leaf gave 143.7 ps of clock
+slew: a walk up their tree (final database of the third pass) found their leaf
+buffer at x = 21.7 um driven from x = 156 um through a ``max_length`` repeater
+of the tree builder's clock-net repair, hanging on a branch that starts at
+x = 232.7 um; the repair's repeaters come after the builder's balancing.
+
+A tree stage with ``-distance_between_buffers 100`` added to the top's
+``cts_arguments`` (scratch tree, 2 threads, the timed run's placed top of
+1e59749, flow of 559aa1d) was compared with the timed run's own tree stage by
+``scripts/clock_figures.tcl`` at SS: the port registers' offset from the mean
+rose from 81.5 to 143.6 ps and their skew from 159.7 to 197.1 ps, and the
+stage's hold went from -9.9 to -69.4 ps. The setting was not kept.

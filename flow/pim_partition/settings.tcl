@@ -40,7 +40,9 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
-set macro_m5_straps {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.84}
+# over the register files the M5-M6 and M4-M5 vias carried most of the drop (0.78 mA through one M5-M6 via on the
+# fourth pass); straps of 0.216 um take two cuts where 0.12 um took one (runs/fifth_pass_trials.rst)
+set macro_m5_straps {-width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.84}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # placement
