@@ -168,3 +168,13 @@ A tree stage with ``-distance_between_buffers 100`` added to the top's
 ``scripts/clock_figures.tcl`` at SS: the port registers' offset from the mean
 rose from 81.5 to 143.6 ps and their skew from 159.7 to 197.1 ps, and the
 stage's hold went from -9.9 to -69.4 ps. The setting was not kept.
+
+Clone moves in the global route's setup repair
+----------------------------------------------
+
+The partition's global-route stage was run once more on the same tree stage
+with ``clone`` added to ``route_setup_repair_arguments`` (2 threads). The
+repair made no clone move and the stage read the same figures (-26.86 ps,
++8.99 ps, -454 ps), so the sequence was not changed. The worst endpoints there
+are the clock-gate enable of ``u_issue_gate`` (-26.86 ps) and the register
+files' write data (``wdata_in``, down to -26.73 ps).
