@@ -49,3 +49,7 @@ third pass (83bf4bd; flow e78e778; final partition views),pim_top,route,not extr
 third pass (83bf4bd; flow e78e778; final partition views),pim_top,final (746 threshold swaps; sign-off),-65,-115,-106,0 (no congestion reported),1 short,203638,third_pass.rst
 fourth pass (83bf4bd; flow 206df2d),pim_partition,grt (hold repaired),-41,-4167,4,congested,not run,15043,fourth_pass_trials.rst
 fourth pass (83bf4bd; flow 97b25c4),pim_partition,final (660 threshold swaps; sign-off),-22,-43,2,congested,0 router violations,15043,fourth_pass_trials.rst
+make signoff (83bf4bd; flow 1e59749; timed run),pim_partition,grt (hold repaired),-41,-4167,4,congested,not run,15043,make_signoff.rst
+make signoff (83bf4bd; flow 1e59749; timed run),pim_partition,final (496 threshold swaps; sign-off),-19,-51,-1,congested,0 router violations,15043,make_signoff.rst
+fifth-pass trial (83bf4bd; flow 559aa1d; fourth pass's placement),pim_partition,grt (hold repaired),-24,-128,9,congested,not run,,fifth_pass_trials.rst
+fifth-pass trial (83bf4bd; flow 9d7fb9d; from the grid stage),pim_partition,grt (hold repaired),-27,-454,9,congested,not run,,fifth_pass_trials.rst
