@@ -121,9 +121,16 @@ queue, because it has no effect, and reaches no partition.
 A partition numbers its elements 0 to 15 and has no index of its own, so the
 top gives each partition its own copy of ``issue_data``. For an ``IOTA``,
 partition ``p`` receives the scalar raised by ``16p``, and its lane adds the
-local element number. The second broadcast stage carries a registered ``IOTA``
-flag, and the eight adders sit between that stage and the partitions' port
-registers. Every other command reaches all partitions unchanged.
+local element number. The eight adders sit ahead of the second broadcast
+stage, which holds one copy of ``issue_data`` for each partition, so that every
+partition's issue inputs come straight from a register. Every other command
+reaches all partitions unchanged. Up to the RTL of 83bf4bd the stage carried a
+registered ``IOTA`` flag and the adders sat between it and the partitions'
+port registers; on the timed ``make signoff`` run that path into ``u_part6``
+and ``u_part7`` was the top's worst after placement (-87.0 ps at SS) and on
+the flow's final timing (-79.4 ps), so the adders moved ahead of the stage
+(runs/make_signoff.rst). The values at the partitions' inputs are the same in
+every cycle.
 
 The command at the head issues when every partition holds a credit and, for a
 reduction or a slide, its unit has room. Every partition starts with four

@@ -12,8 +12,7 @@ module pim_dispatcher #(
   input  logic         res_ready,
   output logic [63:0]  res_data,
   output logic         issue_valid,
-  output logic         issue_iota,
-  output logic [127:0] issue_data,
+  output logic [7:0][127:0] issue_data,
   input  logic [7:0]   done_credit,
   input  logic [7:0]   done_fence,
   output logic         reduction_issue,
@@ -64,6 +63,7 @@ module pim_dispatcher #(
   logic [3:0]   results;
   logic         stage_valid;
   logic [127:0] stage_data;
+  logic         stage_iota;
   logic         stage_reduction;
   logic         stage_slide;
   logic         stage_fence;
@@ -193,21 +193,33 @@ module pim_dispatcher #(
       stage_slide <= 1'b0;
       stage_fence <= 1'b0;
       issue_valid <= 1'b0;
-      issue_iota <= 1'b0;
     end else begin
       stage_valid <= take && head.broadcast;
       stage_reduction <= take && head.reduction;
       stage_slide <= take && head.slide;
       stage_fence <= take && head.fence;
       issue_valid <= stage_valid;
-      issue_iota <= stage_valid && stage_data[5:0] == 6'h11;
     end
   end
 
   always_ff @(posedge clk) begin
     stage_data <= head.command;
     stage_slot <= allocate_slot;
-    issue_data <= stage_data;
+  end
+
+  // IOTA base per partition
+  // A partition numbers its elements 0 to 15, so partition p gets the scalar of an IOTA raised
+  // by 16p. The adders sit ahead of the second broadcast stage, which holds one copy for each
+  // partition, so that every partition's issue inputs come straight from a register.
+  assign stage_iota = rst_n && stage_valid && stage_data[5:0] == 6'h11;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      issue_data[p] <= stage_data;
+      if (stage_iota) begin
+        issue_data[p][127:68] <= stage_data[127:68] + 60'(p);
+      end
+    end
   end
 
   // side information for the networks

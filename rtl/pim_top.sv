@@ -35,8 +35,6 @@ module pim_top (
   logic             core_reset_n;
   logic             ring_reset_n;
   logic             issue_valid;
-  logic             issue_iota;
-  logic [127:0]     issue_data;
   logic [7:0][127:0] partition_issue_data;
   logic [7:0]       done_credit;
   logic [7:0]       done_fence;
@@ -113,8 +111,7 @@ module pim_top (
     .res_ready(res_ready),
     .res_data(res_data),
     .issue_valid(issue_valid),
-    .issue_iota(issue_iota),
-    .issue_data(issue_data),
+    .issue_data(partition_issue_data),
     .done_credit(done_credit),
     .done_fence(done_fence),
     .reduction_issue(reduction_issue),
@@ -130,18 +127,6 @@ module pim_top (
     .slide_amount(slide_amount),
     .slide_done(slide_done),
     .idle(idle));
-
-  // iota base per partition
-  // A partition numbers its elements 0 to 15, so partition p gets the scalar of an
-  // IOTA raised by 16p. The adder sits after the second broadcast stage.
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      partition_issue_data[p] = issue_data;
-      if (issue_iota) begin
-        partition_issue_data[p][127:68] = issue_data[127:68] + 60'(p);
-      end
-    end
-  end
 
   // reduction network
   pim_reduction_network #(

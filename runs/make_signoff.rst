@@ -55,3 +55,45 @@ enable), hold -0.9 ps at FF on two shift paths, 13 slew pins (worst 349.6 ps),
 a port skew of 57.2 ps and the same static drop of 0.63%
 (runs/make_signoff_signoff_partition.txt). The router at 12 threads does not
 repeat its result exactly.
+
+Top
+---
+
+The top's synthesis ran beside the partition's flow (done at 02:09:18); its
+floorplan started when the partition's views were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - floorplan, grid (with the partition's views)
+     - 4
+     -
+   * - placement (scan, port buffers)
+     - 10
+     - setup -861.43 ps on the scan input of ``u_slide/g_source[3]``, which
+       the flow times at the functional period; -87.0 ps on functional paths
+       (``issue_data`` into ``u_part6``, the IOTA adders after the second
+       broadcast stage; -86.3 ps in the reduction network's level-2 ALU)
+   * - clock tree, trunk and repair
+     - 12
+     - setup -771.75 ps, hold -9.91 ps
+   * - global route, trunk balance and repair
+     - 45
+     - setup -150.10 ps (scan input of ``u_dispatcher/g_slot[2]``), hold
+       -24.74 ps, TNS -13,701 ps; slowed by the trials that shared the machine
+   * - detailed route
+     - 69
+     - 15 iterations, 0 violations, 66 min in the router, 19.7 GB peak,
+       1,035,702 um of wire and 731,459 vias
+   * - threshold swaps, ECO, fill, GDS
+     - 13
+     - 988 swaps kept, 228 taken back for hold or size; setup -79.36 ps
+       (``issue_data`` into ``u_part7``), hold -28.96 ps (``u_part6`` into the
+       reduction queues) on the flow's own extraction; 203,340 um2, 76%
+
+The top's GDS was written at 06:26:43, 4 h 18 min after the start. The route
+ended clean at its 15th iteration, so the limit of 40 iterations of 1e59749
+did not act; the third pass's route had left one short after 57.
