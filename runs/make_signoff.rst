@@ -97,3 +97,18 @@ floorplan started when the partition's views were written.
 The top's GDS was written at 06:26:43, 4 h 18 min after the start. The route
 ended clean at its 15th iteration, so the limit of 40 iterations of 1e59749
 did not act; the third pass's route had left one short after 57.
+
+Sign-off of the top and the own checks
+--------------------------------------
+
+The top's sign-off (``signoff run -j 12``) started at 06:26:47, with the
+checks on the final databases (``make own-checks-layout``) beside it. Those
+checks read: SCAN FLUSH PASS on both levels' final netlists, DESIGN_FIGURES
+PASS (partition 92,961 cells, 63.2%, SLVT 3.9% of 89,678 logic cells; top
+83,308 cells, 75.7% with the partitions, SLVT 4.8% of 61,435), NETLIST
+TRANSCRIPT PASS (chain and release runs: return to dependent request 7
+cycles, limit 8), RESET X FAIL as on every pass (doc/gate_checks.rst), and
+CLOCK_FIGURES FAIL (placement estimate on the final databases: partition port
+offset 94.4 ps at SS and 80.3 ps at FF; top port offset 84.1 ps at SS and
+71.1 ps at FF, and the partitions' registers 53.1 ps after the top's at SS and
+7.5 ps before them at FF).

@@ -14,70 +14,69 @@ pseudo-channel ports on its north edge.
 
 The routed partition of the third pass (runs/third_pass.rst), its
 M2 to M7 wiring drawn from `build/pim_partition/final.gds` by
-scripts/layout_picture_gds.py. The routed top of the third pass with its eight
-partitions and the M7 straps at a 2.7 um pitch that join them is in
-doc/images/pim_top_final.png (same script, the top's GDS of the flow of
-e78e778); the placed
+scripts/layout_picture_gds.py. The routed top of the timed `make signoff` run
+(flow of 1e59749, runs/make_signoff.rst) with its eight partitions and the M7
+straps at a 2.7 um pitch that join them is in doc/images/pim_top_final.png
+(same script, that run's top GDS); the placed
 top is in doc/images/pim_top_place.png, and both levels after global routing
 in the first full pass in doc/images/pim_partition_grt.png and
 doc/images/pim_top_grt.png.
 
 ## State
 
-The RTL is frozen at commit 83bf4bd (tag `rtl-freeze`). Later RTL changes need
-a reason from a report, a review or a failing test. The flow runs from
-synthesis through scan insertion, the clock trees (with the top's trunk), the
-scan restitch by clock leaf, global and detailed routing, an ECO stage on the
-routed database (threshold swaps chosen in a session of their own and applied
-by plain master swaps; its repair with a new route is off,
-runs/second_pass_eco.rst) and fill to GDS and the partition's timing views
-(`make gds`, `make views`). `make signoff` chains both levels, the sign-off
-command and the project's own checks; it has not yet run to its end in one
-go, so its time is not known. Nothing is signed off.
+The RTL was frozen at commit 83bf4bd (tag `rtl-freeze`); later RTL changes
+need a reason from a report, a review or a failing test. One has been made
+since: 8837cd5 moves the top's IOTA adders ahead of the dispatcher's second
+broadcast stage, because the path through them into `u_part6` and `u_part7`
+was the top's worst on the timed run (-87.0 ps after placement, -79.4 ps at
+sign-off). The top's bench, the transcript comparison with the trial RTL
+(every run, cycle for cycle), coverage and mutants pass on it (29 of 30, 17 of
+20); the top synthesizes to 41,998 cells (40,662 before). It has not been
+through the flow yet: every layout figure below is of the RTL of 83bf4bd.
 
-The third pass (runs/third_pass.rst, flow of f293e21 and e78e778 on the RTL of
-83bf4bd, rebuilt from synthesis on a new machine) gave the register files a
-denser M5 grid and leaf buffers of their own, routes the clock trees on M4 to
-M6, repairs hold again on the global route, and gives the top's M7 straps a
-2.7 um pitch. Both levels of this pass are routed and have run through the
-sign-off command. The partition passes routing, DRC and LVS and leaves setup -29.8 ps
-on one clock-gate enable, hold -8.0 ps at FF and -10.9 ps at SS, 70 slew
-pins, the port-register skew (81.0 ps against 55.6 ps) and a static drop of
-0.63% against 0.5%. The top, placed from the final partition views, passes
-macros and DRC and leaves one M3 short from its detailed route, setup -44.8 ps,
-hold -105.9 ps at FF on the inputs passed to the partitions, 234 slew pins,
-one port register's skew and a static drop of 4.46% against 1.5%.
+`make signoff` ran once as one command from a clean clone of 1e59749 at 12
+threads (runs/make_signoff.rst): the partition reached its views in 1 h 45
+min, its sign-off (`-j 4`, beside the top's flow) took 44 min, and the top
+reached GDS 4 h 18 min after the start; the top's sign-off and the own checks
+followed (times in runs/make_signoff.rst). The partition's sign-off is SIGNOFF
+OPEN with 23 checks passing (ir, slack, clocks, electrical open: setup -19.2
+ps on the slide port's clock-gate enable, hold -0.9 ps at FF on two shift
+paths, 13 slew pins, port skew 57.2 ps, drop 0.63%). The top's detailed route
+ended with no violation after 15 iterations (66 minutes); its sign-off passes
+DRC and LVS (no short left) and leaves setup -79.4 ps (110 endpoints, the IOTA
+adders' path), hold -33.7 ps at FF (1,220 endpoints, the partitions'
+reduction outputs into the top's reduction queues, where the global route's
+hold repair stopped after 13 buffers, held back by setup on the same
+endpoints) and 249 slew pins at SS. Nothing is signed off.
 
-The flow of 97b25c4 balances the top's trunk with a line of buffers and wire
-in place of delay cells (on a trial global route the hold misses fell from
-419 to 8), takes back threshold swaps that open hold or change a cell's size,
-repairs slew after the global route's last incremental route and buffers the
-scan inputs (runs/fourth_pass_trials.rst). The partition was routed and signed
-off with it in a scratch tree: hold now passes, setup -21.5 ps on the same
-clock-gate enable, 18 slew pins, port skew 61.1 ps, drop 0.63%. The top has
-not yet been routed with it, so the top's figures below are the third pass's.
+The flow has changed since the timed run, judged on trial stages of the
+partition in a scratch tree (runs/fifth_pass_trials.rst), none routed yet:
+each register file's clock leaf buffer hangs on a branch buffer of its own
+instead of the register leaves' parent net (port offset at the tree stage
+95.7 to 52.2 ps); the drivers of clock nets are held from the timing repairs,
+which had swapped six buffers of the gated tree's root to SLVT (global route:
+setup -24.1 ps, hold +9.0 ps, port offset 50.7 ps at SS and 52.3 ps at FF);
+the M5 straps over the register files are 0.216 um wide (drop 4.41 to 2.79
+mV with sign-off's IR script on a rebuilt grid, global route -26.9 ps).
 
 Closed: the twelve bench runs pass on the RTL of 83bf4bd with the bench of
-fff2f14, on both levels, and every run's port transcript equals the trial
-RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage is 100% of lines
-and branches at both levels; the mutation bars are met at both levels; the
-protocol models pass and each broken variant fails (`make model`); the scan
-chains flush on both levels' final netlists of the third pass (SCAN FLUSH
-PASS, 9 chains in the partition, 14 at the top); sign-off's design, bench,
-coverage, mutants, size, structure, equiv, rtl, gatesim, crossings, placement,
-grid, parasitics, corners, power, constrained, sdc and exceptions checks pass
-at both levels, and macros, routing, DRC and LVS on the partition of the third
-pass and on the top of the third pass. The project's own checks ran on both
-levels' final databases of the third pass (`make own-checks`): SCAN FLUSH PASS,
-DESIGN_FIGURES PASS and NETLIST TRANSCRIPT PASS; CLOCK_FIGURES, FLAT_TIMING and
-RESET X fail (below).
+fff2f14, and on 8837cd5, on both levels, and every run's port transcript
+equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage is
+100% of lines and branches at both levels on 83bf4bd; the mutation bars are
+met at both levels; the protocol models pass and each broken variant fails
+(`make model`); the scan chains flush on both levels' final netlists of the
+timed run (SCAN FLUSH PASS); the final netlists' transcripts match (NETLIST
+TRANSCRIPT PASS, timed run); sign-off's design, bench, coverage, mutants,
+size, structure, equiv, rtl, gatesim, crossings, placement, grid, macros,
+parasitics, corners, power, drc, constrained, sdc, exceptions and routing
+checks pass on the timed run's partition, and LVS and DRC on both levels.
 
 Open, each in signoff/pending with its figure: at both levels setup, hold,
 slew limits, clock balance at the port registers and static IR drop; the
 partition's first global route overflows by one or two tracks in a band; the
-top's detailed route left one short; the top's placed setup; flat timing
-across the hierarchy; the reset X check fails on four-state pessimism in the
-lane ALU (doc/gate_checks.rst).
+top's placed setup; flat timing across the hierarchy; the reset X check fails
+on four-state pessimism in the lane ALU (doc/gate_checks.rst). The fifth-pass
+flow and the RTL of 8837cd5 are not yet routed.
 
 ## Targets and results
 
@@ -99,21 +98,21 @@ runs/table.csv, each naming its commit.
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd) | estimate corrected to about 77,000 |
-| top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd) | estimate corrected to about 41,000 plus port buffers |
-| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.1% routed with 92,975 cells (third pass, flow of f293e21, scripts/design_figures.tcl) | outline kept |
+| top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 41,998 with the IOTA adders' per-partition registers (synthesis of 8837cd5) | estimate corrected to about 42,000 plus port buffers |
+| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -87.2 ps after placement, -44.3 ps after the tree's repair; global route -48.0 ps (third pass, flow of f293e21) and -41.3 ps (fourth pass, flow of 97b25c4); routed, -21.5 ps at sign-off after 660 threshold swaps (3 endpoints, one clock-gate enable), hold passes (fourth pass, runs/fourth_pass_trials.rst) | met after the tree; placement and the routed clock-gate enable open |
-| placed setup at SS, top | worst slack no worse than about -55 ps | third pass (flow of e78e778): -199.0 ps after placement on a scan input path that the flow times at the functional period, -81.3 ps on functional paths (reduction network's level-2 sums); second pass -165.7 ps (-67.1 ps functional); routed, -44.8 ps setup and -105.9 ps hold at FF in sign-off (runs/third_pass.rst) | open: missed on every pass, best -103 ps (runs/top_pin_alignment.rst); limited by the reduction network's level-2 paths and the bus outputs |
-| SLVT share | at most 25% of cells | final partition 4.0% of its 89,678 logic cells (fourth pass), final top 3.6% of its 64,351 (third pass; scripts/design_figures.tcl) | met |
-| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the third pass (14 chains at the top, 9 in the partition) | met |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -87.2 ps after placement, -44.3 ps after the tree's repair, -41.3 ps on the global route (timed run and fourth pass, flow of 1e59749 and 97b25c4); routed, -19.2 ps at sign-off after 496 threshold swaps (4 endpoints, one clock-gate enable) and hold -0.9 ps at FF on two shift paths (timed run, runs/make_signoff.rst); the flow of 9d7fb9d reads -12.7 ps after the tree and -26.9 ps on the global route of a trial (runs/fifth_pass_trials.rst) | met after the tree; placement and the routed clock-gate enable open |
+| placed setup at SS, top | worst slack no worse than about -55 ps | timed run (flow of 1e59749, RTL of 83bf4bd): -861.4 ps after placement on a scan input path that the flow times at the functional period, -87.0 ps on functional paths (`issue_data` into `u_part6` through the IOTA adders, -86.3 ps in the reduction network's level-2 ALU); third pass -81.3 ps functional, second pass -67.1 ps functional; routed, -79.4 ps setup at sign-off (runs/make_signoff.rst) | open: missed on every pass, best -103 ps overall (runs/top_pin_alignment.rst); limited by the IOTA adders (moved ahead of their register stage in 8837cd5, not yet placed), the reduction network's level-2 ALU and the bus outputs |
+| SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
+| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
 | clock trees | port registers within 5% of the period of the mean | partition 61.1 ps at SS (sign-off of the fourth pass, 19 of 1,242 over; third pass 81.0 ps); top 84.1 ps at SS at one of 1,370 port registers, the reset flop (sign-off of the third pass); partitions' registers 102.8 ps (SS) and 108.5 ps (FF) after the top's (scripts/clock_figures.tcl on the third pass's final top, placement estimate) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
-| routing | no overflow before detailed routing, then clean | partition: 497 grid cells over by one or two tracks after global routing, detailed routing clean after 13 iterations (47 minutes, 14 threads); top: no congestion after global routing, detailed routing left one M3 short after 57 iterations (1 h 56 min, 12 threads; third pass) | partition overflow and the top's short open |
-| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF OPEN on the fourth pass (flow of 97b25c4, scratch tree): 22 checks pass; ir, slack, clocks and electrical open in signoff/pending (runs/fourth_pass_trials.rst); the third pass (flow of f293e21) also failed hold | open |
+| routing | no overflow before detailed routing, then clean | partition: 463 grid cells over by one or two tracks after the first global route, detailed routing clean after 13 iterations (50 minutes, 12 threads); top: detailed routing clean after 15 iterations (66 minutes, 12 threads); timed run | partition overflow open |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF OPEN on the timed run (flow of 1e59749): 23 checks pass; ir, slack, clocks and electrical open in signoff/pending (runs/make_signoff_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the third pass (flow of e78e778): 20 checks pass; macros and DRC failed only on pending rows that had nothing left to hold, now removed; routing, ir, lvs, slack, clocks, electrical and levels open in signoff/pending (runs/third_pass.rst) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.63% (its M6 pins ideal); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites with M7 straps at 2.7 um (8.64% and 12.71% at 10.8 um in the second pass); sign-off of the third pass | open |
 | flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL: setup -100.5 ps at SS into the partitions' issue_data_q, hold -115.9 ps at SS and -72.2 ps at FF into the reduction network's queues, `func` (scripts/flat_timing.sh on the third pass) | open |
-| `make signoff` time | noted | not run as one command | open |
+| `make signoff` time | noted | ran once from a clean clone of 1e59749 at 12 threads: partition views after 1 h 45 min, top GDS after 4 h 18 min, the end in runs/make_signoff.rst | see runs/make_signoff.rst |
 
 The partition and the top are larger than the plan estimated, with every
 unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
@@ -128,8 +127,8 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make model` | the two Murphi protocol models (outside CI, needs the Debian package `rumur`) |
 | `make gds LEVEL=pim_partition` | one level from synthesis to GDS: floorplan, grid, placement with scan, tree, routing |
 | `make views LEVEL=pim_partition` | the partition's abstract and its Liberty view for each corner |
-| `make signoff` | both levels to GDS, `signoff run` on each, then `make own-checks` |
-| `make own-checks` | scan flush, clock and design figures, flat timing, reset X check, netlist transcript |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the own checks, with independent parts side by side; times in `build/signoff/times.txt` |
+| `make own-checks` | scan flush, clock and design figures, reset X check, netlist transcript (`own-checks-layout`), then flat timing (`flat-timing`) |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
 
