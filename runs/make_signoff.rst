@@ -112,3 +112,31 @@ CLOCK_FIGURES FAIL (placement estimate on the final databases: partition port
 offset 94.4 ps at SS and 80.3 ps at FF; top port offset 84.1 ps at SS and
 71.1 ps at FF, and the partitions' registers 53.1 ps after the top's at SS and
 7.5 ps before them at FF).
+
+The top's sign-off ended at 08:43:20 after 2 h 17 min: SIGNOFF FAIL, 21
+checks pass (runs/make_signoff_signoff_top.txt). Its failures:
+
+- ``routing`` and ``lvs`` failed only on their pending rows, which named the
+  third pass's M3 short: this run's route has none, so the rows are removed.
+- ``record`` failed on two figures against runs/signoff.csv, which holds the
+  third pass's: cell area 8,302.3 against 8,600.7 um2 and hold -33.7 against
+  -105.9 ps. The run had no ``--record``; the row ``pim_top:record`` stays
+  until the next sign-off of the top records its figures.
+- open: setup -79.4 ps at SS (110 endpoints, ``issue_data`` into ``u_part7``
+  through the IOTA adders); hold -33.7 ps at FF (1,220 endpoints), -20.8 ps
+  at TT and -14.4 ps at SS, on the partitions' ``red_data`` outputs into the
+  reduction queues; 249 slew pins at SS (worst 537.9 ps); port skew 81.4 ps at
+  SS (446 of 1,370 port registers over, the dispatcher's ``res_data``
+  registers 82 ps before the mean) and 61.9 ps at TT; clock slew 174.6 ps at
+  TT at 34 pins; static drop 4.46% and 4.38% as on the third pass; levels
+  open with the partition.
+
+Against the third pass the line of buffers and wire in the trunk took the
+worst hold from -105.9 to -33.7 ps at FF and moved it from the inputs passed
+to the partitions (``pc_req_ready``, ``pc_ret``) to the partitions' reduction
+outputs; the port-register skew grew from one register over the limit to 446.
+The global route's hold repair had started from -63.1 ps on 1,657 endpoints
+and stopped at -24.7 ps after 13 buffers (RSZ-0064). A likely cause, from
+reasoning and not yet checked on the paths: a buffer at a reduction queue's D
+pin also delays that queue's setup-critical inputs, so the repair declines it;
+buffers on the ``red_data`` nets at the partitions' pins would not.

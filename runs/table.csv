@@ -53,3 +53,6 @@ make signoff (83bf4bd; flow 1e59749; timed run),pim_partition,grt (hold repaired
 make signoff (83bf4bd; flow 1e59749; timed run),pim_partition,final (496 threshold swaps; sign-off),-19,-51,-1,congested,0 router violations,15043,make_signoff.rst
 fifth-pass trial (83bf4bd; flow 559aa1d; fourth pass's placement),pim_partition,grt (hold repaired),-24,-128,9,congested,not run,,fifth_pass_trials.rst
 fifth-pass trial (83bf4bd; flow 9d7fb9d; from the grid stage),pim_partition,grt (hold repaired),-27,-454,9,congested,not run,,fifth_pass_trials.rst
+make signoff (83bf4bd; flow 1e59749; timed run),pim_top,place,-861,-7375,,,,,make_signoff.rst
+make signoff (83bf4bd; flow 1e59749; timed run),pim_top,grt (hold repaired),-150,-13701,-25,0 (no congestion reported),not run,203340,make_signoff.rst
+make signoff (83bf4bd; flow 1e59749; timed run),pim_top,final (988 threshold swaps; sign-off),-79,-3423,-34,0 (no congestion reported),0 router violations,203340,make_signoff.rst

@@ -37,8 +37,8 @@ through the flow yet: every layout figure below is of the RTL of 83bf4bd.
 `make signoff` ran once as one command from a clean clone of 1e59749 at 12
 threads (runs/make_signoff.rst): the partition reached its views in 1 h 45
 min, its sign-off (`-j 4`, beside the top's flow) took 44 min, and the top
-reached GDS 4 h 18 min after the start; the top's sign-off and the own checks
-followed (times in runs/make_signoff.rst). The partition's sign-off is SIGNOFF
+reached GDS 4 h 18 min after the start; the top's sign-off ended 6 h 35 min after
+the start, and flat timing followed (times in runs/make_signoff.rst). The partition's sign-off is SIGNOFF
 OPEN with 23 checks passing (ir, slack, clocks, electrical open: setup -19.2
 ps on the slide port's clock-gate enable, hold -0.9 ps at FF on two shift
 paths, 13 slew pins, port skew 57.2 ps, drop 0.63%). The top's detailed route
@@ -46,8 +46,11 @@ ended with no violation after 15 iterations (66 minutes); its sign-off passes
 DRC and LVS (no short left) and leaves setup -79.4 ps (110 endpoints, the IOTA
 adders' path), hold -33.7 ps at FF (1,220 endpoints, the partitions'
 reduction outputs into the top's reduction queues, where the global route's
-hold repair stopped after 13 buffers, held back by setup on the same
-endpoints) and 249 slew pins at SS. Nothing is signed off.
+hold repair stopped after 13 buffers), 249 slew pins at SS, port skew 81.4 ps
+(446 of 1,370 port registers over) and a static drop of 4.46%: SIGNOFF FAIL
+with 21 checks passing, where routing and LVS failed only on stale pending
+rows (now removed) and record on the third pass's recorded figures (the run
+had no `--record`). Nothing is signed off.
 
 The flow has changed since the timed run, judged on trial stages of the
 partition in a scratch tree (runs/fifth_pass_trials.rst), none routed yet:
@@ -105,12 +108,12 @@ runs/table.csv, each naming its commit.
 | placed setup at SS, top | worst slack no worse than about -55 ps | timed run (flow of 1e59749, RTL of 83bf4bd): -861.4 ps after placement on a scan input path that the flow times at the functional period, -87.0 ps on functional paths (`issue_data` into `u_part6` through the IOTA adders, -86.3 ps in the reduction network's level-2 ALU); third pass -81.3 ps functional, second pass -67.1 ps functional; routed, -79.4 ps setup at sign-off (runs/make_signoff.rst) | open: missed on every pass, best -103 ps overall (runs/top_pin_alignment.rst); limited by the IOTA adders (moved ahead of their register stage in 8837cd5, not yet placed), the reduction network's level-2 ALU and the bus outputs |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
-| clock trees | port registers within 5% of the period of the mean | partition 61.1 ps at SS (sign-off of the fourth pass, 19 of 1,242 over; third pass 81.0 ps); top 84.1 ps at SS at one of 1,370 port registers, the reset flop (sign-off of the third pass); partitions' registers 102.8 ps (SS) and 108.5 ps (FF) after the top's (scripts/clock_figures.tcl on the third pass's final top, placement estimate) | open |
+| clock trees | port registers within 5% of the period of the mean | timed run's sign-off: partition 57.2 ps at SS (16 of 1,242 over); top 81.4 ps at SS (446 of 1,370 over) and 61.9 ps at TT, clock slew 174.6 ps at TT at 34 pins; the fifth-pass flow reads 50.7 ps (SS) and 52.3 ps (FF) on a trial partition global route (runs/fifth_pass_trials.rst) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
 | routing | no overflow before detailed routing, then clean | partition: 463 grid cells over by one or two tracks after the first global route, detailed routing clean after 13 iterations (50 minutes, 12 threads); top: detailed routing clean after 15 iterations (66 minutes, 12 threads); timed run | partition overflow open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF OPEN on the timed run (flow of 1e59749): 23 checks pass; ir, slack, clocks and electrical open in signoff/pending (runs/make_signoff_signoff_partition.txt) | open |
-| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the third pass (flow of e78e778): 20 checks pass; macros and DRC failed only on pending rows that had nothing left to hold, now removed; routing, ir, lvs, slack, clocks, electrical and levels open in signoff/pending (runs/third_pass.rst) | open |
-| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.63% (its M6 pins ideal); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites with M7 straps at 2.7 um (8.64% and 12.71% at 10.8 um in the second pass); sign-off of the third pass | open |
+| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the timed run (flow of 1e59749): 21 checks pass, DRC and LVS clean; routing and lvs failed only on stale pending rows (removed), record on the third pass's recorded figures; ir, slack, clocks, electrical and levels open in signoff/pending (runs/make_signoff_signoff_top.txt) | open |
+| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.63% (its M6 pins ideal); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites with M7 straps at 2.7 um (timed run, as on the third pass; 8.64% and 12.71% at 10.8 um in the second pass); M5 straps of 0.216 um over the register files read 2.79 mV (0.40%) for the partition with sign-off's IR script on a rebuilt grid (runs/fifth_pass_trials.rst) | open |
 | flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL: setup -100.5 ps at SS into the partitions' issue_data_q, hold -115.9 ps at SS and -72.2 ps at FF into the reduction network's queues, `func` (scripts/flat_timing.sh on the third pass) | open |
 | `make signoff` time | noted | ran once from a clean clone of 1e59749 at 12 threads: partition views after 1 h 45 min, top GDS after 4 h 18 min, the end in runs/make_signoff.rst | see runs/make_signoff.rst |
 
