@@ -140,3 +140,18 @@ and stopped at -24.7 ps after 13 buffers (RSZ-0064). A likely cause, from
 reasoning and not yet checked on the paths: a buffer at a reduction queue's D
 pin also delays that queue's setup-critical inputs, so the repair declines it;
 buffers on the ``red_data`` nets at the partitions' pins would not.
+
+Flat timing (``make flat-timing``) started when the top's sign-off ended and
+read both levels' final netlists with sign-off's parasitics, one ``sta``
+session a mode and corner, two at a time (8 to 10 minutes each). FLAT_TIMING
+FAIL: setup -175.4 ps at SS into ``u_part7/issue_data_q`` (the IOTA adders'
+path); hold -145.8 ps at SS and -130.0 ps at FF into the reduction network's
+queues (``u_reduction/g_partial[*].u_queue.entries``), -82.7 ps at FF in
+``shift``, -23.8 ps at FF on ``ring_clk``. The top's sign-off with the
+partition's views read -33.7 ps at FF on the same reduction outputs and no
+worse than -14.4 ps at SS on any path: the views and the flat netlist differ
+by 100 ps or more there, which is not yet explained.
+
+The target wrote ``end`` at 09:01:39. ``/usr/bin/time`` gave 6 h 52 min 50 s
+of wall clock, exit status 0, and a largest resident set of 33.2 GB (the
+partition's detailed route).

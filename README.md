@@ -37,8 +37,9 @@ through the flow yet: every layout figure below is of the RTL of 83bf4bd.
 `make signoff` ran once as one command from a clean clone of 1e59749 at 12
 threads (runs/make_signoff.rst): the partition reached its views in 1 h 45
 min, its sign-off (`-j 4`, beside the top's flow) took 44 min, and the top
-reached GDS 4 h 18 min after the start; the top's sign-off ended 6 h 35 min after
-the start, and flat timing followed (times in runs/make_signoff.rst). The partition's sign-off is SIGNOFF
+reached GDS 4 h 18 min after the start; the top's sign-off ended 6 h 35 min
+after the start, and the whole target, flat timing last, took 6 h 52 min 50 s
+and exited 0 (runs/make_signoff.rst). The partition's sign-off is SIGNOFF
 OPEN with 23 checks passing (ir, slack, clocks, electrical open: setup -19.2
 ps on the slide port's clock-gate enable, hold -0.9 ps at FF on two shift
 paths, 13 slew pins, port skew 57.2 ps, drop 0.63%). The top's detailed route
@@ -77,7 +78,9 @@ checks pass on the timed run's partition, and LVS and DRC on both levels.
 Open, each in signoff/pending with its figure: at both levels setup, hold,
 slew limits, clock balance at the port registers and static IR drop; the
 partition's first global route overflows by one or two tracks in a band; the
-top's placed setup; flat timing across the hierarchy; the reset X check fails
+top's placed setup; flat timing across the hierarchy (FLAT_TIMING FAIL: setup
+-175.4 ps on the IOTA adders' path, hold -145.8 ps into the reduction queues,
+where the views read 100 ps or more better); the reset X check fails
 on four-state pessimism in the lane ALU (doc/gate_checks.rst). The fifth-pass
 flow and the RTL of 8837cd5 are not yet routed.
 
@@ -114,8 +117,8 @@ runs/table.csv, each naming its commit.
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF OPEN on the timed run (flow of 1e59749): 23 checks pass; ir, slack, clocks and electrical open in signoff/pending (runs/make_signoff_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the timed run (flow of 1e59749): 21 checks pass, DRC and LVS clean; routing and lvs failed only on stale pending rows (removed), record on the third pass's recorded figures; ir, slack, clocks, electrical and levels open in signoff/pending (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.63% (its M6 pins ideal); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites with M7 straps at 2.7 um (timed run, as on the third pass; 8.64% and 12.71% at 10.8 um in the second pass); M5 straps of 0.216 um over the register files read 2.79 mV (0.40%) for the partition with sign-off's IR script on a rebuilt grid (runs/fifth_pass_trials.rst) | open |
-| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL: setup -100.5 ps at SS into the partitions' issue_data_q, hold -115.9 ps at SS and -72.2 ps at FF into the reduction network's queues, `func` (scripts/flat_timing.sh on the third pass) | open |
-| `make signoff` time | noted | ran once from a clean clone of 1e59749 at 12 threads: partition views after 1 h 45 min, top GDS after 4 h 18 min, the end in runs/make_signoff.rst | see runs/make_signoff.rst |
+| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL on the timed run: setup -175.4 ps at SS into `u_part7/issue_data_q` (the IOTA adders' path), hold -145.8 ps at SS and -130.0 ps at FF into the reduction network's queues, `func`; the sign-off with the partition's views read that hold 100 ps or more better, not yet explained (scripts/flat_timing.sh, runs/make_signoff.rst) | open |
+| `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0: partition views after 1 h 45 min, top GDS after 4 h 18 min, top sign-off after 6 h 35 min, flat timing last (runs/make_signoff.rst) | noted |
 
 The partition and the top are larger than the plan estimated, with every
 unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
