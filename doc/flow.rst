@@ -142,7 +142,11 @@ Synthesis maps every cell to LVT, flops and ties included. The clock gates
 stay the RVT ``ICGx1_ASAP7_75t_R`` that the RTL instantiates. RVT stays
 available to the resizer. SLVT is marked do-not-use for placement and
 electrical repair. It is released for the setup repair after the clock tree,
-which swaps cells on failing paths to it. The share of SLVT cells is
+which swaps cells on failing paths to it. The drivers of clock nets are held
+from every timing repair (``clock_cells_hold`` in ``flow/platform.tcl``, in
+the tree, global-route and swap stages), because the repair swapped buffers at
+the root of the partition's gated tree to SLVT and moved every register below
+them 21 ps ahead (runs/fifth_pass_trials.rst). The share of SLVT cells is
 checked against the specification's 25% at each level by
 ``scripts/check_floorplan.tcl``.
 
