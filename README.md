@@ -81,8 +81,12 @@ partition's first global route overflows by one or two tracks in a band; the
 top's placed setup; flat timing across the hierarchy (FLAT_TIMING FAIL: setup
 -175.4 ps on the IOTA adders' path, hold -145.8 ps into the reduction queues,
 where the views read 100 ps or more better); the reset X check fails
-on four-state pessimism in the lane ALU (doc/gate_checks.rst). The fifth-pass
+on four-state pessimism in the lane ALU (doc/gate_checks.rst); the top's
+recorded sign-off figures are the third pass's (pim_top:record). The fifth-pass
 flow and the RTL of 8837cd5 are not yet routed.
+
+Figures in this section come from the timed run of 1e59749 unless another
+commit is named; this README is at the commit that records them.
 
 ## Targets and results
 
