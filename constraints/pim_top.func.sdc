@@ -24,6 +24,16 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The layout flow (which sets ::scan_enable_free) gives the partitions' clock-to-output arcs an early derate of
+# 0.80, a hold margin of about 45 ps at FF on the paths that the partitions launch, for its hold repairs: on the
+# timed run of 1e59749 the routed top read the partitions' registers 44 ps later against the top's than its
+# global route had (mean clock arrivals at SS: 17 ps before the top's registers there, 27 ps after them on
+# sign-off's parasitics), and sign-off read hold -33.7 ps at FF on 1,220 paths from the partitions' red_data into
+# the reduction queues, which the global route had met. It is a margin of the flow only: sign-off times the
+# partitions with the 0.95 above.
+if {[info exists ::scan_enable_free]} {
+  set_timing_derate -early 0.80 -cell_delay [get_cells u_part*]
+}
 
 # drivers and loads
 # the timing views are written without drivers, because write_timing_model adds the driver to every arc

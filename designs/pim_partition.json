@@ -59,6 +59,7 @@
       "rtl/pim_top.sv",
       "rtl/pim_dispatcher.sv",
       "rtl/pim_reduction_network.sv",
+      "rtl/pim_reduction_alu.sv",
       "rtl/pim_slide_network.sv",
       "rtl/pim_ring_master.sv",
       "rtl/pim_bus_stage.sv",

@@ -15,6 +15,7 @@
     "rtl/pim_lane.sv",
     "rtl/pim_operand_queue.sv",
     "rtl/pim_alu.sv",
+    "rtl/pim_reduction_alu.sv",
     "rtl/pim_writeback_queue.sv",
     "rtl/pim_return_buffer.sv",
     "rtl/pim_bank_arbiter.sv",

@@ -227,6 +227,18 @@ of the operation, and each level 2 ALU its own copy of that, so the operation
 decode sits next to the adder it controls. The separate gated clocks keep
 synthesis from merging the copies.
 
+The seven ALUs are ``pim_reduction_alu``, not the lanes' ``pim_alu``: a
+reduction never subtracts, so its add takes both operands as they are, and the
+compare for the minimum and maximum has a tree of its own beside the add (an
+unsigned compare of each byte, combined over 16, 32 and 64 bits from the upper
+half down, with the sign bits deciding where they differ and the operation is
+signed). Neither waits for an operand inversion, and the operation code only
+selects the result at the end. It takes the operation codes of ``pim_alu`` and
+gives zero for any code that is not a reduction's. With ``pim_alu`` the level 2
+paths, through the subtract select and the carry into each element's compare,
+were the top's worst functional paths after placement (-86.3 ps at SS on the
+timed run of 1e59749).
+
 .. list-table::
    :header-rows: 1
 
@@ -410,7 +422,9 @@ folder.
      - checks
    * - ``alu``
      - ``pim_alu`` against a behavioural model for every operation and width,
-       256,000 operand pairs with boundary values
+       and ``pim_reduction_alu`` against the same model for the reduction
+       operations and zero for every other code, 256,000 operand pairs with
+       boundary values
    * - ``top-reduce``
      - every reduction at every width, interleaved with fences, NOPs and ALU
        commands, under random ``res_ready``, and the ``IOTA`` base that each

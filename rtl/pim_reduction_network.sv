@@ -129,7 +129,7 @@ module pim_reduction_network #(
     assign operand_data[2*i +: 2] = data;
     assign operand_operation[i] = operation;
 
-    pim_alu u_alu (
+    pim_reduction_alu u_alu (
       .op(operand_operation[i].code),
       .sew(operand_operation[i].sew),
       .a(operand_data[2*i]),
@@ -145,7 +145,7 @@ module pim_reduction_network #(
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_level2
-    pim_alu u_alu (
+    pim_reduction_alu u_alu (
       .op(level1_operation[i].code),
       .sew(level1_operation[i].sew),
       .a(level1_data[2*i]),
@@ -158,7 +158,7 @@ module pim_reduction_network #(
     level2_operation <= level1_operation[0];
   end
 
-  pim_alu u_level3_alu (
+  pim_reduction_alu u_level3_alu (
     .op(level2_operation.code),
     .sew(level2_operation.sew),
     .a(level2_data[0]),
@@ -171,7 +171,7 @@ module pim_reduction_network #(
   end
 
   // across the sub-elements of the word
-  pim_alu u_half_alu (
+  pim_reduction_alu u_half_alu (
     .op(level3_operation.code),
     .sew(level3_operation.sew),
     .a({32'd0, level3_data[31:0]}),
@@ -183,14 +183,14 @@ module pim_reduction_network #(
     half_operation <= level3_operation;
   end
 
-  pim_alu u_quarter_alu (
+  pim_reduction_alu u_quarter_alu (
     .op(half_operation.code),
     .sew(half_operation.sew),
     .a({48'd0, half_data[15:0]}),
     .b({48'd0, half_data[31:16]}),
     .y(quarter_sum));
 
-  pim_alu u_eighth_alu (
+  pim_reduction_alu u_eighth_alu (
     .op(half_operation.code),
     .sew(half_operation.sew),
     .a({56'd0, quarter_sum[7:0]}),

@@ -22,6 +22,8 @@ set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -m
 # 1,142 endpoints before, -23.1 ps after, on pc_req_ready into the partitions)
 set route_hold_repair 1
 set hold_margin 5
+# the layout flow times the partitions' clock-to-output arcs with an early derate of its own, for a hold margin on
+# the paths that they launch (constraints/pim_top.func.sdc)
 # delay cells that the hold repair may use
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -44,7 +46,9 @@ set eco_hold_margin 10
 set eco_setup_repair_arguments {}
 
 # routing
-set route_design_repair_arguments {}
+# the detailed route raised slews over the global route's estimate: with no margin the timed run of 1e59749 left
+# 249 pins over the 320 ps limit at SS (worst 538 ps), and the partition, repaired with 20%, left 13
+set route_design_repair_arguments {-slew_margin 30 -cap_margin 10}
 # the trunk's runs of up to 100 um are estimated on M5, and on M2 or M3 they would be about three times slower
 set clock_routing_layers {M4 M7}
 # each of the router's extra iterations takes about a minute on the partition, and the partition's placement still

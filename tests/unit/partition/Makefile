@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/partition/unit
 RTL := $(filter-out $(addprefix $(ROOT)/rtl/,pim_top.sv pim_dispatcher.sv pim_reduction_network.sv \
-	pim_slide_network.sv pim_ring_master.sv pim_bus_stage.sv pim_fifo.sv),$(wildcard $(ROOT)/rtl/*.sv))
+	pim_reduction_alu.sv pim_slide_network.sv pim_ring_master.sv pim_bus_stage.sv pim_fifo.sv),$(wildcard $(ROOT)/rtl/*.sv))
 MACRO := $(ROOT)/model/fakeregfile_64x64.sv
 GATE := $(BUILD)/ICGx1_ASAP7_75t_R.sv
 TESTS := smoke random throughput release reset

@@ -3,8 +3,8 @@ BUILD := $(ROOT)/build/top/unit
 RTL := $(ROOT)/rtl
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 3 -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-PINCONNECTEMPTY
 
-TOP_RTL := pim_alu pim_sync pim_reset_sync pim_clock_gate pim_status_snapshot pim_ring_node pim_fifo \
-           pim_bus_stage pim_dispatcher pim_reduction_network pim_slide_network pim_ring_master pim_top
+TOP_RTL := pim_alu pim_reduction_alu pim_sync pim_reset_sync pim_clock_gate pim_status_snapshot pim_ring_node \
+           pim_fifo pim_bus_stage pim_dispatcher pim_reduction_network pim_slide_network pim_ring_master pim_top
 TOP_RUNS := reduce latency slide slide_skew ring reset
 
 .PHONY: all alu top $(addprefix top-,$(TOP_RUNS))
@@ -21,8 +21,9 @@ $(BUILD)/ICGx1_ASAP7_75t_R.sv:
 	  '  assign GCLK = CLK & enable_latch;' \
 	  'endmodule' > $@
 
-$(BUILD)/alu/Valu_tb: alu_tb.sv $(RTL)/pim_alu.sv
-	$(VERILATOR) --top-module alu_tb -Mdir $(BUILD)/alu $(RTL)/pim_alu.sv alu_tb.sv > $(BUILD)/alu.build.log 2>&1
+$(BUILD)/alu/Valu_tb: alu_tb.sv $(RTL)/pim_alu.sv $(RTL)/pim_reduction_alu.sv
+	$(VERILATOR) --top-module alu_tb -Mdir $(BUILD)/alu $(RTL)/pim_alu.sv $(RTL)/pim_reduction_alu.sv alu_tb.sv \
+	  > $(BUILD)/alu.build.log 2>&1
 
 alu: $(BUILD)/ICGx1_ASAP7_75t_R.sv $(BUILD)/alu/Valu_tb
 	$(BUILD)/alu/Valu_tb | tee $(BUILD)/alu.log

@@ -15,6 +15,24 @@ module alu_tb;
     .b(b),
     .y(y));
 
+  // the reduction network's ALU: the reduction operations as pim_alu gives them, zero for any other code
+  logic [63:0] reduction_y;
+
+  pim_reduction_alu reduction_dut (
+    .op(op),
+    .sew(sew),
+    .a(a),
+    .b(b),
+    .y(reduction_y));
+
+  function automatic logic [63:0] reduction_reference(logic [3:0] code, logic [1:0] width_code, logic [63:0] x,
+                                                      logic [63:0] z);
+    if (code == 4'd1 || (code >= 4'd3 && code <= 4'd9)) begin
+      return reference(code, width_code, x, z);
+    end
+    return '0;
+  endfunction
+
   function automatic logic [63:0] reference(logic [3:0] code, logic [1:0] width_code, logic [63:0] x, logic [63:0] z);
     int unsigned width;
     logic [63:0] mask;
@@ -83,6 +101,13 @@ module alu_tb;
         error_count <= error_count + 1;
         if (error_count < 10) begin
           $display("alu mismatch op %0d sew %0d a %h b %h y %h expected %h", op, sew, a, b, y, reference(op, sew, a, b));
+        end
+      end
+      if (reduction_y !== reduction_reference(op, sew, a, b)) begin
+        error_count <= error_count + 1;
+        if (error_count < 10) begin
+          $display("reduction alu mismatch op %0d sew %0d a %h b %h y %h expected %h", op, sew, a, b, reduction_y,
+                   reduction_reference(op, sew, a, b));
         end
       end
     end
