@@ -1,0 +1,168 @@
+Fifth pass: both levels on the flow of 9d7fb9d and after, top RTL of 307d8d4
+==========================================================================
+
+A clean clone, built with ``THREADS=12`` in an empty build folder. The
+partition ran ``make gds views LEVEL=pim_partition`` on ee3b36a (flow of
+9d7fb9d: register-file clock branch buffers, clock-net drivers held from the
+repairs, M5 straps of 0.216 um over the register files; partition RTL
+unchanged since 83bf4bd) beside the top's synthesis; the clone was then moved
+to 307d8d4, which changes only top files (the partition's stage checksums
+stayed the same, so its views were kept), and the top ran ``make gds
+LEVEL=pim_top`` beside the partition's sign-off (``signoff run -j 4``). The top's
+sign-off followed with ``--record``.
+
+Top RTL and flow changes of 307d8d4
+-----------------------------------
+
+The timed run's reports (runs/make_signoff.rst) and probes on its databases
+decided three changes at the top.
+
+**Reduction ALU.** The reduction network's level-2 paths were the top's worst
+functional paths after placement (-86.3 ps at SS): the operation register fanned
+out to the subtract select of 64 operand bits and the guard bits of the
+72-bit add, about 270 ps of decode and buffers ahead of the carry, and each
+element's compare waited for the carry. A first change that registered the
+decoded subtract and sub-element controls a stage early (``pim_alu`` split into
+a decode and a datapath) read -158.2 ps after placement in a scratch tree, with
+the same 270 ps of buffers on the registered subtract, and was dropped. A
+reduction never subtracts: ``pim_reduction_alu`` adds the operands as they are
+and compares them in a tree of its own beside the add, and the operation only
+selects the result. Trial placement in a scratch tree (3 threads, the
+partition views of the timed run): worst functional setup -29.2 ps at the
+``cmd_ready`` output, reduction level 2 -18.2 ps. Top bench 16 of 16, coverage
+and mutants pass (``signoff run --only lock,design,bench,coverage,mutants``),
+and ``scripts/transcript.sh`` matched the trial transcript cycle for cycle on
+every run. The top synthesizes to 38,529 cells (41,998 with ``pim_alu``).
+
+**Hold margin on the partitions' launches.** Sign-off of the timed run read
+hold -33.7 ps at FF on 1,220 paths from the partitions' ``red_data`` into the
+reduction queues; an OpenROAD session on its final database with sign-off's
+parasitics read the same -33.67 ps. ``trunk_arrivals`` (flow/pim_top/trunk.tcl,
+mean late arrivals at SS) read the partitions' registers 17 ps before the
+top's on a new global route of its ``grt.odb`` and 27 ps after them on the
+final database with sign-off's SS parasitics: 44 ps of drift between the
+global route, where the hold repair had met these paths, and the routed
+layout. The flow's SDC now gives the partitions' clock-to-output arcs an early
+derate of 0.80 in the layout flow only (0.95 at sign-off), about 45 ps at FF.
+The same probe read setup -43.7 ps at SS on paths from the partitions into the
+dispatcher's ``slides_in_flight`` and the slide network's ``claimed``, so moving
+the clocks against each other would trade one for the other.
+
+**Slew margin.** The top's electrical repair on the global route now keeps 30%
+of margin on slew (none before; 249 pins over the 320 ps limit at SS on the
+timed run, 13 on the partition with 20%).
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - note
+   * - place
+     - -87.22
+     - -23,199
+     - not run
+     - ``g_lane[2]`` writeback queue ``entry_data``; 56% utilization
+   * - tree
+     - -12.65
+     - -60.8
+     - +9.40
+     - 62%
+   * - global route
+     - -16.99
+     - -156.9
+     - +7.88
+     - 63%
+   * - detailed route
+     - -80.42
+     - -8,927
+     - +2.10
+     - 0 violations, 49 minutes at 12 threads
+   * - ECO (127 threshold swaps)
+     - -17.67
+     - -29.0
+     - +2.10
+     - flow's extraction; sign-off below
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - note
+   * - place
+     - -1,424.36 (-23.84 functional)
+     - -2,106
+     - not run
+     - scan input of ``u_slide`` timed at the functional period with the
+       enable free; functional worst ``bus_out[524]``
+   * - tree
+     - -933.76
+     - -1,912
+     - -122.95
+     - 75% utilization
+
+Static drop at the top
+----------------------
+
+Sign-off's IR script of the timed run (``ir/VDD.tcl``, its resistances and
+feed points) was run on the timed run's grid-stage database with only the
+eight partitions drawing their 71.7 mW: it read 4.46%, the full sign-off's
+figure, so the partitions' current sets the top's drop. The worst node lies on
+a partition between two bump columns: each bump feeds the M7 straps under its
+16 um pad, and the current spreads sideways on the partition's M6 supply pins
+(0.288 um at a 5.4 um pitch). Trials on that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+   * - as built (top M7 straps of 0.544 um at 2.7 um)
+     - 4.46%
+   * - M8 and M9 straps of 1.6 um at 10.8 um, fed on M9
+     - 1.76%
+   * - M8 and M9 straps of 2.0 um at 6.0 um, fed on M9
+     - 0.96%
+   * - partitions' M6 supply pins twice as wide (0.576 um)
+     - 2.45%
+   * - partitions' M6 supply pins at twice the density (2.7 um pitch)
+     - 2.45%
+   * - partitions' M6 supply pins 1.2 um wide
+     - 1.30%
+
+The requirements keep the top to M1 to M7, so the M8 and M9 grids are not
+taken. Within M7, the lever is the partition's M6 grid: about 3.5 times its
+conductance meets 1.5%, for example M6 straps of 0.544 um at a 2.7 um pitch,
+which take about 45% of the partition's M6 tracks. That is a change of the
+partition's grid for its next pass, to be judged on its routing.
+
+Flat timing against the views
+-----------------------------
+
+The own flat timing (scripts/flat_timing.sh) read setup and hold about 100 ps
+worse than sign-off with the partitions' views on the timed run. On the FF
+hold path from ``u_part0/u_reduction_port/red_data[27]``, the flat session put
+13.8 ps on the partition's first clock buffer (``clkbuf_0_core_clk``), and the
+views' session (flow/views.tcl on the partition's final database) 67.0 ps:
+the partition's clock port runs about 135 um inside the partition to that
+buffer, and the flat session times that wire without the partition's
+parasitics. ``report_parasitic_annotation`` in the flat session listed only
+dummy clock loads and unconnected outputs among the partitions' unannotated
+drivers, so the loss is on the nets that cross the partition's boundary,
+where the top's and the partition's SPEF each hold one half of one flat net.
+The flat session therefore leaves out the inner part of every port net: the
+partitions' clocks arrive about 50 ps early at FF, which makes the paths that
+the partitions launch look worse for hold and the paths into them worse for
+setup, and the data ports lose delay too. Its figures bound nothing either
+way; stitching the two halves of each port net is open.
