@@ -89,6 +89,21 @@ Partition
      - +2.10
      - flow's extraction; sign-off below
 
+Sign-off (``signoff run -j 4 --record``, 35 minutes beside the top's flow;
+runs/fifth_pass_signoff_partition.txt): SIGNOFF OPEN, 23 checks pass, DRC and
+LVS clean. The clocks check passes now: port registers within 43.8 ps of the
+mean at SS (41.9 ps TT, 39.9 ps FF; limit 55.6 ps, 57.2 ps on the timed run),
+clock slew 35.4 ps. Hold +6.7 ps at FF (-0.9 ps on the timed run). Open: setup
+-18.2 ps at SS on 4 endpoints, the ``pc_req_ready`` inputs into the clock-gate
+enables of channel 2's bank queue; 9 pins over the 320 ps slew limit at SS
+(worst 393.4 ps at ``place9837/A``); static drop 0.556% on VDD and 0.553% on VSS
+against 0.5% (3.89 mV at ``clkbuf_macro_2``, 4.41 mV on the timed run with the
+narrow straps). 88,705 placed cells, 62.8% of the core, 71.7 mW.
+
+After placement the worst functional path is lane 2's operand select into its
+writeback queue (-87.2 ps): the operand queue's registered ``take_second``
+drives the 64-bit select through three buffers (210 ps) before the ALU.
+
 Top
 ---
 
@@ -111,6 +126,27 @@ Top
      - -1,912
      - -122.95
      - 75% utilization
+   * - global route
+     - -110.10
+     - -7,819
+     - -173.28
+     - no hold buffer: the hold repair stopped (below); 76%
+
+The trunk was balanced at the tree stage (top registers 1,149.6 ps, the
+partitions' 1,148.4 ps, mean late arrivals at SS). On the global route's
+estimate the top's registers moved to 1,452.9 ps and the partitions' to
+1,287.5 ps (the timed run: 1,300.3 and 1,260.4), and the rebalance took four
+delay cells out of the top's line (one on the timed run). The hold repair
+then found 4,261 endpoints under its margin, worst -225.7 ps at
+``u_part0/scan_in[4]`` and the pseudo-channel inputs into the partitions
+(``pc_ret_tag``, ``pc_req_ready``; -146 ps at FF before the repair), whose
+input delays count from the top's mean register arrival, which the removed
+cells had moved earlier. After 45 minutes the repair stopped with RSZ-3009
+(``insert_buffer failed on drvr_pin 'u_ring_master/_407_/Y'``, with RSZ-3015,
+no loads specified) before inserting any buffer; the stage's catch let the
+flow go on, so the routed top carries these hold misses into sign-off. The
+net is ``u_ring_master/scratch_load``, whose only load is the ENA pin of
+``u_scratch_gate``'s clock gate.
 
 Static drop at the top
 ----------------------

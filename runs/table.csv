@@ -56,3 +56,9 @@ fifth-pass trial (83bf4bd; flow 9d7fb9d; from the grid stage),pim_partition,grt 
 make signoff (83bf4bd; flow 1e59749; timed run),pim_top,place,-861,-7375,,,,,make_signoff.rst
 make signoff (83bf4bd; flow 1e59749; timed run),pim_top,grt (hold repaired),-150,-13701,-25,0 (no congestion reported),not run,203340,make_signoff.rst
 make signoff (83bf4bd; flow 1e59749; timed run),pim_top,final (988 threshold swaps; sign-off),-79,-3423,-34,0 (no congestion reported),0 router violations,203340,make_signoff.rst
+fifth pass (83bf4bd; flow 9d7fb9d),pim_partition,place,-87,-23199,,,,13431,fifth_pass.rst
+fifth pass (83bf4bd; flow 9d7fb9d),pim_partition,cts (hold repaired),-13,-61,9,,,14804,fifth_pass.rst
+fifth pass (83bf4bd; flow 9d7fb9d),pim_partition,grt (hold repaired),-17,-157,8,533 congested cells,not run,14958,fifth_pass.rst
+fifth pass (83bf4bd; flow 9d7fb9d),pim_partition,final (127 threshold swaps; sign-off),-18,-31,7,533 congested cells at grt,0 router violations,14958,fifth_pass.rst
+fifth pass (307d8d4),pim_top,place,-1424 (-24 functional),-2106,,,,202011,fifth_pass.rst
+fifth pass (307d8d4),pim_top,grt (hold repair stopped on RSZ-3009),-110,-7819,-173,not run,not run,203152,fifth_pass.rst
