@@ -240,9 +240,11 @@ if {[llength $hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
 }
 # at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
+set enables [enable_nets_hold]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
   puts "hold repair stopped: $message"
 }
+enable_nets_release $enables
 clock_cells_release $held
 detailed_placement
 optimize_mirroring

@@ -43,9 +43,11 @@ set held [clock_cells_hold]
 repair_timing -setup {*}$route_setup_repair_arguments
 # at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
 if {$route_hold_repair} {
+  set enables [enable_nets_hold]
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
     puts "hold repair stopped: $message"
   }
+  enable_nets_release $enables
 }
 clock_cells_release $held
 global_route -start_incremental

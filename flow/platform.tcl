@@ -145,6 +145,38 @@ proc clock_cells_hold {} {
   return $held
 }
 
+# The resizer's hold repair stops as a whole (RSZ-3009, insert_buffer with no loads) when it would buffer a net
+# whose only loads are clock-gate enables: on the fifth pass's top it stopped that way on u_ring_master's
+# scratch_load, into u_scratch_gate's ENA, after 45 minutes and before any buffer. Those nets are held from the
+# repair, and their hold misses stay in the stage's reports.
+proc enable_nets_hold {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads 0
+    set enables 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      incr loads
+      if {[[$pin getMTerm] getName] eq "ENA" && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+        incr enables
+      }
+    }
+    if {$loads > 0 && $loads == $enables} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "clock-gate enable nets held from the hold repair: [llength $held]"
+  return $held
+}
+
+proc enable_nets_release {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 proc clock_cells_release {held} {
   foreach inst $held {
     $inst setDoNotTouch 0
