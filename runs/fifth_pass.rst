@@ -131,6 +131,46 @@ Top
      - -7,819
      - -173.28
      - no hold buffer: the hold repair stopped (below); 76%
+   * - detailed route
+     - not reported
+     -
+     -
+     - 3 violations left at the 40th iteration (``route_end_iteration``),
+       70 minutes at 12 threads: M3 shorts at y = 320 to 328 um, two of them
+       between pseudo-channel port nets (``pc_ret_data[140]`` and
+       ``pc_req_data[89]``, ``pc_ret_data[1665]`` and ``[1711]``)
+   * - ECO (122 threshold swaps)
+     - -137.47
+     - -7,836
+     - -176.82
+     - flow's extraction; the worst setup is on paths from the partitions
+       into ``u_slide/claimed`` and the dispatcher's ``slides_in_flight``
+       (-43.7 ps on the timed run's sign-off)
+
+The top reached GDS at 14:33, 2 h 36 min after its start (synthesis 11:57,
+tree 12:14, global route 13:12, detailed route 14:22). The worse setup into
+the top from the partitions and the worse hold into the partitions from the
+top's ports both point to the top's registers clocked earlier against the
+partitions' than on the timed run, where the rebalance took one delay cell
+out instead of four; scripts/clock_figures.tcl on the final top (own checks, placement
+estimate, SS) read the top's registers at a mean of 1,033.1 ps and the
+partitions' at 1,310.9 ps: the top 277.9 ps early (147.3 ps at FF), where the
+timed run read it 53.1 ps early. The rebalance at the global route had taken
+four delay cells out on an estimate that put the top 165.4 ps late, after the
+tree stage had balanced both within 1.2 ps; the global route's estimate of the
+top's tree rose 303 ps over the tree stage's (169 ps on the timed run), and
+the 30% slew margin of this pass, whose repair inserted 753 buffers (67 on
+the timed run) ahead of the rebalance, is the first suspect, not yet checked.
+The same figures read port offsets of 132.4 ps at SS and 117.2 ps at FF
+(limit 55.6 ps). Other own checks on the final netlists: SCAN FLUSH PASS,
+NETLIST TRANSCRIPT PASS, DESIGN_FIGURES PASS (top SLVT 1.6% of 58,954 logic
+cells, 75.6% utilization), RESET X FAIL as before, CLOCK_FIGURES PASS on the
+partition.
+
+A trial global route of the same tree stage with the flow of cb2f304 (47
+clock-gate enable nets held from the hold repair; scratch tree, 2 threads)
+ran its hold repair for over an hour without the RSZ-3009 stop, on the same
+4,261 endpoints from -225.7 ps; it had not ended when this record was written.
 
 The trunk was balanced at the tree stage (top registers 1,149.6 ps, the
 partitions' 1,148.4 ps, mean late arrivals at SS). On the global route's

@@ -62,3 +62,5 @@ fifth pass (83bf4bd; flow 9d7fb9d),pim_partition,grt (hold repaired),-17,-157,8,
 fifth pass (83bf4bd; flow 9d7fb9d),pim_partition,final (127 threshold swaps; sign-off),-18,-31,7,533 congested cells at grt,0 router violations,14958,fifth_pass.rst
 fifth pass (307d8d4),pim_top,place,-1424 (-24 functional),-2106,,,,202011,fifth_pass.rst
 fifth pass (307d8d4),pim_top,grt (hold repair stopped on RSZ-3009),-110,-7819,-173,not run,not run,203152,fifth_pass.rst
+fifth pass (307d8d4),pim_top,route,,,,,3 router violations (M3 shorts) at iteration 40,203152,fifth_pass.rst
+fifth pass (307d8d4),pim_top,final (122 threshold swaps),-137,-7836,-177,,3 router violations,203152,fifth_pass.rst

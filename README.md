@@ -14,8 +14,8 @@ pseudo-channel ports on its north edge.
 
 The routed partition of the third pass (runs/third_pass.rst), its
 M2 to M7 wiring drawn from `build/pim_partition/final.gds` by
-scripts/layout_picture_gds.py. The routed top of the timed `make signoff` run
-(flow of 1e59749, runs/make_signoff.rst) with its eight partitions and the M7
+scripts/layout_picture_gds.py. The routed top of the fifth pass
+(RTL and flow of 307d8d4, runs/fifth_pass.rst) with its eight partitions and the M7
 straps at a 2.7 um pitch that join them is in doc/images/pim_top_final.png
 (same script, that run's top GDS); the placed
 top is in doc/images/pim_top_place.png, and both levels after global routing
@@ -44,7 +44,12 @@ clean: its clocks now pass (port registers within 43.8 ps of the mean, limit
 endpoints, clock-gate enables of one bank queue), 9 slew pins and a drop of
 0.556% against 0.5%. The top's placement meets the placed-timing target on
 functional paths for the first time (-23.8 ps at `bus_out`; the flow also
-times scan inputs at the functional period, -1,424 ps there). Its global
+times scan inputs at the functional period, -1,424 ps there). Routed, the flow reads setup -137.5 ps (paths from the partitions into the
+slide network and the dispatcher) and hold -176.8 ps, with 3 M3 shorts left
+by the detailed route at its 40th iteration; scripts/clock_figures.tcl puts
+the top's registers 278 ps ahead of the partitions' at SS, after the global
+route's rebalance took four delay cells out of the top's line on an estimate
+that put the top 165 ps late. Its global
 route's hold repair stopped on RSZ-3009 after 45 minutes without inserting a
 buffer (a net whose only load is a clock-gate enable), so the routed top
 carries hold misses of up to -173 ps from that stage; the flow now holds such
