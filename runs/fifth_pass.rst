@@ -242,3 +242,17 @@ partitions' clocks arrive about 50 ps early at FF, which makes the paths that
 the partitions launch look worse for hold and the paths into them worse for
 setup, and the data ports lose delay too. Its figures bound nothing either
 way; stitching the two halves of each port net is open.
+
+Top sign-off
+------------
+
+``signoff run -j 12 signoff/pim_top.toml --record`` started on the routed top
+at 14:33. Its checks reported so far (the run had not ended when this section
+was written): design, bench, coverage, mutants, size, structure, equiv, rtl,
+gatesim, crossings, placement, parasitics, corners, power and sdc pass. lvs
+fails on the 3 shorts of the detailed route. slack: setup -137.5 ps at SS (36
+endpoints, ``u_part7/slide_out_valid`` into ``u_slide/claimed``), output setup
+-103.8 ps (``pc_req_valid``), hold -125.9 ps at FF on 4,024 endpoints
+(``pc_ret_data`` into the partitions), -179.2 ps at SS (``scan_in[4]`` into
+``u_part0``). electrical: 27 slew pins at SS, worst 392.6 ps (249 and 537.9 ps
+on the timed run, with no slew margin).
