@@ -169,8 +169,12 @@ partition.
 
 A trial global route of the same tree stage with the flow of cb2f304 (47
 clock-gate enable nets held from the hold repair; scratch tree, 2 threads)
-ran its hold repair for over an hour without the RSZ-3009 stop, on the same
-4,261 endpoints from -225.7 ps; it had not ended when this record was written.
+ran its hold repair from 13:22 to 15:33 on the same 4,261 endpoints from
+-225.7 ps without the RSZ-3009 stop, and without reporting a second
+iteration; it was stopped then to leave the memory to the top's sign-off. The
+hold on the enable nets removes the stop; the repair's run time on a top
+whose registers sit 278 ps ahead of the partitions' is not solved by it, and
+the rebalance comes first.
 
 The trunk was balanced at the tree stage (top registers 1,149.6 ps, the
 partitions' 1,148.4 ps, mean late arrivals at SS). On the global route's
