@@ -53,8 +53,14 @@ that put the top 165 ps late. Its global
 route's hold repair stopped on RSZ-3009 after 45 minutes without inserting a
 buffer (a net whose only load is a clock-gate enable), so the routed top
 carries hold misses of up to -173 ps from that stage; the flow now holds such
-nets from the hold repair (flow/platform.tcl), which a trial global route of
-the same tree stage exercises.
+nets from the hold repair (flow/platform.tcl, cb2f304); a trial global route
+of the same tree stage then ran its repair for over two hours without the
+stop and without finishing, so the rebalance that moved the top's registers
+comes first on the next pass. The top's sign-off of this pass (`--record`)
+was still running at this commit; its checks so far: lvs fails on the 3
+shorts, setup -137.5 ps, hold -125.9 ps at FF on 4,024 endpoints, 27 slew
+pins at SS against 249 on the timed run (runs/fifth_pass.rst). `make ci`
+passed on a clean clone of 57aa39f in 919 s.
 
 The timed `make signoff` run of 1e59749 (runs/make_signoff.rst) took 6 h 52
 min 50 s from a clean clone and exited 0; its top sign-off is the last full
