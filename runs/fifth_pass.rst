@@ -158,9 +158,17 @@ partitions' at 1,310.9 ps: the top 277.9 ps early (147.3 ps at FF), where the
 timed run read it 53.1 ps early. The rebalance at the global route had taken
 four delay cells out on an estimate that put the top 165.4 ps late, after the
 tree stage had balanced both within 1.2 ps; the global route's estimate of the
-top's tree rose 303 ps over the tree stage's (169 ps on the timed run), and
-the 30% slew margin of this pass, whose repair inserted 753 buffers (67 on
-the timed run) ahead of the rebalance, is the first suspect, not yet checked.
+top's tree rose 303 ps over the tree stage's (169 ps on the timed run). The
+30% slew margin's repair (753 buffers, 67 on the timed run) is not the cause:
+the clock nets of the tree stage and the global route have the same drivers
+but for the five delay cells that the rebalance took out (counted on both
+databases). ``trunk_arrivals`` on the final database with sign-off's SS
+parasitics read the top's registers at 1,128.4 ps and the partitions' at
+1,316.8 ps: 188.4 ps early, where the global route's estimate expected 21.9
+ps. The global route's estimate of the top's tree was 166 ps too slow here
+(within 44 ps on the timed run), so a rebalance on it cannot be trusted at
+this size; a rebalance on the extracted routed top, with a new route of the
+few trunk nets that it changes, is the next candidate.
 The same figures read port offsets of 132.4 ps at SS and 117.2 ps at FF
 (limit 55.6 ps). Other own checks on the final netlists: SCAN FLUSH PASS,
 NETLIST TRANSCRIPT PASS, DESIGN_FIGURES PASS (top SLVT 1.6% of 58,954 logic
