@@ -267,4 +267,10 @@ endpoints, ``u_part7/slide_out_valid`` into ``u_slide/claimed``), output setup
 -103.8 ps (``pc_req_valid``), hold -125.9 ps at FF on 4,024 endpoints
 (``pc_ret_data`` into the partitions), -179.2 ps at SS (``scan_in[4]`` into
 ``u_part0``). electrical: 27 slew pins at SS, worst 392.6 ps (249 and 537.9 ps
-on the timed run, with no slew margin).
+on the timed run, with no slew margin). drc fails on one rule that stock
+blocks do not break, M4.W.3 (an M4 width that is an even multiple of the
+minimum), with 2,450 markers in the 548 of 2,739 windows that the deck drew:
+each is an edge of 0.096 um at y = 223.904 to 224.0 um, at many x in the
+channels, which points to the M4 pads of the grid's via stacks from M2 to M5
+(add_pdn_connect -layers {M2 M5}) rather than to routing; the timed run's
+sign-off drew other windows and passed. Not yet checked on the GDS.
