@@ -259,8 +259,11 @@ Top sign-off
 ------------
 
 ``signoff run -j 12 signoff/pim_top.toml --record`` started on the routed top
-at 14:33. Its checks reported so far (the run had not ended when this section
-was written): design, bench, coverage, mutants, size, structure, equiv, rtl,
+at 14:33 and ended at 16:55 (runs/fifth_pass_signoff_top.txt): SIGNOFF FAIL,
+20 checks pass; failed routing, drc, lvs and record (a stale pending row, now
+removed; the figures are recorded in runs/signoff.csv); open ir (4.46% VDD,
+4.38% VSS), slack, clocks (port skew 64.0 ps at SS, 276 of 1,370 over; clock
+slew 154.8 ps at TT at 57 pins), electrical and levels. The checks: design, bench, coverage, mutants, size, structure, equiv, rtl,
 gatesim, crossings, placement, parasitics, corners, power and sdc pass. lvs
 fails on the 3 shorts of the detailed route. slack: setup -137.5 ps at SS (36
 endpoints, ``u_part7/slide_out_valid`` into ``u_slide/claimed``), output setup

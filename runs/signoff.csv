@@ -30,16 +30,16 @@ pim_top,bench_partition_random_gather_elements_per_cycle,1.533
 pim_top,bench_partition_scatter_elements_per_cycle,4
 pim_top,bench_release_return_to_request_cycles_max,7
 pim_top,bench_starve_old_gather_cycles,89
-pim_top,cell_area_um2,8600.68
+pim_top,cell_area_um2,8113.92
 pim_top,core_area_um2,268570
 pim_top,die_area_um2,271253
 pim_top,excepted_endpoints,32
 pim_top,exceptions,18
-pim_top,hold_slack_ns,-0.105942
+pim_top,hold_slack_ns,-0.179209
 pim_top,max_delays_ns,1.111
 pim_top,period_ns,1.111
-pim_top,power_mw,594.898
-pim_top,setup_slack_ns,-0.064854
-pim_top,synth_cells,40654
-pim_top,timed_endpoints,49636
-pim_top,wire_length_um,1.04557e+06
+pim_top,power_mw,595.673
+pim_top,setup_slack_ns,-0.137469
+pim_top,synth_cells,38521
+pim_top,timed_endpoints,51272
+pim_top,wire_length_um,1.06217e+06

@@ -57,8 +57,8 @@ nets from the hold repair (flow/platform.tcl, cb2f304); a trial global route
 of the same tree stage then ran its repair for over two hours without the
 stop and without finishing, so the rebalance that moved the top's registers
 comes first on the next pass. The top's sign-off of this pass (`--record`)
-was still running at this commit; its checks so far: lvs fails on the 3
-shorts, setup -137.5 ps, hold -125.9 ps at FF on 4,024 endpoints, 27 slew
+is SIGNOFF FAIL with 20 checks passing: routing and lvs fail on the 3 shorts,
+drc on rule M4.W.3 at the channel grid, ir 4.46%, port skew 64.0 ps, setup -137.5 ps, hold -125.9 ps at FF on 4,024 endpoints, 27 slew
 pins at SS against 249 on the timed run (runs/fifth_pass.rst). `make ci`
 passed on a clean clone of 57aa39f in 919 s.
 
