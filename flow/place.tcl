@@ -56,9 +56,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# electrical repair
+# electrical and setup repair
+# sizing and pin swaps only, since SLVT stays barred until the tree
 estimate_parasitics -placement
 repair_design
+if {[llength $place_setup_repair_arguments]} {
+  repair_timing -setup {*}$place_setup_repair_arguments
+}
 
 # port and repair buffers belong to no group, and the detailed placer keeps such cells out of every region,
 # so each one that lies inside a region joins that region's group

@@ -24,6 +24,9 @@ foreach module $black_box_rtl {
 }
 yosys read_slang --keep-hierarchy --top $top {*}$parameters {*}$black_box_modules {*}$::env(RTL_FILES)
 yosys hierarchy -check -top $top
+
+# registers copied on purpose to share a fanout carry keep on their wires, and opt_merge would merge them back
+yosys setattr -set keep 1 w:* a:keep %i %ci1:+\[Q\] t:\$*dff* %i
 foreach module $black_box_rtl {
   rtlil::set_attr -mod -uint $module gate_cost_equivalent 1
 }

@@ -16,15 +16,12 @@ module pim_operand_queue (
   logic [1:0][63:0] entry_data;
   logic [1:0]       match;
   logic [1:0]       load;
-  logic             take_second;
   logic [3:0]       available_next;
   logic [3:0]       take_second_next;
 
   always_comb
     for (int i = 0; i < 2; i++)
       match[i] = valid[i] && entry_elem[i] == take_elem;
-
-  assign take_data = take_second ? entry_data[1] : entry_data[0];
 
   // the read schedule never has more than two elements waiting, so entry 1 is free whenever entry 0 is not.
   assign load[0] = write && (!valid[0] || (take && match[0]));
@@ -65,13 +62,25 @@ module pim_operand_queue (
     end
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      available   <= 1'b0;
-      take_second <= 1'b0;
-    end else begin
-      available   <= available_next[{advance, take}];
-      take_second <= take_second_next[{advance, take}];
-    end
+    if (!rst_n)
+      available <= 1'b0;
+    else
+      available <= available_next[{advance, take}];
+
+  // take select in four copies of 16 bits each
+  // one register drove all 64 select bits through three buffers (210 ps) ahead of the ALU; synthesis keeps the
+  // copies because their wires carry keep
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    (* keep *) logic take_second;
+
+    always_ff @(posedge clk)
+      if (!rst_n)
+        take_second <= 1'b0;
+      else
+        take_second <= take_second_next[{advance, take}];
+
+    assign take_data[16*g +: 16] = take_second ? entry_data[1][16*g +: 16] : entry_data[0][16*g +: 16];
+  end
 
   // entries
   for (genvar i = 0; i < 2; i++) begin : g_entry

@@ -43,10 +43,15 @@ set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
 # over the register files the M5-M6 and M4-M5 vias carried most of the drop (0.78 mA through one M5-M6 via on the
 # fourth pass); straps of 0.216 um take two cuts where 0.12 um took one (runs/fifth_pass_trials.rst)
 set macro_m5_straps {-width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.84}
-set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# the M6 straps are the supply pins that the top feeds from microbumps 55 um apart on M7 straps, which run north
+# to south, so the current spreads east and west on M6; straps of 0.288 um at 5.4 um left the top 4.46% down on
+# the fifth pass, and four times that conductance read 1.30% in a trial (runs/fifth_pass.rst)
+set m6_straps {-width 0.576 -spacing 0.096 -pitch 2.7 -offset 0.513}
 
 # placement
 set place_density 0.60
+# a setup repair on the placement estimate (sizing and pin swaps), ahead of the tree's
+set place_setup_repair_arguments {-sequence sizeup,swap -repair_tns 5 -max_iterations 300 -setup_margin 0}
 set routing_layers {M2 M6}
 set top_routing_layer M6
 set slvt_share_limit 0.25

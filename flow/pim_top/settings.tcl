@@ -43,6 +43,9 @@ set m6_m7_cut_pitch {0.34 0.08}
 
 # placement
 set place_density 0.60
+# no setup repair on the placement estimate: the flow times the scan inputs at the functional period there
+# (scan_en free), and the tree stage repairs the functional paths
+set place_setup_repair_arguments {}
 set routing_layers {M2 M7}
 set top_routing_layer M7
 set slvt_share_limit 0.25
