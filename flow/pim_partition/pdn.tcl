@@ -28,5 +28,37 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# M4 pads of the register-file vias
+# the M4-to-M5 vias on the register files' rails take the rails' height of 0.096 um on M4, twice the minimum
+# width, which the deck's rule M4.W.3 forbids; each pad grows by half a minimum width north and south
+set block [ord::get_db_block]
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set step [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+set padded 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set pads {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] ne $m4 || ([$shape yMax] - [$shape yMin]) % (2 * $step) != 0} continue
+        lappend pads [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin] - $step / 2}] \
+          [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax] + $step / 2}]]
+      }
+    }
+    foreach pad $pads {
+      odb::dbSBox_create $swire $m4 {*}$pad STRIPE
+      incr padded
+    }
+  }
+}
+puts "pdn: $padded M4 via pads grown to three minimum widths"
+
 check_supplies
 save_stage pdn
