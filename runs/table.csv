@@ -64,3 +64,4 @@ fifth pass (307d8d4),pim_top,place,-1424 (-24 functional),-2106,,,,202011,fifth_
 fifth pass (307d8d4),pim_top,grt (hold repair stopped on RSZ-3009),-110,-7819,-173,not run,not run,203152,fifth_pass.rst
 fifth pass (307d8d4),pim_top,route,,,,,3 router violations (M3 shorts) at iteration 40,203152,fifth_pass.rst
 fifth pass (307d8d4),pim_top,final (122 threshold swaps),-137,-7836,-177,,3 router violations,203152,fifth_pass.rst
+sixth pass (15686fd),pim_partition,place,-18,-336,,,,13422,sixth_pass.rst

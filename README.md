@@ -117,7 +117,7 @@ runs/table.csv, each naming its commit.
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -87.2 ps after placement (lane 2's operand select into its writeback queue), -12.7 ps after the tree's repair, -17.0 ps on the global route; routed, -18.2 ps at sign-off after 127 threshold swaps (4 endpoints, clock-gate enables), hold +6.7 ps (fifth pass, flow of 9d7fb9d, runs/fifth_pass.rst) | met after the tree; placement and the routed clock-gate enables open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -17.8 ps after placement with the setup repair by sizing (sixth pass, 15686fd, runs/sixth_pass.rst; -87.2 ps on the fifth pass); routed, -18.2 ps at sign-off on the fifth pass (4 endpoints, clock-gate enables), hold +6.7 ps (flow of 9d7fb9d, runs/fifth_pass.rst) | met after placement; the routed clock-gate enables open |
 | placed setup at SS, top | worst slack no worse than about -55 ps | fifth pass (RTL and flow of 307d8d4): -23.8 ps after placement on functional paths (`bus_out[524]`), -1,424.4 ps on a scan input path that the flow times at the functional period with the scan enable free; timed run -87.0 ps functional (runs/fifth_pass.rst) | met on functional paths; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
