@@ -40,21 +40,35 @@ done
 [ -z "$missing" ] || fail "missing input:$missing"
 command -v sta > /dev/null || fail "sta is not installed"
 
+# the flat sessions read the top's parasitics with each crossing net joined to the partition's half of it
+# (scripts/flat_spef_stitch.py), and the partition's netlist and parasitics under the names that this needs
+if [ "${NO_SPEF:-0}" != 1 ]; then
+  mkdir -p "$out/spef"
+  for corner in $corners; do
+    python3 scripts/flat_spef_stitch.py "$top_out/parasitics/$corner.spef" "$partition_out/parasitics/$corner.spef" \
+      "$out/spef/top_$corner.spef" "$out/spef/partition_$corner.spef" \
+      --netlist "$partition_netlist" "$out/spef/partition.v" > "$out/spef/$corner.log" 2>&1 ||
+      { cat "$out/spef/$corner.log"; fail "joining the $corner parasitics failed"; }
+    cat "$out/spef/$corner.log"
+  done
+  partition_netlist=$out/spef/partition.v
+fi
+
 # one sta session for each corner, mode and partition model
 session() {
   local kind=$1 corner=$2 mode=$3
   local dir=$out/$kind/${mode}_$corner
   mkdir -p "$dir"
   local variables=(CORNER=$corner MODE=$mode REPORT_DIR=$dir TOP_NETLIST=$top_netlist)
-  if [ "${NO_SPEF:-0}" != 1 ]; then
-    variables+=(TOP_SPEF=$top_out/parasitics/$corner.spef)
-  fi
   if [ "$kind" = flat ]; then
     variables+=(PARTITION_NETLIST=$partition_netlist)
     if [ "${NO_SPEF:-0}" != 1 ]; then
-      variables+=(PARTITION_SPEF=$partition_out/parasitics/$corner.spef)
+      variables+=(TOP_SPEF=$out/spef/top_$corner.spef PARTITION_SPEF=$out/spef/partition_$corner.spef)
     fi
   else
+    if [ "${NO_SPEF:-0}" != 1 ]; then
+      variables+=(TOP_SPEF=$top_out/parasitics/$corner.spef)
+    fi
     variables+=(PARTITION_LIB=$views/pim_partition_$corner.lib)
   fi
   local start=$(date +%s)
@@ -97,6 +111,16 @@ for kind in $kinds; do
         echo "error: a name in the $kind session of $mode at $corner matches nothing, see $dir/sta.log"
         grep -m 3 "not found" "$dir/sta.log"
         failed=1
+      fi
+      if [ "$kind" = flat ] && [ "${NO_SPEF:-0}" != 1 ]; then
+        partial=$(sed -n 's/^Found \([0-9]*\) partially unannotated drivers\.$/\1/p' "$dir/sta.log")
+        if [ -z "$partial" ]; then
+          echo "error: no parasitic annotation report in $dir/sta.log"
+          failed=1
+        elif [ "$partial" != 0 ]; then
+          echo "error: $partial drivers in the $kind session of $mode at $corner are partially annotated"
+          failed=1
+        fi
       fi
       while read -r tag clock check value rest; do
         if [ "$tag" != RESULT ] || [ -n "$rest" ] || ! [[ "$value" =~ ^(-?[0-9.]+(e-?[0-9]+)?|none)$ ]]; then

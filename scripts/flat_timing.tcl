@@ -74,4 +74,8 @@ foreach side {max min} {
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
     > $report_dir/${check}_paths.txt
 }
+# a net that crosses a partition's boundary and lacks one of its halves shows as partially unannotated
+if {[info exists ::env(TOP_SPEF)]} {
+  report_parasitic_annotation
+}
 puts "SESSION DONE"
