@@ -72,3 +72,76 @@ Partition
 The placed worst path now runs from a lane's return buffer (``head_bank``)
 through the lane's stall logic and the sequencer to the completion
 tracker's ``count_four`` (-17.8 ps), within the target of about -55 ps.
+
+Top clock: the trunk's estimates against the extraction
+-------------------------------------------------------
+
+The fifth pass balanced the top's trunk at the tree stage on the placement
+estimate (top registers 1,149.6 ps, partitions 1,148.4 ps, mean late
+arrivals at SS), then rebalanced it on the global route's estimate, which
+took four delay steps out of the top's line, and sign-off found the top's
+registers 188 ps ahead of the partitions'. Probes on the fifth pass's
+databases (s8 build folder; ``trunk_arrivals`` of flow/pim_top/trunk.tcl,
+core_clk, SS) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - top registers (ps)
+     - partitions (ps)
+     - gap (ps)
+     - one delay step (ps)
+   * - placement estimate, clock wires at the kit's M5 figures
+     - 910.7
+     - 1,149.2
+     - -238.5
+     - 60.6
+   * - new global route of ``grt.odb``, its estimate
+     - 1,051.2
+     - 1,292.9
+     - -241.7
+     - 66.5
+   * - flow's extraction of the routed top (``route.spef``)
+     - 1,128.4
+     - 1,316.8
+     - -188.4
+     - 97.0
+   * - placement estimate, clock wires 0.033 kohm/um and 0.22 fF/um
+     - 1,154.7
+     - 1,340.4
+     - -185.6
+     - 85.8
+
+A delay step is one ``BUFx12`` and about 100 um of wire to the next
+(``trunk_core_clk_top_delay1/A`` to ``trunk_core_clk_tline0/A``). Both
+estimates undercount the long clock wires: the step's wire was routed over
+137 um (M2 15.2, M3 7.5, M4 58.8, M5 29.7 and M6 26.2 um) and extracted at
+3.66 kohm and 27.4 fF. The fifth pass's in-stage rebalance read the top's
+registers at 1,452.9 ps with all five steps in place, where a new global
+route of the trial tree below reads 1,360.7 ps and one of the fifth pass's
+``grt.odb`` (four steps out) 1,051.2 ps: the in-stage figure, taken after
+the electrical repair and before the incremental route ends, reads 90 to
+140 ps late. Its cause was not found, and the rebalance on the global
+route is left out (``trunk_route_rebalance``).
+
+On the trial tree of this pass (the fifth pass's placed top, flow of
+15686fd), the placement estimate balanced the trunk (1,148.1 against
+1,147.1 ps) and a new global route read the top's registers 91.4 ps late
+(1,360.7 against 1,269.3 ps) with hold at -104.8 ps: the global route's
+hold repair would mend misses of its estimate. Its repair ran 25 minutes on
+4,891 endpoints without a second report line and was stopped.
+
+Changes at the top (flow/pim_top/closure.tcl, trunk.tcl): the tree stage
+balances and repairs with clock wires at 0.033 kohm/um and 0.22 fF/um (the
+gap within 2.8 ps of the extraction on the fifth pass, a delay step still
+11 ps short); no rebalance and no hold repair on the global route; the ECO
+stage balances the trunk again on the extraction, repairs hold there and
+routes the changed nets again (``eco_repair``, off at the partition).
+
+The tree stage of the trial with the calibrated wires (the fifth pass's
+placed top and partition views) balanced core_clk with three delay cells in
+the top's line and one in the partitions' (five and two on the kit's M5
+figures): top registers 1,323.4 ps, partitions 1,317.8 ps. Its hold repair
+inserted 5,448 buffers and left -23.8 ps (-2.1 ps with 4,525 buffers on the
+kit's figures), which the ECO on the extraction is to mend.

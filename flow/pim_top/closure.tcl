@@ -12,15 +12,25 @@ set trunk_fine_cell BUFx2_ASAP7_75t_L
 set trunk_segment 100.0
 set trunk_rows {core_clk 3.0 ring_clk 6.0}
 set trunk_tolerance 5.0
+# no second balance on the global route's estimate: on the fifth pass the rebalance there read the top's registers
+# 165 ps late and took four delay cells out, and sign-off's extraction then put them 188 ps early; a new global
+# route of the same database read the gap within 53 ps of the extraction, and the tree stage's balance on the
+# placement estimate within about 30 ps (runs/sixth_pass.rst)
+set trunk_route_rebalance 0
+# clock wires per micron for the tree stage (kohm and fF): the kit's M5 figures (0.0193 and 0.1716) put the
+# routed fifth-pass top's registers 217.7 ps early and its partitions 167.6 ps early against the flow's extraction,
+# and these put them 26.3 and 23.6 ps late, the gap within 2.8 ps (runs/sixth_pass.rst)
+set trunk_clock_wire_rc {-resistance 0.033 -capacitance 0.22}
 set tree_leaf_macros {}
 set macro_clock_pin_names {}
 # with buffering moves the setup repair made no progress in over ten minutes at this size, and each step takes
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
 set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
-# hold is repaired again on the global route (a trial top with the partition's tree-stage views: -59.7 ps with
-# 1,142 endpoints before, -23.1 ps after, on pc_req_ready into the partitions)
-set route_hold_repair 1
+# no hold repair on the global route: its estimate gives a delay step of the trunk (a buffer and 100 um of
+# wire) 66.5 ps where the extraction gives 97.0, so with five steps in the top's line it would mend misses that
+# the routed top does not have; the ECO repairs hold on the extracted top instead
+set route_hold_repair 0
 set hold_margin 5
 # the layout flow times the partitions' clock-to-output arcs with an early derate of its own, for a hold margin on
 # the paths that they launch (constraints/pim_top.func.sdc)
@@ -28,11 +38,10 @@ set hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed database (flow/eco.tcl)
-# the repair (port buffers, electrical and hold repair with delay cells, then a new route of the changed nets) is
-# off: on the partition of 1fc247d its 1,433 new or resized cells and 2,815 rerouted nets brought the detailed
-# route's first iteration to 2.55 million violations at 60%, as the earlier repair with setup sizing had, so the
-# stage swaps thresholds and fills only
-set eco_repair 0
+# the repair (the trunk balanced again on the extraction, port buffers, electrical and hold repair with delay
+# cells, then a new route of the changed nets) is on at the top, where it replaces the global route's hold repair;
+# the partition leaves it off (flow/pim_partition/closure.tcl)
+set eco_repair 1
 # the most steps of the threshold-swap repair on the routed database (flow/eco_swaps.tcl chooses the swaps in a
 # session of its own, flow/eco.tcl applies them with plain master swaps that keep every wire), and the setup margin
 # that it repairs to, for the difference between the flow's extraction with grounded coupling and sign-off's

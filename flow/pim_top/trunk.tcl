@@ -217,6 +217,10 @@ proc trunk_tree_loads {net} {
 
 proc trunk_build {held} {
   global trunk_clocks trunk_buffer trunk_delay_cell trunk_fine_cell trunk_segment trunk_rows trunk_tolerance
+  global trunk_clock_wire_rc
+  # the balance, and the tree stage's repairs after it, see clock wires at the extraction's resistance and
+  # capacitance per micron (trunk_clock_wire_rc)
+  set_wire_rc -clock {*}$trunk_clock_wire_rc
   set block [ord::get_db_block]
   set micron [trunk_micron]
   set report {}
@@ -367,7 +371,12 @@ proc trunk_cell_delay {inst} {
 # the balance again on better parasitics: delay cells leave the later branch, or join the earlier one, by the
 # delays that the current parasitics give them; returns the nets whose pins changed
 proc trunk_rebalance {} {
-  global trunk_clocks trunk_delay_cell trunk_tolerance
+  global trunk_clocks trunk_delay_cell trunk_tolerance trunk_route_rebalance
+  # the global route's stage may leave the balance to the tree stage (trunk_route_rebalance)
+  if {[file tail [info script]] eq "grt.tcl" && !$trunk_route_rebalance} {
+    puts "trunk: no rebalance on the global route's estimate"
+    return {}
+  }
   set block [ord::get_db_block]
   set touched {}
   foreach clock $trunk_clocks {
