@@ -145,3 +145,47 @@ the top's line and one in the partitions' (five and two on the kit's M5
 figures): top registers 1,323.4 ps, partitions 1,317.8 ps. Its hold repair
 inserted 5,448 buffers and left -23.8 ps (-2.1 ps with 4,525 buffers on the
 kit's figures), which the ECO on the extraction is to mend.
+
+Flat timing with the port nets joined
+-------------------------------------
+
+scripts/flat_spef_stitch.py (4bca995) writes, for each corner, the top's
+SPEF with every net that crosses a partition's boundary joined to the
+partition's half of it, and the partition's SPEF and netlist with the
+slashes inside cell names (units that synthesis kept, then flattened) turned
+to dots, because a top-level SPEF name cannot carry them: sta read
+``u_part0|u_req_path/_5921_:Y`` as a pin of ``u_part0/u_req_path`` in every
+spelling tried. scripts/flat_timing.sh now fails a flat session that reports
+a partially annotated driver, or no annotation report.
+
+On the fifth pass's sign-off netlists and parasitics (func, FF; sta, one
+session each, about 12 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - partially annotated drivers
+     - ``u_part0/clkbuf_0_core_clk/A``, late and early (ps)
+     - core_clk setup (ps)
+     - core_clk hold (ps)
+   * - both levels' SPEF as written
+     - 8,484
+     - 616.9, 550.1
+     - 106.4
+     - -67.7
+   * - port nets joined
+     - 0
+     - 659.2, 587.8
+     - 95.3
+     - -81.1
+
+The partition's clock now reaches its first buffer 42 ps later, against the
+53 ps that the views' session adds on this run. 11,634 drivers stay
+unannotated in both sessions (dummy clock loads and unconnected outputs, as
+listed on the fifth pass). The joiner stops on a partition SPEF cut short
+(9,000 pins without a port net), and ``scripts/flat_timing.sh`` with a
+partition SPEF that lacks one load of ``pc_req_ready[0]`` failed with
+``error: 8 drivers in the flat session of func at FF are partially
+annotated`` (one for each copy). The flat figures of the sixth pass wait for
+its top's sign-off.
