@@ -30,11 +30,12 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # M4 pads of the register-file vias
-# the M4-to-M5 vias on the register files' rails take the rails' height of 0.096 um on M4, twice the minimum
-# width, which the deck's rule M4.W.3 forbids; each pad grows by half a minimum width north and south
+# the M4-to-M5 vias on the register files' rails take the rails' height of 0.096 um on M4, four times the
+# minimum width of 0.024 um, and the deck's rule M4.W.3 forbids every even multiple up to 0.48 um; each pad grows
+# by half a minimum width north and south, to five times the minimum
 set block [ord::get_db_block]
 set m4 [[[ord::get_db] getTech] findLayer M4]
-set step [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+set step [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
 set padded 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
@@ -58,7 +59,7 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts "pdn: $padded M4 via pads grown to three minimum widths"
+puts "pdn: $padded M4 via pads grown to five minimum widths"
 
 check_supplies
 save_stage pdn
