@@ -69,9 +69,64 @@ Partition
      - 56% utilization; the setup repair resized 334 cells (206 threshold
        swaps among LVT and RVT) and swapped pins on 36
 
+   * - tree
+     - -20.69
+     - -492.1
+     - +8.91
+     - 6,920 hold buffers (4,496 on the fifth pass)
+   * - global route
+     - -71.21
+     - -3,643
+     - +11.69
+     - 63%; 615 congested grid cells (607 vertical), 533 on the fifth pass
+   * - detailed route
+     - -91.31
+     - -27,787
+     - +7.49
+     - 0 violations, 61.5 minutes at 10 threads, peak 31.8 GB
+   * - ECO (876 threshold swaps)
+     - +2.26
+     - 0
+     - +6.38
+     - flow's extraction; sign-off below
+
 The placed worst path now runs from a lane's return buffer (``head_bank``)
 through the lane's stall logic and the sequencer to the completion
 tracker's ``count_four`` (-17.8 ps), within the target of about -55 ps.
+The first detailed route was killed at 10% of its first iteration (out of
+memory, with two flat sta sessions of the trial below beside it) and ran
+again from the saved global route.
+
+Sign-off (``signoff run -j 4 --record``, 47 minutes beside the top's flow;
+runs/sixth_pass_signoff_partition.txt): SIGNOFF FAIL with 22 checks passing,
+DRC (the deck's window draw) and LVS clean. Setup +2.4 ps at SS and hold
++7.4 ps at FF: the slack check fails only on its stale pending row. Open or
+failing:
+
+- clocks: clock slew 75.6 ps at TT (limit 60 ps) at one of 14,316 clock
+  pins, ``slide_vd[0]``, which the tree builder hung on a level-4 net
+  (``clknet_4_12_0_core_clk_regs``, fanout 15, 66.6 um; on the fifth pass a
+  leaf of fanout 5 and 10.6 um); port skew passes.
+- electrical: 53 pins over the 320 ps slew limit at SS (9 on the fifth
+  pass), worst 373.9 ps at ``place10597/A``, on long nets that one small
+  cell drives (``return_data[211]``, 105 um from an ``AO221x1``;
+  ``next_base[9]``, 168 um from an ``OA21x2``) and on 29 inputs in the
+  return port; the global route's estimate, repaired with a 20% margin,
+  undercounts such wires as it does the clock trunk's (top section).
+- ir: 0.610% on VDD (4.27 mV at ``clkbuf_macro_3``, beside the west
+  register-file column) and 0.558% on VSS against 0.5%. The wider M6 straps
+  did not lower the partition's own drop, which is local to the register
+  files' clock buffers (0.556% on the fifth pass).
+
+klayout with the deck's M4.W.3 expression alone on the whole partition GDS
+found 2,176 edges, the 1,088 via pads' north and south sides at 0.144 um:
+the rule forbids every even multiple of the 0.024 um minimum width, not of
+0.048 um. The sixth pass's partition therefore still carries them (the same
+count as the fifth pass's 0.096 um pads); 0.120 um pads are in
+flow/pim_partition/pdn.tcl for the next pass (a pdn stage on the fifth
+pass's floorplan gives 1,088 pads of 0.120 um).
+
+88,296 placed cells at the global route, 63% of the core, 71.8 mW.
 
 Top clock: the trunk's estimates against the extraction
 -------------------------------------------------------

@@ -65,3 +65,7 @@ fifth pass (307d8d4),pim_top,grt (hold repair stopped on RSZ-3009),-110,-7819,-1
 fifth pass (307d8d4),pim_top,route,,,,,3 router violations (M3 shorts) at iteration 40,203152,fifth_pass.rst
 fifth pass (307d8d4),pim_top,final (122 threshold swaps),-137,-7836,-177,,3 router violations,203152,fifth_pass.rst
 sixth pass (15686fd),pim_partition,place,-18,-336,,,,13422,sixth_pass.rst
+sixth pass (15686fd),pim_partition,tree,-21,-492,9,,,,sixth_pass.rst
+sixth pass (15686fd),pim_partition,grt,-71,-3643,12,615 congested cells,,14953,sixth_pass.rst
+sixth pass (15686fd),pim_partition,route,-91,-27787,7,,0 router violations,14953,sixth_pass.rst
+sixth pass (15686fd),pim_partition,final (876 threshold swaps; sign-off),2,0,7,,0 router violations; deck windows clean,14953,sixth_pass.rst
