@@ -244,3 +244,36 @@ partition SPEF that lacks one load of ``pc_req_ready[0]`` failed with
 ``error: 8 drivers in the flat session of func at FF are partially
 annotated`` (one for each copy). The flat figures of the sixth pass wait for
 its top's sign-off.
+
+Top on the sixth pass's partition
+---------------------------------
+
+``make gds LEVEL=pim_top THREADS=8`` on 2ab91b1 in the same clone, from the
+sixth pass's partition views, started at 20:57 beside the partition's
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - note
+   * - place
+     - -658.83 (-33.75 functional)
+     - not recorded
+     - not run
+     - scan input of ``u_reduction`` at the functional period; functional
+       worst ``bus_out[488]``
+   * - tree
+     - -978.79
+     - -5,692
+     - -24.07
+     - core_clk balanced with the calibrated wires; 5,446 hold buffers; 76%
+   * - global route
+     - -84.00
+     - -2,766
+     - -49.07
+     - no rebalance, no hold repair (both left to the ECO); 5 congested
+       grid cells; 919 repair buffers

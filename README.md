@@ -25,74 +25,71 @@ doc/images/pim_top_grt.png.
 ## State
 
 The RTL was frozen at commit 83bf4bd (tag `rtl-freeze`); later RTL changes
-need a reason from a report, a review or a failing test. Two have been made
-since, both in the top: 8837cd5 moves the IOTA adders ahead of the
-dispatcher's second broadcast stage, and 307d8d4 gives the reduction network
-an ALU of its own (`pim_reduction_alu`: no subtract, the compare in a tree
-beside the add), because those paths were the top's worst after placement on
-the timed run (-87.0 and -86.3 ps). On 307d8d4 the top's bench (16 of 16),
-coverage (100% of 1,288 lines and 497 branches) and mutants (29 of 30, 17 of
-20) pass, the transcript comparison with the trial RTL matches every run cycle
-for cycle, and the top synthesizes to 38,529 cells. The partition's RTL is
-that of 83bf4bd.
+need a reason from a report, a review or a failing test. Three have been made
+since: 8837cd5 and 307d8d4 in the top (the IOTA adders ahead of the
+dispatcher's second broadcast stage, and the reduction network's own ALU),
+and 3ea6e8c in the partition, where the operand queue's take select is four
+registers of 16 bits each in place of one that drove 64 select bits through
+three buffers (the worst placed path, -87.2 ps). On 3ea6e8c both levels'
+bench (16 of 16), coverage and mutants pass, and the transcript comparison
+with the trial RTL matches every run cycle for cycle.
 
-The fifth pass (runs/fifth_pass.rst) built both levels from a clean clone at
-12 threads: the partition on the flow of 9d7fb9d, the top on 307d8d4. The
-partition's sign-off is SIGNOFF OPEN with 23 checks passing and DRC and LVS
-clean: its clocks now pass (port registers within 43.8 ps of the mean, limit
-55.6 ps) and hold is +6.7 ps at FF; open are setup -18.2 ps at SS (4
-endpoints, clock-gate enables of one bank queue), 9 slew pins and a drop of
-0.556% against 0.5%. The top's placement meets the placed-timing target on
-functional paths for the first time (-23.8 ps at `bus_out`; the flow also
-times scan inputs at the functional period, -1,424 ps there). Routed, the flow reads setup -137.5 ps (paths from the partitions into the
-slide network and the dispatcher) and hold -176.8 ps, with 3 M3 shorts left
-by the detailed route at its 40th iteration; scripts/clock_figures.tcl puts
-the top's registers 278 ps ahead of the partitions' at SS, after the global
-route's rebalance took four delay cells out of the top's line on an estimate
-that put the top 165 ps late. Its global
-route's hold repair stopped on RSZ-3009 after 45 minutes without inserting a
-buffer (a net whose only load is a clock-gate enable), so the routed top
-carries hold misses of up to -173 ps from that stage; the flow now holds such
-nets from the hold repair (flow/platform.tcl, cb2f304); a trial global route
-of the same tree stage then ran its repair for over two hours without the
-stop and without finishing, so the rebalance that moved the top's registers
-comes first on the next pass. The top's sign-off of this pass (`--record`)
-is SIGNOFF FAIL with 20 checks passing: routing and lvs fail on the 3 shorts,
-drc on rule M4.W.3 at the channel grid, ir 4.46%, port skew 64.0 ps, setup -137.5 ps, hold -125.9 ps at FF on 4,024 endpoints, 27 slew
-pins at SS against 249 on the timed run (runs/fifth_pass.rst). `make ci`
-passed on a clean clone of 57aa39f in 919 s.
+The sixth pass (runs/sixth_pass.rst) built the partition from a clean clone
+of 15686fd at 10 threads. After placement it reads -17.8 ps at SS (a setup
+repair by sizing now ends the placement stage), which meets the placed
+target of about -55 ps at both levels (the top's functional paths read -33.8
+ps on this pass's placement). Its sign-off is SIGNOFF FAIL with 22 checks
+passing and DRC and LVS clean: setup +2.4 ps at SS and hold +7.4 ps at FF
+pass, and the slack check fails only on its stale pending row (removed).
+Open are one clock pin with 75.6 ps of clock slew at TT (limit 60 ps), 53
+slew pins at SS (worst 373.9 ps, on long wires that the global route's
+estimate undercounts) and a drop of 0.610% against 0.5%, local to the
+register files' clock buffers. Its M6 supply pins are four times as
+conductive as before, for the top's drop. Its register-file via pads are
+0.144 um on M4, which rule M4.W.3 still forbids (every even multiple of the
+0.024 um minimum); the flow now draws them at 0.120 um (0024225), for the
+next pass.
 
-The timed `make signoff` run of 1e59749 (runs/make_signoff.rst) took 6 h 52
-min 50 s from a clean clone and exited 0; its top sign-off is the last full
-one: SIGNOFF FAIL with 21 checks passing, DRC and LVS clean, setup -79.4 ps,
-hold -33.7 ps at FF on 1,220 paths, 249 slew pins, port skew 81.4 ps and a
-drop of 4.46%. Nothing is signed off.
+The top's clock was the cause of its fifth-pass hold and setup misses.
+Probes on the fifth pass's databases found that both the placement estimate
+and the global route's undercount the trunk's long wires (a delay step of a
+buffer and 100 um: 60.6 and 66.5 ps, against 97.0 ps extracted), and that
+the global route's rebalance had worked from a figure 90 to 140 ps off. The
+top's tree stage now balances on clock wires calibrated to the extraction
+(the gap within 2.8 ps of it on the fifth pass), the global route neither
+rebalances nor repairs hold, and the ECO stage rebalances and repairs hold
+on the extracted top (2ab91b1). A top with these changes and the sixth
+pass's partition was routing when this README was written; the last top
+sign-off is the fifth pass's, SIGNOFF FAIL with 20 checks passing
+(runs/fifth_pass.rst): 3 M3 shorts, M4.W.3 at the register-file via pads,
+drop 4.46%, port skew 64.0 ps, setup -137.5 ps and hold -125.9 ps at FF.
+
+Flat timing now joins each port net's two halves from both levels' SPEF
+(scripts/flat_spef_stitch.py) and fails on a partially annotated driver; on
+the fifth pass's parasitics the partially annotated drivers went from 8,484
+to 0. `make ci` passed on a clean clone of 57aa39f in 919 s, and the last
+landing's CI passed in 762 s. Nothing is signed off.
 
 Closed: the twelve bench runs pass on both levels and every run's port
-transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`),
-on 83bf4bd and on the top RTL of 307d8d4; coverage is 100% of lines and
-branches at both levels; the mutation bars are met at both levels; the
-protocol models pass and each broken variant fails (`make model`); the scan
-chains flush on both levels' final netlists of the timed run (SCAN FLUSH
-PASS); the final netlists' transcripts match (NETLIST TRANSCRIPT PASS, timed
-run); sign-off's design, bench, coverage, mutants, size, structure, equiv,
-rtl, gatesim, crossings, placement, grid, macros, parasitics, corners, power,
-drc, lvs, constrained, sdc, exceptions, routing and clocks checks pass on the
-fifth pass's partition; the top's placed setup on functional paths.
+transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`);
+coverage is 100% of lines and branches at both levels; the mutation bars are
+met at both levels; the protocol models pass and each broken variant fails
+(`make model`); the scan chains flush and the final netlists' transcripts
+match on the timed run; placed timing at both levels; the partition's setup
+and hold at sign-off, and its design, bench, coverage, mutants, size,
+structure, equiv, rtl, gatesim, crossings, placement, grid, macros,
+parasitics, corners, power, drc, lvs, constrained, sdc, exceptions and
+routing checks.
 
-Open, each in signoff/pending with its figure: the partition's setup, slew
-and drop; the partition's placed setup (-87.2 ps, lane 2's operand select:
-the operand queue's `take_second` drives 64 select bits through three
-buffers); the top's hold, setup, slew, clock balance and drop (4.46% on the
-timed run: the partitions' current spreads between bump columns on their M6
-supply pins, and a trial with those pins four times as conductive read 1.30%,
-runs/fifth_pass.rst); the partition's first global route leaves 533 grid
-cells congested; flat timing across the hierarchy, whose session times the
-partitions' port nets without their inner halves (runs/fifth_pass.rst); the
-reset X check on four-state pessimism in the lane ALU (doc/gate_checks.rst).
+Open, each in signoff/pending with its figure: the partition's clock slew at
+one pin, slew pins and drop; the partition's first global route leaves 615
+grid cells congested; the top's sign-off (setup, hold, clocks, slew, drop,
+the shorts and M4.W.3 of the fifth pass); flat timing on a signed-off pair of
+levels; the reset X check on four-state pessimism in the lane ALU
+(doc/gate_checks.rst).
 
-Figures in this section come from the fifth pass unless another run is named;
-this README is at the commit that records them.
+Figures in this section come from the sixth pass unless another run is
+named; this README is at the commit that records them.
 
 ## Targets and results
 
@@ -113,21 +110,21 @@ runs/table.csv, each naming its commit.
 | coverage | 90% of lines and branches | 100% and 100% at both levels (partition 956 lines, 357 branches; top 1,236 and 470) | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
-| partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd) | estimate corrected to about 77,000 |
+| partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -17.8 ps after placement with the setup repair by sizing (sixth pass, 15686fd, runs/sixth_pass.rst; -87.2 ps on the fifth pass); routed, -18.2 ps at sign-off on the fifth pass (4 endpoints, clock-gate enables), hold +6.7 ps (flow of 9d7fb9d, runs/fifth_pass.rst) | met after placement; the routed clock-gate enables open |
-| placed setup at SS, top | worst slack no worse than about -55 ps | fifth pass (RTL and flow of 307d8d4): -23.8 ps after placement on functional paths (`bus_out[524]`), -1,424.4 ps on a scan input path that the flow times at the functional period with the scan enable free; timed run -87.0 ps functional (runs/fifth_pass.rst) | met on functional paths; the routed top open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -17.8 ps after placement with the setup repair by sizing (sixth pass, 15686fd; -87.2 ps on the fifth pass); routed, +2.4 ps at sign-off, hold +7.4 ps (runs/sixth_pass.rst) | met |
+| placed setup at SS, top | worst slack no worse than about -55 ps | -33.8 ps after placement on functional paths (`bus_out[488]`, sixth pass, 2ab91b1); -23.8 ps on the fifth pass (307d8d4); the flow also times scan inputs at the functional period with the scan enable free (-658.8 ps there) | met on functional paths; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
-| clock trees | port registers within 5% of the period of the mean | partition 43.8 ps at SS, 41.9 ps TT, 39.9 ps FF, clock slew 35.4 ps (fifth pass sign-off); top 81.4 ps at SS (446 of 1,370 over) and 61.9 ps at TT, clock slew 174.6 ps at TT at 34 pins (timed run's sign-off) | partition met; top open |
+| clock trees | port registers within 5% of the period of the mean | partition: port skew passes, clock slew 75.6 ps at one pin at TT (sixth pass sign-off); top 64.0 ps at SS (276 of 1,370 over), clock slew 154.8 ps at TT at 57 pins (fifth pass sign-off) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
-| routing | no overflow before detailed routing, then clean | partition: 533 congested grid cells after the first global route, detailed routing clean (49 minutes, 12 threads, fifth pass); top: detailed routing clean after 15 iterations (66 minutes, 12 threads, timed run) | partition congestion open |
-| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF OPEN on the fifth pass (flow of 9d7fb9d): 23 checks pass; ir, slack and electrical open in signoff/pending (runs/fifth_pass_signoff_partition.txt) | open |
+| routing | no overflow before detailed routing, then clean | partition: 615 congested grid cells after the first global route, detailed routing clean (61.5 minutes, 10 threads, sixth pass); top: 3 M3 shorts left at the 40th iteration on the fifth pass, clean after 15 on the timed run | open |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the sixth pass (15686fd): 22 checks pass, setup +2.4 ps and hold +7.4 ps; clocks fail on 75.6 ps of clock slew at one pin, electrical (53 slew pins) and ir (0.610%) open, slack only on a stale pending row (runs/sixth_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the timed run (flow of 1e59749): 21 checks pass, DRC and LVS clean; routing and lvs failed only on stale pending rows (removed), record on the third pass's recorded figures; ir, slack, clocks, electrical and levels open in signoff/pending (runs/make_signoff_signoff_top.txt) | open |
-| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.556% (its M6 pins ideal; fifth pass, M5 straps of 0.216 um over the register files); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run); sign-off's IR script with only the partitions drawing reads the same 4.46%, and 1.30% with the partitions' M6 supply pins four times as conductive (runs/fifth_pass.rst) | open |
-| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | FLAT_TIMING FAIL on the timed run: setup -175.4 ps, hold -145.8 ps at SS and -130.0 ps at FF; the flat session times the partitions' port nets without their inner halves (the clock port's 135 um run to the first buffer: 13.8 ps flat, 67.0 ps in the views' session, at FF), so its figures bound nothing (runs/fifth_pass.rst) | open |
+| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.610% on VDD (sixth pass, M6 pins of 0.576 um at 2.7 um; 0.556% on the fifth); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
+| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | with the port nets joined, on the fifth pass's parasitics (func, FF): setup 95.3 ps, hold -81.1 ps on core_clk, no partially annotated driver (runs/sixth_pass.rst); no run on a signed-off pair of levels | open |
 | `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0: partition views after 1 h 45 min, top GDS after 4 h 18 min, top sign-off after 6 h 35 min, flat timing last (runs/make_signoff.rst) | noted |
 
 The partition and the top are larger than the plan estimated, with every
