@@ -67,8 +67,8 @@ drop 4.46%, port skew 64.0 ps, setup -137.5 ps and hold -125.9 ps at FF.
 Flat timing now joins each port net's two halves from both levels' SPEF
 (scripts/flat_spef_stitch.py) and fails on a partially annotated driver; on
 the fifth pass's parasitics the partially annotated drivers went from 8,484
-to 0. `make ci` passed on a clean clone of 57aa39f in 919 s, and the last
-landing's CI passed in 762 s. Nothing is signed off.
+to 0. `make ci` passed on a clean clone of 9aaf072 in 966 s. Nothing is
+signed off.
 
 Closed: the twelve bench runs pass on both levels and every run's port
 transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`);
