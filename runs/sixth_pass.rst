@@ -277,3 +277,13 @@ sign-off.
      - -49.07
      - no rebalance, no hold repair (both left to the ECO); 5 congested
        grid cells; 919 repair buffers
+
+Partition slew against the global route's estimate
+--------------------------------------------------
+
+A new global route of the sixth pass's ``grt.odb`` (its estimate, 4
+threads) read the 53 pins that sign-off found over the 320 ps limit at 204
+to 261 ps, against 320 to 374 ps at sign-off (``place10597/A``: 243.8
+against 373.9 ps), about 1.3 to 1.5 times: the repair at a 20% margin
+(256 ps) left them just under its target. The partition's electrical repair
+on the global route now keeps a 40% margin (192 ps), for its next pass.

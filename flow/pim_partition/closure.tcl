@@ -40,8 +40,10 @@ set eco_setup_repair_arguments {}
 # routing
 # the tree is estimated on M5, so it is routed on M4 to M6, away from the resistive lower layers
 set clock_routing_layers {M4 M6}
-# slew at sign-off rose over the limit on long nets that the detailed route bent round the register-file pins
-set route_design_repair_arguments {-slew_margin 20 -cap_margin 10}
+# slew at sign-off rose over the limit on long nets that the detailed route bent round the register-file pins;
+# at the sixth pass's 53 pins over it, the global route's estimate read 204 to 261 ps against 320 to 374 ps at
+# sign-off (about 1.3 to 1.5 times), so the repair aims at 60% of the limit
+set route_design_repair_arguments {-slew_margin 40 -cap_margin 10}
 # each of the router's extra iterations takes about a minute on the partition, and the partition's placement still
 # leaves overflow after twelve of them, so the route goes on with it
 set route_adjustment 0.25
