@@ -345,9 +345,15 @@ most of the partition's drop (4.41 mV); with sign-off's own IR script on a
 rebuilt grid the wider straps gave 2.79 mV (runs/fifth_pass_trials.rst). With only the
 core straps, two of each supply, the register files of lanes 2 and 3 dropped
 6.3 mV (0.89%), and at a 1.08 um pitch the straps left no M5 track over the
-macros, so that the global route overflowed along their south edge. M6 straps of 0.288 um
-run east to west at a 5.4 um pitch and are the partition's supply pins, which
-the top reaches from M7. Every supply pin of every instance is checked for a
+macros, so that the global route overflowed along their south edge. The
+macros' M4 rails are 0.096 um tall, four times the 0.024 um minimum width,
+and the deck's rule M4.W.3 forbids every even multiple of it, so the M4 shape
+of each M4-to-M5 via on a rail is grown to 0.120 um. M6 straps of 0.576 um
+run east to west at a 2.7 um pitch and are the partition's supply pins, which
+the top reaches from M7. The top feeds them from microbumps 55 um apart over
+M7 straps that run north to south, so the current spreads east and west on
+M6: with straps of 0.288 um at 5.4 um the top dropped 4.46%, and a trial with
+four times that conductance read 1.30% (runs/fifth_pass.rst). Every supply pin of every instance is checked for a
 net after the grid and after placement, and ``check_power_grid`` checks both
 nets. The partition's share of the static drop is 0.5%.
 
@@ -445,9 +451,21 @@ wire, balanced the levels at SS but left the partitions' registers 85 to
 the partitions (``pc_req_ready``, ``pc_ret_*``) missed hold by up to 103 ps
 (runs/fourth_pass_trials.rst). The trunk's buffers are ``BUFx12`` and drive
 at most 100 um of wire each, and the top's clock nets are routed on M4 to
-M7. The global-route stage balances the two branches again on the routed
-estimate, by moving delay cells out of the later branch or into the earlier
-one by the delays that the estimate gives them.
+M7.
+
+Both the placement estimate and the global route's estimate undercount the
+trunk's long wires. A delay step (a ``BUFx12`` and about 100 um of wire)
+reads 60.6 ps on the placement estimate with the kit's M5 figures, 66.5 ps on
+the global route's estimate and 97.0 ps extracted (fifth pass). The top's
+tree stage therefore estimates clock wires at 0.033 kohm/um and 0.22 fF/um
+(``trunk_clock_wire_rc``), which put the gap between the top's and the
+partitions' mean arrivals within 2.8 ps of the extraction on the fifth pass.
+The global-route stage does not balance the branches again, and it repairs no
+hold at the top, because its estimate would show misses that the routed top
+does not have. The ECO stage balances the branches again on the extracted
+routed top, by moving delay cells out of the later branch or into the earlier
+one by their extracted delays, repairs hold there and routes the changed nets
+again (runs/sixth_pass.rst).
 
 Every stage after the tree sets the wires' parasitics before it reads the
 constraints, since the port budgets count from the register nearest the mean
@@ -462,12 +480,13 @@ arrival at the registers.
 Timing repair
 -------------
 
-Setup repair runs after the tree and again on the global route. With the
+Setup repair runs at the end of the partition's placement (sizing and pin
+swaps only), after the tree and again on the global route. With the
 buffering moves enabled it made no progress in over ten minutes on the
 partition, so it sizes cells, swaps pins and swaps thresholds, for a bounded
 number of steps set in ``closure.tcl``. SLVT cells are withheld until then and
 may enter only on failing paths. Hold repair follows, after the tree and
-again on the global route, with a margin on top of the constraints' 10 ps hold
+again on the global route (at the top, in the ECO stage instead), with a margin on top of the constraints' 10 ps hold
 uncertainty (15 ps in the partition, whose hold read about 20 ps worse on the
 global route than on the tree's placement estimate, 5 ps at the top), and may
 use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's
