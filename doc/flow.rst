@@ -517,7 +517,9 @@ default of 64, and reached no violation on the third and fourth passes.
 The global-route stage runs the electrical repair once more after its last
 incremental route, because an incremental route can move a repaired net to a
 slower layer (a 226 um run of a top scan input on M2 reached 730 ps of slew on
-the third pass).
+the third pass). The repair keeps a slew margin (``route_design_repair_arguments``):
+30% at the top, 40% at the partition, whose pins over the limit at sign-off
+read 1.3 to 1.5 times their global-route estimate on the sixth pass.
 
 The ECO stage (``flow/eco.tcl``) works on the detailed route before fill and
 reads back its own extraction. Its threshold swaps are on at both levels
@@ -536,8 +538,9 @@ cannot take. The stage fails if a footprint
 changes or any multi-pin net loses its wire. Its repair (``eco_repair``: port
 buffers where a repair took them out, electrical repair, hold repair with delay
 cells, optional setup sizing, then a new route of the changed nets with the
-other cells locked) is off: on the partition the new route ran into millions
-of violations in its first iteration. The stage then places the filler cells
+other cells locked) is on at the top, where it also balances the trunk again,
+and off at the partition, where the new route ran into millions of violations
+in its first iteration. The stage then places the filler cells
 and writes the final database, DEF and netlist.
 
 Checks
