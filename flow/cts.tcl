@@ -78,6 +78,14 @@ clock_tree_synthesis {*}$cts_arguments
 set_propagated_clock [all_clocks]
 
 # macro clock pins, and any the tree builder left open, onto the register leaves of their own, ungated clock
+proc drives_buffers {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match "clkbuf*" [[$pin getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaves {}
 foreach net [$block getNets] {
   set driver ""
@@ -91,7 +99,7 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$driver eq "" || $sinks == 0 || ![string match "clkbuf*" [[$driver getInst] getName]]} continue
+  if {$driver eq "" || $sinks == 0 || ![string match "clkbuf*" [[$driver getInst] getName]] || [drives_buffers $net]} continue
   lassign [$driver getAvgXY] found x y
   lappend leaves [list $net $x $y [tree_root $net]]
 }
@@ -127,6 +135,19 @@ foreach entry $open_sinks {
   set leaf [nearest_leaf $leaves $term $root]
   $term connect $leaf
   puts "[[$term getInst] getName]/[[$term getMTerm] getName] joins [$leaf getName]"
+}
+
+# registers that the tree builder hung among the buffers of a branch net move to the nearest register leaf;
+# on the sixth pass slide_vd[0] sat at the far end of a 67 um level-4 net with 13 leaf buffers and read 75.6 ps
+# of clock slew at sign-off, against 60 ps. Clock gates stay, since a move would shift their whole branch.
+foreach entry $clock_sinks {
+  lassign $entry term root
+  set net [$term getNet]
+  if {$net eq "NULL" || [string match "ICG*" [[[$term getInst] getMaster] getName]] || ![drives_buffers $net]} continue
+  set leaf [nearest_leaf $leaves $term $root]
+  $term disconnect
+  $term connect $leaf
+  puts "[[$term getInst] getName]/[[$term getMTerm] getName] moves from [$net getName] to [$leaf getName]"
 }
 
 # each register file gets a leaf buffer of its own beside its clock pins, so that it is clocked with the registers;

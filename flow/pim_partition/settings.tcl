@@ -39,7 +39,11 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
-set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+# the offset puts a strap pair beside each register-file column's halo: at 0.3 um the nearest pair east of the
+# west column stood 4 um from it, and the rails between carried that column's supply (OpenROAD's static analysis of
+# the seventh pass's tree stage, register files at 1.2 mW: 6.75 mV on VDD and 6.45 mV on VSS there, 2.90 and
+# 3.06 mV with the pairs moved, runs/seventh_pass.rst)
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0}
 # over the register files the M5-M6 and M4-M5 vias carried most of the drop (0.78 mA through one M5-M6 via on the
 # fourth pass); straps of 0.216 um take two cuts where 0.12 um took one (runs/fifth_pass_trials.rst)
 set macro_m5_straps {-width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.84}
