@@ -8,7 +8,7 @@ pim_partition,bench_partition_random_gather_elements_per_cycle,1.533
 pim_partition,bench_partition_scatter_elements_per_cycle,4
 pim_partition,bench_release_return_to_request_cycles_max,7
 pim_partition,bench_starve_old_gather_cycles,89
-pim_partition,cell_area_um2,12985.4
+pim_partition,cell_area_um2,13300
 pim_partition,core_area_um2,23806.7
 pim_partition,die_area_um2,24300
 pim_partition,excepted_endpoints,148

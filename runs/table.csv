@@ -69,3 +69,8 @@ sixth pass (15686fd),pim_partition,tree,-21,-492,9,,,,sixth_pass.rst
 sixth pass (15686fd),pim_partition,grt,-71,-3643,12,615 congested cells,,14953,sixth_pass.rst
 sixth pass (15686fd),pim_partition,route,-91,-27787,7,,0 router violations,14953,sixth_pass.rst
 sixth pass (15686fd),pim_partition,final (876 threshold swaps; sign-off),2,0,7,,0 router violations; deck windows clean,14953,sixth_pass.rst
+seventh pass (flow a360f9b),pim_partition,place,-18,-336,,,,13422,seventh_pass.rst
+seventh pass (flow a360f9b),pim_partition,tree,-21,-450,9,,,,seventh_pass.rst
+seventh pass (flow a360f9b),pim_partition,grt,-19,-459,2,537 congested cells,,,seventh_pass.rst
+seventh pass (flow a360f9b),pim_partition,route,-66,-7883,-1,,0 router violations,,seventh_pass.rst
+seventh pass (flow a360f9b),pim_partition,final (161 threshold swaps; sign-off),-2,-2,1,,0 router violations; deck clean,13300,seventh_pass.rst
