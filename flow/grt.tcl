@@ -61,6 +61,22 @@ repair_design {*}$route_design_repair_arguments
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_final.rpt
+
+# that repair's buffers also speed up paths that the hold repair had padded: on the seventh pass the partition's
+# hold read +14.6 ps after its hold repair and +1.7 ps at the end of the stage, so hold is repaired once more
+if {$route_hold_repair} {
+  estimate_parasitics -global_routing
+  set held [clock_cells_hold]
+  set enables [enable_nets_hold]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
+    puts "hold repair stopped: $message"
+  }
+  enable_nets_release $enables
+  clock_cells_release $held
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_hold.rpt
+}
 check_placement -verbose
 global_connect
 check_supplies
