@@ -337,7 +337,12 @@ Partition power grid
 --------------------
 
 The standard-cell rows have M1 and M2 rails of 18 nm. M5 straps of 0.12 um run
-north to south at a 4.32 um pitch. Each 8.36 um macro has a grid of its own
+north to south at a 4.32 um pitch, offset so that a pair of them stands just
+outside each register-file column's halo. OpenROAD's static analysis joins a
+register file's current to the rails beside its halo, and with the pairs
+where the seventh pass had them the nearest whole pair stood 4 um east of the
+west column: 6.75 mV there against 2.90 mV with the pairs moved, at the
+analysis's own activity (runs/seventh_pass.rst). Each 8.36 um macro has a grid of its own
 with M5 straps of 0.216 um at a 2.16 um pitch, so that four straps of each
 supply cross it and join its M4 rails to the M6 straps. Up to the fourth pass
 these straps were 0.12 um wide, and the vias over the register files carried
@@ -422,7 +427,11 @@ driven from the net that drives the parent. Hung on the parent net itself, as
 up to the fourth pass, two register files' buffers on a parent with 15 loads
 made its register leaves the latest of the tree (port registers 61.1 ps after
 the mean at sign-off); at the tree stage the branch buffers took the port
-registers' offset from 95.7 to 52.2 ps (runs/fifth_pass_trials.rst). The trees are routed on M4 to M6, the layers that their
+registers' offset from 95.7 to 52.2 ps (runs/fifth_pass_trials.rst). A
+register that the tree builder hangs among the buffers of a branch net moves
+to the nearest register leaf of its own root: ``slide_vd[0]`` sat at the far
+end of a 67 um level-4 net and read 62 to 76 ps of clock slew at sign-off,
+against 60 ps. The trees are routed on M4 to M6, the layers that their
 estimate assumes. Clock gates are the
 ``ICGx1_ASAP7_75t_R`` cells of ``pim_clock_gate``, with ``scan_en`` on their
 test pins.
@@ -491,7 +500,10 @@ uncertainty (15 ps in the partition, whose hold read about 20 ps worse on the
 global route than on the tree's placement estimate, 5 ps at the top), and may
 use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, which the platform's
 do-not-use list otherwise bars. The repair on the global route is what reaches
-the register files' write data, whose hold requirement is 50 ps. The flow's constraints leave ``scan_en`` free, where the
+the register files' write data, whose hold requirement is 50 ps. It runs a
+second time after the stage's last electrical repair, whose buffers sped up
+paths that it had padded (the partition's hold fell from +14.6 to +1.7 ps
+there on the seventh pass). The flow's constraints leave ``scan_en`` free, where the
 functional mode of sign-off holds it at 0, so that hold repair also covers the
 shift paths between neighbouring scan flops.
 

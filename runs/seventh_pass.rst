@@ -66,3 +66,193 @@ clear rule M4.W.3. LVS and routing pass.
 - record: cell area 13,300 um2 against 12,985 um2 recorded.
 
 Power 72.1 mW at TT on the workload, utilization 64.1%, wire 845 mm.
+
+Partition drop beside the register files
+----------------------------------------
+
+OpenROAD's static analysis (``analyze_power_grid`` at TT, sources on the
+M6 straps, ``set_power_activity -input -activity 0.2``, each register file
+set to 1.2 mW by ``set_pdnsim_inst_power``) on a copy of this pass's
+``cts_tree.odb`` put the worst node of both nets at 10.2, 165.0 um: the M1
+rail just east of the halo of ``g_lane[1].u_lane/g_bank[1]``, where the
+solver joins the register file's current to the rails, and where
+sign-off's worst cell ``clkbuf_macro_3`` stands. Its absolute figures are
+higher than sign-off's, because its activity is not the workload's.
+
+The core's M5 pairs sat at 4.32 um steps from 0.97 um, so the pair at
+9.4 to 9.7 um fell inside the west column's halo (to 9.98 um) and was cut
+over the register files, and the nearest whole pair stood at 13.7 to
+14.1 um. On the east column the nearest pair stood 1.3 um from the halo.
+With the grid rebuilt on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 core straps
+     - VDD worst (mV)
+     - VSS worst (mV)
+     - where
+   * - offset 0.3 um (as built)
+     - 6.75
+     - 6.45
+     - west column's halo, y = 165 um
+   * - offset 0.8 um
+     - 2.92
+     - 7.91
+     - VDD: address generator; VSS: as built, its strap now in the halo
+   * - offset 1.0 um
+     - 2.90
+     - 3.06
+     - spread over the core
+
+With the offset at 1.0 um both pairs beside the west halo run the full
+height (10.12 and 10.31 um), and the east column's nearest pair moves to
+79.24 and 79.43 um, 0.6 um from its halo (d76b43c). Not yet through a
+routed pass or sign-off.
+
+Partition clock slew at ``slide_vd[0]``
+---------------------------------------
+
+The tree builder hangs ``slide_vd[0]`` among 13 leaf buffers and a dummy
+load on ``clknet_4_12_0_core_clk_regs`` (66.6 um), on this pass as on the
+sixth; it is the only register on such a net (a scan of this pass's tree
+stage). The tree stage now moves any register on a net that also drives
+clock buffers to the nearest register leaf of its own root (d76b43c). A
+trial of the stage on this pass's placement (4 threads) moved it to
+``clknet_leaf_135_core_clk_regs``, beside ``slide_vd[1]`` and the rest,
+with setup -20.69 ps and hold +8.91 ps as before.
+
+Partition hold at the global route
+----------------------------------
+
+The global route's hold repair left +14.6 ps, and the electrical repair
+that follows it on the final routes (209 buffers on 130 nets) brought
+hold to +1.7 ps at the end of the stage, -0.8 ps after routing and +1.4 ps
+at sign-off. The stage now repairs hold once more after that repair
+(d332527). A trial of the stage from this pass's ``cts.odb`` at 4 threads
+repaired 16 endpoints and ended at hold +14.99 ps, setup -19.48 ps (as
+before), TNS -462.3 ps (-458.6 ps before), area unchanged.
+
+Top on the partition's tree-stage views
+---------------------------------------
+
+The top ran in a scratch tree of the flow of d76b43c (the top's flow as in
+a360f9b, with the tree stage's register move, which found no register to
+move at the top), each stage by hand with ``openroad flow/STAGE.tcl``:
+the partition's views written from this pass's ``cts.odb`` (``VIEW_STAGE=cts``,
+one session a corner), floorplan to tree stage at 4 threads beside the
+partition's detailed route, global and detailed route at 4 and 8 threads.
+Before the ECO stage the partition's final views, GDS and sign-off report
+replaced the tree-stage ones. The final views put the partition's registers
+45 ps later at SS than the tree-stage views (core_clk 380.5 against
+335.4 ps), and the final abstract's obstruction reaches 0.025 um from the
+partition's west and east edges, where the tree-stage one stopped at 0.54
+um, so the top was routed against a slightly smaller keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - note
+   * - place
+     - -658.5 (-67.2 functional)
+     - -2,809
+     - not run
+     - functional worst: ``core_reset_n`` through an inverter and four buffers
+       (386 ps) into the dispatcher's ``issue_data[374]``; -33.8 ps on the
+       sixth pass's placement; 75% utilization
+   * - tree
+     - -963.1 (scan input)
+     - -9,743
+     - -33.35
+     - core_clk balanced at 1,313.3 ps (top registers) against 1,314.9 ps
+       (partitions) with three delay cells in each line; 6,088 hold buffers
+   * - global route
+     - -107.7 (``cmd_ready``)
+     - -9,424
+     - -44.77
+     - no rebalance and no hold repair here (2ab91b1); 14 congested grid
+       cells; the electrical repair at a 30% margin inserted 733 and 178
+       buffers
+   * - detailed route
+     - -99.34
+     - -18,446
+     - not read
+     - 0 violations after 88 minutes at 8 threads (25,430 after the first
+       iteration); the flow's extraction
+   * - threshold swaps
+     - -96.0 (``cmd_ready``)
+     - -2,187
+     - -56.48
+     - 801 swaps kept, 121 taken back for hold
+
+Top clock slew and skew: trials on the tree stage
+-------------------------------------------------
+
+The fifth pass's top failed sign-off's clock slew at 57 register clock pins
+(worst 154.8 ps at TT at ``u_ring_master/in_data[0]``, limit 60 ps) and its
+port skew (64.0 ps against 55.6 ps). The flow's estimate with the
+calibrated clock wires of 2ab91b1 (0.033 kohm/um, 0.22 fF/um, at TT)
+reproduces the slew: 155.3 ps at the same pin on this pass's tree stage, 83
+register clock pins over 60 ps. The causes read there:
+
+- the tree builder drives the ring master's registers at the west end
+  (x = 5 to 11 um) from level-3 buffers that it placed at x = 89 um, and
+  its clock-net repair drives some from buffers 143 um away
+  (``wire26427``);
+- its upper nets are long for these wires: ``clknet_5_31_0_core_clk_regs``
+  spans 132 um to 11 leaf buffers, whose inputs read up to 337 ps of slew,
+  and the dispatcher's registers on those leaves arrive about 190 ps after
+  the mean (late arrivals at SS, 1,408 against about 1,220 ps). The
+  outputs ``cmd_ready`` and ``res_valid`` are the top's worst setup paths
+  on the global route (-107.7 ps) and after the swaps (-96.0 ps).
+
+Tried on copies of this pass's placed top (tree stage only, 3 or 4
+threads), judged with the calibrated wires at SS (port offset, as
+scripts/clock_figures.tcl computes it) and TT (clock slew). None is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - register pins over 60 ps
+     - port offset (ps)
+     - note
+   * - as built
+     - 83
+     - 171.5
+     -
+   * - calibrated wires set before the tree builder
+     - 75
+     - not read
+     - the builder's ring tree is unchanged; the balance stopped 70 ps apart
+   * - ``-sink_clustering_max_diameter 25 -sink_clustering_size 12``
+     - 113
+     - not read
+     - ring tree unchanged
+   * - leaf buffers beside far registers, fed from the leaf
+     - 0
+     - 226.1
+     - 72 buffers; the far registers 70 ps later
+   * - the same, fed from the leaf driver's input
+     - 0
+     - 264.0
+     - the parent nets' long wires made them 90 ps later
+   * - ``-distance_between_buffers 60``
+     - 83
+     - 170.2
+     -
+   * - ``-distance_between_buffers 100``
+     - 20
+     - 143.2
+     - ring_clk left 54 ps apart by the balance
+
+The fifth pass's sign-off read a port skew of 64.0 ps on its routed top,
+while this estimate reads about 170 ps on this pass's tree stage, so the
+calibrated wires (fitted to the trunk's long runs) likely overstate the
+tree's own nets, and these figures rank the trials without predicting
+sign-off. The routed top of this pass gives
+the extracted picture for the next change.
