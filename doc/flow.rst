@@ -489,8 +489,11 @@ arrival at the registers.
 Timing repair
 -------------
 
-Setup repair runs at the end of the partition's placement (sizing and pin
-swaps only), after the tree and again on the global route. With the
+Setup repair runs at the end of placement (sizing and pin
+swaps only), after the tree and again on the global route. At the top the
+placement's repair also sees the scan inputs, which the flow times at the
+functional period, and it still took the seventh pass's functional worst
+from -67.2 to -4.0 ps. With the
 buffering moves enabled it made no progress in over ten minutes on the
 partition, so it sizes cells, swaps pins and swaps thresholds, for a bounded
 number of steps set in ``closure.tcl``. SLVT cells are withheld until then and

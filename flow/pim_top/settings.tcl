@@ -43,9 +43,10 @@ set m6_m7_cut_pitch {0.34 0.08}
 
 # placement
 set place_density 0.60
-# no setup repair on the placement estimate: the flow times the scan inputs at the functional period there
-# (scan_en free), and the tree stage repairs the functional paths
-set place_setup_repair_arguments {}
+# a setup repair on the placement estimate (sizing and pin swaps), ahead of the tree's; the flow times the scan
+# inputs at the functional period (scan_en free), so they stay the worst paths, and on the seventh pass's placement
+# the repair took the functional worst from -67.2 ps (core_reset_n into the dispatcher) to -4.0 ps (bus_out[42])
+set place_setup_repair_arguments {-sequence sizeup,swap -repair_tns 5 -max_iterations 300 -setup_margin 0}
 set routing_layers {M2 M7}
 set top_routing_layer M7
 set slvt_share_limit 0.25
