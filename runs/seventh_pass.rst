@@ -256,3 +256,38 @@ calibrated wires (fitted to the trunk's long runs) likely overstate the
 tree's own nets, and these figures rank the trials without predicting
 sign-off. The routed top of this pass gives
 the extracted picture for the next change.
+
+Top placement repair
+--------------------
+
+The top's placement ended without a setup repair, because the flow times
+its scan inputs at the functional period there. On this run its functional
+worst was -67.2 ps: ``core_reset_n`` through an inverter and four buffers
+(386 ps) and the dispatcher's OR tree into ``issue_data[374]``. Two trials of
+the stage from this run's ``pdn.odb`` with the partition's tree-stage views
+(4 threads, as the run), with the repair of the partition's placement
+(sizing and pin swaps, ``-repair_tns 5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - worst (ps)
+     - functional worst (ps)
+     - TNS (ps)
+   * - as run, no repair
+     - -658.5 (scan input)
+     - -67.2 (``issue_data[374]``)
+     - -2,808.6
+   * - repair, ``scan_en`` held at 0 during it
+     - -498.3 (scan input)
+     - -4.0 (``bus_out[42]``)
+     - -598.6
+   * - repair
+     - -497.6 (scan input)
+     - -4.0 (``bus_out[42]``)
+     - -583.0
+
+Holding the scan enable by case analysis changed nothing, since the scan
+flops' setup checks on SI stand either way, so the top now takes the repair
+as it is (eb83191).

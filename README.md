@@ -34,40 +34,45 @@ three buffers (the worst placed path, -87.2 ps). On 3ea6e8c both levels'
 bench (16 of 16), coverage and mutants pass, and the transcript comparison
 with the trial RTL matches every run cycle for cycle.
 
-The sixth pass (runs/sixth_pass.rst) built the partition from a clean clone
-of 15686fd at 10 threads. After placement it reads -17.8 ps at SS (a setup
-repair by sizing now ends the placement stage), which meets the placed
-target of about -55 ps at both levels (the top's functional paths read -33.8
-ps on this pass's placement). Its sign-off is SIGNOFF FAIL with 22 checks
-passing and DRC and LVS clean: setup +2.4 ps at SS and hold +7.4 ps at FF
-pass, and the slack check fails only on its stale pending row (removed).
-Open are one clock pin with 75.6 ps of clock slew at TT (limit 60 ps), 53
-slew pins at SS (worst 373.9 ps, on long wires that the global route's
-estimate undercounts) and a drop of 0.610% against 0.5%, local to the
-register files' clock buffers. Its M6 supply pins are four times as
-conductive as before, for the top's drop. Its register-file via pads are
-0.144 um on M4, which rule M4.W.3 still forbids (every even multiple of the
-0.024 um minimum); the flow now draws them at 0.120 um (0024225), for the
-next pass.
+The seventh pass (runs/seventh_pass.rst) built the partition from a clean
+clone of a360f9b with `make signoff THREADS=10`: placement -17.8 ps at SS,
+detailed route clean in 53 minutes, 64% utilization. Its sign-off is
+SIGNOFF FAIL with 22 checks passing. DRC now passes (register-file via pads
+of 0.120 um), and no pin is over the slew limit (53 on the sixth pass,
+before the global route's repair took a 40% margin). Open: setup -1.8 ps at
+SS at one endpoint (`slide_in_valid` into the slide port's clock gate), a
+drop of 0.608% against 0.5% beside the west register-file column, and 62.4
+ps of clock slew at `slide_vd[0]`; hold is +1.4 ps at FF. Three flow
+changes for the next pass came from this run, each tried on its stage but
+not yet through a routed pass: M5 strap pairs beside the register files'
+halos (OpenROAD's static analysis: 6.75 to 2.90 mV at the drop's site),
+registers moved off the tree's branch nets (d76b43c), and a second hold
+repair at the end of the global route (hold +14.99 ps there against +1.7
+ps, d332527).
 
-The top's clock was the cause of its fifth-pass hold and setup misses.
-Probes on the fifth pass's databases found that both the placement estimate
-and the global route's undercount the trunk's long wires (a delay step of a
-buffer and 100 um: 60.6 and 66.5 ps, against 97.0 ps extracted), and that
-the global route's rebalance had worked from a figure 90 to 140 ps off. The
-top's tree stage now balances on clock wires calibrated to the extraction
-(the gap within 2.8 ps of it on the fifth pass), the global route neither
-rebalances nor repairs hold, and the ECO stage rebalances and repairs hold
-on the extracted top (2ab91b1). A top with these changes and the sixth
-pass's partition was routing when this README was written; the last top
-sign-off is the fifth pass's, SIGNOFF FAIL with 20 checks passing
-(runs/fifth_pass.rst): 3 M3 shorts, M4.W.3 at the register-file via pads,
-drop 4.46%, port skew 64.0 ps, setup -137.5 ps and hold -125.9 ps at FF.
+The top's clock was the cause of its fifth-pass hold and setup misses, and
+its tree stage now balances the trunk on clock wires calibrated to the
+extraction, with the balance redone on the extracted top in the ECO stage
+(2ab91b1). On this pass the top ran from the partition's tree-stage views in
+a scratch tree, beside the partition's route, and took the partition's
+final views before its ECO stage. Its detailed route ended clean after 88
+minutes, 14 grid cells congested on the global route. On the flow's
+extraction the ECO stage read the top's registers 1,262.4 ps and the
+partitions' 1,301.3 ps at SS and took two delay cells out of the
+partitions' line. Setup reads -96.0 ps at the `cmd_ready` output after the
+threshold swaps: the dispatcher's leaves of the top's tree arrive late, on
+upper tree nets of up to 132 um. The top's placed functional slack read
+-67.2 ps on this run (`core_reset_n` into the dispatcher) against -33.8 ps
+on the sixth pass; the placement stage now ends with a setup repair at the
+top too, which took it to -4.0 ps on a trial of this run's placement
+(eb83191). The last top sign-off
+is still the fifth pass's, SIGNOFF FAIL with 20 checks passing
+(runs/fifth_pass.rst).
 
 Flat timing now joins each port net's two halves from both levels' SPEF
 (scripts/flat_spef_stitch.py) and fails on a partially annotated driver; on
 the fifth pass's parasitics the partially annotated drivers went from 8,484
-to 0. `make ci` passed on a clean clone of 9aaf072 in 966 s. Nothing is
+to 0. `make ci` passed on a clean clone of d332527 in 821 s. Nothing is
 signed off.
 
 Closed: the twelve bench runs pass on both levels and every run's port
@@ -75,20 +80,21 @@ transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`);
 coverage is 100% of lines and branches at both levels; the mutation bars are
 met at both levels; the protocol models pass and each broken variant fails
 (`make model`); the scan chains flush and the final netlists' transcripts
-match on the timed run; placed timing at both levels; the partition's setup
-and hold at sign-off, and its design, bench, coverage, mutants, size,
-structure, equiv, rtl, gatesim, crossings, placement, grid, macros,
-parasitics, corners, power, drc, lvs, constrained, sdc, exceptions and
-routing checks.
+match on the timed run; placed timing at both levels (at the top with the
+placement repair of eb83191, on a trial); the partition's design, bench,
+coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
+placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
+constrained, sdc, exceptions and routing checks.
 
-Open, each in signoff/pending with its figure: the partition's clock slew at
-one pin, slew pins and drop; the partition's first global route leaves 615
-grid cells congested; the top's sign-off (setup, hold, clocks, slew, drop,
-the shorts and M4.W.3 of the fifth pass); flat timing on a signed-off pair of
-levels; the reset X check on four-state pessimism in the lane ALU
+Open, each in signoff/pending with its figure: the partition's setup at the
+slide port's clock gate, its drop and its clock slew at one pin (fixes in
+the flow, not yet routed); the partition's first global route leaves 537
+grid cells congested; the top's sign-off (setup, hold, clock slew and port
+skew, slew pins, drop, shorts of the fifth pass); flat timing on a signed-off pair of levels;
+the reset X check on four-state pessimism in the lane ALU
 (doc/gate_checks.rst).
 
-Figures in this section come from the sixth pass unless another run is
+Figures in this section come from the seventh pass unless another run is
 named; this README is at the commit that records them.
 
 ## Targets and results
@@ -114,16 +120,16 @@ runs/table.csv, each naming its commit.
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -17.8 ps after placement with the setup repair by sizing (sixth pass, 15686fd; -87.2 ps on the fifth pass); routed, +2.4 ps at sign-off, hold +7.4 ps (runs/sixth_pass.rst) | met |
-| placed setup at SS, top | worst slack no worse than about -55 ps | -33.8 ps after placement on functional paths (`bus_out[488]`, sixth pass, 2ab91b1); -23.8 ps on the fifth pass (307d8d4); the flow also times scan inputs at the functional period with the scan enable free (-658.8 ps there) | met on functional paths; the routed top open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -17.8 ps after placement with the setup repair by sizing (sixth and seventh passes; -87.2 ps on the fifth pass); routed, -1.8 ps at sign-off on the seventh pass (+2.4 ps on the sixth) | met after placement |
+| placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
-| clock trees | port registers within 5% of the period of the mean | partition: port skew passes, clock slew 75.6 ps at one pin at TT (sixth pass sign-off); top 64.0 ps at SS (276 of 1,370 over), clock slew 154.8 ps at TT at 57 pins (fifth pass sign-off) | open |
+| clock trees | port registers within 5% of the period of the mean | partition: port skew 44.8 ps, clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top 64.0 ps at SS (276 of 1,370 over), clock slew 154.8 ps at TT at 57 pins (fifth pass sign-off) | open |
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
-| routing | no overflow before detailed routing, then clean | partition: 615 congested grid cells after the first global route, detailed routing clean (61.5 minutes, 10 threads, sixth pass); top: 3 M3 shorts left at the 40th iteration on the fifth pass, clean after 15 on the timed run | open |
-| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the sixth pass (15686fd): 22 checks pass, setup +2.4 ps and hold +7.4 ps; clocks fail on 75.6 ps of clock slew at one pin, electrical (53 slew pins) and ir (0.610%) open, slack only on a stale pending row (runs/sixth_pass_signoff_partition.txt) | open |
+| routing | no overflow before detailed routing, then clean | partition: 537 congested grid cells after the first global route, detailed routing clean (53 minutes, 10 threads, seventh pass); top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top); 3 M3 shorts left at the 40th iteration on the fifth pass | open |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the timed run (flow of 1e59749): 21 checks pass, DRC and LVS clean; routing and lvs failed only on stale pending rows (removed), record on the third pass's recorded figures; ir, slack, clocks, electrical and levels open in signoff/pending (runs/make_signoff_signoff_top.txt) | open |
-| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.610% on VDD (sixth pass, M6 pins of 0.576 um at 2.7 um; 0.556% on the fifth); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
+| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.608% on VDD (seventh pass; 0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
 | flat timing | both levels' final netlists and parasitics, SS and FF, both modes | with the port nets joined, on the fifth pass's parasitics (func, FF): setup 95.3 ps, hold -81.1 ps on core_clk, no partially annotated driver (runs/sixth_pass.rst); no run on a signed-off pair of levels | open |
 | `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0: partition views after 1 h 45 min, top GDS after 4 h 18 min, top sign-off after 6 h 35 min, flat timing last (runs/make_signoff.rst) | noted |
 
