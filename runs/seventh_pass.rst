@@ -291,3 +291,31 @@ the stage from this run's ``pdn.odb`` with the partition's tree-stage views
 Holding the scan enable by case analysis changed nothing, since the scan
 flops' setup checks on SI stand either way, so the top now takes the repair
 as it is (eb83191).
+
+The top's ECO stage, first run with its repair
+----------------------------------------------
+
+With the partition's final views in place, ``flow/eco.tcl`` (``eco_repair``
+on at the top since 2ab91b1) read the routed top on the flow's extraction
+at setup -99.23 ps and hold -56.22 ps, applied the 801 swaps, and
+rebalanced the trunk:
+
+.. code-block:: text
+
+   trunk: core_clk rebalanced, top registers 1262.4 ps, partition registers 1301.3 ps; 2 delay cells out of the part line, 0 into the top line, expected gap -5.3 ps
+   trunk: ring_clk rebalanced, top registers 953.5 ps, partition registers 964.8 ps; 0 delay cells out of the part line, 1 into the top line, expected gap -11.0 ps
+
+Its electrical repair inserted 6 buffers on 21 nets and its hold repair 7
+(952 endpoints at first, -9.1 ps left on its view, which had no parasitics
+for the changed nets: EST-0027). The detailed route of the 1,432 nets that
+lost their wires ended with 0 violations after 30 minutes (1,010 in the
+first iteration, 14 from the fourth to the sixth), peak 20.9 GB. The
+stage's closing report, on the global route's estimate, reads setup
+-298.4 ps at the ``pc_req_valid`` outputs and hold -195.5 ps at FF at the
+partitions' ``pc_ret_tag`` inputs. That estimate puts the top's registers
+at 436 ps at FF against the extraction's 1,262 ps at SS, a ratio that the
+corners alone do not give, so it is not read as the top's timing; the
+rebalance also measures a delay cell from its input to its output, without
+the 100 um of wire that each coarse step carries, so a removed coarse cell
+moves the gap by more than its figure. Sign-off of this top started at
+07:03 (``signoff run -j 10``).
