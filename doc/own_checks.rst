@@ -64,10 +64,11 @@ time::
      - clock figures, flat timing
      - ``build/checks/LEVEL``, ``build/checks/flat``
      - where the figures and reports are written
-   * - ``PARTITION_FIGURES``
+   * - ``PARTITION_LATENCY``
      - clock figures of the top
-     - ``pim_partition/clock_CORNER_MODE.txt`` beside ``OUT_DIR``
-     - the partition's register arrivals
+     - ``build/pim_partition/views/pim_partition_CORNER.latency``
+     - the partition's mean register arrival from its clock pin, as its
+       views carry it
    * - ``TOP_OUT``, ``PARTITION_OUT``
      - flat timing
      - ``build/signoff/pim_top``, ``build/signoff/pim_partition``
@@ -129,7 +130,7 @@ the midpoint of its early and late arrival of the rising edge.
        all registers
      - 5% of the clock's period or 30 ps, whichever is larger
    * - level offset, at the top for ``core_clk``: the mean arrival at the
-       partitions' clock pins plus the partition's own mean register arrival,
+       partitions' clock pins plus the partition's latency from its views,
        less the top's mean register arrival
      - 5 ps in ``func``
    * - flops on one clock net
@@ -139,9 +140,12 @@ the midpoint of its early and late arrival of the rising edge.
 
 The 5 ps is the offset between the two levels' mean arrivals that the
 partition's port budgets allow (*Implementation flow*, section Partition
-budgets). The partition's mean comes from its own run at the same corner and
-mode, which writes ``clock_CORNER_MODE.txt``. The partition is therefore
-measured before the top. Every copy of the partition is taken to have the same
+budgets). The partition's latency is the one that its views give at the
+same corner (flow/views.tcl), measured from its clock pin with no driving
+cell, as the top's timing reads it. The partition's own figures are not used,
+because they include the driving cell that its constraints put on the clock
+port (about 90 ps at SS on the seventh pass: 472.0 against 380.5 ps), where
+the top drives the pin from a trunk buffer beside it. Every copy of the partition is taken to have the same
 insertion delay, which holds while all eight are placed unmirrored.
 
 Design figures

@@ -162,27 +162,30 @@ set status [catch {
   }
 
   # offset between the levels' mean register arrivals
+  # the partition's own latency is the one its views carry, from its clock pin with no driving cell, since its
+  # standalone figures include the driving cell of its constraints at the clock port (about 90 ps at SS on the
+  # seventh pass), where the top drives the pin from a trunk buffer beside it
   if {$level eq "pim_top"} {
-    set figures_file [expr {[info exists ::env(PARTITION_FIGURES)] ? $::env(PARTITION_FIGURES) : \
-      [file join [file dirname $out_dir] pim_partition clock_${corner}_$mode.txt]}]
-    if {![file exists $figures_file]} {
-      error "$figures_file is missing: run the partition's clock figures at $corner in $mode first"
+    set latency_file [expr {[info exists ::env(PARTITION_LATENCY)] ? $::env(PARTITION_LATENCY) : \
+      "$partition_views/pim_partition_$corner.latency"}]
+    if {![file exists $latency_file]} {
+      error "$latency_file is missing: write the partition's views first"
     }
     set partition {}
-    set channel [open $figures_file]
+    set channel [open $latency_file]
     foreach line [split [read $channel] \n] {
-      if {[string trim $line] eq ""} continue
-      if {![regexp {^(\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock group count low mean high skew]} {
+      if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+      if {![regexp {^(\S+) (\S+) (\d+)$} $line -> clock mean count] || ![string is double -strict $mean]} {
         close $channel
-        error "$figures_file: unreadable line \"$line\""
+        error "$latency_file: unreadable line \"$line\""
       }
-      dict set partition $clock $group $mean
+      dict set partition $clock $mean
     }
     close $channel
-    if {![dict exists $partition core_clk registers] || ![dict exists $results core_clk macro]} {
+    if {![dict exists $partition core_clk] || ![dict exists $results core_clk macro]} {
       error "core_clk reaches no partition pin or no partition register"
     }
-    set inside [expr {[lindex [dict get $results core_clk macro] 2] + [dict get $partition core_clk registers]}]
+    set inside [expr {[lindex [dict get $results core_clk macro] 2] + [dict get $partition core_clk]}]
     set offset [expr {$inside - [lindex [dict get $results core_clk registers] 2]}]
     row core_clk "partition mean" "" "" [format %.1f $inside] "" "" "" ""
 
