@@ -319,3 +319,37 @@ rebalance also measures a delay cell from its input to its output, without
 the 100 um of wire that each coarse step carries, so a removed coarse cell
 moves the gap by more than its figure. Sign-off of this top started at
 07:03 (``signoff run -j 10``).
+
+The top's clock on sign-off's parasitics
+----------------------------------------
+
+scripts/clock_figures.tcl on the trial top's ``final.odb`` with sign-off's
+``parasitics/SS.spef`` (mean of late and early arrivals at SS, func):
+
+.. code-block:: text
+
+   clock      pins               count       min      mean       max      skew     limit verdict
+   core_clk   port registers      1367    1129.0    1158.4    1322.8     193.8
+   core_clk   all registers       8529    1129.0    1190.4    1338.1     209.1
+   core_clk   port offset                                                132.5      55.6 FAIL
+   core_clk   macro pins             8     820.2     830.8     846.4      26.2
+   ring_clk   port offset                                                 72.0     500.0 pass
+   core_clk   partition mean                        1211.3
+   core_clk   level offset                                                21.0       5.0 FAIL
+
+The port offset is set at the late end by one register, ``core_reset_n``
+(1,322.8 ps), which sits at the west edge (x = 2.8 um) on
+``clknet_leaf_13_core_clk_regs``, whose driver the tree builder placed far
+from it; only two other port registers are more than 24 ps after the mean.
+At the early end 958 of the 1,367 port registers are more than 24 ps before
+the mean, and the earliest is 61.4 ps before it. The partitions' registers
+are 21.0 ps after the top's on average: the rebalance in the ECO stage
+expected 5.3 ps before them.
+
+The level offset used to add the partition's own mean arrival from its
+standalone figures, which include the driving cell that its constraints put
+on the clock port (472.0 ps at SS against 380.5 ps in its views), and read
+112.4 ps here; it now takes the views' latency (3ec0ab4). The level
+offsets that earlier records give (102.8 ps at SS on the third pass, for
+one) were computed the old way and likely carry the same overcount; they
+were not measured again.

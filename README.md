@@ -61,7 +61,11 @@ extraction the ECO stage read the top's registers 1,262.4 ps and the
 partitions' 1,301.3 ps at SS and took two delay cells out of the
 partitions' line. Setup reads -96.0 ps at the `cmd_ready` output after the
 threshold swaps: the dispatcher's leaves of the top's tree arrive late, on
-upper tree nets of up to 132 um. The top's placed functional slack read
+upper tree nets of up to 132 um. On sign-off's SS parasitics of the routed
+top the partitions' registers are 21.0 ps after the top's (188 ps apart on
+the fifth pass), and the port registers reach 132.5 ps from the mean, set by
+`core_reset_n` at the west edge (scripts/clock_figures.tcl, whose level
+offset now takes the partition's latency from its views, 3ec0ab4). The top's placed functional slack read
 -67.2 ps on this run (`core_reset_n` into the dispatcher) against -33.8 ps
 on the sixth pass; the placement stage now ends with a setup repair at the
 top too, which took it to -4.0 ps on a trial of this run's placement
