@@ -353,3 +353,57 @@ on the clock port (472.0 ps at SS against 380.5 ps in its views), and read
 offsets that earlier records give (102.8 ps at SS on the third pass, for
 one) were computed the old way and likely carry the same overcount; they
 were not measured again.
+
+The trial top's sign-off
+------------------------
+
+``signoff run signoff/pim_top.toml -j 10`` on the trial top's ``final.odb``
+and GDS with the partition's final views and GDS, started at 07:03. The
+checks that had finished when this record was written:
+
+- size, structure, equiv, design, coverage, bench, crossings, rtl,
+  gatesim, mutants, placement, parasitics and corners pass.
+- slack: setup -96.3 ps at SS (106 of 21,503 endpoints), worst
+  ``core_reset_n`` into the dispatcher's ``issue_data[870]``, and output
+  setup -98.9 ps at ``cmd_ready`` from the same register; -16.4 ps at TT.
+  Hold -0.13 ps at FF at one endpoint (``res_ready`` into
+  ``result_valid_register``), output hold -12.3 ps at ``scan_out[8]``.
+  The fifth pass read setup -137.5 ps and hold -125.9 ps at FF on 4,024
+  endpoints: the trunk balanced on calibrated wires and rebalanced on the
+  extraction closed the levels' hold. The setup misses start at
+  ``core_reset_n``, the register whose clock arrives 132 ps after the mean
+  (above) and whose output crosses the strip to the dispatcher; the
+  placement repair of eb83191 took that path's placed figure from -67.2 to
+  above -4.0 ps on a trial.
+- electrical: 33 pins over the 320 ps slew limit at SS (worst 476.9 ps at
+  ``_1479_/A``), 3 at TT, and one output 0.1 fF over its capacitance
+  limit (``wire33433/Y``, 23.05 against 23.04 fF).
+- lvs: 5 shorts, each between a top net and the inside of a partition
+  (``u_part1`` and ``u_part4`` to ``u_part7``). The top was routed against
+  the tree-stage abstract, whose obstruction stopped 0.54 um inside the
+  partition's west and east edges where the final one reaches 0.025 um, so
+  these are an artefact of this trial's views; a top routed on the final
+  views does not have that gap.
+
+Flat timing (scripts/flat_timing.sh, func at FF and SS, on sign-off's
+netlists and parasitics of both levels, 12.5 minutes a corner):
+
+.. code-block:: text
+
+   mode   corner clock     check        flat
+   func   FF     core_clk  setup       -67.7
+   func   FF     core_clk  hold        -26.6
+   func   FF     ring_clk  hold        -97.2
+   func   SS     core_clk  setup      -459.6
+   func   SS     core_clk  hold         10.1
+   func   SS     ring_clk  hold        -93.5
+
+The worst flat hold paths at FF run inside the partitions (``u_part5`` and
+``u_part3``, return port and bank queue registers, -20 to -27 ps, against
++1.4 ps in the partition's own sign-off), and into the ring master's
+``in_data`` (-97.2 ps). The worst flat setup path, the dispatcher's
+``issue_data[63]`` into ``u_part0``, shows 1,225 ps on a joined port net
+(``place21499`` through the partition's hold buffer ``hold14285``, 112 fF),
+where the views' session has no such delay; the joining of that net is in
+doubt, and the flat setup figure is not taken as the design's until it is
+explained.

@@ -69,9 +69,15 @@ offset now takes the partition's latency from its views, 3ec0ab4). The top's pla
 -67.2 ps on this run (`core_reset_n` into the dispatcher) against -33.8 ps
 on the sixth pass; the placement stage now ends with a setup repair at the
 top too, which took it to -4.0 ps on a trial of this run's placement
-(eb83191). The last top sign-off
-is still the fifth pass's, SIGNOFF FAIL with 20 checks passing
-(runs/fifth_pass.rst).
+(eb83191). The sign-off of this
+trial top was running when this README was written; its timing checks
+read setup -96.3 ps at SS (from `core_reset_n`, whose path the placement
+repair addresses) and hold -0.13 ps at FF (-125.9 ps on the fifth pass),
+33 slew pins, and 5 shorts into the partitions from routing against the
+tree-stage abstract, which stops 0.5 um short of the final one's edges.
+Flat timing of the pair reads hold -26.6 ps at FF inside two partitions
+and -97.2 ps into the ring master; its worst setup path crosses a joined
+port net whose 1.2 ns delay is not yet explained.
 
 Flat timing now joins each port net's two halves from both levels' SPEF
 (scripts/flat_spef_stitch.py) and fails on a partially annotated driver; on
@@ -132,9 +138,9 @@ runs/table.csv, each naming its commit.
 | reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
 | routing | no overflow before detailed routing, then clean | partition: 537 congested grid cells after the first global route, detailed routing clean (53 minutes, 10 threads, seventh pass); top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top); 3 M3 shorts left at the 40th iteration on the fifth pass | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
-| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the timed run (flow of 1e59749): 21 checks pass, DRC and LVS clean; routing and lvs failed only on stale pending rows (removed), record on the third pass's recorded figures; ir, slack, clocks, electrical and levels open in signoff/pending (runs/make_signoff_signoff_top.txt) | open |
+| sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.608% on VDD (seventh pass; 0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
-| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | with the port nets joined, on the fifth pass's parasitics (func, FF): setup 95.3 ps, hold -81.1 ps on core_clk, no partially annotated driver (runs/sixth_pass.rst); no run on a signed-off pair of levels | open |
+| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | seventh pass trial pair (func): hold -26.6 ps at FF inside two partitions and -97.2 ps on ring_clk into the ring master, setup -67.7 ps at FF and -459.6 ps at SS on a joined port net not yet explained (runs/seventh_pass.rst) | open |
 | `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0: partition views after 1 h 45 min, top GDS after 4 h 18 min, top sign-off after 6 h 35 min, flat timing last (runs/make_signoff.rst) | noted |
 
 The partition and the top are larger than the plan estimated, with every
