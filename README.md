@@ -10,14 +10,14 @@ register stages of a 576-bit bus. The host sends 128-bit vector commands and
 reads 64-bit results. Each partition reaches its own memory through four
 pseudo-channel ports on its north edge.
 
-![routed partition: M5 (orange) and M6 (magenta) wiring over the filled rows, register-file columns at the west and east edges](doc/images/pim_partition_final.png)
+![routed partition: M5 and M6 wiring over the filled rows, register-file columns at the west and east edges](doc/images/pim_partition_final.png)
 
-The routed partition of the third pass (runs/third_pass.rst), its
-M2 to M7 wiring drawn from `build/pim_partition/final.gds` by
-scripts/layout_picture_gds.py. The routed top of the fifth pass
-(RTL and flow of 307d8d4, runs/fifth_pass.rst) with its eight partitions and the M7
-straps at a 2.7 um pitch that join them is in doc/images/pim_top_final.png
-(same script, that run's top GDS); the placed
+The routed partition of the seventh pass (runs/seventh_pass.rst), drawn
+from its `build/pim_partition/final.gds` by scripts/layout_picture_gds.py
+(M2 to M7; the M6 supply straps at a 2.7 um pitch dominate). The routed top
+of the fifth pass (RTL and flow of 307d8d4, runs/fifth_pass.rst) with its
+eight partitions and the M7 straps that join them is in
+doc/images/pim_top_final.png (same script, that run's top GDS); the placed
 top is in doc/images/pim_top_place.png, and both levels after global routing
 in the first full pass in doc/images/pim_partition_grt.png and
 doc/images/pim_top_grt.png.
