@@ -14,10 +14,10 @@ pseudo-channel ports on its north edge.
 
 The routed partition of the seventh pass (runs/seventh_pass.rst), drawn
 from its `build/pim_partition/final.gds` by scripts/layout_picture_gds.py
-(M2 to M7; the M6 supply straps at a 2.7 um pitch dominate). The routed top
-of the fifth pass (RTL and flow of 307d8d4, runs/fifth_pass.rst) with its
-eight partitions and the M7 straps that join them is in
-doc/images/pim_top_final.png (same script, that run's top GDS); the placed
+(M2 to M7; the M6 supply straps at a 2.7 um pitch dominate). The routed trial top
+of the seventh pass with its eight partitions, the M7 straps that join them
+and the south strip's logic is in doc/images/pim_top_final.png (same
+script, that run's top GDS); the placed
 top is in doc/images/pim_top_place.png, and both levels after global routing
 in the first full pass in doc/images/pim_partition_grt.png and
 doc/images/pim_top_grt.png.
