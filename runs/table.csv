@@ -78,4 +78,4 @@ seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,place,
 seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,tree,-963 (scan input),-9743,-33,,,203013,seventh_pass.rst
 seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,grt,-108,-9424,-45,14 congested cells,,203214,seventh_pass.rst
 seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,route,-99,-18446,,,0 router violations,203214,seventh_pass.rst
-seventh pass trial top (flow a360f9b; final partition views),pim_top,final (801 swaps; ECO rebalance and repair; sign-off),-96,-3727,0,,0 router violations; 5 shorts into partitions (lvs),203287,seventh_pass.rst
+seventh pass trial top (flow a360f9b; final partition views),pim_top,final (801 swaps; ECO rebalance and repair; sign-off),-96,-3727,-0.1,,0 router violations; 5 shorts into partitions (lvs),203287,seventh_pass.rst
