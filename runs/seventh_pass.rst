@@ -385,6 +385,11 @@ checks that had finished when this record was written:
   these are an artefact of this trial's views; a top routed on the final
   views does not have that gap.
 
+- grid passes; drc passes on the 548 of 2,739 windows that the deck drew
+  (the fifth pass drew 2,450 M4.W.3 markers at the partitions' register-file
+  via pads, now 0.120 um), and fails only on its stale pending row
+  (removed); power passes.
+
 Flat timing (scripts/flat_timing.sh, func at FF and SS, on sign-off's
 netlists and parasitics of both levels, 12.5 minutes a corner):
 

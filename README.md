@@ -73,7 +73,8 @@ top too, which took it to -4.0 ps on a trial of this run's placement
 trial top was running when this README was written; its timing checks
 read setup -96.3 ps at SS (from `core_reset_n`, whose path the placement
 repair addresses) and hold -0.13 ps at FF (-125.9 ps on the fifth pass),
-33 slew pins, and 5 shorts into the partitions from routing against the
+33 slew pins, DRC clean in the windows drawn (M4.W.3 gone), and 5 shorts
+into the partitions from routing against the
 tree-stage abstract, which stops 0.5 um short of the final one's edges.
 Flat timing of the pair reads hold -26.6 ps at FF inside two partitions
 and -97.2 ps into the ring master; its worst setup path crosses a joined
