@@ -358,8 +358,8 @@ The trial top's sign-off
 ------------------------
 
 ``signoff run signoff/pim_top.toml -j 10`` on the trial top's ``final.odb``
-and GDS with the partition's final views and GDS, started at 07:03. The
-checks that had finished when this record was written:
+and GDS with the partition's final views and GDS, 07:03 to 09:20: SIGNOFF
+FAIL with 19 checks passing (runs/seventh_pass_signoff_top.txt).
 
 - size, structure, equiv, design, coverage, bench, crossings, rtl,
   gatesim, mutants, placement, parasitics and corners pass.
@@ -412,3 +412,18 @@ The worst flat hold paths at FF run inside the partitions (``u_part5`` and
 where the views' session has no such delay; the joining of that net is in
 doubt, and the flat setup figure is not taken as the design's until it is
 explained.
+
+The last checks of the top's sign-off:
+
+- clocks: port skew 132.3 ps at SS (138 of 1,370 port registers over the
+  55.6 ps), worst ``core_reset_n``; clock slew 140.9 ps at TT at 87 pins,
+  worst the ring reset synchronizer at the west edge (154.8 ps at 57 pins
+  on the fifth pass).
+- ir: 1.96% on VDD and 2.95% on VSS against 1.5% (4.46% and 4.38% on the
+  fifth pass), with the partition's M6 pins four times as conductive.
+- routing passes; it failed only on its stale pending row (removed).
+- macros: the partition's LEF differs from the one that the layout was made
+  with (the tree-stage abstract), an artefact of this trial.
+- levels: the partition's report says FAIL. record: hold and one more
+  figure moved from the recorded fifth pass; not recorded, since this top
+  is a trial.

@@ -70,8 +70,9 @@ offset now takes the partition's latency from its views, 3ec0ab4). The top's pla
 on the sixth pass; the placement stage now ends with a setup repair at the
 top too, which took it to -4.0 ps on a trial of this run's placement
 (eb83191). The sign-off of this
-trial top was running when this README was written; its timing checks
-read setup -96.3 ps at SS (from `core_reset_n`, whose path the placement
+trial top is SIGNOFF FAIL with 19 checks passing (drop 1.96% and 2.95%
+against 1.5%, from 4.46%; port skew 132.3 ps at `core_reset_n`; clock
+slew 140.9 ps at 87 pins; routing clean); its timing checks read setup -96.3 ps at SS (from `core_reset_n`, whose path the placement
 repair addresses) and hold -0.13 ps at FF (-125.9 ps on the fifth pass),
 33 slew pins, DRC clean in the windows drawn (M4.W.3 gone), and 5 shorts
 into the partitions from routing against the
