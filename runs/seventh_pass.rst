@@ -427,3 +427,14 @@ The last checks of the top's sign-off:
 - levels: the partition's report says FAIL. record: hold and one more
   figure moved from the recorded fifth pass; not recorded, since this top
   is a trial.
+
+Partition with the new flow, not yet signed off
+-----------------------------------------------
+
+``make grt`` and then ``make gds views LEVEL=pim_partition`` ran from a clean
+clone of ffa0e29 (5 threads to the global route, 10 after it): placement
+-17.78 ps, tree -20.69 ps and hold +8.91 ps (``slide_vd[0]`` moved to
+``clknet_leaf_135_core_clk_regs``), global route -68.96 ps and hold +15.00
+ps (the second hold repair), detailed route clean in 56 minutes (peak
+32.2 GB), and after the threshold swaps -0.92 ps and hold -3.92 ps on the
+flow's extraction, 64% utilization. Its sign-off was not run.
