@@ -50,11 +50,11 @@ $(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
 $(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
 	$(call record_inputs)
 
-$(BUILD)/cts.inputs: flow/cts.tcl scripts/scan.tcl scripts/scan_restitch.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) \
+$(BUILD)/cts.inputs: flow/cts.tcl flow/hold.tcl scripts/scan.tcl scripts/scan_restitch.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) \
   $(TRUNK) FORCE
 	$(call record_inputs)
 
-$(BUILD)/grt.inputs: flow/grt.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRUNK) FORCE
+$(BUILD)/grt.inputs: flow/grt.tcl flow/hold.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRUNK) FORCE
 	$(call record_inputs)
 
 $(BUILD)/route.inputs: flow/route.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
@@ -148,6 +148,7 @@ check-floorplan-fault: build/pim_partition/place.odb
 	fi
 	grep -q "FLOORPLAN FAIL routing layers" build/pim_partition/check_floorplan_fault.log
 	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
+	grep -q "FLOORPLAN FAIL utilization" build/pim_partition/check_floorplan_fault.log
 	@echo "check_floorplan rejects the wrong settings"
 
 # continuous integration: the sources' checks and the quick flow run side by side
@@ -177,6 +178,7 @@ check-floorplan-ci: $(BUILD)/global_place.odb
 	fi
 	grep -q "FLOORPLAN FAIL routing layers" build/pim_partition/check_floorplan_fault.log
 	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
+	grep -q "FLOORPLAN FAIL utilization" build/pim_partition/check_floorplan_fault.log
 	@echo "check_floorplan rejects the wrong settings"
 
 early:

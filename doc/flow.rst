@@ -259,14 +259,16 @@ Partition floorplan
 Outline
 ~~~~~~~
 
-The first synthesis with the kept hierarchy gave 11,798 um2 of cells and
-macros at ``QUEUE_DEPTH`` 8. At 50% utilization the core needs 23,600 um2, and
-at 1:3 that is 88.7 um by 266 um. The die is set to 90.0 um by 270.0 um, with
-the core 0.54 um inside the west and east edges and 1.08 um inside the north
-and south edges. The core is then 88.92 um by 267.84 um (23,816 um2, 992
-rows). With the RTL's present default of ``QUEUE_DEPTH`` 4, synthesis fills
-47.5% of it and placement 49.3%. The plan's first estimate of 72 um by 216 um
-assumed 28,000 cells.
+The placed partition of the frozen RTL, with scan flops and port buffers in,
+has 13,330 um2 of cells, taps and macros. At 50% utilization the core needs
+26,660 um2, and at 1:3 that is 94.3 um by 282.8 um. The die is set to
+95.04 um by 285.12 um, with the core 0.54 um inside the west and east edges
+and 1.08 um inside the north and south edges. The core is then 93.96 um by
+282.96 um (26,587 um2, 1,740 sites by 1,048 rows), and the die's height is a
+multiple of the 2.16 um macro grid. The floorplan check holds placement
+between 48% and 52%. The first outline, 90 um by 270 um, came from the first
+synthesis at ``QUEUE_DEPTH`` 8 (11,798 um2) before scan flops, port buffers
+and the restructured RTL, and the placed design filled 56% of its core.
 
 Register-file columns
 ~~~~~~~~~~~~~~~~~~~~~
@@ -369,9 +371,10 @@ The partitions stand in one row, ``u_part0`` at the west, with their north
 edges 8 um below the top's north edge. The partition origins and pitch are
 multiples of 0.432 um, the least common multiple of the site width and the M3
 and M5 pitches, so that the partitions' pins stay on the top's tracks. With a
-90 um partition this gives a pitch of 101.952 um, channels of 11.952 um
-between the partitions and 11.664 um at both ends. The die is then 826.992 um
-by 328 um (about 5:2), with a south strip of 50 um. The channels carry a soft
+95.04 um partition this gives a pitch of 106.704 um, channels of 11.664 um
+between the partitions and at both ends. The die is then 865.296 um by
+343.12 um (about 5:2), with a south strip of 50 um. Both figures follow from
+the partition's abstract, which the floorplan reads. The channels carry a soft
 blockage, so that only clock and repair buffers go there.
 
 The north strip holds the pseudo-channel port buffers and the second bus
@@ -571,7 +574,8 @@ target. It fails if any target is missed.
    * - check
      - target
    * - utilization
-     - cells, taps and macros over the core between 40% and 58% (partition)
+     - cells, taps and macros over the core between 48% and 52% (partition),
+       with plain flops counted at the scan flop's size before the scan swap
    * - macro placement
      - every macro fixed, inside the core and clear of every other macro
    * - macro pin grid

@@ -157,6 +157,8 @@ Measured sizes
 
 The first synthesis gave the partition 60,519 cells at ``QUEUE_DEPTH`` 4 and
 69,208 at 12, against the 28,000 estimated, so the depth is 4 and the
-estimate is corrected. At 50% utilization and 1:3 the partition is 90 um by
-270 um, and the top, with eight partitions at a pitch of 101.952 um and a
-south strip of 50 um, is 826.992 um by 328 um.
+estimate is corrected. The outline was set again at RTL freeze from the
+placed area of the frozen RTL (13,330 um2 of cells, taps and macros with scan
+flops and port buffers in): at 50% utilization and 1:3 the partition is
+95.04 um by 285.12 um, and the top, with eight partitions at a pitch of
+106.704 um and a south strip of 50 um, is 865.296 um by 343.12 um.

@@ -46,10 +46,23 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
+# before the placement stage's scan swap (the quick placement of every landing), plain flops count at the scan
+# flop's size, so that both stages are held to one window; the few synchronizer stages that keep their plain
+# flop are counted at that size too
+set scan_size [dict create]
+foreach flavour $vt_tags {
+  set plain [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$flavour]
+  set scan [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$flavour]
+  if {$plain ne "NULL" && $scan ne "NULL"} {
+    dict set scan_size [$plain getName] [expr {[$scan getWidth] * [$scan getHeight]}]
+  }
+}
 set area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+  set size [expr {[dict exists $scan_size [$master getName]] ? [dict get $scan_size [$master getName]] :
+    [$master getWidth] * [$master getHeight]}]
+  set area [expr {$area + $size / $micron / $micron}]
 }
 set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
 set utilization [expr {$area / $core_area}]

@@ -34,3 +34,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.033]
+
+# outline at RTL freeze: 50% utilization at about 1:3 (about 95.9 um by 287.7 um at most)
+[[goal]]
+figure = "die_area_um2"
+max = 27600.0

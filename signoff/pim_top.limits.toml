@@ -83,3 +83,8 @@ min = 4.0
 [[goal]]
 figure = "bench_partition_alu_bits_per_cycle"
 min = 256.0
+
+# outline at RTL freeze: eight partitions at 50% utilization in one row, channels of at most 12 um, about 5:2
+[[goal]]
+figure = "die_area_um2"
+max = 306000.0

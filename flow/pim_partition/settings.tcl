@@ -16,10 +16,11 @@ set keep_modules {pim_return_port pim_completion_tracker pim_return_buffer pim_b
 set clock_period 1111
 
 # floorplan
-set die_size {90.0 270.0}
+# core of 93.96 um by 282.96 um (1,740 sites, 1,048 rows) at 50% of the placed frozen RTL's 13,330 um2
+set die_size {95.04 285.12}
 set core_margin {1.08 1.08 0.54 0.54}
 set utilization_target 0.50
-set utilization_window {0.40 0.58}
+set utilization_window {0.48 0.52}
 set macro_master fakeregfile_64x64
 set macro_name_pattern {lane[^0-9]*([0-9]+).*bank[^0-9]*([0-9]+)}
 set macro_columns {west {0 1} east {2 3}}

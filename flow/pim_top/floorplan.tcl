@@ -18,6 +18,7 @@ set pitch [expr {floor(($partition_width + $partition_channel) / $partition_grid
 set channel [expr {$pitch - $partition_width}]
 set margin [expr {floor($channel / $partition_grid) * $partition_grid}]
 set die_width [expr {2 * $margin + ($partition_count - 1) * $pitch + $partition_width}]
+set die_height [expr {$south_strip + $partition_height + $partition_north_gap}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl

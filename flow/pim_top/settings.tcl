@@ -17,7 +17,7 @@ set keep_modules {pim_dispatcher pim_reduction_network pim_slide_network pim_rin
 set clock_period 1111
 
 # floorplan
-set die_height 328.0
+set south_strip 50.0
 set core_margin 1.08
 set utilization_window {0.70 0.80}
 set macro_master pim_partition
