@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/hold.tcl
 source scripts/scan.tcl
 source scripts/scan_restitch.tcl
 open_stage place
@@ -260,11 +261,8 @@ repair_timing -setup {*}$setup_repair_arguments
 if {[llength $hold_delay_cells]} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
 }
-# at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
 set enables [enable_nets_hold]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
-  puts "hold repair stopped: $message"
-}
+repair_hold $hold_margin $shift_hold_margin
 enable_nets_release $enables
 clock_cells_release $held
 detailed_placement

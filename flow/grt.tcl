@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/hold.tcl
 open_stage cts
 set clock_layers [expr {[info exists clock_routing_layers] ? $clock_routing_layers : $routing_layers}]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -41,12 +42,9 @@ global_route -end_incremental {*}$route_congestion_arguments -congestion_report_
 estimate_parasitics -global_routing
 set held [clock_cells_hold]
 repair_timing -setup {*}$route_setup_repair_arguments
-# at its buffer limit the hold repair stops with an error; the stage goes on, and its reports show what is left
 if {$route_hold_repair} {
   set enables [enable_nets_hold]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
-    puts "hold repair stopped: $message"
-  }
+  repair_hold $hold_margin $shift_hold_margin
   enable_nets_release $enables
 }
 clock_cells_release $held
@@ -68,9 +66,7 @@ if {$route_hold_repair} {
   estimate_parasitics -global_routing
   set held [clock_cells_hold]
   set enables [enable_nets_hold]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30} message]} {
-    puts "hold repair stopped: $message"
-  }
+  repair_hold $hold_margin $shift_hold_margin
   enable_nets_release $enables
   clock_cells_release $held
   global_route -start_incremental

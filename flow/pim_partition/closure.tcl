@@ -15,6 +15,8 @@ set route_hold_repair 1
 # the tree's hold repair sees the placement estimate, on which hold read 45 ps better than on the global route
 # (+5.0 against -39.8 ps in the second full pass), so it repairs with a margin
 set hold_margin 15
+# shift links, on short wires that the estimate gets nearly right (flow/platform.tcl, repair_hold)
+set shift_hold_margin 3
 # delay cells that the hold repair may use
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

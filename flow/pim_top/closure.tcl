@@ -32,6 +32,7 @@ set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -m
 # the routed top does not have; the ECO repairs hold on the extracted top instead
 set route_hold_repair 0
 set hold_margin 5
+set shift_hold_margin 3
 # the layout flow times the partitions' clock-to-output arcs with an early derate of its own, for a hold margin on
 # the paths that they launch (constraints/pim_top.func.sdc)
 # delay cells that the hold repair may use
