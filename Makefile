@@ -25,7 +25,7 @@ PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds abstract views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
   partition-views clean FORCE
 
 all: gds
@@ -72,6 +72,9 @@ $(BUILD)/global_place.inputs: flow/global_place.tcl constraints/$(LEVEL).func.sd
 $(BUILD)/views.inputs: flow/views.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
 	$(call record_inputs)
 
+$(BUILD)/abstract.inputs: flow/abstract.tcl $(COMMON) FORCE
+	$(call record_inputs)
+
 FORCE:
 
 # stages
@@ -110,7 +113,10 @@ $(BUILD)/final.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb $(BUILD)/eco_swaps.tx
 $(BUILD)/final.gds: $(BUILD)/gds.inputs $(BUILD)/final.odb
 	scripts/write_gds.sh $(LEVEL)
 
-$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views.inputs $(BUILD)/final.odb
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/abstract.inputs $(BUILD)/pdn.odb
+	$(OPENROAD) flow/abstract.tcl > $(BUILD)/abstract.log 2>&1 || { tail -20 $(BUILD)/abstract.log; exit 1; }
+
+$(BUILD)/views/$(LEVEL)_SS.latency: $(BUILD)/views.inputs $(BUILD)/final.odb
 	for corner in $(CORNERS); do \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	done
@@ -125,7 +131,8 @@ grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/$(LEVEL).lef
+abstract: $(BUILD)/views/$(LEVEL).lef
+views: $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_SS.latency
 
 ifeq ($(LEVEL),pim_top)
 $(PARTITION_VIEWS): partition-views
@@ -150,6 +157,22 @@ check-floorplan-fault: build/pim_partition/place.odb
 	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
 	@echo "check_floorplan rejects the wrong settings"
 
+# the top's global route and the detailed router's pin access on one partition placed from its abstract; the
+# same abstract with its pins moved under the obstruction must fail
+ABSTRACT_CHECK = $(CHECKS)/abstract_access
+abstract-access: build/pim_partition/views/pim_partition.lef
+	@mkdir -p $(ABSTRACT_CHECK)
+	OUT_DIR=$(ABSTRACT_CHECK) $(OPENROAD) scripts/abstract_access.tcl > $(ABSTRACT_CHECK)/access.log 2>&1 || \
+	  { tail -n 5 $(ABSTRACT_CHECK)/access.log; exit 1; }
+	@grep "^abstract\|^ABSTRACT" $(ABSTRACT_CHECK)/access.log
+	tests/cases/abstract_buried_pins.sh $< $(ABSTRACT_CHECK)/buried.lef
+	@if ABSTRACT=$(ABSTRACT_CHECK)/buried.lef OUT_DIR=$(ABSTRACT_CHECK)/buried $(OPENROAD) scripts/abstract_access.tcl \
+	    > $(ABSTRACT_CHECK)/buried.log 2>&1; then \
+	  echo "abstract_access passed an abstract with buried pins"; exit 1; \
+	fi
+	grep -q "^ABSTRACT ACCESS FAIL" $(ABSTRACT_CHECK)/buried.log
+	@echo "abstract_access rejects buried pins"
+
 # continuous integration: the sources' checks and the quick flow run side by side
 CI_CORES ?= 5
 ci:
@@ -161,10 +184,12 @@ ci-signoff-partition:
 ci-signoff-top:
 	$(SIGNOFF) signoff/pim_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/pim_top
 
-# synthesis, floorplan, grid and global placement of the partition, its floorplan check, and both levels' early run
+# synthesis, floorplan, grid and global placement of the partition, its floorplan and abstract checks, and both
+# levels' early run
 ci-flow:
 	$(MAKE) global-place LEVEL=pim_partition THREADS=4
 	$(MAKE) check-floorplan-ci LEVEL=pim_partition THREADS=4
+	$(MAKE) abstract-access LEVEL=pim_partition THREADS=4
 	$(MAKE) synth LEVEL=pim_top
 	$(SIGNOFF) signoff/pim_partition.toml --early build/pim_partition/global_place.odb -j 4
 	$(SIGNOFF) signoff/pim_top.toml --early build/pim_top/synth.v -j 4

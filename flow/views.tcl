@@ -4,8 +4,9 @@ source flow/platform.tcl
 set corner $::env(CORNER)
 set ::timing_views 1
 read_platform $corner
-# the top may start from views of the clock-tree stage, before the partition is routed
+# the top runs on views of the clock-tree stage up to its detailed route, while the partition is routed
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+set views_dir [expr {$stage eq "final" ? "$build_dir/views" : "$build_dir/views_$stage"}]
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 set_dont_use $dont_use
@@ -23,11 +24,8 @@ read_constraints func
 
 # the model must not carry the source latency of the clock ports
 set_clock_latency -source 0 [all_clocks]
-file mkdir $build_dir/views
-write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/views/${top}_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$top.lef
-}
+file mkdir $views_dir
+write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 
 # mean clock arrival at the registers of each clock, from the clock port, for the top's trunk to balance against;
 # the model's checks at the ports already count this latency
@@ -42,7 +40,7 @@ foreach pin [all_registers -clock_pins] {
     dict lappend sums [get_name $clock] [expr {($late + $early) / 2.0}]
   }
 }
-set out [open $build_dir/views/${top}_$corner.latency w]
+set out [open $views_dir/${top}_$corner.latency w]
 puts $out "# mean clock arrival at the registers (ps), $corner, from flow/views.tcl on $stage.odb"
 dict for {clock values} $sums {
   puts $out [format "%s %.1f %d" $clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [llength $values]]

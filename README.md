@@ -157,7 +157,8 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make model` | the two Murphi protocol models (outside CI, needs the Debian package `rumur`) |
 | `make gds LEVEL=pim_partition` | one level from synthesis to GDS: floorplan, grid, placement with scan, tree, routing |
-| `make views LEVEL=pim_partition` | the partition's abstract and its Liberty view for each corner |
+| `make views LEVEL=pim_partition` | the partition's abstract (from its grid stage) and its Liberty view for each corner |
+| `make abstract-access` | global route and pin access of one partition placed from its abstract, and the same with buried pins, which must fail |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the own checks, with independent parts side by side; times in `build/signoff/times.txt` |
 | `make own-checks` | scan flush, clock and design figures, reset X check, netlist transcript (`own-checks-layout`), then flat timing (`flat-timing`) |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
