@@ -18,15 +18,32 @@ SIGNOFF := signoff run -j $(THREADS)
 CORNERS := SS TT FF
 
 COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl
-TRUNK := $(if $(filter pim_top,$(LEVEL)),scripts/scan.tcl flow/pim_top/trunk.tcl build/pim_partition/views/pim_partition_SS.latency)
 CLOSURE := $(COMMON) flow/$(LEVEL)/closure.tcl
-PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
-  $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib) \
-  build/pim_partition/views/pim_partition_SS.latency
-LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds abstract views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
-  partition-views clean FORCE
+# partition views
+# the abstract is written once from the grid stage; the top runs on the tree-stage timing views up to its detailed
+# route and on the final ones from its ECO stage on
+TREE_VIEWS := build/pim_partition/views_cts
+FINAL_VIEWS := build/pim_partition/views
+PARTITION_ABSTRACT := $(FINAL_VIEWS)/pim_partition.lef
+PARTITION_TREE_VIEWS := $(foreach corner,$(CORNERS),$(TREE_VIEWS)/pim_partition_$(corner).lib) \
+  $(TREE_VIEWS)/pim_partition_SS.latency
+PARTITION_VIEWS := $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/pim_partition_$(corner).lib) \
+  $(FINAL_VIEWS)/pim_partition_SS.latency
+ifeq ($(LEVEL),pim_top)
+LEVEL_VIEWS := $(PARTITION_ABSTRACT) $(PARTITION_TREE_VIEWS)
+TRUNK := scripts/scan.tcl flow/pim_top/trunk.tcl $(TREE_VIEWS)/pim_partition_SS.latency
+ECO_VIEWS := scripts/scan.tcl flow/pim_top/trunk.tcl $(PARTITION_VIEWS)
+EARLY_VIEWS := PARTITION_TIMING=$(TREE_VIEWS)
+endif
+
+# the partition's detailed route peaks at 32 GB and the top's at 21 GB (its ECO stage routes again, at 21 GB), so
+# no two of them run at once
+ROUTE_LOCK := flock build/route.lock
+ECO_LOCK := $(if $(filter pim_top,$(LEVEL)),$(ROUTE_LOCK))
+
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+  partition-tree-views partition-views partition-gds clean FORCE
 
 all: gds
 
@@ -60,7 +77,7 @@ $(BUILD)/grt.inputs: flow/grt.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRU
 $(BUILD)/route.inputs: flow/route.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
 	$(call record_inputs)
 
-$(BUILD)/eco.inputs: flow/eco.tcl flow/eco_swaps.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(TRUNK) FORCE
+$(BUILD)/eco.inputs: flow/eco.tcl flow/eco_swaps.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) $(ECO_VIEWS) FORCE
 	$(call record_inputs)
 
 $(BUILD)/gds.inputs: scripts/write_gds.sh $(if $(filter pim_top,$(LEVEL)),build/pim_partition/final.gds) FORCE
@@ -78,48 +95,78 @@ $(BUILD)/abstract.inputs: flow/abstract.tcl $(COMMON) FORCE
 FORCE:
 
 # stages
+# each writes its end time to the level's times.txt; the detailed route's time includes its wait for the lock
+timed = echo "$(1) $$(date -u +%FT%TZ)" >> $(BUILD)/times.txt
+
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	RTL_FILES="$(RTL_FILES)" PARAMETERS="$(PARAMETERS)" $(YOSYS) -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || \
 	  { tail -20 $(BUILD)/synth.log; exit 1; }
 	grep "cells$$" $(BUILD)/synth_stat.txt | tail -1
+	@$(call timed,synth)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs $(BUILD)/synth.v
-	$(OPENROAD) flow/$(LEVEL)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	$(EARLY_VIEWS) $(OPENROAD) flow/$(LEVEL)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	@$(call timed,floorplan)
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs $(BUILD)/floorplan.odb
-	$(OPENROAD) flow/$(LEVEL)/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
+	$(EARLY_VIEWS) $(OPENROAD) flow/$(LEVEL)/pdn.tcl > $(BUILD)/pdn.log 2>&1 || { tail -20 $(BUILD)/pdn.log; exit 1; }
+	@$(call timed,pdn)
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs $(BUILD)/pdn.odb
-	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	$(EARLY_VIEWS) $(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	@$(call timed,place)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.inputs $(BUILD)/pdn.odb
-	$(OPENROAD) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
+	$(EARLY_VIEWS) $(OPENROAD) flow/global_place.tcl > $(BUILD)/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place.log; exit 1; }
+	@$(call timed,global_place)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/place.odb
-	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	$(EARLY_VIEWS) $(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@$(call timed,cts)
 
 $(BUILD)/grt.odb: $(BUILD)/grt.inputs $(BUILD)/cts.odb
-	$(OPENROAD) flow/grt.tcl > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
+	$(EARLY_VIEWS) $(OPENROAD) flow/grt.tcl > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
+	@$(call timed,grt)
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/grt.odb
-	$(OPENROAD_ROUTE) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	$(EARLY_VIEWS) $(ROUTE_LOCK) $(OPENROAD_ROUTE) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@$(call timed,route)
 
 $(BUILD)/eco_swaps.txt: $(BUILD)/eco.inputs $(BUILD)/route.odb
 	$(OPENROAD) flow/eco_swaps.tcl > $(BUILD)/eco_swaps.log 2>&1 || { tail -20 $(BUILD)/eco_swaps.log; exit 1; }
+	@$(call timed,eco_swaps)
 
 $(BUILD)/final.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb $(BUILD)/eco_swaps.txt
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	$(ECO_LOCK) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@$(call timed,eco)
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs $(BUILD)/final.odb
 	scripts/write_gds.sh $(LEVEL)
+	@$(call timed,gds)
 
 $(BUILD)/views/$(LEVEL).lef: $(BUILD)/abstract.inputs $(BUILD)/pdn.odb
 	$(OPENROAD) flow/abstract.tcl > $(BUILD)/abstract.log 2>&1 || { tail -20 $(BUILD)/abstract.log; exit 1; }
+	@$(call timed,abstract)
+
+# one session a corner, side by side
+define write_views
+	pids=""; \
+	for corner in $(CORNERS); do \
+	  VIEW_STAGE=$(1) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/views_$(1)_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed != 0 ]; then tail -n 20 $(BUILD)/views_$(1)_*.log; rm -f $@; exit 1; fi
+endef
+
+$(BUILD)/views_cts/$(LEVEL)_SS.latency: $(BUILD)/views.inputs $(BUILD)/cts.odb
+	$(call write_views,cts)
+	@$(call timed,tree views)
 
 $(BUILD)/views/$(LEVEL)_SS.latency: $(BUILD)/views.inputs $(BUILD)/final.odb
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,final)
+	@$(call timed,views)
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -132,9 +179,14 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 abstract: $(BUILD)/views/$(LEVEL).lef
+tree-views: $(BUILD)/views_cts/$(LEVEL)_SS.latency
 views: $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_SS.latency
 
-ifeq ($(LEVEL),pim_top)
+# the top builds the partition's views it needs, unless a schedule that builds them itself says so
+ifeq ($(LEVEL)$(PARTITION_SCHEDULED),pim_top)
+$(PARTITION_ABSTRACT) $(PARTITION_TREE_VIEWS): partition-tree-views
+partition-tree-views:
+	$(MAKE) abstract tree-views LEVEL=pim_partition
 $(PARTITION_VIEWS): partition-views
 partition-views:
 	$(MAKE) views LEVEL=pim_partition
@@ -255,30 +307,102 @@ own-checks-layout:
 	  > $(CHECKS)/netlist_transcript.log 2>&1
 
 # flat timing reads the sign-off command's netlists and parasitics of both levels
+FLAT_TOP_OUT ?= $(TOP_TIMING_OUT)
+FLAT_JOBS ?= 2
 flat-timing:
 	@mkdir -p $(CHECKS)
-	-OUT_DIR=$(CHECKS)/flat scripts/flat_timing.sh > $(CHECKS)/flat_timing.log 2>&1
+	-TOP_OUT=$(FLAT_TOP_OUT) JOBS=$(FLAT_JOBS) OUT_DIR=$(CHECKS)/flat scripts/flat_timing.sh > $(CHECKS)/flat_timing.log 2>&1
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the own checks; parts that share
-# no input run side by side: the top's synthesis beside the partition's flow, the partition's sign-off beside the
-# top's flow, and the checks on the final databases beside the top's sign-off. Stage times go to
-# build/signoff/times.txt.
-SIGNOFF_SIDE_THREADS ?= 4
+# every level from a clean checkout to GDS, the sign-off command on each, then the own checks, as steps that run
+# side by side once their inputs are there (runs/make_signoff_schedule.rst); each step writes its end time to
+# build/signoff/times.txt, and each sign-off run its start too
 TIMES := build/signoff/times.txt
+SIGNOFF_THREADS ?= 11
+SIDE_THREADS ?= 4
+SIGNOFF_TIMING_CORES ?= 3
+SIGNOFF_TOP_SPLIT ?= 1
+SCHEDULED := $(MAKE) PARTITION_SCHEDULED=1
+TOP_OUT := build/signoff/pim_top
+TOP_TIMING_OUT := $(if $(filter 1,$(SIGNOFF_TOP_SPLIT)),build/signoff/pim_top_timing,$(TOP_OUT))
+TOP_REST_ONLY := --only function,logic,layout,decks,project
+stamp = echo "$(1) $$(date -u +%FT%TZ)" >> $(TIMES)
+run_step = $(1) > build/signoff/$(2).log 2>&1 || { tail -n 20 build/signoff/$(2).log; exit 1; }
+
 signoff:
 	@mkdir -p build/signoff
-	@echo "start $$(date -u +%FT%TZ) THREADS=$(THREADS)" > $(TIMES)
-	$(MAKE) synth LEVEL=pim_top > build/signoff/synth_pim_top.log 2>&1 & \
-	$(MAKE) gds views LEVEL=pim_partition; status=$$?; wait; exit $$status
-	@echo "partition views $$(date -u +%FT%TZ)" >> $(TIMES)
-	{ signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/pim_partition.toml --out build/signoff/pim_partition \
-	    > build/signoff/pim_partition.log 2>&1; echo "partition sign-off $$(date -u +%FT%TZ)" >> $(TIMES); } & \
-	$(MAKE) gds LEVEL=pim_top; status=$$?; wait; exit $$status
-	@echo "top gds $$(date -u +%FT%TZ)" >> $(TIMES)
-	{ $(SIGNOFF) signoff/pim_top.toml --out build/signoff/pim_top > build/signoff/pim_top.log 2>&1; \
-	    echo "top sign-off $$(date -u +%FT%TZ)" >> $(TIMES); } & \
-	$(MAKE) own-checks-layout; wait
-	$(MAKE) flat-timing
-	@echo "end $$(date -u +%FT%TZ)" >> $(TIMES)
-	@grep -h "^SIGNOFF" build/signoff/pim_partition.log build/signoff/pim_top.log || true
+	@rm -f build/signoff/pim_partition.log build/signoff/pim_top.log build/signoff/pim_top_timing.log
+	@echo "start $$(date -u +%FT%TZ) THREADS=$(SIGNOFF_THREADS) SIDE_THREADS=$(SIDE_THREADS)" > $(TIMES)
+	$(MAKE) -j8 signoff-flat signoff-own-layout signoff-top-timing
+	@$(call stamp,end)
+	@grep -h "^SIGNOFF" build/signoff/pim_partition.log build/signoff/pim_top*.log || true
 	@grep -h "PASS$$\|FAIL$$" $(CHECKS)/*.log | grep -v "^scan flush chain" | sort | uniq
+
+.PHONY: signoff-top-synth signoff-partition-tree signoff-top-grt signoff-top-route signoff-partition-gds \
+  signoff-partition signoff-top-gds signoff-own-layout signoff-top-timing signoff-top signoff-flat
+
+signoff-top-synth:
+	$(call run_step,$(MAKE) synth LEVEL=pim_top,synth_pim_top)
+	@$(call stamp,top synthesis)
+
+# the abstract and the tree-stage timing views, from which the top starts
+signoff-partition-tree:
+	$(call run_step,$(MAKE) abstract abstract-access tree-views LEVEL=pim_partition \
+	  THREADS=$(SIGNOFF_THREADS),partition_tree)
+	@$(call stamp,partition tree views)
+
+# the top's stages before its detailed route take few threads, since they run beside the partition's route
+signoff-top-grt: signoff-partition-tree signoff-top-synth
+	$(call run_step,$(SCHEDULED) grt LEVEL=pim_top THREADS=$(SIDE_THREADS),grt_pim_top)
+	@$(call stamp,top global route)
+
+signoff-top-route: signoff-top-grt
+	$(call run_step,$(SCHEDULED) route LEVEL=pim_top THREADS=$(SIGNOFF_THREADS),route_pim_top)
+	@$(call stamp,top detailed route)
+
+signoff-partition-gds: signoff-partition-tree
+	$(call run_step,$(MAKE) gds views LEVEL=pim_partition THREADS=$(SIGNOFF_THREADS),gds_pim_partition)
+	@$(call stamp,partition views)
+
+signoff-partition: signoff-partition-gds
+	@$(call stamp,partition sign-off start)
+	-signoff run -j $(SIDE_THREADS) signoff/pim_partition.toml --out build/signoff/pim_partition \
+	  > build/signoff/pim_partition.log 2>&1
+	@$(call stamp,partition sign-off end)
+
+signoff-top-gds: signoff-top-route signoff-partition-gds
+	$(call run_step,$(SCHEDULED) gds LEVEL=pim_top THREADS=$(SIGNOFF_THREADS),gds_pim_top)
+	@$(call stamp,top gds)
+
+signoff-own-layout: signoff-top-gds
+	$(MAKE) own-checks-layout THREADS=$(SIDE_THREADS)
+	@$(call stamp,own checks on the final databases)
+
+# the top's sign-off in two runs side by side: the timing group, whose two audits at SS take an hour in one
+# OpenROAD session after another, and the rest, whose levels check reads the partition's finished run; together
+# they run every check, and only a whole run (SIGNOFF_TOP_SPLIT=0) gives the top a verdict
+signoff-top-timing: signoff-top-gds
+ifeq ($(SIGNOFF_TOP_SPLIT),1)
+	@$(call stamp,top timing sign-off start)
+	-signoff run -j $(SIGNOFF_TIMING_CORES) signoff/pim_top.toml --only timing,record --out $(TOP_TIMING_OUT) \
+	  > build/signoff/pim_top_timing.log 2>&1
+	@$(call stamp,top timing sign-off end)
+endif
+
+signoff-top: signoff-top-gds signoff-partition
+	@$(call stamp,top sign-off start)
+	-signoff run -j $(SIGNOFF_THREADS) signoff/pim_top.toml $(if $(filter 1,$(SIGNOFF_TOP_SPLIT)),$(TOP_REST_ONLY)) \
+	  --out $(TOP_OUT) > build/signoff/pim_top.log 2>&1
+	@$(call stamp,top sign-off end)
+
+# flat timing starts when the rest of the top's sign-off has freed its memory, and reads the timing run's
+# parasitics once that run's SS and FF sessions have read them whole
+signoff-flat: signoff-top signoff-partition
+	@$(call stamp,flat timing start)
+	@for corner in SS FF; do \
+	  until grep -qs "^SCRIPT FINISHED" $(TOP_TIMING_OUT)/timing/func/$$corner/sta.log || \
+	    grep -qs "^top timing sign-off end " $(TIMES) || [ $(SIGNOFF_TOP_SPLIT) != 1 ]; do \
+	    sleep 60; \
+	  done; \
+	done
+	$(MAKE) flat-timing
+	@$(call stamp,flat timing end)

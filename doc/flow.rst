@@ -67,31 +67,76 @@ the list differs, so touching a file restarts nothing.
      - ``scripts/write_gds.sh``
      - ``final.gds``
      - stream-out with the kit's cell layouts (and the partition's at the top)
+   * - ``abstract``
+     - ``flow/abstract.tcl``
+     - ``views/pim_partition.lef``
+     - abstract LEF from the grid stage, every implant layer and every
+       routing layer up to M6 obstructed over the whole outline (partition
+       only)
+   * - ``tree-views``
+     - ``flow/views.tcl``
+     - ``views_cts/``
+     - one Liberty view per corner from the tree stage, on the placement's
+       parasitic estimate, with the mean register clock latency of each
+       clock beside each view (partition only)
    * - ``views``
      - ``flow/views.tcl``
      - ``views/``
-     - abstract LEF and one Liberty view per corner from the extracted final
-       database, each corner in a session of its own, with the mean register
-       clock latency of each clock beside each view (partition only)
+     - the abstract, and the same timing views from the extracted final
+       database (partition only)
 
 Settings are kept per level in ``flow/<level>/settings.tcl`` for the stages
 up to placement and in ``flow/<level>/closure.tcl`` for the clock tree and
 routing, grouped by the stage that reads them, so that a change to the tree or
-the router's settings does not restart synthesis. ``make place LEVEL=pim_top`` first builds the
-partition's views if they are out of date. ``THREADS`` (8 by default) fixes the
+the router's settings does not restart synthesis. ``make place LEVEL=pim_top``
+first builds the partition's abstract and tree-stage views if they are out of
+date, and ``make gds LEVEL=pim_top`` the whole partition. ``THREADS`` (8 by default) fixes the
 thread count of every OpenROAD session, so that runs repeat. Two runs side by
 side take ``THREADS=4`` each. ``QUEUE_DEPTH`` overrides the partition parameter
 for a synthesis run. Every OpenROAD stage is limited to ``STAGE_LIMIT``
 seconds (3,600 by default), the detailed route to ``ROUTE_LIMIT`` (10,800).
 
+The partition's abstract depends only on its floorplan and grid. Pins are
+placed by the floorplan, and the supply pins are the grid's M6 straps, so the
+abstract written from any later stage is the same file, byte for byte. Its
+obstruction covers the whole outline on M1 to M6 and on the implant layers,
+pins included, as the final abstract of ``write_abstract_lef
+-bloat_occupied_layers`` nearly did (it stopped 0.025 um inside the west edge
+and 0.409 um inside the east edge). The bloat alone took the bounding box of
+the shapes, which at the tree stage stopped 0.54 um inside both edges, and a
+top routed against that left five shorts into the partitions. The top reaches
+each pin at the partition's edge. ``make abstract-access`` places one
+partition from the abstract with a port for each signal pin, routes it
+globally and runs the detailed router's pin access (no detailed route). It
+passes when the global route ends without overflow and every pin has an
+access point. The same abstract with its pins moved 1 um under the
+obstruction (``tests/cases/abstract_buried_pins.sh``) must fail it.
+
+The top's stages up to its detailed route read the partition's tree-stage
+timing views (``views_cts/``), which the Makefile hands to them in
+``PARTITION_TIMING``. The ECO stage and everything after it read the final
+views. The top therefore starts once the partition's tree stage is done, and
+the partition is routed while the top is placed. The final views change only
+the Liberty tables and the latency, and the ECO stage rebalances the top's
+trunk on them.
+
+The detailed routes of the two levels never overlap, because the partition's
+peaks at 32 GB and the top's at 21 GB on a machine of 47 GB. The partition's
+route, the top's route and the top's ECO stage (which routes the repaired
+nets again, up to 21 GB) each hold ``build/route.lock`` while they run.
+
 ``make signoff`` rebuilds both levels from the sources to GDS, runs
-``signoff run`` on each and then the project's own checks. Parts that share no
-input run side by side: the top's synthesis beside the partition's flow, the
-partition's sign-off (``SIGNOFF_SIDE_THREADS``, 4 by default) beside the top's
-flow, and the checks that read only the final databases
-(``make own-checks-layout``) beside the top's sign-off. Flat timing
-(``make flat-timing``) reads the sign-off command's parasitics and comes last.
-The time of each part is written to ``build/signoff/times.txt``.
+``signoff run`` on each and then the project's own checks, in the steps of
+runs/make_signoff_schedule.rst. Each step starts when its inputs are there,
+and writes its end time to ``build/signoff/times.txt``. The partition's
+sign-off (``SIDE_THREADS``, 4 by default) runs beside the top's route. The
+top's sign-off is split into two runs side by side, because the sign-off
+command runs the OpenROAD sessions on a database as large as the top's one
+after another. One run takes the timing group (its two audits at SS take an
+hour), the other every other group. Each part ends with ``SIGNOFF PARTIAL``,
+and together they run every check. Only a whole run gives the top a verdict,
+and ``SIGNOFF_TOP_SPLIT=0`` runs it whole. Flat timing starts when the second
+run ends and reads the timing run's parasitics.
 
 Synthesis
 ---------

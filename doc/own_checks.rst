@@ -73,7 +73,9 @@ time::
      - flat timing
      - ``build/signoff/pim_top``, ``build/signoff/pim_partition``
      - the sign-off output folders with ``layout/final.v`` and
-       ``parasitics/CORNER.spef``
+       ``parasitics/CORNER.spef``; ``make flat-timing`` gives the top's
+       timing run, ``build/signoff/pim_top_timing``, when the top's
+       sign-off is split
    * - ``TOP_NETLIST``, ``PARTITION_NETLIST``
      - flat timing
      - ``layout/final.v`` of the folders above

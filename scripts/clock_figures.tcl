@@ -167,7 +167,7 @@ set status [catch {
   # seventh pass), where the top drives the pin from a trunk buffer beside it
   if {$level eq "pim_top"} {
     set latency_file [expr {[info exists ::env(PARTITION_LATENCY)] ? $::env(PARTITION_LATENCY) : \
-      "$partition_views/pim_partition_$corner.latency"}]
+      "$partition_timing/pim_partition_$corner.latency"}]
     if {![file exists $latency_file]} {
       error "$latency_file is missing: write the partition's views first"
     }

@@ -3,8 +3,11 @@ set vt_flavours {LVT RVT SLVT}
 set vt_tags {L R SL}
 set partition_views build/pim_partition/views
 set macro_lefs [list $partition_views/pim_partition.lef]
-set macro_libs [dict create SS $partition_views/pim_partition_SS.lib TT $partition_views/pim_partition_TT.lib \
-  FF $partition_views/pim_partition_FF.lib]
+# the stages up to the detailed route run on the partition's tree-stage timing views (PARTITION_TIMING), written
+# while it is routed; the abstract is the same at every stage
+set partition_timing [expr {[info exists ::env(PARTITION_TIMING)] ? $::env(PARTITION_TIMING) : $partition_views}]
+set macro_libs [dict create SS $partition_timing/pim_partition_SS.lib TT $partition_timing/pim_partition_TT.lib \
+  FF $partition_timing/pim_partition_FF.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # synthesis

@@ -124,8 +124,8 @@ proc trunk_arrivals {clock pins latency} {
 }
 
 proc trunk_latency {clock} {
-  global partition_views
-  set file $partition_views/pim_partition_SS.latency
+  global partition_timing
+  set file $partition_timing/pim_partition_SS.latency
   if {![file exists $file]} {
     error "trunk: $file is missing"
   }

@@ -143,7 +143,7 @@ runs/table.csv, each naming its commit.
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.608% on VDD (seventh pass; 0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
 | flat timing | both levels' final netlists and parasitics, SS and FF, both modes | seventh pass trial pair (func): hold -26.6 ps at FF inside two partitions and -97.2 ps on ring_clk into the ring master, setup -67.7 ps at FF and -459.6 ps at SS on a joined port net not yet explained (runs/seventh_pass.rst) | open |
-| `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0: partition views after 1 h 45 min, top GDS after 4 h 18 min, top sign-off after 6 h 35 min, flat timing last (runs/make_signoff.rst) | noted |
+| `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0: partition views after 1 h 45 min, top GDS after 4 h 18 min, top sign-off after 6 h 35 min, flat timing last (runs/make_signoff.rst); the target in steps, with the top started on the partition's tree-stage views and its sign-off in two runs, is estimated at 5 h 06 min and has not yet run (runs/make_signoff_schedule.rst) | noted |
 
 The partition and the top are larger than the plan estimated, with every
 unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
@@ -159,7 +159,7 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make gds LEVEL=pim_partition` | one level from synthesis to GDS: floorplan, grid, placement with scan, tree, routing |
 | `make views LEVEL=pim_partition` | the partition's abstract (from its grid stage) and its Liberty view for each corner |
 | `make abstract-access` | global route and pin access of one partition placed from its abstract, and the same with buried pins, which must fail |
-| `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the own checks, with independent parts side by side; times in `build/signoff/times.txt` |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the own checks, in the steps of runs/make_signoff_schedule.rst; times in `build/signoff/times.txt` |
 | `make own-checks` | scan flush, clock and design figures, reset X check, netlist transcript (`own-checks-layout`), then flat timing (`flat-timing`) |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
