@@ -197,7 +197,7 @@ endif
 
 # checks
 check-floorplan: $(BUILD)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+	$(EARLY_VIEWS) $(OPENROAD) scripts/check_floorplan.tcl
 
 # a settings file with a wrong layer range and a wrong macro orientation must fail the check
 check-floorplan-fault: build/pim_partition/place.odb

@@ -130,7 +130,8 @@ runs/seventh_pass.rst and the stage logs of its trial top.
      - tree
      - 11
      - 3
-     - timed (7 for three final views one after another)
+     - 46 s and 1.2 GB for SS on the seventh pass's ``cts.odb`` at 4
+       threads, measured here (core_clk 335.4 ps, as that pass's views)
    * - top synthesis
      - start
      - 1
@@ -280,6 +281,12 @@ abstract-access`` with the new abstract, the old final one and the one with
 buried pins, at 4 threads. On a clean clone of c61b75c, ``make
 abstract-access`` ran synthesis, floorplan, grid, abstract and both access
 runs in 4 min 5 s.
+
+``flow/views.tcl`` with ``VIEW_STAGE=cts`` wrote the SS and FF views to
+``build/pim_partition/views_cts/`` from the seventh pass's ``cts.odb``, and
+an OpenROAD session of the top with ``PARTITION_TIMING`` set read the
+abstract from ``views/``, the Liberty views from ``views_cts/`` and the
+trunk's latency (335.4 ps) from there.
 
 The Makefile was tested with ``make -n signoff`` and with stub tools in a
 scratch copy of the tree (not kept in the repository): each stub sleeps for
