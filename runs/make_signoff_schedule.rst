@@ -38,7 +38,7 @@ outline of 90 x 270 um), and on the ``pdn.odb`` of a clean clone of c61b75c:
    * - grid stage, seventh pass
      - ``5b2912ce2ede0555e9b29ef481c86cc8``
      - the 12 obstruction rectangles differ (0 0 90 270 against
-       0.025 0 89.591 270); 1,132 pins equal
+       0.025 0 89.591 270), and the 1,132 pins equal
    * - tree stage, seventh pass
      - ``5b2912ce2ede0555e9b29ef481c86cc8``
      - as above
@@ -52,8 +52,8 @@ outline of 90 x 270 um), and on the ``pdn.odb`` of a clean clone of c61b75c:
 The old bloat on the same two databases gave abstracts that differ in those
 12 rectangles only (0.54 0 89.424 270 at the tree stage). The top's
 obstruction therefore grows by 0.025 um at the partition's west edge and
-0.409 um at its east edge against the final abstract, inside the 1.08 um
-halo.
+0.409 um at its east edge against the final abstract, all within the
+partition's outline.
 
 ``make abstract-access`` places one partition from the abstract in a small
 outline, with a port for each of its 1,130 signal pins, the north ports
@@ -95,8 +95,8 @@ detailed routes of both levels and the top's ECO stage hold
 ``build/route.lock``, since the partition's route peaks at 32.4 GB (timed
 run), the top's at 19.7 GB (timed run) and the top's ECO route at 20.9 GB
 (seventh pass). ``SIGNOFF_THREADS`` (11) is given to the partition's flow, the
-top's route and ECO stage, and the larger sign-off run; ``SIDE_THREADS`` (4)
-to the top's stages that run beside the partition's route and to the
+top's route and ECO stage, and the larger sign-off run. ``SIDE_THREADS`` (4)
+is given to the top's stages that run beside the partition's route and to the
 partition's sign-off.
 
 All minutes are estimates. Each names the run its figure comes from:
@@ -115,7 +115,7 @@ runs/seventh_pass.rst and the stage logs of its trial top.
      - start
      - 11
      - 2
-     - timed (2); abstract 8 s, measured here
+     - timed (2), with the abstract's 8 s measured here
    * - abstract access check
      - abstract
      - 11
@@ -146,7 +146,7 @@ runs/seventh_pass.rst and the stage logs of its trial top.
      - tree-stage views
      - 11
      - 68
-     - timed (13 and 55 at 12 threads); seventh 53 at 10
+     - timed (13 and 55 at 12 threads), seventh 53 at 10
    * - partition swaps, ECO, fill, GDS, final views
      - partition route
      - 11
@@ -156,12 +156,12 @@ runs/seventh_pass.rst and the stage logs of its trial top.
      - partition views
      - 4
      - 47
-     - seventh (47); timed (44)
+     - seventh (47), timed (44)
    * - top detailed route, after the partition's lock
      - top global route
      - 11
      - 72
-     - timed (69 at 12 threads); seventh 88.6 at 8
+     - timed (69 at 12 threads), seventh 88.6 at 8
    * - top swaps, ECO with trunk rebalance and route, GDS
      - top route, partition views
      - 11
@@ -171,7 +171,7 @@ runs/seventh_pass.rst and the stage logs of its trial top.
      - top GDS
      - 4
      - 20
-     - not timed alone; beside the top's sign-off on the timed run
+     - not timed alone, it ran beside the top's sign-off on the timed run
    * - top sign-off, timing group and ``record`` (``-j 3``)
      - top GDS
      - 3
@@ -182,8 +182,8 @@ runs/seventh_pass.rst and the stage logs of its trial top.
      - top GDS, partition sign-off
      - 11
      - 78
-     - seventh sign-off logs: DRC ended 78 min after the start; OpenROAD
-       sessions of these groups 39.5
+     - seventh sign-off logs: DRC ended 78 min after the start, and the
+       OpenROAD sessions of these groups took 39.5
    * - flat timing, two sessions at a time
      - the second sign-off run
      - 2
@@ -198,7 +198,7 @@ top's route, the top's ECO stage, the larger sign-off run and flat timing.
 
    * - event
      - time (h:mm, estimate)
-   * - partition tree-stage views; the top starts
+   * - partition tree-stage views, the top starts
      - 0:25
    * - top global route ends, the top waits for the lock
      - 1:15
@@ -208,7 +208,7 @@ top's route, the top's ECO stage, the larger sign-off run and flat timing.
      - 2:32
    * - top route ends
      - 2:45
-   * - top GDS; both sign-off runs start
+   * - top GDS, both sign-off runs start
      - 3:30
    * - second run ends, flat timing starts
      - 4:48
@@ -253,25 +253,25 @@ Memory
      - runs side by side
      - memory
    * - 0:25 to 1:33
-     - partition global and detailed route; top floorplan to global route at
-       4 threads
-     - 32.4 GB peak for the route (timed); the top's sessions not measured,
-       the seventh pass ran its floorplan to tree stage beside the
-       partition's route
+     - partition global and detailed route, and the top's floorplan to
+       global route at 4 threads
+     - 32.4 GB peak for the route (timed). The top's sessions were not
+       measured. The seventh pass ran its floorplan to tree stage beside the
+       partition's route.
    * - 1:33 to 2:45
-     - top detailed route; partition ECO, views and sign-off
-     - 19.7 GB for the route (timed); the partition's sign-off ran beside the
-       top's route on the timed run
+     - top detailed route, and the partition's ECO, views and sign-off
+     - 19.7 GB for the route (timed). The partition's sign-off ran beside
+       the top's route on the timed run.
    * - 2:45 to 3:30
      - top ECO stage alone
      - 20.9 GB (seventh)
    * - 3:30 to 5:06
      - two top sign-off runs, own checks, then flat timing beside the timing
        run
-     - not measured: the whole run and the own checks fitted beside each
+     - Not measured. The whole run and the own checks fitted beside each
        other on the timed run, whose largest process was the partition's
-       route; the split adds one OpenROAD session at a time on the top's
-       database
+       route. The split adds one OpenROAD session at a time on the top's
+       database.
 
 What was run
 ------------
