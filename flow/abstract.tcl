@@ -5,11 +5,9 @@ source flow/platform.tcl
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "pdn"}]
 read_db $build_dir/$stage.odb
 
-# obstruction over the whole outline
-# write_abstract_lef -bloat_occupied_layers alone obstructs the bounding box of the shapes, which grows from the
-# core (0.54 um inside the west and east edges at the tree stage) to 0.025 um at the final stage, and a top routed
-# on the smaller one left five shorts into the partitions; every implant layer and every routing layer up to the
-# partition's top layer is therefore obstructed from edge to edge, pins included, as on the final abstract
+# obstruction over the whole outline, pins included
+# the bloat alone obstructs the bounding box of the shapes, which grows by up to 0.5 um from the tree stage to the
+# final one, and a top routed against the smaller box shorted into the partitions
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
