@@ -322,7 +322,8 @@ TIMES := build/signoff/times.txt
 SIGNOFF_THREADS ?= 11
 SIDE_THREADS ?= 4
 SIGNOFF_TIMING_CORES ?= 3
-SIGNOFF_TOP_SPLIT ?= 1
+# a whole run gives the top its verdict; SIGNOFF_TOP_SPLIT=1 splits it for a quicker look, with no verdict
+SIGNOFF_TOP_SPLIT ?= 0
 SCHEDULED := $(MAKE) PARTITION_SCHEDULED=1
 TOP_OUT := build/signoff/pim_top
 TOP_TIMING_OUT := $(if $(filter 1,$(SIGNOFF_TOP_SPLIT)),build/signoff/pim_top_timing,$(TOP_OUT))

@@ -232,16 +232,16 @@ was 605 MB on the seventh pass, so its 32 OpenROAD sessions ran one after
 another, 119.4 of the 132.6 minutes of that sign-off. The timing group's
 sessions take 79 of those minutes, the two audits at SS alone 60.8.
 
-The top's sign-off therefore runs as ``signoff run --only timing,record``
-(``build/signoff/pim_top_timing``) beside ``signoff run --only
-function,logic,layout,decks,project`` (``build/signoff/pim_top``). Every
-check runs in one of them, and ``record`` in both, each on its own figures.
-The second run starts after the partition's sign-off, whose report its
-``levels`` check reads. Each run ends with ``SIGNOFF PARTIAL``. The top is
-signed off only by a whole run, which ``SIGNOFF_TOP_SPLIT=0`` gives (about
-2 h 15 min, then flat timing). Flat timing reads the parasitics of the timing
-run, which writes them in its first minutes, and starts when the second run
-ends.
+With ``SIGNOFF_TOP_SPLIT=1`` the top's sign-off runs as ``signoff run
+--only timing,record`` (``build/signoff/pim_top_timing``) beside ``signoff
+run --only function,logic,layout,decks,project`` (``build/signoff/pim_top``).
+Every check runs in one of them, and ``record`` in both, each on its own
+figures. Each run ends with ``SIGNOFF PARTIAL``, so the split gives no
+verdict, and ``make signoff`` runs the top's sign-off whole by default (about
+2 h 15 min, then flat timing), which puts the estimate near 5 h 50 min. The
+split serves a quicker look at a trial. Flat timing reads the parasitics of
+the timing run, which writes them in its first minutes, and starts when the
+second run ends.
 
 Memory
 ------
