@@ -30,6 +30,79 @@ foreach term [$block getBTerms] {
   $inst setLocation $x $y
 }
 
+# clock gate enables from input pins
+# the input budget leaves such an enable little time, and the gate's clock comes ahead of its registers' with a
+# setup time that grows with the enable's slew, so the logic between the pin's buffer and the gate stands at the
+# gate; global placement had put it 50 um away, by its other loads (slide_in_valid, seventh pass, -1.8 ps)
+proc enable_cone {term} {
+  set cone {}
+  set reaches_port 0
+  set pending [list $term]
+  while {[llength $pending] && [llength $cone] <= 4} {
+    set pending [lassign $pending sink]
+    set net [$sink getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      set reaches_port 1
+    }
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$inst isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+      set port_buffer 0
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+          set port_buffer [string match BUF* [$master getName]]
+        }
+      }
+      if {$port_buffer} {
+        set reaches_port 1
+        continue
+      }
+      if {$inst in $cone} continue
+      lappend cone $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  list $reaches_port $cone
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lassign [enable_cone [$inst findITerm ENA]] reaches_port cone
+  # deeper cones are shared logic (the bank queues' enables, eight cells and more), which stays where it is
+  if {!$reaches_port || ![llength $cone] || [llength $cone] > 4} continue
+  lassign [$inst getLocation] x y
+  foreach cell $cone {
+    $cell setLocation $x $y
+  }
+
+  # the cone's other loads go behind a buffer at the gate, so that their wires leave the enable's slew alone
+  set isolated 0
+  foreach cell $cone {
+    set far {}
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ni $cone && [$load getInst] ne $inst} {
+          lappend far [get_pins [$load getName]]
+        }
+      }
+    }
+    if {![llength $far]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour -net [$net getName] -load_pins $far \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr isolated
+  }
+  puts "place: [llength $cone] enable cells of [$inst getName] moved to it, $isolated of them with their other loads buffered"
+}
+
 # scan chains stitched by location
 # after the port buffers have moved, since a scan input's net has a load once stitched and its first flop would follow it
 scan_stitch

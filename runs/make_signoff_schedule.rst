@@ -238,7 +238,7 @@ run --only function,logic,layout,decks,project`` (``build/signoff/pim_top``).
 Every check runs in one of them, and ``record`` in both, each on its own
 figures. Each run ends with ``SIGNOFF PARTIAL``, so the split gives no
 verdict, and ``make signoff`` runs the top's sign-off whole by default (about
-2 h 15 min, then flat timing), which puts the estimate near 5 h 50 min. The
+2 h 15 min, then flat timing), which puts the estimate near 6 h 05 min (3:30 + 2:15 + 0:18 of flat timing). The
 split serves a quicker look at a trial. Flat timing reads the parasitics of
 the timing run, which writes them in its first minutes, and starts when the
 second run ends.
