@@ -71,8 +71,9 @@ for run in "${runs[@]}"; do
   fi
 
   # first line that differs, including one transcript ending early
+  # awk reads to the end, because an early exit would stop paste with SIGPIPE and end the script under pipefail
   difference=$(paste -d '|' <(tail -n +2 "$recorded") <(tail -n +2 "$out/$run.txt") |
-    awk -F '|' '$1 != $2 { print "cycle " NR ": recorded \"" $1 "\", seen \"" $2 "\""; exit }')
+    awk -F '|' '!found && $1 != $2 { print "cycle " NR ": recorded \"" $1 "\", seen \"" $2 "\""; found = 1 }')
   if [[ -n $difference ]]; then
     echo "$run: first difference at $difference"
     failed=1
