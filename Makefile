@@ -25,7 +25,7 @@ PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
   partition-views clean FORCE
 
 all: gds
@@ -153,7 +153,11 @@ check-floorplan-fault: build/pim_partition/place.odb
 # continuous integration: the sources' checks and the quick flow run side by side
 CI_CORES ?= 5
 ci:
-	$(MAKE) -j3 ci-signoff-partition ci-signoff-top ci-flow
+	$(MAKE) -j3 ci-signoff-partition ci-signoff-top ci-flow ci-eco
+
+ci-eco:
+	$(MAKE) eco-rtl
+	$(MAKE) eco-rtl-fault
 
 ci-signoff-partition:
 	$(SIGNOFF) signoff/pim_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/pim_partition
@@ -192,6 +196,36 @@ bench:
 
 model:
 	$(MAKE) -C model
+
+# ECO revision's RTL
+# the patch goes onto a fresh copy of rtl/ and must apply exactly, so a hunk that lands by offset or fuzz
+# after an RTL change fails here instead of patching the wrong line.
+ECO_PATCH ?= eco/return_priority.patch
+ECO_DIR ?= build/eco
+eco-rtl:
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/stage
+	mkdir -p $(ECO_DIR)/stage
+	cp -r rtl $(ECO_DIR)/stage/rtl
+	patch -d $(ECO_DIR)/stage -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 || \
+	  { cat $(ECO_DIR)/patch.log; echo "ECO RTL FAIL: $(ECO_PATCH) does not apply"; exit 1; }
+	@if grep -E "offset|fuzz|Reversed|malformed|Only garbage" $(ECO_DIR)/patch.log; then \
+	  echo "ECO RTL FAIL: $(ECO_PATCH) does not apply exactly"; exit 1; \
+	fi
+	mv $(ECO_DIR)/stage/rtl $(ECO_DIR)/rtl
+	rmdir $(ECO_DIR)/stage
+	cat $(ECO_DIR)/patch.log
+	@echo "ECO RTL PASS: $(ECO_DIR)/rtl"
+
+# a patch whose context no longer matches, and one whose hunk lands only by offset, must both be refused
+eco-rtl-fault:
+	@for patch in tests/cases/eco_patch_stale_context.patch tests/cases/eco_patch_offset.patch; do \
+	  if $(MAKE) --no-print-directory eco-rtl ECO_PATCH=$$patch ECO_DIR=build/eco_fault > build/eco_fault.log 2>&1; then \
+	    echo "eco-rtl applied $$patch"; exit 1; \
+	  fi; \
+	  grep -q "ECO RTL FAIL" build/eco_fault.log || { cat build/eco_fault.log; exit 1; }; \
+	  test ! -d build/eco_fault/rtl || { echo "eco-rtl left a patched copy from $$patch"; exit 1; }; \
+	done
+	@echo "eco-rtl refuses the stale and the offset patch"
 
 clean:
 	rm -rf build/pim_partition build/pim_top

@@ -162,6 +162,7 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make own-checks` | scan flush, clock and design figures, reset X check, netlist transcript (`own-checks-layout`), then flat timing (`flat-timing`) |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
+| `make eco-rtl` | the ECO revision's RTL: `eco/return_priority.patch` applied to a copy of `rtl/` in `build/eco/rtl`, failing unless it applies exactly |
 
 `build/` is a scratch folder and may be a link to a larger disk. Every result
 is rebuilt from the committed files by `make`.
