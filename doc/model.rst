@@ -168,9 +168,11 @@ operations follow in program order. A background operation reads registers 4
 and 5 or 4 and 6 and writes an odd or even register, chosen at the start, then
 a dependent operation reads register 1 and register 4, and then an
 overwriting operation writes register 1. Every cycle is one rule firing, with
-three inputs: which request, if any, the pseudo-channel accepts, whether the
-other lanes' return arrives, and whether the sequencer starts the
-operations. A core reset may replace any cycle once.
+four inputs: which request, if any, the pseudo-channel accepts, whether the
+other lanes' return arrives, whether the sequencer starts the operations, and
+whether another lane's return priority holds the ordinary reads in this cycle,
+which it does in exactly one cycle of each program. A core reset may replace
+any cycle once.
 
 .. list-table:: Sizes of the release model
    :header-rows: 1
@@ -233,8 +235,11 @@ count plus one plus the reserved entry fits. A read that starts a new element
 must also fit the writeback queue. The count is every element that has a
 granted read and has not reached the ALU, every ALU stage, the ALU result that
 is not written in this cycle and the queue entries that stay, and the new
-element plus the reserved entry must fit beside them. In the ECO revision no
-ordinary read is granted while the return buffer holds three or more entries.
+element plus the reserved entry must fit beside them. No ordinary read is
+granted while the return buffer holds four entries in the base revision or
+three in the ECO revision, nor in the cycle in which another lane's return
+priority holds the lane, because the four lanes of a partition read in one
+step.
 
 The release read is exempt from all three stalls and is granted first at its
 bank. It is granted in the zero cycle when it is the head of its stream. When
@@ -288,9 +293,10 @@ Checks
        queues and pipeline always drain
 
 The bound of 13 cycles is the longest tail that the model reaches, and 12 is
-reported as an error. The passing runs must reach four covers: the zero-cycle
-release, a forwarded read, a buffer of three or more entries and a return
-write that takes priority.
+reported as an error. The passing runs must reach five covers: the
+zero-cycle release, a forwarded read, a buffer of three or more entries, a
+return write that takes priority and an ordinary read held by a return
+priority.
 
 Left out
 ~~~~~~~~
@@ -298,11 +304,20 @@ Left out
 The model has one lane and two elements per lane. The other lanes appear only
 as one return of the gather and their share of the slot count. Source
 registers of one operation never conflict on a bank except in the background
-operation's choice of registers 4 and 6. The tail after a reset runs the
-gather alone. In a run with covers added for these events, the base revision
-fills the buffer (240 times) but displaces no ALU result at this size, and
-the ECO revision displaces results (896 times). Neither revision
-overflows the writeback queue at this size, even without its reserved entry.
+operation's choice of registers 4 and 6. The other lanes' return priority
+holds the reads in one cycle of each program. With two such cycles the base
+revision's run took 292 seconds (4,796,315 states), too close to the limit.
+
+At this size the lane's own buffer never reaches the threshold while an
+ordinary read could be granted, in either revision. With a cover for that
+event added, the ECO revision's run (2,991,419 states) did not reach it. Every
+ordinary read that the model holds is therefore held by the other lanes'
+input, which may fall in any cycle, including one in which the lane's own
+buffer holds three entries. The tail after a reset runs the gather alone.
+Before the other lanes' hold was added, in a run with covers added for these
+events, the base revision filled the buffer (240 times) but displaced no ALU
+result at this size, and the ECO revision displaced results (896 times).
+Neither revision overflows the writeback queue at this size, even without its reserved entry.
 The writeback queue holds four ordinary entries because that is the count at
 one result per cycle with two ALU stages: a read in flight, an element in the
 operand queues, one ALU stage and the new element.
@@ -320,41 +335,42 @@ Results
    * - ``messages``
      - no error
      - 718,833
-     - 38
+     - 33
    * - ``messages_without_crossing_rule``
      - gather wrote stale data
-     - 475,825
-     - 15
+     - 477,815
+     - 12
    * - ``release``
      - no error
-     - 1,328,824
-     - 72
+     - 2,987,779
+     - 167
    * - ``release_eco``
      - no error
-     - 1,329,824
-     - 75
+     - 2,991,419
+     - 180
    * - ``release_without_reserve``
      - operand queue overflow
-     - 268,187
-     - 6
+     - 585,078
+     - 15
    * - ``release_eco_without_reserve``
      - operand queue overflow
-     - 262,730
-     - 5
+     - 573,372
+     - 13
    * - ``release_short_drain``
      - stale return reached a reused slot
-     - 21,574
-     - 0
+     - 47,420
+     - 1
    * - ``release_late_forwarding``
      - dependent read got stale data
-     - 262,919
-     - 6
+     - 584,511
+     - 14
 
-Times are wall-clock seconds with two threads. The whole target, with the
-generation and compilation of every verifier, takes about seven minutes. The
-state counts of the runs that stop at an error vary a little from run to run,
-because the two threads search in parallel and stop at the first error, but
-each finds a counterexample of the length described below.
+Times are wall-clock seconds with two threads, from ``make model`` on a
+clean ``build/model`` at the commit that added the other lanes' hold. The
+whole target, with the generation and compilation of every verifier, took
+nine minutes. The state counts of the runs that stop at an error vary a
+little from run to run, because the two threads search in parallel and stop
+at the first error, but each finds a counterexample of the length described below.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -421,8 +437,8 @@ These rules are part of the specification and are the ones the models check.
   cycle on the buffer entries and port flops valid at the start of that cycle,
   which includes the entry written in that same cycle.
 * The release read is granted first at its bank and is exempt from the
-  operand queue count, the writeback count and the ECO stall. It is granted in
-  the zero cycle when it is the head of its operand stream. Otherwise the
+  operand queue count, the writeback count and the return priority. It is
+  granted in the zero cycle when it is the head of its operand stream. Otherwise the
   pending-release flag keeps it until it reaches the head, where it is still
   exempt.
 * An operand queue counts its entries, the reads in flight and the reads
@@ -433,7 +449,8 @@ These rules are part of the specification and are the ones the models check.
 * The writeback count covers every element with a granted read that has not
   reached the ALU, every ALU stage and the queue entries. A read that only
   completes an element already counted is not held by it.
-* The ECO stall holds ordinary reads at both banks of the lane.
+* The return priority of any lane holds ordinary reads at both banks of every
+  lane of the partition, in both revisions.
 * An operation that overwrites the gather's register reads nothing until the
   slot count is zero and its last entry is written.
 * The drain window must cover ``READ_LATENCY`` cycles after the last cycle in

@@ -1,6 +1,7 @@
 const
   ELEMENTS: 2;
   OTHER_LANE_RETURNS: 1;
+  OTHER_LANE_HOLDS: 1;
   BACKGROUND_RETURNS: 6;
   BACKGROUND_OPS: 1;
   READ_LATENCY: 3;
@@ -70,6 +71,7 @@ type
     requested: array[element_t] of boolean;
     arrived: array[element_t] of boolean;
     other: 0..OTHER_LANE_RETURNS;
+    holds: 0..OTHER_LANE_HOLDS;
     count: 0..ELEMENTS + OTHER_LANE_RETURNS;
     unwritten: 0..ELEMENTS;
     released: boolean;
@@ -187,6 +189,7 @@ begin
   return lane.drain = 0
        & lane.started
        & lane.other = 0
+       & lane.holds = 0
        & lane.background_requested = BACKGROUND_RETURNS
        & forall e: element_t do lane.requested[e] end;
 end;
@@ -213,9 +216,12 @@ begin
   return lane.background_requested < BACKGROUND_RETURNS;
 end;
 
-function inputs_allowed(accept: 0..ACCEPT_CHOICES-1; other: boolean; start: boolean): boolean;
+function inputs_allowed(accept: 0..ACCEPT_CHOICES-1; other: boolean; start: boolean; hold: boolean): boolean;
 begin
-  return accept_allowed(accept) & (!other | (lane.other > 0 & lane.drain = 0)) & (!start | !lane.started);
+  return accept_allowed(accept)
+       & (!other | (lane.other > 0 & lane.drain = 0))
+       & (!start | !lane.started)
+       & (!hold | lane.holds > 0);
 end;
 
 procedure clear_return(var r: return_t);
@@ -240,6 +246,7 @@ begin
     lane.arrived[e] := false;
   end;
   lane.other := OTHER_LANE_RETURNS;
+  lane.holds := OTHER_LANE_HOLDS;
   lane.count := ELEMENTS + OTHER_LANE_RETURNS;
   lane.unwritten := ELEMENTS;
   lane.released := false;
@@ -297,7 +304,7 @@ begin
   end;
 end;
 
-procedure cycle(accept: 0..ACCEPT_CHOICES-1; other: boolean; start: boolean);
+procedure cycle(accept: 0..ACCEPT_CHOICES-1; other: boolean; start: boolean; hold: boolean);
 var
   old: lane_t;
   zero: boolean;
@@ -426,7 +433,11 @@ begin
 
   -- operand reads
   pop := old.queue[A].count > 0 & old.queue[B].count > 0;
-  ordinary_stall := ECO & old.buffer.count >= 3;
+  -- another lane's return priority holds this lane's ordinary reads too, because the lanes read in one step
+  ordinary_stall := return_priority | hold;
+  if hold then
+    lane.holds := lane.holds - 1;
+  end;
   for y: bank_t do
     busy_bank[y] := false;
     clear_read(lane.reading[y]);
@@ -481,6 +492,8 @@ begin
       if (k != DEPENDENT | lane.released) & (k != OVERWRITE | (old.count = 0 & old.unwritten = 0)) then
         if release then
           granted := !busy_bank[b];
+        elsif !busy_bank[b] & ordinary_stall then
+          cover "ordinary read held by a return priority" true;
         elsif !busy_bank[b] & !ordinary_stall then
           pending := old.queue[x].count + to_queue[x];
           for z: bank_t do
@@ -748,6 +761,7 @@ begin
   start_program(1, parity);
   lane.background_requested := BACKGROUND_RETURNS;
   lane.background_unwritten := 0;
+  lane.holds := 0;
   for k: op_t do
     lane.op[k].a_granted := ELEMENTS;
     lane.op[k].b_granted := ELEMENTS;
@@ -766,12 +780,12 @@ ruleset parity: 0..PARITY_PATTERNS-1 do
   end;
 end;
 
-ruleset accept: 0..ACCEPT_CHOICES-1; other: boolean; start: boolean do
+ruleset accept: 0..ACCEPT_CHOICES-1; other: boolean; start: boolean; hold: boolean do
   rule "cycle"
-    !finished() & inputs_allowed(accept, other, start)
+    !finished() & inputs_allowed(accept, other, start, hold)
   ==>
   begin
-    cycle(accept, other, start);
+    cycle(accept, other, start, hold);
   end;
 end;
 
