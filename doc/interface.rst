@@ -502,6 +502,108 @@ limit is ``t + 8``. A low ``pc_req_ready`` at a pseudo-channel that has no
 request to send does not delay it. Inside the partition, that return reaches
 the dependent read's register data in at most four cycles.
 
+Return priority at a lane's banks
+---------------------------------
+
+The design ships in two revisions, the base revision and the ECO revision,
+which differ only in the return priority threshold ``T`` of every lane. No
+register tells the two revisions apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - threshold ``T``
+     - most entries a return buffer holds
+   * - base
+     - 4 (the buffer is full)
+     - 4
+   * - ECO
+     - 3
+     - 3
+
+Entries
+~~~~~~~
+
+Each lane has two register banks and a return buffer of four entries. Lane
+element ``e`` of register ``r`` is in bank ``(r + e) mod 2``. Every read
+return that the partition accepts becomes one entry of the buffer of the lane
+named by its tag, whichever gather it belongs to and whether or not a command
+waits for it. A return sampled at the ``pc_ret`` pins at edge ``t`` is an
+entry from edge ``t + 1`` until the edge that ends the cycle in which it is
+written to its bank. A return that the partition discards in the drain window
+after a core reset is never an entry. The count of a lane in cycle ``c`` is
+the number of entries that it holds between edges ``c`` and ``c + 1``, and the
+lane has the return priority in cycle ``c`` when that count is at least
+``T``.
+
+Write port order
+~~~~~~~~~~~~~~~~
+
+The return buffer writes only its oldest entry, at most one per cycle. Each
+cycle the write port of bank ``b`` takes the first of these that is present:
+
+1. the oldest entry, if the lane has the return priority and the entry is for
+   bank ``b``,
+2. the writeback queue's oldest entry if it is for bank ``b``, or its second
+   oldest if that one is for bank ``b`` and the oldest is written at the other
+   bank in this cycle,
+3. a slide element for bank ``b``,
+4. the oldest entry, if it is for bank ``b``.
+
+Under the return priority the oldest entry is therefore written in the same
+cycle, so a buffer at ``T`` entries takes a new return and writes one, and
+never holds more than ``T``.
+
+Operand reads
+~~~~~~~~~~~~~
+
+A partition reads the register operands of its commands one step at a time.
+A step reads one lane element of each source in all four lanes at once, and
+a command that reads registers takes four steps. In a cycle in which any lane
+of a partition has the return priority, that partition grants no step that
+reads a register, except the release read below. Steps of ``SPLAT`` and
+``IOTA``, which read no register, go on. Other partitions are not held. A
+held step is granted in the first cycle in which no lane of its partition has
+the return priority and no other stall holds it.
+
+The release read is the first step of a command that reads a gather's
+destination register and waits for that gather while every older command has
+started in its partition. When the return that completes the gather at that
+partition is sampled at edge ``t``, the step is granted in cycle ``t``
+whatever the count of any lane, and the banks sample its read addresses at
+edge ``t + 1``. If another hazard of the command holds it in cycle ``t``, the
+step keeps this exemption until it is granted. A command whose older
+commands have not all started when the gather completes takes its first step
+as an ordinary read. The command's later steps are ordinary reads and
+wait out the return priority.
+
+For example, let lane 0 of a partition take returns at edges ``t``,
+``t + 1`` and ``t + 2`` and write none of them in cycles ``t + 1`` and
+``t + 2``, because the writeback queue holds their banks. In cycle ``t + 3``
+the lane has three entries. In the ECO revision the oldest entry is written in
+cycle ``t + 3`` and the partition grants no ordinary step in that cycle. In
+the base revision the oldest entry waits for its bank's writebacks and slide
+elements, and the steps go on until the lane counts four entries.
+
+At the ports
+~~~~~~~~~~~~
+
+Every register and memory result, and every result on ``res_*`` with its
+order, is the same in both revisions, as the execution order requires. The
+pseudo-channel contract, the tags and the order at a pseudo-channel hold
+unchanged. A dependent gather's first request keeps the latency of the
+section Latency of dependent gathers in both revisions, because the release
+read is exempt.
+
+What the revisions can change is the cycle of events. The steps held under
+the return priority delay the requests that they would send at ``pc_req_*``,
+the partial reductions on ``red_*``, ``done_credit`` and ``done_fence``, and
+through them ``cmd_ready`` and the results at the top. The count of a return
+buffer cannot be seen at the ports, because it depends on the lane's
+writebacks as well as on its returns. Nor can the order of a return write and
+a writeback at one bank, or which stall held a step.
+
 Register ring
 -------------
 

@@ -376,6 +376,28 @@ printing the first differing cycle. ``--record`` writes the recorded files
 instead. A run without ``BENCH PASS``, a missing recorded file or any
 difference fails the script.
 
+ECO revision
+------------
+
+``make eco-rtl`` applies ``eco/return_priority.patch`` to a copy of ``rtl/``
+in ``build/eco/rtl`` and fails when a hunk does not apply exactly, by offset
+or fuzz included. ``make eco-rtl-fault`` shows it refusing a patch with stale
+context and one whose hunk lands only by an offset of ten lines (both in
+``tests/cases/``).
+
+The bench is the same for both revisions, because the reference model
+predicts only results, and these do not depend on the revision. A first run of
+``scripts/transcript.sh build/eco/rtl/*.sv model/fakeregfile_64x64.sv`` with
+the bench of this commit gave ``BENCH PASS`` in all twelve runs. Eleven
+transcripts equal the base revision's recorded ones cycle for cycle. In
+``sameword`` the return bursts of the writeback rounds reach three entries,
+and the first difference is at cycle 2011, where the base revision accepts
+command 141 and the ECO revision accepts it at cycle 2023. The run takes 6,338
+cycles against 6,226, and its commands and results are the same, in the same
+order. The mixed stream of the same run still takes 175 cycles for its 15
+gathers. The same script on the unpatched RTL gave ``TRANSCRIPT PASS``. No
+coverage, mutants or sign-off bench has been run on the ECO revision yet.
+
 Mutants
 -------
 
