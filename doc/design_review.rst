@@ -137,6 +137,7 @@ Second review
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
+
    * - item
      - failing case
      - severity
@@ -197,3 +198,260 @@ Second review
        after eight bypasses, offers it next.
      - request-path unit bench; bench run ``starve``
      - passes
+
+Return-priority ECO
+-------------------
+
+The ECO was reviewed from the requirements, the interface specification and
+the patch alone, with thirteen findings. Each finding's case was then worked
+against the RTL of both revisions (``rtl/`` and the copy that ``make
+eco-rtl`` patches), by the directed testbench in
+``tests/unit/return_priority`` where the case can be set up at the partition's
+ports. That testbench places returns by stopping and opening pseudo-channels,
+and at every cycle it checks that no lane holds more than ``T`` entries, that
+the priority follows the count, that no ordinary register-reading step is
+granted under it, and that no writeback or slide element is written to a word
+for which the lane still buffers a return. ``make -C
+tests/unit/return_priority REVISION=base`` and ``REVISION=eco`` (after ``make
+eco-rtl``) run its five runs, ``seeds`` runs ``random`` over 60 seeds and
+``fault`` shows the checks failing with the other revision's threshold and
+with the destination hold forced off. Every run passes in both revisions, and
+``random`` passes all 60 seeds in each. The partition unit bench's runs
+``smoke``, ``release`` and ``reset`` were also built against both revisions'
+RTL and pass.
+
+No finding showed a wrong register result or a hang in the RTL. The one
+broken latency promise (RP-1) came from the specification's condition for a
+release read, which the RTL never met in that case. No RTL change is
+therefore proposed from a failing test. Eight findings were faults of the
+specification, which now states what the RTL does. The figures below are from these runs on the RTL of de171b9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 6 22 18 16 8
+
+   * - item
+     - failing case
+     - severity
+     - RTL
+     - fix
+     - covered by
+     - state
+   * - RP-1
+     - Gathers G0 and G1 complete at edges t0 and t1 = t0 + 1, followed by A
+       and C, which gather through their destinations. A is released at t0.
+       The specification made C's first step a release read as well, since
+       every older command had started, and promised its request by t1 + 8.
+       Under the ECO, A's later steps can also be held by the priority.
+     - high
+     - Steps are taken in command order, and only the command at the head
+       of the issue queue is released. C steps after A's last step as an
+       ordinary read, with its first request at t1 + 10 for a gap of one
+       edge, t1 + 9 for two, t1 + 8 for three and t1 + 7 (released) from
+       four on, in both revisions. No read of a lane joins a pseudo-channel
+       ahead of an older command's read of that lane.
+     - Specification: the release read and the latency proviso require
+       every older command to have left the issue queue by edge t, steps
+       are in command order, and a first step can be a release read in one
+       revision only.
+     - run ``collision`` (13 gaps, both revisions); bench runs ``chain`` and
+       ``release`` in both revisions (Verification, section ECO revision)
+     - passes; A's later steps held in this case not set up (RP-6 shows
+       such a hold)
+   * - RP-2
+     - The release read's addresses are sampled at t + 1, before the
+       completing return can be written, and the table of meetings said that
+       both writes come before a dependent read, so a reader builds no
+       forwarding.
+     - high
+     - Every operand read takes the matching buffered return, or the return
+       written at its own sampling edge, ahead of the bank's data (DR-2).
+     - Specification: the table row is limited to different words, and a
+       read of a filled element returns the gathered data from the edge
+       after its return.
+     - partition unit bench ``release`` in both revisions (return writes
+       held off, so the release read takes all its data from the buffer; 136
+       and 40 reads served by forwarding); run ``random``, whose index
+       registers are rewritten with new data, against a shadow of the
+       registers
+     - passes
+   * - RP-3
+     - G fills v1 and Y, a ``SPLAT`` of v1, follows. G's return for lane 0
+       element 0 is still buffered when Y's result reaches the write port,
+       and write port rules 2 and 3 put Y ahead of it below the threshold,
+       so G's data would remain, at 2 entries in both revisions and at 3 in
+       the base revision only.
+     - high
+     - A command that writes a register waits at its first step until every
+       return of an older gather to that register is written to its bank, so
+       Y's result never meets the buffered return.
+     - Specification: a gather fills its register until its last return is
+       written, and the "order is free" row is limited to different words.
+     - run ``overwrite`` (171 rounds, writers held for buffered returns in
+       4,233 cycles); run ``random`` (in the ECO revision, writers held with
+       a lane at the threshold at seeds 15, 45 and 55); the check fails and
+       the results are wrong with the hold forced off
+     - passes; base revision not reached with a lane at 4 entries
+   * - RP-4
+     - The requirement gives return writes priority over operand reads at
+       the lane's banks, whose read and write ports are separate. A reader of
+       the requirement holds only lane 0's read when lane 0 is at the
+       threshold, and lets the return win over a release read.
+     - medium
+     - The return takes the write port ahead of writebacks and slide
+       elements, every ordinary register-reading step of the partition is
+       held while any lane has the priority, and the release read is exempt.
+     - None in the RTL or the specification, which states these three rules.
+       Open item.
+     - run ``random`` (every lane reaches the threshold, ordinary steps
+       held)
+     - open
+   * - RP-5
+     - The count cannot be seen at the ports, so a testbench written from
+       the specification passes with either threshold, and the mutant from 3
+       back to 4 survives. The trial transcript has the base revision's
+       timing.
+     - medium
+     - In the ECO revision the ``sameword`` transcript differs from the
+       trial's from cycle 2011, with the same results (Verification, section
+       ECO revision).
+     - The directed testbench checks the count, the priority and the step
+       hold at every cycle from inside the partition, with ``T`` set by the
+       revision. The reference transcript of the ECO revision is an open
+       item.
+     - ``make fault`` in both revisions (the other revision's threshold
+       fails at the first lane at 3 entries)
+     - checks pass; transcript reference open
+   * - RP-6
+     - A chained gather's release read meets the four-cycle target, but its
+       later three steps wait while a lane stays at the threshold, so lane
+       elements 1 to 3 can reach their data about 20 cycles after the
+       return.
+     - medium
+     - As specified: the later steps are ordinary reads and wait out the
+       priority.
+     - None without a decision. Open item. If the target covers every step,
+       a flag in ``pim_sequencer`` set by the release read and cleared by
+       the command's last step can mask the priority term of the step grant,
+       one flop, with the room checks kept.
+     - run ``random``: in the ECO revision a release command's later steps
+       are held 4 cycles at seed 54, 1 cycle at seeds 49 and 52; none in the
+       base revision over 60 seeds
+     - open
+   * - RP-7
+     - A core reset at 3 entries. The specification does not say what
+       happens to the buffer, its count and a kept exemption, and a count
+       kept with its entries dropped would hold every read forever.
+     - medium
+     - The core reset clears each buffer's pointers and count and the
+       pending release, and the ring reset leaves them.
+     - Specification (Core reset alone, Ring reset alone), and commands
+       that send no request are not held by the drain window.
+     - run ``reset``: core reset at 4 entries (base) and 3 (ECO), every count
+       0 after it, and an ``IOTA``, ``ADD`` and ``REDSUM`` done 27 edges after
+       the release; ring reset at 3 entries leaves the count
+     - passes; a four-state run of the RTL after reset not made
+   * - RP-8
+     - The writeback queue's depth, reservation and admission rule are not
+       specified, so the deadlock argument cannot be checked. No failing
+       case.
+     - low
+     - Five results per lane and five elements in the address generator.
+       An ordinary step is granted only while one entry stays free behind
+       its results, kept for the release read (SR-3).
+     - Specification (Operand reads).
+     - release models of both revisions (SR-3, run at 577c7a1); partition
+       unit bench ``release`` in both revisions; run ``random``
+     - passes
+   * - RP-9
+     - "Accepts every return" against "returns are discarded", so
+       ``RETURNS_LO`` after a core reset with 20 reads in flight reads 0 or
+       20.
+     - low
+     - Returns in the drain window are not taken, become no entry and are
+       not counted.
+     - Specification (Returns).
+     - run ``reset`` (20 returns in the window, the counter behind
+       ``RETURNS_LO`` at 0 after it); bench run ``ring``
+     - passes
+   * - RP-10
+     - "Other partitions are not held", while a held partition stops
+       returning credits and the dispatcher then broadcasts to none.
+     - low
+     - The dispatcher broadcasts only while every partition has a credit.
+     - Specification (Operand reads, Partition ports).
+     - ``pim_dispatcher`` read; no run
+     - wording
+   * - RP-11
+     - C adds two gathers' destinations. One completes before C may be
+       released and the other after, so C's first step is both an ordinary
+       and a release read.
+     - low
+     - Only the last of the completions releases the command.
+     - Specification (Operand reads).
+     - run ``two_gathers`` (13 orders, one with both on one edge, both
+       revisions)
+     - passes
+   * - RP-12
+     - The frozen ``pim_lane.sv`` says that the ECO lowers the comparison to
+       three, which is history after the patch and wrong before it.
+     - low
+     - Comment only.
+     - Proposed for the patch: replace that comment line in the same hunk
+       with the reason for a single compare on the occupancy register. The
+       frozen file keeps its text. The patch is not changed here.
+     - ``make eco-rtl``
+     - open
+   * - RP-13
+     - Both revisions ship with different transcripts, and no register tells
+       a part's revision.
+     - low
+     - No register differs.
+     - None here. A read-only bit tied in the ECO revision would fit the
+       ECO's cell budget and change the ring's register map of that revision.
+       Open item.
+     -
+     - open
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - item
+     - decided by
+     - question
+   * - RP-4
+     - customer
+     - The ECO gives return writes priority over operand reads at a lane's
+       banks, whose read and write ports are separate. Is the approved
+       ordering the one that the RTL implements, in which a lane at three
+       entries writes its oldest return ahead of writebacks and slide
+       elements, every ordinary register read of the whole partition waits
+       while any of its lanes is at three entries, and the first read of a
+       command released by a gather's last return is exempt? Or are only the
+       reads of the lane at three entries to wait?
+   * - RP-5
+     - customer
+     - Both revisions must sign off with the transcript match standing. The
+       ECO revision's transcript differs from the trial RTL's in one run,
+       with the same results. Is the ECO revision's match to be shown
+       against the trial RTL with the ECO patch applied, the trial
+       transcript staying the reference of the base revision?
+   * - RP-6
+     - customer
+     - Does the target of at most 4 cycles from a DRAM return at a partition
+       port to the dependent operation's register read data apply to the
+       dependent operation's first read (lane element 0 of every lane), or
+       to all four of its reads? In the ECO revision the other three wait
+       while any lane of the partition holds three entries.
+   * - RP-12
+     - integrator
+     - Should the ECO patch also rewrite the comment line above the
+       threshold compare in ``pim_lane.sv``?
+   * - RP-13
+     - integrator
+     - Should the ECO revision carry a read-only revision bit, or is the
+       revision left to the hand-off of each revision's databases?

@@ -395,7 +395,9 @@ A read transferred at edge ``n`` returns with ``pc_ret_valid`` high at edge
 ``n + READ_LATENCY`` exactly, with its request's tag in ``pc_ret_tag``.
 ``READ_LATENCY`` is a parameter of ``pim_partition`` (32). Every
 pseudo-channel of a partition has the same latency. There is no ready on
-returns: the partition accepts every return. A write returns nothing.
+returns. The partition accepts every return except in the drain window after
+a core reset (section Core reset alone), in which it discards them. A write
+returns nothing.
 
 The memory behind a pseudo-channel serves its requests in the order of their
 transfers. A read transferred at edge ``n`` returns the word as written by
@@ -437,8 +439,9 @@ Where requests meet
      - the index is the older gather's data
    * - any command writing a register that an older gather still fills
      - the younger command's data remains
-   * - a return write and an ALU writeback to one register bank
-     - the order is free, both are written before a dependent read
+   * - a return write and an ALU writeback to different words of one register
+       bank
+     - the order is free, every later read sees both
    * - a slide writing a register that an older command reads
      - the older command reads the old data
    * - requests of several lanes to one pseudo-channel
@@ -448,10 +451,20 @@ Where requests meet
 The last row is a performance rule of the bank queue (see the plan). It never
 changes a result. The rules below state it exactly.
 
+A gather fills its destination register until every one of its returns has
+been written to its register bank, which can be some cycles after the return
+that completes it. A command that writes that register takes its first step
+only after the last of these writes, so a return write and a younger write
+never meet at one word. A command that reads the register is not held for the
+writes. From the edge after a return is sampled at the ``pc_ret`` pins, a read
+of its element returns the gathered data, taken from the return buffer while
+the return has not yet been written to its bank.
+
 A gather is not held by older ``SPLAT`` or ``IOTA`` commands that write other
-registers. A partition takes one step per cycle, and a gather, ``SPLAT`` or
-``IOTA`` takes four, so the gather starts in the cycle after their last step.
-In a stream of such commands and gathers at full acceptance, with every
+registers. A partition takes one step per cycle, in command order, and no
+step passes a step of an older command, whatever holds that step. A gather,
+``SPLAT`` or ``IOTA`` takes four steps, so the gather starts in the cycle
+after their last step. In a stream of such commands and gathers at full acceptance, with every
 pseudo-channel ready, the reads of each unit-stride gather are transferred
 ``4 * (n + 1)`` cycles after those of the previous gather, where ``n`` commands
 lie between the two.
@@ -496,11 +509,20 @@ the older gather's last return has arrived. The return that completes the
 older gather is sampled at the partition's ``pc_ret`` pins at edge ``t``. The
 dependent gather's first read request is presented at the ``pc_req`` pins,
 with ``pc_req_valid`` high, at edge ``t + 7``, provided that every older
-command has started, no other hazard holds the dependent gather and its
-pseudo-channel accepted every earlier request at once. The specification's
-limit is ``t + 8``. A low ``pc_req_ready`` at a pseudo-channel that has no
-request to send does not delay it. Inside the partition, that return reaches
-the dependent read's register data in at most four cycles.
+command has left the partition's issue queue at or before edge ``t``, no other
+hazard holds the dependent gather and its pseudo-channel accepted every
+earlier request at once. The specification's limit is ``t + 8``. A low
+``pc_req_ready`` at a pseudo-channel that has no request to send does not
+delay it. Inside the partition, that return reaches the dependent read's
+register data in at most four cycles.
+
+A command leaves the issue queue with its last step, and a command without
+steps (``NOP``, ``FENCE`` and unknown op codes) when the partition passes it
+on. A dependent gather whose older commands still have steps to take at edge
+``t`` starts after them, as an ordinary read, and has no such bound. For
+example, when gathers G0 and G1 complete at edges ``t`` and ``t + 1`` and
+their dependent gathers follow them in the same order, the dependent of G1
+presents its first request at ``t + 11``.
 
 Return priority at a lane's banks
 ---------------------------------
@@ -559,24 +581,37 @@ Operand reads
 ~~~~~~~~~~~~~
 
 A partition reads the register operands of its commands one step at a time.
-A step reads one lane element of each source in all four lanes at once, and
-a command that reads registers takes four steps. In a cycle in which any lane
-of a partition has the return priority, that partition grants no step that
-reads a register, except the release read below. Steps of ``SPLAT`` and
-``IOTA``, which read no register, go on. Other partitions are not held. A
-held step is granted in the first cycle in which no lane of its partition has
-the return priority and no other stall holds it.
+A step reads one lane element of each source in all four
+lanes at once, and a command that reads registers takes four steps. In a
+cycle in which any lane of a partition has the return priority, that
+partition grants no step that reads a register, except the release read
+below. A ``SPLAT`` or ``IOTA`` at the head of the issue queue steps on,
+because it reads no register. A held step is granted in the first cycle in which no lane of its
+partition has the return priority and no other stall holds it.
+
+An ordinary step is also granted only while room stays free behind it. Each
+lane queues the results for its write port in five entries, and the address
+generator queues gather and scatter elements in five. A step is granted only
+while its results leave one entry free in each queue that it fills. That
+entry is kept for the release read, which is granted without this check.
+
+Steps of other partitions are not held by the return priority. They run out
+of commands once the held partition has four commands waiting, because a
+command is broadcast only while every partition has a credit (section
+Partition ports).
 
 The release read is the first step of a command that reads a gather's
-destination register and waits for that gather while every older command has
-started in its partition. When the return that completes the gather at that
-partition is sampled at edge ``t``, the step is granted in cycle ``t``
-whatever the count of any lane, and the banks sample its read addresses at
-edge ``t + 1``. If another hazard of the command holds it in cycle ``t``, the
-step keeps this exemption until it is granted. A command whose older
-commands have not all started when the gather completes takes its first step
-as an ordinary read. The command's later steps are ordinary reads and
-wait out the return priority.
+destination register and waits for that gather, when the return that
+completes the gather at that partition is sampled at edge ``t`` and every
+older command has left the partition's issue queue at or before edge ``t``.
+The step is granted in cycle ``t`` whatever the count of any lane, and the
+banks sample its read addresses at edge ``t + 1``. If another hazard of the
+command holds it in cycle ``t``, the step keeps this exemption until it is
+granted. A command that waits for several gathers is released by the last of
+them to complete. A command whose gather completes while an older command
+still has steps to take, held by the return priority or not, takes its first
+step after them as an ordinary read. The command's later steps are ordinary
+reads and wait out the return priority.
 
 For example, let lane 0 of a partition take returns at edges ``t``,
 ``t + 1`` and ``t + 2`` and write none of them in cycles ``t + 1`` and
@@ -594,7 +629,10 @@ order, is the same in both revisions, as the execution order requires. The
 pseudo-channel contract, the tags and the order at a pseudo-channel hold
 unchanged. A dependent gather's first request keeps the latency of the
 section Latency of dependent gathers in both revisions, because the release
-read is exempt.
+read is exempt. Whether a first step is a release read depends on when the
+older commands take their last steps, which the return priority can delay in
+the ECO revision, so in one sequence of commands a first step can be a
+release read in one revision and an ordinary read in the other.
 
 What the revisions can change is the cycle of events. The steps held under
 the return priority delay the requests that they would send at ``pc_req_*``,
@@ -732,14 +770,17 @@ Core reset alone
 While the core domain is in reset, ``cmd_ready``, ``res_valid`` and every
 ``pc_req_valid`` are low, starting asynchronously with ``core_rst_n`` falling,
 so no port accepts or offers a transfer. Returns are discarded. Every command,
-queued result, register lock and slot is dropped. Vector register contents are
-not reset and are unspecified until written. Memory is outside the design and
+queued result, register lock and slot is dropped, and every return buffer is
+emptied, so each lane leaves the reset with no entry, without the return
+priority and with no release read pending. Vector register contents are not
+reset and are unspecified until written. Memory is outside the design and
 keeps every write that its pseudo-channel accepted.
 
 After the core domain leaves reset, each partition keeps ``pc_req_valid`` low
 and discards every return for ``READ_LATENCY`` + 4 cycles, so that returns of
 reads accepted before the reset never reach a reused slot. Commands are
-accepted from the first cycle after reset ends and wait out that window.
+accepted from the first cycle after reset ends. Their requests wait out that
+window, and commands that send no request are not held by it.
 
 The ring keeps working during a core reset. ``STATUS`` bit 0 reads 1 once the
 reset has been synchronized. Other snapshots keep their last values.
@@ -749,7 +790,8 @@ Ring reset alone
 
 While the ring domain is in reset, ``ring_out_valid`` is low and ring words
 are dropped. ``SCRATCH`` and ``CONFIG`` return to their reset values, so the
-row-hit pick is enabled again, and ``RETURNS_HI`` returns to 0. The first
+row-hit pick is enabled again, and ``RETURNS_HI`` returns to 0. The return
+buffers and their counts are not touched. The first
 status snapshot after the reset arrives within 16 ``ring_clk`` cycles, and
 until then ``STATUS`` bit 1 and ``RETURNS_LO`` read 0. The core domain keeps
 working, and its results are unchanged.
@@ -829,7 +871,8 @@ port's output registers directly.
 
 The issue queue of a partition holds four commands. The dispatcher starts with
 four credits for each partition, spends one on every partition for each
-broadcast, and regains one from each ``done_credit`` pulse.
+broadcast, and regains one from each ``done_credit`` pulse. It broadcasts a
+command only while every partition has a credit.
 
 Top scan chains 0 to 7 each pass the same-numbered core chain of
 ``u_part0`` to ``u_part7`` in turn, chain 8 passes their ring chains, chains 9

@@ -10,7 +10,7 @@ MACRO := $(ROOT)/model/fakeregfile_64x64.sv
 GATE := $(BUILD)/ICGx1_ASAP7_75t_R.sv
 TESTS := collision random overwrite reset two_gathers
 
-.PHONY: all clean fault $(TESTS)
+.PHONY: all clean fault seeds $(TESTS)
 
 all: $(TESTS)
 
@@ -35,6 +35,17 @@ $(BUILD)/return_priority_bench: return_priority_bench.sv $(RTL) $(MACRO) $(GATE)
 $(TESTS): $(BUILD)/return_priority_bench
 	timeout 60 $(BUILD)/return_priority_bench +test=$@ +threshold=$(THRESHOLD) +seed=$(SEED) > $(BUILD)/$@.log; status=$$?; \
 		cat $(BUILD)/$@.log; test $$status -eq 0 && grep -q "^PASS return_priority_bench $@" $(BUILD)/$@.log
+
+# random traffic over many seeds, with the figures of each seed in seeds.log
+SEEDS ?= $(shell seq 1 60)
+seeds: $(BUILD)/return_priority_bench
+	@rm -f $(BUILD)/seeds.log
+	@for seed in $(SEEDS); do \
+	  timeout 60 $(BUILD)/return_priority_bench +test=random +threshold=$(THRESHOLD) +seed=$$seed > $(BUILD)/seed.log; \
+	  grep -q "^PASS return_priority_bench random" $(BUILD)/seed.log || { cat $(BUILD)/seed.log; echo "seed $$seed failed"; exit 1; }; \
+	  grep "held\|largest" $(BUILD)/seed.log | sed "s/^/seed $$seed: /" >> $(BUILD)/seeds.log; \
+	done
+	@echo "return_priority_bench random passes $(words $(SEEDS)) seeds"
 
 # the checks must fail on a wrong threshold and on a destination hold that is switched off
 fault: $(BUILD)/return_priority_bench
