@@ -220,11 +220,12 @@ with the destination hold forced off. Every run passes in both revisions, and
 ``smoke``, ``release`` and ``reset`` were also built against both revisions'
 RTL and pass.
 
-No finding showed a wrong register result or a hang in the RTL. The one
-broken latency promise (RP-1) came from the specification's condition for a
-release read, which the RTL never met in that case. No RTL change is
-therefore proposed from a failing test. Eight findings were faults of the
-specification, which now states what the RTL does. The figures below are from these runs on the RTL of de171b9.
+No finding showed a wrong register result or a hang in the RTL. The one broken
+latency promise (RP-1) came from the specification's condition for a release
+read, which the RTL never met in that case. No RTL change is therefore proposed
+from a failing test. Eight findings were faults of the specification, which now
+states what the RTL does. The figures below are from these runs on the RTL of
+de171b9.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +251,7 @@ specification, which now states what the RTL does. The figures below are from th
        edge, t1 + 9 for two, t1 + 8 for three and t1 + 7 (released) from
        four on, in both revisions. No read of a lane joins a pseudo-channel
        ahead of an older command's read of that lane.
-     - Specification: the release read and the latency proviso require
+     - Specification. The release read and the latency proviso require
        every older command to have left the issue queue by edge t, steps
        are in command order, and a first step can be a release read in one
        revision only.
@@ -266,7 +267,7 @@ specification, which now states what the RTL does. The figures below are from th
      - high
      - Every operand read takes the matching buffered return, or the return
        written at its own sampling edge, ahead of the bank's data (DR-2).
-     - Specification: the table row is limited to different words, and a
+     - Specification. The table row is limited to different words, and a
        read of a filled element returns the gathered data from the edge
        after its return.
      - partition unit bench ``release`` in both revisions (return writes
@@ -285,7 +286,7 @@ specification, which now states what the RTL does. The figures below are from th
      - A command that writes a register waits at its first step until every
        return of an older gather to that register is written to its bank, so
        Y's result never meets the buffered return.
-     - Specification: a gather fills its register until its last return is
+     - Specification. A gather fills its register until its last return is
        written, and the "order is free" row is limited to different words.
      - run ``overwrite`` (171 rounds, writers held for buffered returns in
        4,233 cycles); run ``random`` (in the ECO revision, writers held with
@@ -328,15 +329,15 @@ specification, which now states what the RTL does. The figures below are from th
        elements 1 to 3 can reach their data about 20 cycles after the
        return.
      - medium
-     - As specified: the later steps are ordinary reads and wait out the
+     - As specified. The later steps are ordinary reads and wait out the
        priority.
      - None without a decision. Open item. If the target covers every step,
        a flag in ``pim_sequencer`` set by the release read and cleared by
        the command's last step can mask the priority term of the step grant,
        one flop, with the room checks kept.
-     - run ``random``: in the ECO revision a release command's later steps
-       are held 4 cycles at seed 54, 1 cycle at seeds 49 and 52; none in the
-       base revision over 60 seeds
+     - run ``random``, where in the ECO revision a release command's later
+       steps are held 4 cycles at seed 54 and 1 cycle at seeds 49 and 52,
+       and in the base revision at none of 60 seeds
      - open
    * - RP-7
      - A core reset at 3 entries. The specification does not say what
@@ -347,9 +348,10 @@ specification, which now states what the RTL does. The figures below are from th
        pending release, and the ring reset leaves them.
      - Specification (Core reset alone, Ring reset alone), and commands
        that send no request are not held by the drain window.
-     - run ``reset``: core reset at 4 entries (base) and 3 (ECO), every count
-       0 after it, and an ``IOTA``, ``ADD`` and ``REDSUM`` done 27 edges after
-       the release; ring reset at 3 entries leaves the count
+     - run ``reset``, with a core reset at 4 entries (base) and 3 (ECO),
+       every count 0 after it, and an ``IOTA``, ``ADD`` and ``REDSUM`` done
+       27 edges after the release; a ring reset at 3 entries leaves the
+       count
      - passes; a four-state run of the RTL after reset not made
    * - RP-8
      - The writeback queue's depth, reservation and admission rule are not

@@ -461,13 +461,13 @@ of its element returns the gathered data, taken from the return buffer while
 the return has not yet been written to its bank.
 
 A gather is not held by older ``SPLAT`` or ``IOTA`` commands that write other
-registers. A partition takes one step per cycle, in command order, and no
-step passes a step of an older command, whatever holds that step. A gather,
-``SPLAT`` or ``IOTA`` takes four steps, so the gather starts in the cycle
-after their last step. In a stream of such commands and gathers at full acceptance, with every
-pseudo-channel ready, the reads of each unit-stride gather are transferred
-``4 * (n + 1)`` cycles after those of the previous gather, where ``n`` commands
-lie between the two.
+registers. A partition takes one step per cycle, in command order, and no step
+passes a step of an older command, whatever holds that step. A gather,
+``SPLAT`` or ``IOTA`` takes four steps, so the gather starts in the cycle after
+their last step. In a stream of such commands and gathers at full acceptance,
+with every pseudo-channel ready, the reads of each unit-stride gather are
+transferred ``4 * (n + 1)`` cycles after those of the previous gather, where
+``n`` commands lie between the two.
 
 Order at a pseudo-channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,14 +580,14 @@ never holds more than ``T``.
 Operand reads
 ~~~~~~~~~~~~~
 
-A partition reads the register operands of its commands one step at a time.
-A step reads one lane element of each source in all four
-lanes at once, and a command that reads registers takes four steps. In a
-cycle in which any lane of a partition has the return priority, that
-partition grants no step that reads a register, except the release read
-below. A ``SPLAT`` or ``IOTA`` at the head of the issue queue steps on,
-because it reads no register. A held step is granted in the first cycle in which no lane of its
-partition has the return priority and no other stall holds it.
+A partition reads the register operands of its commands one step at a time. A
+step reads one lane element of each source in all four lanes at once, and a
+command that reads registers takes four steps. In a cycle in which any lane of
+a partition has the return priority, that partition grants no step that reads a
+register, except the release read below. A ``SPLAT`` or ``IOTA`` at the head of
+the issue queue steps on, because it reads no register. A held step is granted
+in the first cycle in which no lane of its partition has the return priority
+and no other stall holds it.
 
 An ordinary step is also granted only while room stays free behind it. Each
 lane queues the results for its write port in five entries, and the address
