@@ -255,7 +255,8 @@ de171b9.
        every older command to have left the issue queue by edge t, steps
        are in command order, and a first step can be a release read in one
        revision only.
-     - run ``collision`` (13 gaps, both revisions); bench runs ``chain`` and
+     - run ``collision`` (13 gaps, and 7 with a ``NOP`` between A and C,
+       which leaves one cycle later, both revisions); bench runs ``chain`` and
        ``release`` in both revisions (Verification, section ECO revision)
      - passes; A's later steps held in this case not set up (RP-6 shows
        such a hold)

@@ -439,7 +439,8 @@ module return_priority_bench;
   // G0 and G1 complete at edges t0 and t1, A gathers through G0's destination and C through G1's, in the
   // order Z, G0, G1, A, C. Scatter Z queues four writes at the stopped channel 3, and G0's last read, lane
   // 3's element 3, waits behind them, so lane 3 stays free for other ports. G1's lane 2 reads wait at the
-  // stopped channel 2. Channel 3 opens at X and channel 2 at X + gap, which sets t1 - t0.
+  // stopped channel 2. Channel 3 opens at X and channel 2 at X + gap, which sets t1 - t0. A NOP between A
+  // and C leaves the issue queue one cycle after A's last step, so C is released only from t1 - t0 = 5.
   localparam logic [27:0] BASE0   = 28'h0200000;
   localparam logic [27:0] BASE1   = 28'h0201000;
   localparam logic [27:0] BASE_A  = 28'h0300000;
@@ -476,7 +477,7 @@ module return_priority_bench;
   int collision_late = 0;
   int collision_worst = 0;
 
-  task automatic collision_round(input int gap);
+  task automatic collision_round(input int gap, input int nops);
     int round_start;
     int g;
     int k_a;
@@ -498,6 +499,8 @@ module return_priority_bench;
         issue(command(GATHER, 5, 0, ROUTE_A, .scalar(64'(BASE0))));
         issue(command(GATHER, 6, 0, ROUTE_B, .scalar(64'(BASE1))));
         issue(command(GATHER, 7, 0, 5, .scalar(64'(BASE_A))));
+        for (int k = 0; k < nops; k++)
+          issue(command(6'h00, 0, 0, 0));
         issue(command(GATHER, 8, 0, 6, .scalar(64'(BASE_C))));
       end
       begin
@@ -544,12 +547,17 @@ module return_priority_bench;
                step_first[n_c] - 1, first_request_edge[k_c]);
       errors++;
     end
+    if (step_release[n_c] != (t1 - t0 >= 4 + nops)) begin
+      $display("ERROR round gap %0d with %0d NOPs: C released %b with t1 - t0 = %0d", gap, nops, step_release[n_c],
+               t1 - t0);
+      errors++;
+    end
     if (!step_release[n_c] && late > 8)
       collision_late++;
     if (!step_release[n_c] && late > collision_worst)
       collision_worst = late;
-    $display("round gap %0d: t1-t0 %0d, A released %b at %0d (t0+%0d), A held %0d, C released %b, C first step t1 + (%0d), C first request t1+%0d, lane 0 count max %0d",
-             gap, t1 - t0, step_release[n_a], step_first[n_a] - 1,
+    $display("round gap %0d NOPs %0d: t1-t0 %0d, A released %b at %0d (t0+%0d), A held %0d, C released %b, C first step t1 + (%0d), C first request t1+%0d, lane 0 count max %0d",
+             gap, nops, t1 - t0, step_release[n_a], step_first[n_a] - 1,
              step_first[n_a] - 1 - t0, held, step_release[n_c], step_first[n_c] - 1 - t1, late, count_max[0]);
   endtask
 
@@ -557,7 +565,9 @@ module return_priority_bench;
     load_tables();
     load_routes();
     for (int gap = -6; gap <= 6; gap++)
-      collision_round(gap);
+      collision_round(gap, 0);
+    for (int gap = -2; gap <= 4; gap++)
+      collision_round(gap, 1);
     $display("collision rounds %0d, A's later steps held in %0d, C ordinary and past t1 + 8 in %0d, worst C t1+%0d",
              collision_rounds, collision_held, collision_late, collision_worst);
     report_counts();
