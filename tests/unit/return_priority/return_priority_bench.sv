@@ -695,9 +695,9 @@ module return_priority_bench;
   endtask
 
   // a younger write to a register that a gather still fills
-  // G fills v16 with lane 0's bank 0 returns queued at the stopped channel 0 while ALU commands write lane
-  // 0's banks, and Y, a SPLAT of v16, follows G at once. The opening of channel 0 and the number of ALU
-  // commands are swept so that Y meets buffered returns at counts below and at the threshold.
+  // gathers fill v16, v18 and v20 with lane 0's bank 0 returns queued at the stopped channel 0, ALU
+  // commands follow and write lane 0's banks, then SPLATs of v18 and v20. The opening of channel 0 and the
+  // number of ALU commands are swept, so that the SPLATs meet buffered returns in different cycles.
   task automatic run_overwrite();
     int rounds;
     load_tables();
