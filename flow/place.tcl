@@ -96,8 +96,10 @@ foreach inst [$block getInsts] {
       }
     }
     if {![llength $far]} continue
+    # without names of its own, insert_buffer crashed in the name uniquifier (signal 11) here
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour -net [$net getName] -load_pins $far \
-      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name enable_load_buffer_[$cell getId] -net_name enable_load_net_[$cell getId]
     incr isolated
   }
   puts "place: [llength $cone] enable cells of [$inst getName] moved to it, $isolated of them with their other loads buffered"
