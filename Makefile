@@ -18,15 +18,16 @@ SIGNOFF := signoff run -j $(THREADS)
 CORNERS := SS TT FF
 
 COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl
+WIRE_RC := flow/rc_calibration.tcl
 TRUNK := $(if $(filter pim_top,$(LEVEL)),scripts/scan.tcl flow/pim_top/trunk.tcl build/pim_partition/views/pim_partition_SS.latency)
-CLOSURE := $(COMMON) flow/$(LEVEL)/closure.tcl
+CLOSURE := $(COMMON) $(WIRE_RC) flow/$(LEVEL)/closure.tcl
 PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   $(foreach corner,$(CORNERS),build/pim_partition/views/pim_partition_$(corner).lib) \
   build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
 .PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
-  partition-views clean FORCE
+  wire-rc-calibration estimate-error check-wire-rc-fault partition-views clean FORCE
 
 all: gds
 
@@ -44,10 +45,10 @@ $(BUILD)/synth.inputs: $(RTL_FILES) flow/synth.tcl flow/abc.script $(COMMON) FOR
 $(BUILD)/floorplan.inputs: flow/$(LEVEL)/floorplan.tcl constraints/$(LEVEL).func.sdc $(COMMON) $(LEVEL_VIEWS) FORCE
 	$(call record_inputs)
 
-$(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
+$(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) $(WIRE_RC) FORCE
 	$(call record_inputs)
 
-$(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+$(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) $(WIRE_RC) FORCE
 	$(call record_inputs)
 
 $(BUILD)/cts.inputs: flow/cts.tcl scripts/scan.tcl scripts/scan_restitch.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) \
@@ -66,7 +67,7 @@ $(BUILD)/eco.inputs: flow/eco.tcl flow/eco_swaps.tcl constraints/$(LEVEL).func.s
 $(BUILD)/gds.inputs: scripts/write_gds.sh $(if $(filter pim_top,$(LEVEL)),build/pim_partition/final.gds) FORCE
 	$(call record_inputs)
 
-$(BUILD)/global_place.inputs: flow/global_place.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+$(BUILD)/global_place.inputs: flow/global_place.tcl constraints/$(LEVEL).func.sdc $(COMMON) $(WIRE_RC) FORCE
 	$(call record_inputs)
 
 $(BUILD)/views.inputs: flow/views.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) FORCE
@@ -149,6 +150,44 @@ check-floorplan-fault: build/pim_partition/place.odb
 	grep -q "FLOORPLAN FAIL routing layers" build/pim_partition/check_floorplan_fault.log
 	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
 	@echo "check_floorplan rejects the wrong settings"
+
+# the signal wires' calibration (flow/rc_calibration.tcl) from the partition's global route and its routed
+# extraction, and the estimates' endpoint error against that extraction before and after it
+WIRE_RC_DIR := build/pim_partition/wire_rc
+# both read a routed partition as it is and never build one
+WIRE_RC_INPUTS := build/pim_partition/grt.odb build/pim_partition/route.odb build/pim_partition/route.spef
+wire-rc-calibration:
+	@for file in $(WIRE_RC_INPUTS); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	@mkdir -p $(WIRE_RC_DIR)
+	for stage in route grt; do \
+	  LEVEL=pim_partition WIRE_RC_OUT=$(WIRE_RC_DIR)/kit WIRE_RC_STAGE=$$stage WIRE_RC_CALIBRATION=0 \
+	    $(OPENROAD) scripts/wire_rc_nets.tcl > $(WIRE_RC_DIR)/$$stage.log 2>&1 || exit 1; \
+	done
+	python3 scripts/wire_rc_fit.py $(WIRE_RC_DIR)/kit build/pim_partition/route.spef --write flow/rc_calibration.tcl
+
+estimate-error:
+	@for file in $(WIRE_RC_INPUTS); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	@mkdir -p $(WIRE_RC_DIR)
+	for estimate in global_routing placement; do \
+	  for rc in kit flow/rc_calibration.tcl; do \
+	    name=$$estimate.$$(basename $$rc .tcl); \
+	    LEVEL=pim_partition ESTIMATE=$$estimate ESTIMATE_RC=$$rc ESTIMATE_OUT=$(WIRE_RC_DIR)/$$name \
+	      $(OPENROAD) scripts/estimate_error.tcl > $(WIRE_RC_DIR)/$$name.log 2>&1 || exit 1; \
+	    echo "$$estimate estimate, $$rc:"; python3 scripts/estimate_error.py $(WIRE_RC_DIR)/$$name || exit 1; \
+	  done; \
+	done
+
+# a slack list with a short line and a SPEF cut inside a net must stop both scripts
+check-wire-rc-fault:
+	@if python3 scripts/estimate_error.py tests/cases/estimate_error_unparsed > /dev/null 2>&1; then \
+	  echo "estimate_error.py read a short line"; exit 1; \
+	fi
+	@python3 scripts/estimate_error.py tests/cases/estimate_error_unparsed 2>&1 | grep -q "unparsed line"
+	@if python3 scripts/wire_rc_fit.py tests/cases tests/cases/wire_rc_truncated.spef > /dev/null 2>&1; then \
+	  echo "wire_rc_fit.py read a truncated SPEF"; exit 1; \
+	fi
+	@python3 scripts/wire_rc_fit.py tests/cases tests/cases/wire_rc_truncated.spef 2>&1 | grep -q "ends inside a net"
+	@echo "estimate_error.py and wire_rc_fit.py reject the bad inputs"
 
 # continuous integration: the sources' checks and the quick flow run side by side
 CI_CORES ?= 5

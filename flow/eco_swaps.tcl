@@ -8,6 +8,7 @@ read_platform
 read_db $build_dir/route.odb
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
+source flow/rc_calibration.tcl
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
 # extract_parasitics takes the detailed router's patches off the wires of the database that it reads (route.odb

@@ -104,6 +104,7 @@ proc open_stage {stage {mode func} {parasitics placement}} {
   read_db $build_dir/$stage.odb
   set_dont_use $dont_use
   source $platform_dir/setRC.tcl
+  source flow/rc_calibration.tcl
 
   # from the clock tree on, port budgets count from a register near the mean clock arrival, which the
   # constraints choose when they are read, so the wires' parasitics come first, as in sign-off

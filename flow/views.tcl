@@ -10,6 +10,7 @@ read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
+source flow/rc_calibration.tcl
 if {$stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
