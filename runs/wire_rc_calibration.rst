@@ -29,7 +29,9 @@ Commands
     python3 scripts/estimate_error.py ...
 
 ``make wire-rc-calibration`` and ``make estimate-error`` run the same
-commands. ``scripts/wire_rc_nets.tcl`` writes each net's per-layer length in
+commands. Both were run last, with ``THREADS=3``: the first wrote
+``flow/rc_calibration.tcl`` unchanged, and the second gave every figure of
+the table below. ``scripts/wire_rc_nets.tcl`` writes each net's per-layer length in
 the global and the detailed route, and each estimate written as SPEF once
 with the kit's figures and once per layer with unit figures, so that the
 totals of every net give the lengths and vias that the estimate itself uses.

@@ -6,6 +6,7 @@ per-net error of the folder's two estimates, and with --write writes the fitted 
 """
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -14,24 +15,33 @@ import numpy
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 FITTED = ["M2", "M3", "M4", "M5", "M6"]
 
-# the platform's figures (setRC.tcl), kohm and fF per um, kohm per via
-KIT = {
-    "M1": (7.04175e-02, 1e-10),
-    "M2": (4.62311e-02, 1.84542e-01),
-    "M3": (3.63251e-02, 1.53955e-01),
-    "M4": (2.03083e-02, 1.89434e-01),
-    "M5": (1.93005e-02, 1.71593e-01),
-    "M6": (1.18619e-02, 1.76146e-01),
-    "M7": (1.25311e-02, 1.47030e-01),
-}
-KIT_SIGNAL = (3.23151e-02, 1.73323e-01)
-KIT_VIA = 1.72e-02
-
 Net = collections.namedtuple("Net", "capacitance resistance delays")
 
 
 def fail(message):
     sys.exit(f"wire_rc_fit: {message}")
+
+
+def read_kit():
+    """The platform's figures from its setRC.tcl: kohm and fF per um, kohm per via."""
+    path = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/setRC.tcl")
+    layers = {}
+    vias = {}
+    signal = None
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    for line in text.splitlines():
+        if match := re.match(r"set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)", line):
+            layers[match[1]] = (float(match[2]), float(match[3]))
+        elif match := re.match(r"set_layer_rc -via (V\d) -resistance (\S+)", line):
+            vias[match[1]] = float(match[2])
+        elif match := re.match(r"set_wire_rc -signal -resistance (\S+) -capacitance (\S+)", line):
+            signal = (float(match[1]), float(match[2]))
+    if any(layer not in layers for layer in LAYERS) or "V1" not in vias or signal is None:
+        fail(f"{path}: not the figures expected")
+    return layers, vias["V1"], signal
 
 
 def unescape(name):
@@ -211,6 +221,7 @@ def main():
     parser.add_argument("--write", help="calibration file to write")
     arguments = parser.parse_args()
     folder = arguments.folder
+    kit, kit_via, kit_signal = read_kit()
 
     extracted = read_spef(arguments.extraction)
     clock = read_names(f"{folder}/clock_nets.txt")
@@ -235,8 +246,8 @@ def main():
     target_c = numpy.array([extracted[net].capacitance for net in nets])
     target_r = numpy.array([extracted[net].resistance for net in nets])
     fitted = [LAYERS.index(layer) for layer in FITTED]
-    kit_c = [KIT[layer][1] for layer in FITTED]
-    kit_r = [KIT[layer][0] for layer in FITTED]
+    kit_c = [kit[layer][1] for layer in FITTED]
+    kit_r = [kit[layer][0] for layer in FITTED]
 
     print(f"signal nets {len(nets)}, clock nets left out {len(clock)}")
     print("length (um)            " + " ".join(f"{layer:>8}" for layer in LAYERS))
@@ -254,7 +265,7 @@ def main():
     print(f"extraction per routed um, nets of {arguments.min_length:g} um or more, over the kit:")
     print("                                    " + " ".join(f"{layer:>6}" for layer in FITTED) + "    via")
     print(ratio_line("capacitance", routed_c, kit_c))
-    print(ratio_line("resistance", routed_r, kit_r + [KIT_VIA]))
+    print(ratio_line("resistance", routed_r, kit_r + [kit_via]))
 
     # extraction per estimated micron: the calibration of the global-route estimate
     # the vias keep the kit's figures, because the extraction reads them from the database that set_layer_rc writes
@@ -288,8 +299,8 @@ def main():
     chosen = steiner_c >= arguments.min_length
     signal_c = weighted_fit(steiner_c[chosen][:, None], target_c[chosen], steiner_c[chosen])[0]
     signal_r = weighted_fit(steiner_r[chosen][:, None], target_r[chosen] - steiner_via_r[chosen], steiner_r[chosen])[0]
-    print(f"extraction per Steiner um, {chosen.sum()} nets: capacitance {signal_c / KIT_SIGNAL[1]:.3f}, "
-          f"resistance {signal_r / KIT_SIGNAL[0]:.3f} of the kit's signal figures")
+    print(f"extraction per Steiner um, {chosen.sum()} nets: capacitance {signal_c / kit_signal[1]:.3f}, "
+          f"resistance {signal_r / kit_signal[0]:.3f} of the kit's signal figures")
 
     # the estimates that the folder holds, against the extraction
     for name, label in (("grt_estimate", "global-route estimate"), ("place_estimate", "placement estimate")):

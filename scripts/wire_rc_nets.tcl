@@ -40,8 +40,6 @@ close $clock_nets
 estimate_parasitics -placement -spef_file $out/place_estimate.spef
 estimate_parasitics -global_routing -spef_file $out/grt_estimate.spef
 
-# unit resistance on one layer at a time under the calibrated capacitance, so that the sinks' Elmore delays of
-# each estimate are the sums of every layer's part
 proc layer_figures {file_name figures} {
   set rc_file [open $file_name]
   foreach line [split [read $rc_file] \n] {
@@ -57,6 +55,9 @@ proc layer_figures {file_name figures} {
 set kit [layer_figures $platform_dir/setRC.tcl {}]
 set kit_vias [dict filter $kit key V*]
 set layers {M1 M2 M3 M4 M5 M6 M7}
+
+# unit resistance on one layer at a time under the calibrated capacitance, so that the sinks' Elmore delays of
+# each estimate are the sums of every layer's part
 if {$::env(WIRE_RC_STAGE) eq "delay"} {
   set calibrated [layer_figures flow/rc_calibration.tcl $kit]
   foreach wanted [concat $layers via] {

@@ -48,7 +48,10 @@ not yet through a routed pass: M5 strap pairs beside the register files'
 halos (OpenROAD's static analysis: 6.75 to 2.90 mV at the drop's site),
 registers moved off the tree's branch nets (d76b43c), and a second hold
 repair at the end of the global route (hold +14.99 ps there against +1.7
-ps, d332527).
+ps, d332527). The flow now estimates signal wires with per-layer figures
+fitted to the routed extraction (22c99fd), which took the partition's global
+route estimate from -46.1 to -18.2 ps of error on its 300 worst endpoints
+(runs/wire_rc_calibration.rst); no routed pass has used them yet.
 
 The top's clock was the cause of its fifth-pass hold and setup misses, and
 its tree stage now balances the trunk on clock wires calibrated to the
