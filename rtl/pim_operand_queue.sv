@@ -83,6 +83,9 @@ module pim_operand_queue (
   end
 
   // entries
+  // the data is cleared in reset, although every entry is written before it is taken. The ALU's gates use
+  // both polarities of an operand that it does not select, and in four-state gate simulation an unwritten
+  // entry made single bits of the first IOTA results unknown.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic        entry_clk;
     logic [1:0]  elem;
@@ -90,13 +93,16 @@ module pim_operand_queue (
 
     pim_clock_gate u_gate (
       .clk      (clk),
-      .enable   (load[i]),
+      .enable   (load[i] || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(entry_clk));
 
     always_ff @(posedge entry_clk) begin
       elem <= write_elem;
-      data <= write_data;
+      if (!rst_n)
+        data <= '0;
+      else
+        data <= write_data;
     end
 
     assign entry_elem[i] = elem;
