@@ -147,11 +147,14 @@ PASS`` or ``RESET X FAIL``.
 Four-state simulation of gates is pessimistic. Where synthesis builds a
 function from both polarities of one signal, an unknown on that signal makes
 the output unknown even when the function does not depend on it. The lane ALU
-is such a place: the operand-queue entries and the accumulator have no reset,
-and until they are written they make single bits of the first ``IOTA`` results
-unknown. Those bits reach the register file and then the gather and scatter
-addresses and data built from it, which is how the tree-stage netlists of
-83bf4bd fail. Trace an unknown data output back to its first unknown flop
+is such a place. Bit 21 of the ``IOTA`` sum in lane 2 was built from both
+polarities of a first-operand bit that ``IOTA`` does not select, and while
+the operand-queue entries had no reset, that bit of the first results was
+unknown. It reached the register file and then the gather and scatter
+addresses and data built from it, which is how every netlist of the RTL
+before commit 6d111fc fails. Since that commit the entries' data is cleared
+in reset. The accumulator still has no reset, and no unknown from it reaches
+a judged output. Trace an unknown data output back to its first unknown flop
 before taking it for a design fault.
 
 Transcript match
@@ -222,8 +225,41 @@ also fails when it runs with ``--no-reset``, which never asserts either reset.
 Results
 -------
 
-Figures are from netlists written from the placed databases of both levels,
-on a machine busy with other jobs. The reset check loads the whole design into
+On the RTL of 6d111fc the reset check passes with the synthesized partition
+and the top netlist written from the seventh pass's routed trial top, whose
+partition ports are unchanged (runs/reset_x_fix.rst). The same top with the
+partition of the RTL before it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition netlist
+     - outcome
+     - time
+   * - final, RTL of 3ea6e8c (pass with the new flow)
+     - ``RESET X FAIL``, bits of ``pc_req_addr`` of pseudo-channel 2 of
+       every partition unknown from core cycle 248
+     - 81 s build, 100 s simulation
+   * - synthesized, RTL of 3ea6e8c
+     - ``RESET X FAIL``, the same values
+     - 50 s build, 55 s simulation
+   * - synthesized, RTL of 6d111fc
+     - ``RESET X PASS``, 1,734 core and 192 ring samples
+     - 53 s build, 173 s simulation
+   * - synthesized, RTL of 6d111fc, with the held request-valid register
+     - ``RESET X FAIL``, ``pc_req_valid`` unknown from cycle 6
+     - 46 s build, 48 s simulation
+   * - synthesized, RTL of 6d111fc, with ``--no-reset``
+     - ``RESET X FAIL``, ``cmd_ready``, ``res_valid`` and ``pc_req_valid``
+       unknown from cycle 3
+     - 60 s build, 54 s simulation
+
+The final netlists of 6d111fc have not been through the check.
+
+The first runs of both checks, in the table below, were on netlists written
+from the placed databases of both levels, on a machine busy with other jobs.
+Their ALUs added to a constant (see below), so the pass of the reset check
+there says nothing about the operand queues. The reset check loads the whole design into
 Icarus, all eight partitions at gate level, so no partition stands in as RTL.
 
 .. list-table::

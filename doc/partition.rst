@@ -407,6 +407,12 @@ output is the synchronous ``rst_n`` of every unit in that domain. While it is
 low, ``pc_req_valid``, ``slide_out_valid``, ``slide_in_ready``, ``red_valid``,
 ``done_credit`` and ``done_fence`` are forced low combinationally.
 
+The operand queues' entry data is cleared in reset, although every entry is
+written before it is taken. Synthesis builds parts of the ALU from both
+polarities of an operand that it does not select, so in four-state gate
+simulation an unwritten entry made bits of the first ``IOTA`` results unknown
+(Gate-level checks, Reset check).
+
 For ``READ_LATENCY`` + 4 cycles after the core reset ends, the request path is
 held in drain and the port registers take no return. Commands are taken from
 the first cycle and wait out the window. The partition is idle for its ring node

@@ -25,14 +25,22 @@ doc/images/pim_top_grt.png.
 ## State
 
 The RTL was frozen at commit 83bf4bd (tag `rtl-freeze`); later RTL changes
-need a reason from a report, a review or a failing test. Three have been made
+need a reason from a report, a review or a failing test. Four have been made
 since: 8837cd5 and 307d8d4 in the top (the IOTA adders ahead of the
 dispatcher's second broadcast stage, and the reduction network's own ALU),
-and 3ea6e8c in the partition, where the operand queue's take select is four
+and two in the partition. In 3ea6e8c the operand queue's take select is four
 registers of 16 bits each in place of one that drove 64 select bits through
-three buffers (the worst placed path, -87.2 ps). On 3ea6e8c both levels'
-bench (16 of 16), coverage and mutants pass, and the transcript comparison
-with the trial RTL matches every run cycle for cycle.
+three buffers (the worst placed path, -87.2 ps). In 6d111fc the operand
+queues' entry data is cleared in reset. The reset X check had failed with
+bits of `pc_req_addr` and `pc_req_data` unknown at core cycles 248 and 249,
+traced to unwritten first-operand entries that made bit 21 of the first IOTA
+results unknown in four-state gate simulation (runs/reset_x_fix.rst). The
+partition's synthesis grows from 76,313 to 77,253 cells (+940, of which at
+most 528 gates are the reset itself and the rest ABC's new mapping of the
+lanes and the completion tracker). On 6d111fc both levels' bench (16 of 16),
+coverage and mutants pass, the transcript comparison with the trial RTL
+matches every run cycle for cycle, and the reset X check passes on the
+synthesized partition with the seventh pass's trial top.
 
 The seventh pass (runs/seventh_pass.rst) built the partition from a clean
 clone of a360f9b with `make signoff THREADS=10`: placement -17.8 ps at SS,
@@ -96,15 +104,16 @@ match on the timed run; placed timing at both levels (at the top with the
 placement repair of eb83191, on a trial); the partition's design, bench,
 coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
-constrained, sdc, exceptions and routing checks.
+constrained, sdc, exceptions and routing checks; the reset X check on the
+synthesized partition of 6d111fc.
 
 Open, each in signoff/pending with its figure: the partition's setup at the
 slide port's clock gate, its drop and its clock slew at one pin (fixes in
 the flow, not yet routed); the partition's first global route leaves 537
 grid cells congested; the top's sign-off (setup, hold, clock slew and port
 skew, slew pins, drop, shorts of the fifth pass); flat timing on a signed-off pair of levels;
-the reset X check on four-state pessimism in the lane ALU
-(doc/gate_checks.rst).
+the reset X check on the final netlists of 6d111fc, which no routed pass has
+made yet.
 
 Figures in this section come from the seventh pass unless another run is
 named; this README is at the commit that records them.
@@ -124,11 +133,11 @@ runs/table.csv, each naming its commit.
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 956 lines, 357 branches; top 1,236 and 470) | met |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
-| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
-| partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c | estimate corrected to about 77,000 |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8); 12 of 12 on the RTL of 6d111fc (runs/reset_x_fix.rst) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 959 lines, 361 branches; top 1,291 and 501; RTL of 6d111fc, runs/reset_x_fix.rst) | met |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14; the same on 6d111fc) | met |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14; the same on 6d111fc) | met |
+| partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c; 77,253 on 6d111fc | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
 | top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
@@ -137,7 +146,7 @@ runs/table.csv, each naming its commit.
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
 | clock trees | port registers within 5% of the period of the mean | partition: port skew 44.8 ps, clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top 64.0 ps at SS (276 of 1,370 over), clock slew 154.8 ps at TT at 57 pins (fifth pass sign-off) | open |
-| reset X check | no control output unknown after reset | RESET X FAIL on the tree-stage netlists: data bits unknown from four-state pessimism in the lane ALU, no valid or ready output unknown (doc/gate_checks.rst) | open |
+| reset X check | no control output unknown after reset | RESET X PASS on the synthesized partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of earlier RTL, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met on the synthesized partition |
 | routing | no overflow before detailed routing, then clean | partition: 537 congested grid cells after the first global route, detailed routing clean (53 minutes, 10 threads, seventh pass); top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top); 3 M3 shorts left at the 40th iteration on the fifth pass | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
