@@ -151,10 +151,10 @@ is such a place. Bit 21 of the ``IOTA`` sum in lane 2 was built from both
 polarities of a first-operand bit that ``IOTA`` does not select, and while
 the operand-queue entries had no reset, that bit of the first results was
 unknown. It reached the register file and then the gather and scatter
-addresses and data built from it, which is how every netlist of the RTL
-before commit 6d111fc fails. Since that commit the entries' data is cleared
-in reset. The accumulator still has no reset, and no unknown from it reaches
-a judged output. Trace an unknown data output back to its first unknown flop
+addresses and data built from it, which is how every netlist of the RTL from
+83bf4bd to 3ea6e8c that the check ran on failed. Since commit 6d111fc the
+entries' data is cleared in reset. The accumulator still has no reset, and
+no unknown from it reaches a judged output. Trace an unknown data output back to its first unknown flop
 before taking it for a design fault.
 
 Transcript match

@@ -86,7 +86,56 @@ OA211 at bit 21), and ABC put a buffer ahead of the two D pins.
 The gate sits in the entry write path. On the new-flow pass that path had
 +10.04 ps of setup slack at SS on the flow's extraction of the routed
 partition (``u_operand_a.entry_data[45]`` of lane 0), the second worst
-endpoint after the slide port's clock gate.
+endpoint after the slide port's clock gate. ``make place LEVEL=pim_partition
+THREADS=2`` on 6d111fc (21 minutes) shows what the reset costs there, read
+from both placed databases at SS with the flow's placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed, SS
+     - RTL of 3ea6e8c (new-flow pass)
+     - RTL of 6d111fc
+   * - worst setup slack
+     - -17.78 ps (completion tracker)
+     - -6.92 ps (lane 2 writeback queue)
+   * - total negative slack
+     - -336.45 ps
+     - -58.46 ps
+   * - worst of the 1,024 operand-queue entry D pins
+     - +19.42 ps
+     - +5.01 ps
+   * - worst of the 16 entry clock-gate enables
+     - +115.6 ps
+     - +155.5 ps
+   * - design area, utilization
+     - 13,422 um2, 56%
+     - 13,418 um2, 56%
+
+The entry path loses about 14 ps and stays positive after placement. With
+the routed margin of the new-flow pass it may fall below zero after routing,
+where the tree stage's and the ECO stage's repairs would have to take it.
+
+Runs
+----
+
+The netlists were copied out of the build folder before each check, and the
+top netlist was written once from the trial top's final database.
+
+.. code-block:: sh
+
+   ODB=TRIAL_TOP/final.odb NETLIST=top.v openroad -exit scripts/netlist_transcript_write.tcl
+   make synth LEVEL=pim_partition THREADS=3
+   scripts/reset_x_check.sh top.v synth.v
+   make place LEVEL=pim_partition THREADS=2
+   ODB=build/pim_partition/place.odb NETLIST=place.v openroad -exit scripts/netlist_transcript_write.tcl
+   scripts/reset_x_check.sh top.v place.v
+   tests/cases/reset_x_check_held_register.py synth.v held.v
+   scripts/reset_x_check.sh top.v held.v
+   scripts/reset_x_check.sh --no-reset top.v synth.v
+   signoff run -j 3 signoff/pim_partition.toml --only lock,design,bench,coverage,mutants --out OUT
+   signoff run -j 3 signoff/pim_top.toml --only lock,design,bench,coverage,mutants --out OUT
+   TRANSCRIPT_JOBS=3 scripts/transcript.sh
 
 Before and after
 ----------------
@@ -109,6 +158,9 @@ a machine shared with other jobs.
    * - synthesized, RTL of 6d111fc
      - ``RESET X PASS``, 1,734 core and 192 ring samples
      - 53 s build, 173 s simulation
+   * - placed with scan flops, RTL of 6d111fc
+     - ``RESET X PASS``, 1,734 core and 192 ring samples
+     - 75 s build, 306 s simulation
    * - synthesized, RTL of 6d111fc, request-valid register held
        (``tests/cases/reset_x_check_held_register.py``)
      - ``RESET X FAIL``, ``pc_req_valid`` unknown from cycle 6
@@ -145,13 +197,13 @@ signoff/LEVEL.toml --only lock,design,bench,coverage,mutants``, and
        cycles
      -
 
-The counts are those recorded for 3ea6e8c, and no survivor is in the operand
-queue.
+The counts equal the ones recorded on 83bf4bd, and no survivor is in the
+operand queue.
 
 Not run
 -------
 
 The fixed RTL has not been through a routed pass, so the check has not run on
 its final netlists, and neither have the netlist transcript, gate-level
-simulation, equivalence or timing after placement. The top netlist comes from
+simulation, equivalence or timing beyond placement. The top netlist comes from
 the seventh pass's trial top, whose partition ports are those of 6d111fc.
