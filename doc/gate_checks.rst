@@ -225,8 +225,8 @@ also fails when it runs with ``--no-reset``, which never asserts either reset.
 Results
 -------
 
-On the RTL of 6d111fc the reset check passes with the synthesized and the
-placed partition and the top netlist written from the seventh pass's routed trial top, whose
+On the RTL of 6d111fc the reset check passes with the synthesized, placed
+and tree-stage partition and the top netlist written from the seventh pass's routed trial top, whose
 partition ports are unchanged (runs/reset_x_fix.rst). The same top with the
 partition of the RTL before it fails.
 
@@ -249,6 +249,9 @@ partition of the RTL before it fails.
    * - placed with scan flops, RTL of 6d111fc
      - ``RESET X PASS``, 1,734 core and 192 ring samples
      - 75 s build, 306 s simulation
+   * - tree stage, RTL of 6d111fc
+     - ``RESET X PASS``, 1,734 core and 192 ring samples
+     - 102 s build, 315 s simulation
    * - synthesized, RTL of 6d111fc, with the held request-valid register
      - ``RESET X FAIL``, ``pc_req_valid`` unknown from cycle 6
      - 46 s build, 48 s simulation

@@ -112,9 +112,19 @@ from both placed databases at SS with the flow's placement parasitics.
      - 13,422 um2, 56%
      - 13,418 um2, 56%
 
-The entry path loses about 14 ps and stays positive after placement. With
-the routed margin of the new-flow pass it may fall below zero after routing,
-where the tree stage's and the ECO stage's repairs would have to take it.
+``make cts LEVEL=pim_partition THREADS=3`` then built the tree on the fixed
+placement (17 minutes). The flow's log reads -23.08 ps of setup, +12.68 ps of
+hold and -186.95 ps of total negative slack, against -20.69 ps, +8.91 ps and
+-365.91 ps on the new-flow pass. A query of both tree-stage databases with
+the flow's ``open_stage cts`` reads the operand-queue entry D pins at
+-8.44 ps (``u_operand_a.entry_data[10]`` of lane 3) against +11.76 ps, and
+the entry clock-gate enables at +94.3 ps against +132.3 ps. That session's
+worst setup on the fixed tree is -21.75 ps, not the log's -23.08 ps.
+
+The entry write path loses 14 ps at placement and 20 ps at the tree, and it
+is now among the tree stage's failing endpoints, though not the worst. The
+global route's and the ECO stage's repairs have to take it, and no routed
+pass has tried yet.
 
 Runs
 ----
@@ -130,6 +140,9 @@ top netlist was written once from the trial top's final database.
    make place LEVEL=pim_partition THREADS=2
    ODB=build/pim_partition/place.odb NETLIST=place.v openroad -exit scripts/netlist_transcript_write.tcl
    scripts/reset_x_check.sh top.v place.v
+   make cts LEVEL=pim_partition THREADS=3
+   ODB=build/pim_partition/cts.odb NETLIST=cts.v openroad -exit scripts/netlist_transcript_write.tcl
+   scripts/reset_x_check.sh top.v cts.v
    tests/cases/reset_x_check_held_register.py synth.v held.v
    scripts/reset_x_check.sh top.v held.v
    scripts/reset_x_check.sh --no-reset top.v synth.v
@@ -161,6 +174,9 @@ a machine shared with other jobs.
    * - placed with scan flops, RTL of 6d111fc
      - ``RESET X PASS``, 1,734 core and 192 ring samples
      - 75 s build, 306 s simulation
+   * - tree stage, RTL of 6d111fc
+     - ``RESET X PASS``, 1,734 core and 192 ring samples
+     - 102 s build, 315 s simulation
    * - synthesized, RTL of 6d111fc, request-valid register held
        (``tests/cases/reset_x_check_held_register.py``)
      - ``RESET X FAIL``, ``pc_req_valid`` unknown from cycle 6
@@ -205,5 +221,5 @@ Not run
 
 The fixed RTL has not been through a routed pass, so the check has not run on
 its final netlists, and neither have the netlist transcript, gate-level
-simulation, equivalence or timing beyond placement. The top netlist comes from
+simulation, equivalence or timing beyond the tree stage. The top netlist comes from
 the seventh pass's trial top, whose partition ports are those of 6d111fc.

@@ -81,3 +81,4 @@ seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,route,
 seventh pass trial top (flow a360f9b; final partition views),pim_top,final (801 swaps; ECO rebalance and repair; sign-off),-96,-3727,-0.1,,0 router violations; 5 shorts into partitions (lvs),203287,seventh_pass.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,synth,,,,,,12174,reset_x_fix.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,place,-7,-58,,,,13418,reset_x_fix.rst
+operand-queue entries cleared in reset (6d111fc),pim_partition,tree,-23,-187,13,,,14801,reset_x_fix.rst

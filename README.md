@@ -40,7 +40,9 @@ most 528 gates are the reset itself and the rest ABC's new mapping of the
 lanes and the completion tracker). On 6d111fc both levels' bench (16 of 16),
 coverage and mutants pass, the transcript comparison with the trial RTL
 matches every run cycle for cycle, and the reset X check passes on the
-synthesized and the placed partition with the seventh pass's trial top.
+synthesized, placed and tree-stage partition with the seventh pass's trial
+top. The reset costs the entry write path 20 ps at the tree stage, where it
+now fails by 8.4 ps (worst -23.1 ps).
 
 The seventh pass (runs/seventh_pass.rst) built the partition from a clean
 clone of a360f9b with `make signoff THREADS=10`: placement -17.8 ps at SS,
@@ -105,7 +107,7 @@ placement repair of eb83191, on a trial); the partition's design, bench,
 coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
 constrained, sdc, exceptions and routing checks; the reset X check on the
-synthesized and the placed partition of 6d111fc.
+synthesized, placed and tree-stage partition of 6d111fc.
 
 Open, each in signoff/pending with its figure: the partition's setup at the
 slide port's clock gate, its drop and its clock slew at one pin (fixes in
@@ -146,7 +148,7 @@ runs/table.csv, each naming its commit.
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
 | clock trees | port registers within 5% of the period of the mean | partition: port skew 44.8 ps, clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top 64.0 ps at SS (276 of 1,370 over), clock slew 154.8 ps at TT at 57 pins (fifth pass sign-off) | open |
-| reset X check | no control output unknown after reset | RESET X PASS on the synthesized and the placed partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before the tree |
+| reset X check | no control output unknown after reset | RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before routing |
 | routing | no overflow before detailed routing, then clean | partition: 537 congested grid cells after the first global route, detailed routing clean (53 minutes, 10 threads, seventh pass); top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top); 3 M3 shorts left at the 40th iteration on the fifth pass | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
