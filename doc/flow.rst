@@ -573,7 +573,21 @@ second time after the stage's last electrical repair, whose buffers sped up
 paths that it had padded (the partition's hold fell from +14.6 to +1.7 ps
 there on the seventh pass). The flow's constraints leave ``scan_en`` free, where the
 functional mode of sign-off holds it at 0, so that hold repair also covers the
-shift paths between neighbouring scan flops.
+shift paths between neighbouring scan flops. Those links are short, and the
+placement estimate's error on them is small, so each repair runs in two
+passes (``flow/hold.tcl``): the scan inputs are held out of the first, with
+the margin above, and repaired in the second to a margin of 3 ps
+(``shift_hold_margin``). With the 15 ps margin on every link, the
+partition's tree stage had inserted 6,927 hold cells, 5,468 of them straight
+into a scan input; in two passes it inserted 731 (runs/eighth_pass.rst).
+
+A clock gate whose enable comes from an input pin has little of the cycle,
+since the input budget is counted from the registers' clock and the gate's
+clock comes earlier, and its setup time grows with the enable's slew.
+Placement moves the enable logic of such a gate (at most four cells between
+the pin's buffer and the gate) to the gate, and puts the logic's other loads
+behind a buffer there. On the eighth pass's tree stage the slide port's gate
+then read +54.6 ps, against -0.97 ps on the seventh pass's routed partition.
 
 Placement stitches the chains before any clock buffer exists, so most links
 joined flops on different leaves of the tree, often one on a gated and one on
