@@ -25,7 +25,7 @@ PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing flat-stitch-cases signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault \
   partition-views clean FORCE
 
 all: gds
@@ -150,9 +150,29 @@ check-floorplan-fault: build/pim_partition/place.odb
 	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
 	@echo "check_floorplan rejects the wrong settings"
 
+# the join of both levels' parasitics on a hand-written net: a partition in other units joins as the same network,
+# and a port net whose load pin floats must fail
+STITCH_CASES := build/checks/flat_stitch_cases
+flat-stitch-cases:
+	@mkdir -p $(STITCH_CASES)
+	python3 tests/cases/flat_spef_variants.py tests/cases/flat_spef_partition.spef $(STITCH_CASES)
+	python3 scripts/flat_spef_stitch.py tests/cases/flat_spef_top.spef tests/cases/flat_spef_partition.spef \
+	  $(STITCH_CASES)/top_ohm.spef $(STITCH_CASES)/partition.spef
+	python3 scripts/flat_spef_stitch.py tests/cases/flat_spef_top.spef $(STITCH_CASES)/partition_kilohm.spef \
+	  $(STITCH_CASES)/top_kilohm.spef $(STITCH_CASES)/partition.spef
+	sed -n '/^\*D_NET/,$$p' $(STITCH_CASES)/top_ohm.spef > $(STITCH_CASES)/nets_ohm.txt
+	sed -n '/^\*D_NET/,$$p' $(STITCH_CASES)/top_kilohm.spef > $(STITCH_CASES)/nets_kilohm.txt
+	cmp $(STITCH_CASES)/nets_ohm.txt $(STITCH_CASES)/nets_kilohm.txt
+	@if python3 scripts/flat_spef_stitch.py tests/cases/flat_spef_top.spef $(STITCH_CASES)/partition_open.spef \
+	    $(STITCH_CASES)/top_open.spef $(STITCH_CASES)/partition.spef > $(STITCH_CASES)/open.log 2>&1; then \
+	  echo "the join passed a floating load pin"; exit 1; \
+	fi
+	grep -q "no resistive path from their driver" $(STITCH_CASES)/open.log
+	@echo "the join converts units and rejects a floating load pin"
+
 # continuous integration: the sources' checks and the quick flow run side by side
 CI_CORES ?= 5
-ci:
+ci: flat-stitch-cases
 	$(MAKE) -j3 ci-signoff-partition ci-signoff-top ci-flow
 
 ci-signoff-partition:

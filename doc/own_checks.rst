@@ -191,6 +191,17 @@ if any partition instance is left a leaf cell. It reports the worst setup and
 hold slack of every capture clock, and writes the ten worst endpoints of each
 clock with their full paths to ``OUT_DIR/flat/MODE_CORNER/``.
 
+A net that crosses a partition's boundary has one half in each level's SPEF,
+and both halves annotate the same driver, so ``scripts/flat_spef_stitch.py``
+first joins them in the top's SPEF. The partition's port node and the
+partition pin in the top's net become one new node, the partition's nodes are
+numbered above the top's, and its capacitances and resistances are converted
+to the top's units. Coupling capacitance on the joined nets is grounded, as
+``sta`` treats it. The join fails if a partition pin has no port net in the
+partition's SPEF, if a partition net joins two ports, if a unit cannot be read,
+or if any pin or node of a joined net has no resistive path from its driver,
+since ``sta`` would time such a load with no wire delay.
+
 Setup must be met at SS and hold at SS and FF. Setup at FF is printed without a
 verdict. With ``VIEWS_DIR`` a second set of sessions times the top with the
 partition's Liberty view at the same corner and mode, and the table gives the
@@ -229,3 +240,8 @@ Failing inputs
    * - flat timing
      - ``tests/cases/flat_timing_unlinked.v`` as both netlists
      - ``FLAT_TIMING FAIL``, the partitions remain leaf cells
+   * - join of the parasitics (``make flat-stitch-cases``)
+     - ``tests/cases/flat_spef_top.spef`` with the partition's port net of
+       ``tests/cases/flat_spef_partition.spef`` less its last resistor,
+       written by ``tests/cases/flat_spef_variants.py``
+     - the join fails, the load pin has no resistive path from its driver

@@ -24,6 +24,27 @@ def header_value(lines, key):
     return None
 
 
+PREFIXES = {"": 1.0, "K": 1e3, "M": 1e-3, "U": 1e-6, "N": 1e-9, "P": 1e-12, "F": 1e-15}
+
+
+def unit_value(lines, key, base, path):
+    """Size of one SPEF unit of a quantity, in its base unit (OHM, F)."""
+    text = header_value(lines, key)
+    fields = text.split() if text else []
+    if len(fields) != 2 or not fields[1].upper().endswith(base) or fields[1].upper()[:-len(base)] not in PREFIXES:
+        sys.exit(f"error: {path} has no usable {key} ({text})")
+    return float(fields[0]) * PREFIXES[fields[1].upper()[:-len(base)]]
+
+
+def read_head(path):
+    head = []
+    for line in read_lines(path):
+        if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+            break
+        head.append(line)
+    return head
+
+
 class NetBlock:
     """One D_NET, kept as its sections."""
 
@@ -137,9 +158,15 @@ def main():
         sys.exit("error: the partition's SPEF has no port nets")
     divider = header_value(partition_head, "*DIVIDER")
 
+    # the partition's half is written in the top's units
+    top_head = read_head(arguments.top)
+    scale = {key: unit_value(partition_head, key, base, arguments.partition) / unit_value(top_head, key, base, arguments.top)
+             for key, base in (("*C_UNIT", "F"), ("*R_UNIT", "OHM"))}
+
     top_names = {}
     stitched = 0
     missing = []
+    broken = []
     with open(arguments.output, "w") as out:
         lines = read_lines(arguments.top)
         in_map = False
@@ -174,8 +201,10 @@ def main():
                 crossings = [entry for entry in block.conn
                              if entry.startswith("*I ") and re.search(r"\*D\s+" + re.escape(arguments.master) + r"\b", entry)]
                 if crossings:
-                    merged = stitch(block, crossings, top_names, partition_names, partition_ports, divider, missing)
+                    merged = stitch(block, crossings, top_names, partition_names, partition_ports, divider, scale,
+                                    missing)
                     stitched += merged
+                    broken.extend(f"{block.name}: {problem}" for problem in unreached(block))
                 write_block(out, block)
                 block = None
             elif line.strip():
@@ -189,19 +218,29 @@ def main():
         for entry in missing[:10]:
             print(f"error: no partition net for {entry}", file=sys.stderr)
         sys.exit(f"error: {len(missing)} partition pins without a port net in the partition's SPEF")
+    if broken:
+        for entry in broken[:10]:
+            print(f"error: joined net {entry}", file=sys.stderr)
+        sys.exit(f"error: {len(broken)} nodes of joined nets have no resistive path from their driver")
     print(f"stitched {stitched} partition pins into their top nets")
 
 
-def stitch(block, crossings, top_names, partition_names, partition_ports, divider, missing):
+def stitch(block, crossings, top_names, partition_names, partition_ports, divider, scale, missing):
     own = set()
     caps = {}
     ress = []
     conn = [entry for entry in block.conn if entry not in crossings]
-    junctions = {}
-    for number, entry in enumerate(crossings):
-        node = entry.split()[1]
-        instance, port = node.rsplit(":", 1)
-        junctions[node] = f"{block.name}:{90000000 + number}"
+
+    # new node numbers start above the top's own, so no joined node takes an existing name
+    numbers = [int(node.rsplit(":", 1)[1]) for line in block.caps + block.ress for node in line.split()[1:-1]
+               if node.startswith(block.name + ":") and node.rsplit(":", 1)[1].isdigit()]
+    next_number = [max(numbers, default=0)]
+
+    def new_node():
+        next_number[0] += 1
+        return f"{block.name}:{next_number[0]}"
+
+    junctions = {entry.split()[1]: new_node() for entry in crossings}
     for entry in conn:
         own.add(entry.split()[1])
 
@@ -228,7 +267,7 @@ def stitch(block, crossings, top_names, partition_names, partition_ports, divide
 
     # each partition's half
     merged = 0
-    for number, entry in enumerate(crossings):
+    for entry in crossings:
         node = entry.split()[1]
         instance, port = node.rsplit(":", 1)
         instance_name = top_names.get(instance, instance)
@@ -236,15 +275,19 @@ def stitch(block, crossings, top_names, partition_names, partition_ports, divide
         if port_net is None:
             missing.append(f"{instance_name}:{port}")
             continue
-        offset = (number + 1) * 1000000
         internal = port_net.name + ":"
+        inner = {}
         pins = set()
 
         def rename(node_name):
             if node_name == port:
                 return junctions[node]
             if node_name.startswith(internal):
-                return f"{block.name}:{offset + int(node_name[len(internal):])}"
+                if node_name not in inner:
+                    inner[node_name] = new_node()
+                return inner[node_name]
+            if ":" not in node_name:
+                sys.exit(f"error: the partition's net {port_net.name} joins the ports {port} and {node_name}")
             base, pin = node_name.rsplit(":", 1)
             return f"{instance_name}{divider}{partition_names.get(base, base)}:{pin}"
 
@@ -263,14 +306,15 @@ def stitch(block, crossings, top_names, partition_names, partition_ports, divide
             fields = line.split()
             if len(fields) == 3:
                 target = rename(fields[1])
-                caps[target] = caps.get(target, 0.0) + float(fields[2])
+                caps[target] = caps.get(target, 0.0) + float(fields[2]) * scale["*C_UNIT"]
             else:
                 first, second, value = fields[1], fields[2], float(fields[3])
                 target = rename(first if is_own(first) else second)
-                caps[target] = caps.get(target, 0.0) + value
+                caps[target] = caps.get(target, 0.0) + value * scale["*C_UNIT"]
         for line in port_net.ress:
             fields = line.split()
-            ress.append((rename(fields[1]), rename(fields[2]), fields[3]))
+            value = fields[3] if scale["*R_UNIT"] == 1 else f"{float(fields[3]) * scale['*R_UNIT']:.6g}"
+            ress.append((rename(fields[1]), rename(fields[2]), value))
         merged += 1
 
     block.conn = conn
@@ -278,6 +322,28 @@ def stitch(block, crossings, top_names, partition_names, partition_ports, divide
     block.ress = [f"{index + 1} {a} {b} {value}" for index, (a, b, value) in enumerate(ress)]
     block.cap = sum(caps.values())
     return merged
+
+
+# a load that the network does not reach would be timed with no wire delay at all
+def unreached(block):
+    links = {}
+    for line in block.ress:
+        _, first, second, _ = line.split()
+        links.setdefault(first, []).append(second)
+        links.setdefault(second, []).append(first)
+    drivers = [entry.split()[1] for entry in block.conn
+               if entry.split()[:3:2] in (["*I", "O"], ["*I", "B"], ["*P", "I"], ["*P", "B"])]
+    reached = set(drivers)
+    stack = list(drivers)
+    while stack:
+        for node in links.get(stack.pop(), []):
+            if node not in reached:
+                reached.add(node)
+                stack.append(node)
+    if not drivers:
+        return ["no driver"]
+    nodes = [entry.split()[1] for entry in block.conn] + [line.split()[1] for line in block.caps]
+    return sorted({node for node in nodes if node not in reached})
 
 
 def write_block(out, block):

@@ -159,6 +159,7 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make gds LEVEL=pim_partition` | one level from synthesis to GDS: floorplan, grid, placement with scan, tree, routing |
 | `make views LEVEL=pim_partition` | the partition's abstract and its Liberty view for each corner |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the own checks, with independent parts side by side; times in `build/signoff/times.txt` |
+| `make flat-stitch-cases` | the join of both levels' parasitics on hand-written nets, a converted partition and a floating load pin (part of `make ci`) |
 | `make own-checks` | scan flush, clock and design figures, reset X check, netlist transcript (`own-checks-layout`), then flat timing (`flat-timing`) |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
