@@ -202,6 +202,17 @@ partition's SPEF, if a partition net joins two ports, if a unit cannot be read,
 or if any pin or node of a joined net has no resistive path from its driver,
 since ``sta`` would time such a load with no wire delay.
 
+Neither level's sign-off sees a joined net whole, and the partition's timing
+view sets no slew limit at its pins, so each session also lists the load pins
+of joined nets that exceed their slew limit (``slew_joined.txt``). One such
+pin fails the check at any corner.
+
+Every SPEF is read with ``-reduce``, so each network becomes the pi and Elmore
+model that the delay calculator would make of it while it is read. On the
+seventh pass's pair this gave the same slacks as the full networks, and a
+session peaked at 9.4 GiB, where one without it had passed 12.9 GiB when it
+was stopped (runs/flat_timing_join.rst).
+
 Setup must be met at SS and hold at SS and FF. Setup at FF is printed without a
 verdict. With ``VIEWS_DIR`` a second set of sessions times the top with the
 partition's Liberty view at the same corner and mode, and the table gives the

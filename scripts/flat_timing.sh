@@ -94,7 +94,7 @@ done
 wait
 
 # results
-declare -A slack=() clocks=()
+declare -A slack=() clocks=() slew=()
 failed=0
 for kind in $kinds; do
   for corner in $corners; do
@@ -121,6 +121,14 @@ for kind in $kinds; do
           echo "error: $partial drivers in the $kind session of $mode at $corner are partially annotated"
           failed=1
         fi
+      fi
+      read -r tag count worst load rest < <(grep "^SLEW " "$dir/sta.log")
+      if [ "${tag:-}" != SLEW ] || [ -n "$rest" ] || ! [[ "$count" =~ ^[0-9]+$ ]] ||
+        ! [[ "$worst" =~ ^(-?[0-9.]+|none)$ ]]; then
+        echo "error: no slew line for joined nets in $dir/sta.log"
+        failed=1
+      else
+        slew[$kind,$mode,$corner]="$count $worst $load"
       fi
       while read -r tag clock check value rest; do
         if [ "$tag" != RESULT ] || [ -n "$rest" ] || ! [[ "$value" =~ ^(-?[0-9.]+(e-?[0-9]+)?|none)$ ]]; then
@@ -189,6 +197,23 @@ for mode in $modes; do
 done
 
 echo
+echo "load pins of joined nets over their slew limit (count, worst slack in ps)"
+printf "%-6s %-6s %6s %10s %6s %10s %-7s %s\n" mode corner flat worst view worst verdict "worst flat pin"
+for mode in $modes; do
+  for corner in $corners; do
+    read -r count worst load <<< "${slew[flat,$mode,$corner]:-- - -}"
+    read -r view_count view_worst _ <<< "${slew[view,$mode,$corner]:-- - -}"
+    verdict=FAIL
+    [ "$count" = 0 ] && verdict=pass
+    [ $verdict = FAIL ] && failed=1
+    [ "$worst" = - ] || worst=$(shown "$worst")
+    [ "$view_worst" = - ] || view_worst=$(shown "$view_worst")
+    printf "%-6s %-6s %6s %10s %6s %10s %-7s %s\n" $mode $corner "$count" "$worst" "$view_count" "$view_worst" \
+      $verdict "$load"
+  done
+done
+
+echo
 printf "%-6s %-6s %-6s %8s\n" model mode corner seconds
 for kind in $kinds; do
   for corner in $corners; do
@@ -198,6 +223,7 @@ for kind in $kinds; do
   done
 done
 echo "ten worst paths of each clock: $out/flat/MODE_CORNER/{setup,hold}_{worst,paths}.txt"
+echo "load pins of joined nets over their slew limit: $out/flat/MODE_CORNER/slew_joined.txt"
 
 if [ $failed != 0 ]; then
   echo "FLAT_TIMING FAIL"

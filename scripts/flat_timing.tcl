@@ -38,13 +38,15 @@ if {[info exists ::env(PARTITION_NETLIST)]} {
     }
   }
 }
+# each network is reduced as it is read, to the pi and Elmore models that the delay calculator would make of it,
+# so a session holds no full networks of eight copies at once
 if {[info exists ::env(PARTITION_SPEF)]} {
   foreach cell $copies {
-    read_spef -path [get_full_name $cell] $::env(PARTITION_SPEF)
+    read_spef -reduce -path [get_full_name $cell] $::env(PARTITION_SPEF)
   }
 }
 if {[info exists ::env(TOP_SPEF)]} {
-  read_spef $::env(TOP_SPEF)
+  read_spef -reduce $::env(TOP_SPEF)
 }
 
 # the constraints are read as sign-off reads them, with the scan enable held in each mode
@@ -74,6 +76,43 @@ foreach side {max min} {
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
     > $report_dir/${check}_paths.txt
 }
+
+# slew at the loads of joined nets
+# neither level's sign-off sees such a net whole, and the partition's timing view sets no slew limit at its pins
+set joined {}
+foreach pin [get_pins u_part*/*] {
+  foreach net [concat [get_nets -quiet -of_objects $pin] [get_nets -quiet [get_full_name $pin]]] {
+    # an unconnected pin of a view gives the null object
+    if {$net eq "NULL"} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![get_property $load is_hierarchical]} {
+        dict set joined [get_full_name $load] 1
+      }
+    }
+  }
+}
+with_output_to_variable slews { report_check_types -max_slew -violators -digits 1 }
+set violations {}
+foreach line [split $slews \n] {
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> load limit slew slack]
+      && [dict exists $joined $load]} {
+    lappend violations [list $slack $load $slew $limit]
+  }
+}
+set violations [lsort -real -index 0 $violations]
+set out [open $report_dir/slew_joined.txt w]
+puts $out "load pins of joined nets over their slew limit (ps): slack, pin, slew, limit"
+foreach violation $violations {
+  puts $out [join $violation " "]
+}
+close $out
+if {[llength $violations]} {
+  lassign [lindex $violations 0] slack load slew limit
+  puts "SLEW [llength $violations] $slack $load"
+} else {
+  puts "SLEW 0 none -"
+}
+
 # a net that crosses a partition's boundary and lacks one of its halves shows as partially unannotated
 if {[info exists ::env(TOP_SPEF)]} {
   report_parasitic_annotation
