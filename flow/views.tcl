@@ -25,6 +25,21 @@ read_constraints func
 set_clock_latency -source 0 [all_clocks]
 file mkdir $build_dir/views
 write_timing_model -library_name ${top}_$corner -cell_name $top $build_dir/views/${top}_$corner.lib
+
+# slew limit at the input pins
+# the model leaves its pins without one, so neither the top's repair nor its sign-off would limit the slew of a long
+# top wire into a partition pin (every cell of the kit allows 320 ps at its inputs)
+set model $build_dir/views/${top}_$corner.lib
+set stream [open $model]
+set text [read $stream]
+close $stream
+if {![regsub -all {\n( *)direction : input;} $text "&\n\\1max_transition : 320;" text]} {
+  error "$model has no input pins"
+}
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$top.lef
 }
