@@ -77,14 +77,26 @@ repair addresses) and hold -0.13 ps at FF (-125.9 ps on the fifth pass),
 33 slew pins, DRC clean in the windows drawn (M4.W.3 gone), and 5 shorts
 into the partitions from routing against the
 tree-stage abstract, which stops 0.5 um short of the final one's edges.
-Flat timing of the pair reads hold -26.6 ps at FF inside two partitions
-and -97.2 ps into the ring master; its worst setup path crosses a joined
-port net whose 1.2 ns delay is not yet explained.
+Flat timing of the pair reads setup -459.6 ps at SS on `issue_data[63]`
+into `u_part0`. The join of the two levels' parasitics is correct there: the
+top's buffer drives four partition pins over a 499 um unbuffered wire, and
+the partition's hold buffer behind the pin sees 1,775 ps of slew
+(runs/flat_timing_join.rst). At SS 670 partition pins on joined nets are over
+the 320 ps slew limit, which the partition's view did not carry, so neither
+level's sign-off saw them. The flat hold misses (-26.6 ps at FF into
+`u_part5` and `u_part3`, -97.2 ps into the ring master) are port paths: the
+flat session places the port delays at a mean that counts the partitions'
+registers (85.1 ps earlier for `ring_clk` at FF), and the partition's view
+carries its port checks without the on-chip variation derates (20.0 ps on
+the `pc_req_ready` path).
 
-Flat timing now joins each port net's two halves from both levels' SPEF
-(scripts/flat_spef_stitch.py) and fails on a partially annotated driver; on
-the fifth pass's parasitics the partially annotated drivers went from 8,484
-to 0. `make ci` passed on a clean clone of d332527 in 821 s. Nothing is
+Flat timing joins each port net's two halves from both levels' SPEF
+(scripts/flat_spef_stitch.py), converts the partition's units, and fails on
+a partially annotated driver, on a joined load with no resistive path from
+its driver, and on a joined load over its slew limit; on the fifth pass's
+parasitics the partially annotated drivers went from 8,484 to 0. The
+partition's views now carry the kit's 320 ps slew limit at their input pins
+(2fb5640), not yet through a top build. `make ci` passed on a clean clone of d332527 in 821 s. Nothing is
 signed off.
 
 Closed: the twelve bench runs pass on both levels and every run's port
