@@ -162,7 +162,12 @@ and late. The register file has only a typical view and is derated by 10%.
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. Every input is
 driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, except in the
 sessions that write the partition's timing views, where the driver is left out
-because ``write_timing_model`` would add it to every arc.
+because ``write_timing_model`` would add it to every arc. The model's checks
+at the ports are single values taken with a sharp edge and without the
+derates, and the model sets no slew limit at its pins, so ``flow/views.tcl``
+gives every input pin the kit's 320 ps limit. Without it the top's repair and
+sign-off let 670 partition pins of the seventh pass's trial top reach up to
+2.8 ns of slew (runs/flat_timing_join.rst).
 
 Port delays count from the mean clock arrival at the registers through
 ``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``. Every minimum delay is

@@ -125,7 +125,9 @@ Changes
 - ``scripts/flat_timing.tcl`` (9bc97c0) lists the load pins of joined nets
   over their slew limit, and ``scripts/flat_timing.sh`` fails on any of them.
 - ``flow/views.tcl`` (2fb5640) gives every input pin of the partition's views
-  the kit's 320 ps slew limit, which ``write_timing_model`` leaves out.
+  the kit's 320 ps slew limit, which ``write_timing_model`` leaves out. Run
+  at FF on the seventh-pass partition's final database, it wrote a view equal
+  to that run's own except for the limit on all 538 input pins.
 - Both SPEFs are read with ``-reduce``. The slacks are the same as with the
   full networks at both corners, and a session now peaks at 9.4 GiB, where
   a session reading the full networks had passed 12.9 GiB when it was
