@@ -28,6 +28,20 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $views_dir
 write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 
+# slew limit at the input pins
+# the model leaves its pins without one, so neither the top's repair nor its sign-off would limit the slew of a long
+# top wire into a partition pin (every cell of the kit allows 320 ps at its inputs)
+set model $views_dir/${top}_$corner.lib
+set stream [open $model]
+set text [read $stream]
+close $stream
+if {![regsub -all {\n( *)direction : input;} $text "&\n\\1max_transition : 320;" text]} {
+  error "$model has no input pins"
+}
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
+
 # mean clock arrival at the registers of each clock, from the clock port, for the top's trunk to balance against;
 # the model's checks at the ports already count this latency
 set sums [dict create]
