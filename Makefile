@@ -47,7 +47,9 @@ $(BUILD)/floorplan.inputs: flow/$(LEVEL)/floorplan.tcl constraints/$(LEVEL).func
 $(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) FORCE
 	$(call record_inputs)
 
-$(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) FORCE
+RESET_TREE := $(if $(filter pim_top,$(LEVEL)),flow/pim_top/reset_tree.tcl)
+
+$(BUILD)/place.inputs: flow/place.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) $(RESET_TREE) FORCE
 	$(call record_inputs)
 
 $(BUILD)/cts.inputs: flow/cts.tcl scripts/scan.tcl scripts/scan_restitch.tcl constraints/$(LEVEL).func.sdc $(CLOSURE) \

@@ -30,6 +30,12 @@ foreach term [$block getBTerms] {
   $inst setLocation $x $y
 }
 
+# reset synchronizers by their fan-out (the top's flow/pim_top/reset_tree.tcl)
+if {[info exists reset_synchronizer_ports] && [llength $reset_synchronizer_ports]} {
+  source $reset_tree_script
+  reset_place $reset_synchronizer_ports
+}
+
 # scan chains stitched by location
 # after the port buffers have moved, since a scan input's net has a load once stitched and its first flop would follow it
 scan_stitch

@@ -47,6 +47,14 @@ set place_density 0.60
 # inputs at the functional period (scan_en free), so they stay the worst paths, and on the seventh pass's placement
 # the repair took the functional worst from -67.2 ps (core_reset_n into the dispatcher) to -4.0 ps (bus_out[42])
 set place_setup_repair_arguments {-sequence sizeup,swap -repair_tns 5 -max_iterations 300 -setup_margin 0}
+# the core reset's synchronizer stands at the centre of the logic that it resets, with a buffered tree of even
+# halves to the partitions' reset pins; at the west edge beside its pin it took a far clock leaf and crossed the strip
+# to the dispatcher (core_reset_n, -96.3 ps at sign-off of the seventh pass's trial top, 132.3 ps from the mean clock)
+set reset_synchronizer_ports {core_rst_n}
+set reset_tree_script flow/pim_top/reset_tree.tcl
+set reset_tree_buffer BUFx4_ASAP7_75t_L
+set reset_tree_segment 100.0
+set reset_tree_row 4.5
 set routing_layers {M2 M7}
 set top_routing_layer M7
 set slvt_share_limit 0.25
