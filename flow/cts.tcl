@@ -243,6 +243,7 @@ read_constraints func
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+report_slack_by_mode cts_tree
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $build_dir/cts_tree_paths.txt
 report_checks -path_delay max -format full_clock_expanded > $build_dir/cts_tree_worst_path.txt
 
@@ -280,6 +281,7 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_slack_by_mode cts
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/cts_worst_path.txt
 report_checks -path_delay min -format full_clock_expanded > $build_dir/cts_worst_hold_path.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/cts_paths.txt

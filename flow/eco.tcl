@@ -8,6 +8,7 @@ puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_slack_by_mode route
 
 # threshold swaps on failing setup paths, chosen by flow/eco_swaps.tcl in a session of its own
 # every flavour of a cell has the same footprint and pins, so a plain master swap keeps each wire
@@ -167,6 +168,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_slack_by_mode final
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/final_worst_path.txt
 report_checks -path_delay min -format full_clock_expanded > $build_dir/final_worst_hold_path.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/final_paths.txt

@@ -88,6 +88,7 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_slack_by_mode grt
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/grt_worst_path.txt
 report_checks -path_delay min -format full_clock_expanded > $build_dir/grt_worst_hold_path.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/grt_paths.txt

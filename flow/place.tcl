@@ -98,6 +98,7 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+report_slack_by_mode place
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/place_worst_path.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/place_paths.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint > $build_dir/place_paths_full.txt

@@ -80,6 +80,52 @@ proc check_constraints {} {
   }
 }
 
+# worst setup and hold of functional and scan paths apart, also in build/<level>/<stage>_slack.txt
+# The scan paths stay at the functional period, since sign-off's functional mode times them there too: the scan
+# flops' SI checks carry no condition on SE, and the scan ports keep their budgets in that mode. Shift mode's budgets
+# at its 10 ns period are looser on every such path.
+proc scan_path_end {end} {
+  set to [get_full_name [get_property $end endpoint]]
+  set from [get_full_name [get_property $end startpoint]]
+  expr {[regexp {/(SI|SE)$|^scan_|/scan_[^/]*$} $to] || [string match scan_* $from]}
+}
+
+proc report_slack_by_mode {stage} {
+  global build_dir
+  set lines {}
+  foreach delay {max min} {
+    set worst [dict create functional {} scan {}]
+    set failing [dict create functional 0 scan 0]
+    set ends [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+      set kind [expr {[scan_path_end $end] ? "scan" : "functional"}]
+      if {$slack < 0} {
+        dict incr failing $kind
+      }
+      if {[dict get $worst $kind] eq "" || $slack < [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slack [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    foreach kind {functional scan} {
+      if {[dict get $worst $kind] eq ""} {
+        lappend lines [format "%s %s %s none among the %d worst endpoints of each group" $stage $delay $kind 5000]
+        continue
+      }
+      lassign [dict get $worst $kind] slack endpoint
+      lappend lines [format "%s %s %s %.2f %d %s" $stage $delay $kind $slack [dict get $failing $kind] $endpoint]
+    }
+  }
+  set out [open $build_dir/${stage}_slack.txt w]
+  puts $out "# stage, setup (max) or hold (min), functional or scan paths, worst slack (ps), failing endpoints among the worst 5000 of each group, worst endpoint"
+  foreach line $lines {
+    puts "slack by mode: $line"
+    puts $out $line
+  }
+  close $out
+}
+
 proc check_supplies {} {
   set open 0
   foreach inst [[ord::get_db_block] getInsts] {
