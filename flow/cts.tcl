@@ -150,12 +150,6 @@ foreach entry $clock_sinks {
   puts "[[$term getInst] getName]/[[$term getMTerm] getName] moves from [$net getName] to [$leaf getName]"
 }
 
-# each register file gets a leaf buffer of its own beside its clock pins, so that it is clocked with the registers;
-# hung on the leaf net itself, its pins sat 37 ps of wire from an overloaded leaf buffer, which cost the write data
-# 28 ps of hold. The leaf buffers of the register files that share the nearest register leaf's parent net hang on a
-# branch buffer of their own, driven from the parent's own driving net, since on the parent net they slowed the
-# parent's register leaves (fourth pass: port registers 61.1 ps late, on a parent net with 15 loads and two register
-# files' buffers)
 proc net_driver {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -172,6 +166,123 @@ proc input_net {inst} {
   }
   return "NULL"
 }
+
+# leaf drivers beside their registers
+# the tree builder and its clock-net repair leave some leaf drivers far from every register that they clock (on the
+# seventh pass the ring master's registers at the west edge hung on drivers 70 to 144 um east of them, 160 ps of clock
+# slew at TT); such a driver moves to the centre of its clock pins, which trades its long leaf wire for an input wire
+# of the same length on its parent net, so the stage count stays and the arrival moves little, where a leaf buffer
+# added beside the far registers made them 70 to 90 ps late. A register that is then still far from its driver joins
+# the nearest register leaf as many buffers deep under its own root, since the clock gates' leaves and the tree
+# builder's delay buffers arrive at other times. Leaves of clock gates stay, as above.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK" && ![[$pin getInst] isBlock]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+# buffers between a net and the ungated clock net above it
+proc tree_depth {net} {
+  set depth 0
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return $depth
+    }
+    set net [input_net $driver]
+    incr depth
+    if {$net eq "NULL"} {
+      return $depth
+    }
+  }
+}
+proc leaf_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+if {[info exists leaf_move_distance]} {
+  set micron [$block getDbUnitsPerMicron]
+  set moved 0
+  set all_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [drives_buffers $net]} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
+    set sinks [leaf_sinks $net]
+    set gates 0
+    foreach pin $sinks {
+      if {[string match "ICG*" [[[$pin getInst] getMaster] getName]]} {
+        incr gates
+      }
+    }
+    if {![llength $sinks] || $gates} continue
+    lassign [leaf_centre $sinks] x y
+    set master [$driver getMaster]
+    lassign [$driver getLocation] dx dy
+    set dx [expr {$dx + [$master getWidth] / 2}]
+    set dy [expr {$dy + [$master getHeight] / 2}]
+    if {abs($x - $dx) + abs($y - $dy) > $leaf_move_distance * $micron} {
+      $driver setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+      puts [format "%s moves %.1f um to the centre of its %d clock pins" [$driver getName] \
+        [expr {(abs($x - $dx) + abs($y - $dy)) / $micron}] [llength $sinks]]
+      incr moved
+      set dx $x
+      set dy $y
+    }
+    lappend all_leaves [list $net $dx $dy [tree_root $net] [tree_depth $net]]
+  }
+
+  set rejoined 0
+  foreach leaf $all_leaves {
+    lassign $leaf net dx dy root depth
+    set candidates {}
+    foreach other $all_leaves {
+      if {[lindex $other 4] == $depth} {
+        lappend candidates [lrange $other 0 3]
+      }
+    }
+    foreach pin [leaf_sinks $net] {
+      lassign [$pin getAvgXY] found x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $leaf_move_distance * $micron} continue
+      set nearest [nearest_leaf $candidates $pin $root]
+      if {$nearest eq $net} continue
+      foreach other $candidates {
+        if {[lindex $other 0] eq $nearest} {
+          set other_distance [expr {abs($x - [lindex $other 1]) + abs($y - [lindex $other 2])}]
+        }
+      }
+      if {$other_distance >= $distance / 2.0} continue
+      $pin disconnect
+      $pin connect $nearest
+      puts [format "%s/CLK moves from %s to %s, %.1f um from its driver" [[$pin getInst] getName] [$net getName] \
+        [$nearest getName] [expr {$other_distance / $micron}]]
+      incr rejoined
+    }
+  }
+  puts "leaf drivers moved to their clock pins: $moved; registers that joined a nearer leaf: $rejoined"
+}
+
+# each register file gets a leaf buffer of its own beside its clock pins, so that it is clocked with the registers;
+# hung on the leaf net itself, its pins sat 37 ps of wire from an overloaded leaf buffer, which cost the write data
+# 28 ps of hold. The leaf buffers of the register files that share the nearest register leaf's parent net hang on a
+# branch buffer of their own, driven from the parent's own driving net, since on the parent net they slowed the
+# parent's register leaves (fourth pass: port registers 61.1 ps late, on a parent net with 15 loads and two register
+# files' buffers)
 set macro_buffers 0
 set branch_buffers 0
 foreach entry $macro_clock_pins {

@@ -47,8 +47,16 @@ set status [catch {
     read_spef $::env(SPEF)
     set parasitics "read from $::env(SPEF)"
   } else {
+    # a tree-stage database is best read with the clock wires that its stage balanced the trunk on
+    # (CLOCK_WIRE_RC="0.033 0.22" for the top's trunk_clock_wire_rc, kohm and fF per um)
+    if {[info exists ::env(CLOCK_WIRE_RC)]} {
+      lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+      set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+      set parasitics "estimated from placement, clock wires $resistance kohm and $capacitance fF per um"
+    } else {
+      set parasitics "estimated from placement"
+    }
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
   }
 
   # register clock pins by clock

@@ -21,6 +21,9 @@ set trunk_route_rebalance 0
 # routed fifth-pass top's registers 217.7 ps early and its partitions 167.6 ps early against the flow's extraction,
 # and these put them 26.3 and 23.6 ps late, the gap within 2.8 ps (runs/sixth_pass.rst)
 set trunk_clock_wire_rc {-resistance 0.033 -capacitance 0.22}
+# a leaf driver further than this (um) from the centre of its clock pins moves there, and a register further than
+# this from its driver joins a nearer leaf of its own root (flow/cts.tcl)
+set leaf_move_distance 30.0
 set tree_leaf_macros {}
 set macro_clock_pin_names {}
 # with buffering moves the setup repair made no progress in over ten minutes at this size, and each step takes
