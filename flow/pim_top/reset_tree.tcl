@@ -120,10 +120,14 @@ proc reset_place {ports} {
   set micron [reset_micron]
   foreach port $ports {
     # the synchronizer: registers whose asynchronous reset is on the port's net, behind its port buffer
+    set async [scan_port_load_net $port]
+    reset_unbuffer $async
     set registers {}
-    foreach term [[scan_port_load_net $port] getITerms] {
+    set reset_pins {}
+    foreach term [$async getITerms] {
       if {[[$term getMTerm] getName] in {RESETN SETN} && [$term isInputSignal]} {
         lappend registers [$term getInst]
+        lappend reset_pins $term
       }
     }
     if {![llength $registers]} {
@@ -180,6 +184,26 @@ proc reset_place {ports} {
     }
     puts [format "reset tree: %s synchronizer (%d cells) at %.1f, %.1f um, centre of %d loads (%d buffers removed)" \
       $port [llength $cells] $x $y $count $removed]
+
+    # the port's wire runs down the west channel and along the strip, as the clock trunks do, since a straight run
+    # from the pin beside the partitions' middle crossed u_part0 to u_part3 (323 congested cells on the global route)
+    set driver [scan_driver $async]
+    if {$driver eq "NULL"} {
+      error "reset tree: $port has no port buffer"
+    }
+    lassign [$driver getAvgXY] found px py
+    set py [expr {$py / double($micron)}]
+    set x_channel [expr {[[$block getCoreArea] xMin] / double($micron) + 2.0}]
+    foreach term $reset_pins {
+      $term disconnect
+    }
+    set net [reset_run reset_tree_${port}_down $x_channel $py $x_channel $y $async]
+    set net [reset_stage reset_tree_${port}_corner $x_channel $y $net]
+    set net [reset_run reset_tree_${port}_along $x_channel $y $x $y $net]
+    set net [reset_stage reset_tree_${port}_async $x $y $net]
+    foreach term $reset_pins {
+      $term connect $net
+    }
 
     # the partitions' pins leave the net for even halves along a row under the partitions
     if {![llength $pins]} continue
