@@ -38,8 +38,9 @@ the list differs, so touching a file restarts nothing.
    * - ``place``
      - ``flow/place.tcl``
      - ``place.odb``
-     - scan flops, port buffers, timing-driven global placement, scan
-       chains, electrical repair, detailed placement, setup report at SS
+     - scan flops, port buffers, timing-driven global placement, the top's
+       core reset synchronizer and its tree, scan chains, electrical repair,
+       detailed placement, setup report at SS
    * - ``global_place``
      - ``flow/global_place.tcl``
      - ``global_place.odb``
@@ -78,7 +79,8 @@ Settings are kept per level in ``flow/<level>/settings.tcl`` for the stages
 up to placement and in ``flow/<level>/closure.tcl`` for the clock tree and
 routing, grouped by the stage that reads them, so that a change to the tree or
 the router's settings does not restart synthesis. ``make place LEVEL=pim_top`` first builds the
-partition's views if they are out of date. ``THREADS`` (8 by default) fixes the
+partition's views if they are out of date. ``PARTITION_VIEWS=`` (empty) leaves
+that step out, so that the top runs on views copied in from another build. ``THREADS`` (8 by default) fixes the
 thread count of every OpenROAD session, so that runs repeat. Two runs side by
 side take ``THREADS=4`` each. ``QUEUE_DEPTH`` overrides the partition parameter
 for a synthesis run. Every OpenROAD stage is limited to ``STAGE_LIMIT``
@@ -392,6 +394,26 @@ their path from ``u_part7`` needed 930 ps against the 633 ps that the
 functional mode's budget leaves (top placement of a85854f). North and south
 pins use M5 and M7, east and west pins M4 and M6.
 
+The core reset synchronizer is placed by the logic that it resets rather
+than by its pin. After global placement ``flow/pim_top/reset_tree.tcl`` finds
+the registers that take ``core_rst_n`` on their asynchronous reset, takes off
+the buffers that the timing-driven placement put on the synchronized reset,
+and moves both stages and their inverters to the centre of the cells that the
+reset drives (beside the dispatcher, near the middle of the strip). The
+partitions' ``core_rst_n`` pins leave that net for a tree of ``BUFx4`` cells
+that halves evenly three times along a row 4.5 um under the partitions, with
+one buffer under each pin and no wire longer than 100 um, so that the eight
+boundary registers see the same delay. The rest of the fan-out is buffered by
+the placement's electrical repair from the new site. The port stays on the
+west edge with the other clock and reset pins, and its wire to the
+synchronizer is on the asynchronous side, which the constraints bound to one
+``core_clk`` period by a maximum delay. Placed at the west edge, the second
+stage had a clock leaf far from it and its output crossed the strip to the
+dispatcher, which set the seventh pass's worst setup (-96.3 ps at SS at
+sign-off) and its port skew (132.3 ps). The ring reset synchronizer stays at
+the west edge beside the ring master, whose 10 ns clock leaves it ample
+margin.
+
 Top power grid
 --------------
 
@@ -462,6 +484,20 @@ the partitions (``pc_req_ready``, ``pc_ret_*``) missed hold by up to 103 ps
 at most 100 um of wire each, and the top's clock nets are routed on M4 to
 M7.
 
+At the top, a leaf driver that the tree builder or its clock-net repair left
+more than 30 um from the centre of the registers that it clocks moves to that
+centre (``leaf_move_distance`` in ``flow/pim_top/closure.tcl``). The long wire
+then runs to the driver's input on its parent net instead of to the register
+pins, so the number of buffers stays and the arrival changes little, where a
+leaf buffer added beside the far registers on the seventh pass made them 70 to
+90 ps late. A register that is still more than 30 um from its driver joins the
+nearest register leaf with as many buffers under the same root. Leaves that
+clock a clock gate are neither moved nor joined: with them included, the tree
+stage's hold repair stopped on RSZ-3009 at an enable net of the slide network
+in two trials. The ring master's registers at the west edge had hung on
+drivers 50 to 140 um from them, and the register clock pins over 60 ps at TT
+on the calibrated clock wires went from 50 to 1 (runs/top_reset_and_leaves.rst).
+
 Both the placement estimate and the global route's estimate undercount the
 trunk's long wires. A delay step (a ``BUFx12`` and about 100 um of wire)
 reads 60.6 ps on the placement estimate with the kit's M5 figures, 66.5 ps on
@@ -509,6 +545,23 @@ paths that it had padded (the partition's hold fell from +14.6 to +1.7 ps
 there on the seventh pass). The flow's constraints leave ``scan_en`` free, where the
 functional mode of sign-off holds it at 0, so that hold repair also covers the
 shift paths between neighbouring scan flops.
+
+Every stage from placement on reports the worst setup and hold slack of the
+functional paths and of the scan paths apart, in its log and in
+``build/<level>/<stage>_slack.txt`` (``place``, ``cts_tree``, ``cts``,
+``grt``, and ``route`` and ``final`` in the ECO stage), with the number of
+failing endpoints of each kind among the 5,000 worst of each path group. A
+scan path starts at a scan port, or ends at a flop's scan or scan-enable
+input, at a partition's scan pin or at a scan output. The run table gives both
+figures. The repairs judge the scan paths at the functional period, because
+sign-off's functional mode times them there as well: the ``SDFHx1`` setup
+check on ``SI`` carries no condition on the enable, so holding ``scan_en``
+at 0 leaves it in place, and the scan ports keep 40% of the functional period
+as their budget in that mode (on the seventh pass's trial top the scan inputs
+met it by 44 ps at SS). Shift mode gives every scan path a looser setup
+budget at its 10 ns period (6 ns after the scan inputs' 4 ns, against
+0.666 ns) and the same hold relation, so the functional figure bounds it, and
+the flow does not time shift mode on its own.
 
 Placement stitches the chains before any clock buffer exists, so most links
 joined flops on different leaves of the tree, often one on a gated and one on
