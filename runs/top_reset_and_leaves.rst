@@ -120,13 +120,17 @@ every mode. On the seventh pass's trial top that mode read the scan inputs at
 mode's 10 ns leaves several nanoseconds, so judging the scan paths at the
 shift period alone would leave unrepaired the paths that sign-off's
 functional mode checks. The worst scan
-paths on the placement estimate are the top's scan inputs, whose port buffer
-at the west edge drives 141 fF of unbuffered wire to the chain's first flop
-(``scan_in[12]``, 4.1 ns of slew at the ``SI`` pin). The placement's
-electrical repair leaves that wire alone, for a reason not yet found; on the
-seventh pass a later stage buffered it, since sign-off read the scan inputs
-at +44 ps, and the global route of 4ce7837 read the scan paths at -16.9 ps
-after its electrical repair.
+paths on the placement estimate are the top's scan inputs. The port buffer of
+``scan_in[12]`` stands at the west edge's north end (2.4, 326.6 um) and
+drives 141 fF of unbuffered wire to the chain's first flop at
+(527.4, 40.4 um), across the partitions, with 4.1 ns of slew at its ``SI``
+pin. A second ``repair_design`` on the saved placement of d550762 buffers
+that net and six others (19 buffers, 7 slew and 1 capacitance violations),
+so the placement's own electrical repair missed them, for a reason not yet
+found; even buffered, the path arrives about 300 ps late, since the chain
+starts 810 um from its pin. On the seventh pass a later stage buffered these
+wires (sign-off read the scan inputs at +44 ps), and the global route of
+4ce7837 read the scan paths at -16.9 ps after its electrical repair.
 
 .. code-block:: text
 
@@ -249,3 +253,7 @@ Not run or open
   tree and the leaf moves are computed from the placement, not from the
   outline, so they follow a new one.
 - Shift mode was not timed by the flow; the functional figure bounds it.
+- Each top scan chain is a piece of one serpentine order of its clock's
+  flops, and its ports choose only its direction, so ``scan_in[12]`` runs
+  810 um to its chain; that and the placement's missed repair of the
+  scan-input wires are open.
