@@ -105,6 +105,12 @@ foreach inst [$block getInsts] {
   puts "place: [llength $cone] enable cells of [$inst getName] moved to it, $isolated of them with their other loads buffered"
 }
 
+# reset synchronizers by their fan-out (the top's flow/pim_top/reset_tree.tcl)
+if {[info exists reset_synchronizer_ports] && [llength $reset_synchronizer_ports]} {
+  source $reset_tree_script
+  reset_place $reset_synchronizer_ports
+}
+
 # scan chains stitched by location
 # after the port buffers have moved, since a scan input's net has a load once stitched and its first flop would follow it
 scan_stitch
@@ -167,6 +173,7 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+report_slack_by_mode place
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/place_worst_path.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/place_paths.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint > $build_dir/place_paths_full.txt
