@@ -88,8 +88,6 @@ top leaf drivers beside their registers (4ce7837),pim_top,grt,-33,-33,-17,-4048,
 top core reset wire down the west channel (d550762),pim_top,place,-1193,3,-1193,-1584,not judged,,,202019,top_reset_and_leaves.rst
 top core reset wire down the west channel (d550762),pim_top,tree,-941,-139,-941,-6613,-37.0,,,202964,top_reset_and_leaves.rst
 top core reset wire down the west channel (d550762),pim_top,grt (killed in its first electrical repair),-772 (first route),,,,-70.0 (first route),5 congested cells at the first route,,,top_reset_and_leaves.rst
-tree, every move (a85854f; no scan),pim_partition,cts (stopped in repair_timing),,,-414,,not run,not run,not run,,tree_stage_repair.rst
-tree, sizing and threshold swaps (a85854f; no scan),pim_partition,cts repair experiment,,,-14,-127,not run,not run,not run,12276,tree_stage_repair.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,synth,,,,,,,,12174,reset_x_fix.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,place,-7,,,-58,,,,13418,reset_x_fix.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,tree,-23,,,-187,13,,,14801,reset_x_fix.rst
