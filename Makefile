@@ -197,24 +197,29 @@ bench:
 model:
 	$(MAKE) -C model
 
-# ECO revision's RTL
-# the patch goes onto a fresh copy of rtl/ and must apply exactly, so a hunk that lands by offset or fuzz
-# after an RTL change fails here instead of patching the wrong line.
+# ECO revision's RTL and bench
+# the patches go onto fresh copies of rtl/ and tb/ and must apply exactly, so a hunk that lands by offset or fuzz
+# after an RTL or bench change fails here instead of patching the wrong line.
 ECO_PATCH ?= eco/return_priority.patch
+ECO_BENCH_PATCH ?= eco/return_priority_bench.patch
 ECO_DIR ?= build/eco
 eco-rtl:
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/stage
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/stage
 	mkdir -p $(ECO_DIR)/stage
-	cp -r rtl $(ECO_DIR)/stage/rtl
-	patch -d $(ECO_DIR)/stage -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 || \
-	  { cat $(ECO_DIR)/patch.log; echo "ECO RTL FAIL: $(ECO_PATCH) does not apply"; exit 1; }
+	cp -r rtl tb $(ECO_DIR)/stage/
+	: > $(ECO_DIR)/patch.log
+	for patch in $(ECO_PATCH) $(ECO_BENCH_PATCH); do \
+	  patch -d $(ECO_DIR)/stage -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch >> $(ECO_DIR)/patch.log 2>&1 || \
+	    { cat $(ECO_DIR)/patch.log; echo "ECO RTL FAIL: $$patch does not apply"; exit 1; }; \
+	done
 	@if grep -E "offset|fuzz|Reversed|malformed|Only garbage" $(ECO_DIR)/patch.log; then \
-	  echo "ECO RTL FAIL: $(ECO_PATCH) does not apply exactly"; exit 1; \
+	  echo "ECO RTL FAIL: $(ECO_PATCH) or $(ECO_BENCH_PATCH) does not apply exactly"; exit 1; \
 	fi
 	mv $(ECO_DIR)/stage/rtl $(ECO_DIR)/rtl
+	mv $(ECO_DIR)/stage/tb $(ECO_DIR)/tb
 	rmdir $(ECO_DIR)/stage
 	cat $(ECO_DIR)/patch.log
-	@echo "ECO RTL PASS: $(ECO_DIR)/rtl"
+	@echo "ECO RTL PASS: $(ECO_DIR)/rtl and $(ECO_DIR)/tb"
 
 # a patch whose context no longer matches, and one whose hunk lands only by offset, must both be refused
 eco-rtl-fault:

@@ -14,6 +14,12 @@ module pim_tb;
   localparam int APART_WAIT = 100;
   localparam real ELEMENT_RATE = 4.0;
   localparam real ALU_RATE = 256.0;
+
+  // return priority rounds, whose threshold is the revision's
+  localparam int PRIORITY_ENTRIES = 4;
+  localparam int PRIORITY_ALUS = 24;
+  localparam int PRIORITY_STALL = 12;
+  localparam int PRIORITY_RESET_AT = 42;
   localparam bit [27:0] LOAD_BASE = 28'h8000000;
   localparam bit [27:0] READBACK_BASE = 28'hC000000;
 
@@ -163,6 +169,9 @@ module pim_tb;
   bit prompt_check = 1'b0;
   longint mark_number = -1;
   longint mark_cycle = -1;
+  longint result_cycle = -1;
+  bit watch_requests = 1'b0;
+  longint first_request [PARTITIONS];
 
   int iota_register = 4;
   bit [27:0] load_next = LOAD_BASE;
@@ -307,6 +316,7 @@ module pim_tb;
       $display("cycle %0d result %016h", cycle, data);
     outstanding--;
     results_received++;
+    result_cycle = cycle;
     if (!entry.known)
       unchecked_results++;
     else if (data != entry.value)
@@ -376,6 +386,11 @@ module pim_tb;
       fail("bus_out differs from bus_in two edges earlier");
     bus_seen[1] = bus_seen[0];
     bus_seen[0] = bus_in;
+
+    if (watch_requests)
+      for (int p = 0; p < PARTITIONS; p++)
+        if (first_request[p] < 0 && |pc_req_valid[4*p +: 4])
+          first_request[p] = cycle;
 
     if (cycle > watchdog) begin
       fail($sformatf("watchdog: %0d commands queued, %0d results awaited, pc_req_valid %08h, pc_req_ready %08h",
@@ -737,6 +752,91 @@ module pim_tb;
     readback(8, 27);
   endtask
 
+  // lane 0's reads of the burst gathers wait at a stopped channel 0 and return back to back while ALU commands
+  // write back, and the probe gather behind the ALU commands shows at the ports whether any of their steps was held
+  task automatic priority_round(int gathers, int stall, output longint delay [PARTITIONS],
+                                input bit ring_reset_at_burst = 1'b0);
+    longint start;
+    bit waiting;
+
+    fence();
+    for (int p = 0; p < PARTITIONS; p++)
+      channels.ready_percent[4 * p] = 0;
+    start = cycle;
+    for (int g = 0; g < gathers; g++)
+      send(command(OP_GATHER, 8 + g, 0, iota_register, 28'h0700000 + 28'(g * 128)));
+    fork
+      begin
+        tick(stall);
+        for (int c = 0; c < CHANNELS; c++)
+          channels.ready_percent[c] = 100;
+        if (ring_reset_at_burst) begin
+          tick(32);
+          ring_rst_n = 1'b0;
+          ring_tick(4);
+          #2.0;
+          ring_rst_n = 1'b1;
+          ring_tick(3);
+          ring.read(0, 1);
+          ring.write(3, 1, 16'h5A5A);
+          ring.read(3, 1);
+          for (int node = 0; node < 9; node++)
+            ring.read(node, 2);
+        end
+      end
+    join_none
+    for (int k = 0; k < PRIORITY_ALUS; k++)
+      send(command(OP_ADD, 24 + k % 8, 16 + k % 4, 20 + k % 4));
+    while (commands.size() > 0)
+      tick();
+
+    for (int p = 0; p < PARTITIONS; p++)
+      first_request[p] = -1;
+    watch_requests = 1'b1;
+    send(command(OP_GATHER, 12, 0, iota_register, 28'h0710000));
+    waiting = 1'b1;
+    while (waiting) begin
+      tick();
+      waiting = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++)
+        if (first_request[p] < 0)
+          waiting = 1'b1;
+    end
+    watch_requests = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++)
+      delay[p] = first_request[p] - start;
+    fence();
+    ring_settle();
+  endtask
+
+  // one gather's burst brings lane 0 to three entries and two gathers' to four, each against the same gathers with
+  // channel 0 released at once, so a round is later than its reference exactly when an ALU step was held
+  task automatic priority_rounds();
+    longint reference [PARTITIONS];
+    longint delay [PARTITIONS];
+    bit held;
+
+    for (int r = 16; r < 24; r++)
+      load_register(r, PATTERN_RANDOM);
+    for (int gathers = 1; gathers <= 2; gathers++) begin
+      held = gathers + 2 >= PRIORITY_ENTRIES;
+      priority_round(gathers, 0, reference);
+      priority_round(gathers, PRIORITY_STALL, delay);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        $display("return priority round at %0d entries, partition %0d: probe request after %0d cycles, %0d without the burst",
+                 gathers + 2, p, delay[p], reference[p]);
+        if (held && delay[p] <= reference[p])
+          fail($sformatf("partition %0d held no ALU step with lane 0 at %0d entries", p, gathers + 2));
+        if (!held && delay[p] != reference[p])
+          fail($sformatf("partition %0d held ALU steps for %0d cycles with lane 0 at %0d entries", p,
+                         delay[p] - reference[p], gathers + 2));
+      end
+    end
+    readback(8, 12);
+    readback(24, 31);
+    fence();
+  endtask
+
   task automatic run_release();
     int lane;
     int alignment;
@@ -794,6 +894,7 @@ module pim_tb;
     $display("FIGURE release_return_to_request_cycles_max %0d", channels.longest_link);
     if (channels.links_checked < expected_links)
       fail($sformatf("%0d of %0d links measured", channels.links_checked, expected_links));
+    priority_rounds();
   endtask
 
   int stopped_round = -1;
@@ -1314,6 +1415,60 @@ module pim_tb;
     send(command(OP_REDMAXU, 0, 10, .sew(1)));
     ring_settle();
     readback(8, 15);
+    core_reset_rounds();
+  endtask
+
+  // a core reset while lane 0 is at the return priority and its last reads return in the drain window, against
+  // one with nothing in flight; the reduction behind the first command after each release must take as long
+  task automatic reset_at_burst(bit busy, output longint delay);
+    longint start;
+    int k;
+
+    fence();
+    if (busy) begin
+      make_iota();
+      fence();
+      for (int p = 0; p < PARTITIONS; p++)
+        channels.ready_percent[4 * p] = 0;
+      start = cycle;
+      for (int g = 0; g < 3; g++)
+        send(command(OP_GATHER, 8 + g, 0, iota_register, 28'h0700000 + 28'(g * 128)));
+      k = 0;
+      while (cycle < start + PRIORITY_STALL + PRIORITY_RESET_AT) begin
+        if (cycle >= start + PRIORITY_STALL)
+          for (int c = 0; c < CHANNELS; c++)
+            channels.ready_percent[c] = 100;
+        if (k < PRIORITY_ALUS && commands.size() < 4) begin
+          send(command(OP_ADD, 24 + k % 8, 16 + k % 4, 20 + k % 4));
+          k++;
+        end
+        tick();
+      end
+      $display("core reset at the return burst with %0d reads in flight", channels.reads_in_flight);
+      if (channels.reads_in_flight == 0)
+        fail("no read in flight at the core reset of the return burst");
+    end
+    core_reset_assert();
+    tick(3);
+    core_reset_release(command(OP_IOTA, 8, .scalar(64'h0000_0000_0001_0000)));
+    send(command(OP_REDSUM, 0, 8));
+    settle();
+    delay = result_cycle - release_cycle;
+  endtask
+
+  task automatic core_reset_rounds();
+    longint idle;
+    longint busy;
+
+    reset_at_burst(1'b0, idle);
+    reset_at_burst(1'b1, busy);
+    $display("reduction after a core reset: result %0d cycles after the release at rest, %0d at the return burst",
+             idle, busy);
+    if (busy != idle)
+      fail($sformatf("reduction after the core reset at the return burst took %0d cycles, %0d at rest", busy, idle));
+    make_iota();
+    readback(8, 8);
+    fence();
   endtask
 
   task automatic core_traffic(int count);
@@ -1369,6 +1524,26 @@ module pim_tb;
     join
     settle();
     readback(8, 31);
+    ring_reset_rounds();
+  endtask
+
+  // a ring reset alone, at the return burst of a round, leaves the core's timing as it was
+  task automatic ring_reset_rounds();
+    longint quiet [PARTITIONS];
+    longint delay [PARTITIONS];
+
+    res_ready_percent = 100;
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 100;
+    priority_round(2, PRIORITY_STALL, quiet);
+    priority_round(2, PRIORITY_STALL, delay, 1'b1);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (delay[p] != quiet[p])
+        fail($sformatf("partition %0d: probe request after %0d cycles with a ring reset at the return burst, %0d without",
+                       p, delay[p], quiet[p]));
+    $display("ring reset at the return burst: probe request after %0d cycles, %0d without", delay[0], quiet[0]);
+    readback(8, 12);
+    fence();
   endtask
 
   bit churning = 1'b0;
