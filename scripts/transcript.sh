@@ -32,7 +32,8 @@ EOF
   design+=("$out/ICGx1_ASAP7_75t_R.sv")
 fi
 
-bench=(tb/pim_bench_pkg.sv tb/pim_channel_model.sv tb/pim_ring_driver.sv tb/pim_tb.sv)
+bench_dir=${BENCH_DIR:-tb}
+bench=("$bench_dir"/pim_bench_pkg.sv "$bench_dir"/pim_channel_model.sv "$bench_dir"/pim_ring_driver.sv "$bench_dir"/pim_tb.sv)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$jobs" \
     --top-module pim_tb -Mdir "$out/obj" ${VERILATOR_FLAGS:-} "${bench[@]}" "${design[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
