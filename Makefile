@@ -25,7 +25,7 @@ PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault eco-function eco-compare eco-compare-fault ci-eco \
   partition-views clean FORCE
 
 all: gds
@@ -220,6 +220,53 @@ eco-rtl:
 	rmdir $(ECO_DIR)/stage
 	cat $(ECO_DIR)/patch.log
 	@echo "ECO RTL PASS: $(ECO_DIR)/rtl and $(ECO_DIR)/tb"
+
+# functional ECO of the partition on its routed database (flow/eco_function.tcl)
+# the revised RTL is synthesized by the base's script, both netlists are flattened and compared by
+# scripts/eco_cones.py, and the patch goes into a copy of build/pim_partition/final.odb, which must exist
+# (make gds views): a dependency here would rebuild the base whenever a shared flow file changes
+ECO_BUILD := build/pim_partition_eco
+ECO_RTL_FILES = $(shell jq -r '.files[]' designs/pim_partition_eco.json)
+ECO_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))
+ECO_ENV := LEVEL=pim_partition BUILD_DIR=$(ECO_BUILD)
+eco-function: eco-rtl
+	@test -f build/pim_partition/final.odb -a -f build/pim_partition/synth.v || \
+	  { echo "eco-function needs the base partition's synth.v and final.odb (make gds views)"; exit 1; }
+	mkdir -p $(ECO_BUILD)
+	$(ECO_ENV) RTL_FILES="$(ECO_RTL_FILES)" PARAMETERS="$(PARAMETERS)" $(YOSYS) -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	grep "cells$$" $(ECO_BUILD)/synth_stat.txt | tail -1
+	for netlist in pim_partition pim_partition_eco; do \
+	  $(ECO_ENV) NETLIST=build/$$netlist/synth.v JSON=$(ECO_BUILD)/$$netlist.json $(YOSYS) -q -c flow/eco_flatten.tcl \
+	    > $(ECO_BUILD)/flatten_$$netlist.log 2>&1 || { tail -20 $(ECO_BUILD)/flatten_$$netlist.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/eco_cones.py $(ECO_BUILD)/pim_partition.json $(ECO_BUILD)/pim_partition_eco.json \
+	  $(ECO_BUILD)/eco_patch.txt $(ECO_LIBERTY) > $(ECO_BUILD)/eco_cones.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_cones.log; exit 1; }
+	tail -3 $(ECO_BUILD)/eco_cones.log
+	$(ECO_ENV) $(OPENROAD_ROUTE) flow/eco_function.tcl > $(ECO_BUILD)/eco_function.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/eco_function.log; exit 1; }
+	grep "^eco:" $(ECO_BUILD)/eco_function.log
+	$(MAKE) --no-print-directory eco-compare ECO_LAYOUT=$(ECO_BUILD)/final.v
+	$(ECO_ENV) scripts/write_gds.sh pim_partition
+	for corner in $(CORNERS); do \
+	  $(ECO_ENV) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(ECO_BUILD)/views_$$corner.log 2>&1 || \
+	    { tail -20 $(ECO_BUILD)/views_$$corner.log; exit 1; }; \
+	done
+
+# a layout netlist against the revision's synthesized one, endpoint by endpoint on random words (not a proof)
+ECO_LAYOUT ?= $(ECO_BUILD)/final.v
+eco-compare:
+	$(ECO_ENV) LAYOUT=1 NETLIST=$(ECO_LAYOUT) JSON=$(ECO_LAYOUT:.v=.json) $(YOSYS) -q -c flow/eco_flatten.tcl \
+	  > $(ECO_LAYOUT:.v=_flatten.log) 2>&1 || { tail -20 $(ECO_LAYOUT:.v=_flatten.log); exit 1; }
+	$(PYTHON_EXE) scripts/eco_cones.py --compare $(ECO_LAYOUT:.v=.json) $(ECO_BUILD)/pim_partition_eco.json $(ECO_LIBERTY) \
+	  > $(ECO_LAYOUT:.v=_compare.log) 2>&1; status=$$?; tail -n 3 $(ECO_LAYOUT:.v=_compare.log); exit $$status
+
+# the base's own final netlist must differ from the revision
+eco-compare-fault:
+	@if $(MAKE) --no-print-directory eco-compare ECO_LAYOUT=build/pim_partition/final.v > build/eco_compare_fault.log 2>&1; then \
+	  echo "eco-compare passed the base netlist"; exit 1; \
+	fi
+	grep "FAIL$$" build/eco_compare_fault.log
 
 # a patch whose context no longer matches, and one whose hunk lands only by offset, must both be refused
 eco-rtl-fault:

@@ -558,6 +558,108 @@ and off at the partition, where the new route ran into millions of violations
 in its first iteration. The stage then places the filler cells
 and writes the final database, DEF and netlist.
 
+Functional ECO
+--------------
+
+A functional change to the partition after it is routed goes in as an ECO on
+the routed database, with the partition's pins, outline and abstract kept, so
+the top is not rebuilt. ``make eco-function`` runs it for the revision that
+``make eco-rtl`` writes to ``build/eco/rtl`` and puts everything under
+``build/pim_partition_eco/``. The base partition's ``synth.v`` and
+``final.odb`` must exist (``make gds views``). They are not a dependency of
+the target, because any change to a shared flow file would then rebuild the
+base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - output
+   * - synthesis of the revision
+     - ``flow/synth.tcl``, unchanged
+     - ``synth.v``
+   * - both netlists flattened with the layout's separator
+     - ``flow/eco_flatten.tcl``
+     - ``pim_partition.json``, ``pim_partition_eco.json``
+   * - comparison and patch
+     - ``scripts/eco_cones.py``
+     - ``eco_patch.txt``, ``eco_cones.log``
+   * - patch, placement, route, fill
+     - ``flow/eco_function.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``eco_function_counts.txt``
+   * - final netlist against the revision
+     - ``scripts/eco_cones.py --compare`` (``make eco-compare``)
+     - ``final_compare.log``
+   * - stream-out and views
+     - ``scripts/write_gds.sh``, ``flow/views.tcl``
+     - ``final.gds``, ``views/``
+
+Only the modules whose RTL changed are mapped differently, but ABC maps each
+of those anew, so their gate and net names do not match the base's and the
+cones cannot be compared by name or by structure. Register, macro and port
+names do match. The comparison therefore simulates both flattened netlists on
+the same 1,024 random words, with every register output, macro output and
+input port as a leaf that takes the same word in both. An endpoint (register
+or macro input, output port) is changed when its word differs. The Liberty
+functions of the cells give the gates' values.
+
+The patch is found in three steps, each checked on the simulated words:
+
+#. Named nets that exist in both netlists and differ are taken shallowest
+   first. The revised gates that make such a net are copied down to functions
+   that the base already has, and the new net then takes over, in the module
+   where its gate sits, the loads of the base net nearest to it by the number
+   of differing bits. A substitution is kept only if it settles changed
+   endpoints and breaks none. Loads in child modules stay on the old net,
+   which is how a counter keeps its own bit while the comparison that reads it
+   moves.
+#. Revised gates of new function that remain are tried in the same way,
+   leaves first, for at most 3,000 simulations.
+#. An endpoint that is still unsettled gets the revised netlist's whole cone,
+   down to functions that the base has.
+
+The patch lists new cells with their masters and connections, base pins that
+move, and new or removed registers. A reference to an existing net names its
+driver in the base netlist, with buffers after the root driver, and the stage
+takes the first that the database still has. A buffer of the base netlist that
+the layout took out is replaced by its loads.
+
+``flow/eco_function.tcl`` opens the base's ``final.odb``, takes the filler
+out and starts the incremental global route. It creates the new cells (named
+as in the revised netlist, with a suffix where the name is taken) and their
+nets, and moves each listed pin. The pin that moves is found by the net that it
+reads, because the flow swaps like pins (an AO21's A1 and A2, for example). A
+group of moving pins that is the whole load of a layout buffer moves as that
+buffer's input, so the new net keeps the base net's buffering. A register input
+moves at the far end of a single-load repeater chain, so hold buffers stay.
+Logic that nothing reads any more is taken out. A new flop takes the scan twin
+of its master, its clock from the leaf net of the nearest flop on the same
+clock root and its scan input after the nearest flop of a chain. A removed flop
+leaves its chain joined around it.
+
+New cells are placed at the centre of the cells that they connect. Every other
+cell is locked around ``detailed_placement`` and released after it, so only
+new cells move. Every net that gained or lost a pin loses its wire
+(``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
+``detailed_route`` route those nets again. The stage then checks antennas,
+places the filler, connects the supplies and counts cells added, removed,
+resized and moved against the base database, and nets routed again, into
+``eco_function_counts.txt``. Timing is reported on the global route's
+parasitic estimate, as in the ECO stage, with the paths through the new cells
+in ``eco_function_new_paths.txt``. The GDS and the views are written as in the
+base flow, with ``BUILD_DIR`` pointing the scripts at the ECO's folder.
+
+The substitutions rest on random simulation. ``make eco-compare`` simulates
+the final netlist and the revision's synthesized netlist on the same words
+and compares every endpoint of the revision (scan outputs aside), and it
+fails on a difference or on an endpoint that the layout lacks. ``make
+eco-compare-fault`` runs it on the base's final netlist, which must fail.
+Neither is a proof. The sign-off's ``equiv`` check on
+``signoff/pim_partition_eco.toml`` proves the final netlist equal to the
+revision's synthesized one. The steps for new and removed flops have not yet
+met a revision that needs them.
+
 Checks
 ------
 

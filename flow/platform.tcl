@@ -1,7 +1,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set level $::env(LEVEL)
-set build_dir build/$level
+# a variant of a level (the ECO revision) keeps its own build folder
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/$level/settings.tcl
 source flow/$level/closure.tcl
 

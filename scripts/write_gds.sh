@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 level=$1
-build=build/$level
+build=${BUILD_DIR:-build/$level}
 platform=$FLOW_HOME/platforms/asap7
 lefs=("$platform/lef/asap7_tech_1x_201209.lef")
 layouts=()
