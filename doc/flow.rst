@@ -631,8 +631,12 @@ as in the revised netlist, with a suffix where the name is taken) and their
 nets, and moves each listed pin. The pin that moves is found by the net that it
 reads, because the flow swaps like pins (an AO21's A1 and A2, for example). A
 group of moving pins that is the whole load of a layout buffer moves as that
-buffer's input, so the new net keeps the base net's buffering. A register input
-moves at the far end of a single-load repeater chain, so hold buffers stay.
+buffer's input, so the new net keeps the base net's buffering. The new gate that
+now drives the moved loads takes the drive strength and flavour of the old
+net's driver in the layout, because the synthesized gate is sized for the
+unbuffered netlist (an INVx1 on a net of 104 loads added 404 ps in the trial,
+runs/eco_function_trial.rst). A register input moves at the far end of a
+single-load repeater chain, so hold buffers stay.
 Logic that nothing reads any more is taken out. A new flop takes the scan twin
 of its master, its clock from the leaf net of the nearest flop on the same
 clock root and its scan input after the nearest flop of a chain. A removed flop

@@ -262,13 +262,27 @@ foreach line $lines {
 }
 
 set moved_pins 0
+set resized 0
 dict for {net terms} $moves {
+  set old [[lindex [dict keys $terms] 0] getNet]
   foreach term [lift_moves $terms] {
     lappend freed [reconnect $term $net]
     incr moved_pins
   }
+
+  # the new driver takes the drive strength and flavour of the old one, whose loads it now carries
+  set driver [scan_driver $old]
+  set inst [[scan_driver $net] getInst]
+  if {$driver eq "NULL" || ![regexp {^([A-Z0-9]+)(x[0-9p]+f?)(_ASAP7_75t_)([A-Z]+)$} [[$inst getMaster] getName] -> kind]} continue
+  if {![regexp {^[A-Z0-9]+(x[0-9p]+f?)_ASAP7_75t_([A-Z]+)$} [[[$driver getInst] getMaster] getName] -> drive flavour]} continue
+  set master [$db findMaster ${kind}${drive}_ASAP7_75t_$flavour]
+  if {$master ne "NULL" && $master ne [$inst getMaster]} {
+    puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName], as [[$driver getInst] getName]"
+    $inst swapMaster $master
+    incr resized
+  }
 }
-puts "eco: $moved_pins inputs moved to the new logic"
+puts "eco: $moved_pins inputs moved to the new logic, $resized new drivers sized to the old ones"
 
 # new flops: clock from the nearest leaf of their clock, scan after the nearest flop of a chain
 proc place_near {inst} {
