@@ -634,7 +634,7 @@ group of moving pins that is the whole load of a layout buffer moves as that
 buffer's input, so the new net keeps the base net's buffering. The new gate that
 now drives the moved loads takes the drive strength and flavour of the old
 net's driver in the layout, because the synthesized gate is sized for the
-unbuffered netlist (an INVx1 on a net of 104 loads added 404 ps in the trial,
+unbuffered netlist (an INVx1 on a net of 104 pins added 404 ps in the trial,
 runs/eco_function_trial.rst). A register input moves at the far end of a
 single-load repeater chain, so hold buffers stay.
 Logic that nothing reads any more is taken out. A new flop takes the scan twin
@@ -646,7 +646,11 @@ New cells are placed at the centre of the cells that they connect. Every other
 cell is locked around ``detailed_placement`` and released after it, so only
 new cells move. Every net that gained or lost a pin loses its wire
 (``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
-``detailed_route`` route those nets again. The stage then checks antennas,
+``detailed_route`` route those nets again. The detailed router still runs its
+pin access and first iteration over the whole partition, however few nets
+changed. In the trial that took 13 minutes of pin access at four threads and
+passed 10 GB at the start of the first iteration, so the stage needs the memory
+of a full route's first iteration. The stage then checks antennas,
 places the filler, connects the supplies and counts cells added, removed,
 resized and moved against the base database, and nets routed again, into
 ``eco_function_counts.txt``. Timing is reported on the global route's

@@ -79,3 +79,4 @@ seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,tree,-
 seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,grt,-108,-9424,-45,14 congested cells,,203214,seventh_pass.rst
 seventh pass trial top (flow a360f9b; tree-stage partition views),pim_top,route,-99,-18446,,,0 router violations,203214,seventh_pass.rst
 seventh pass trial top (flow a360f9b; final partition views),pim_top,final (801 swaps; ECO rebalance and repair; sign-off),-96,-3727,-0.1,,0 router violations; 5 shorts into partitions (lvs),203287,seventh_pass.rst
+functional ECO trial (stage of e33d544; base routed partition of ffa0e29),pim_partition,ECO patch placed and globally routed (8 cells added; detailed route stopped at 10 GB),-2 (estimate),-2,-24 (estimate),,,,eco_function_trial.rst

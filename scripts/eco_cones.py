@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import gzip
 import hashlib
+import heapq
 import json
 import re
 import sys
@@ -495,7 +496,6 @@ def simulate_change(netlist, words, position, pins):
     overlay = {}
     queue = sorted({gate for gate, _ in pins}, key=position.get)
     pending = set(queue)
-    import heapq
     heap = [(position[gate], gate) for gate in queue]
     heapq.heapify(heap)
     while heap:

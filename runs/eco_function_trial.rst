@@ -1,0 +1,114 @@
+Functional ECO trial: return priority at three entries
+=====================================================
+
+The ECO revision lowers each lane's return priority threshold from four
+entries to three (``eco/return_priority.patch``). The trial put it into a
+routed partition built by the flow of ffa0e29, whose ``synth.v``,
+``final.odb`` and views were copied into ``build/pim_partition``. That
+database has an older outline than the current floorplan, which does not
+matter to the stage. The stage is that of e33d544 (``make eco-function``,
+described in doc/flow.rst), run step by step at two threads.
+
+Comparison
+----------
+
+The revised synthesis has 76,571 cells against the base's 76,313. Only the
+four ``pim_lane`` modules differ in text, and ABC mapped each of them anew, so
+a structural comparison of the cones found 5,662 changed endpoints and 25,434
+new gates. The comparison by simulation (1,024 random words) found 766
+changed endpoints, among them the register files' write data and write
+addresses (the first 20 listed by the comparison). Of the
+1,213 named bits that differ, the shallowest in each lane is
+``return_priority``, and one substitution per lane settled every endpoint:
+
+.. code-block:: text
+
+   eco cones: return_priority[0] replaces g_lane[0].u_lane/return_count[2] at 4 pins, 589 endpoints left
+   eco cones: return_priority[1] replaces g_lane[1].u_lane/return_count[2] at 4 pins, 415 endpoints left
+   eco cones: return_priority[2] replaces g_lane[2].u_lane/return_count[2] at 4 pins, 226 endpoints left
+   eco cones: return_priority[3] replaces g_lane[3].u_lane/return_count[2] at 4 pins, 0 endpoints left
+   eco cones: 8 new gates, 16 base pins moved to them
+
+Each lane gets an AOI21 and an inverter (``count[2] | count[1] & count[0]``),
+and the lane's own loads of ``return_count[2]`` move to it, while the return
+buffer's counter keeps the old bit. One of the four moved pins in each lane is
+the synthesized buffer that drove the lane's ``return_priority`` port, which
+the layout had taken out, so its 285 loads in the arbiters and the sequencer
+moved instead. Moving whole layout buffers where all their loads move brought
+the 1,152 pins down to 139.
+
+Placement and global route
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``final.odb``)
+     - ECO, synthesized sizes
+     - ECO, drivers sized to the old ones
+   * - cells added
+     -
+     - 8
+     - 8
+   * - cells removed, resized, moved
+     -
+     - 0, 0, 0
+     - 0, 0, 0
+   * - nets routed again (global)
+     -
+     - 28
+     - 28
+   * - setup at SS (ps)
+     - -0.92
+     - -319.29
+     - -2.37
+   * - hold (ps)
+     - -3.92
+     - -24.30
+     - -24.30
+
+The base's figures are those of its ECO stage on the flow's extraction. The
+ECO's are on the global route's parasitic estimate, so they compare only
+with each other. With the synthesized sizes, lane 1's new INVx1 drove a net of
+104 pins and added 404.6 ps. The stage now gives the new driver the drive
+strength and flavour of the old net's driver (INVx3_ASAP7_75t_SL in lanes 0
+and 3, INVx2_ASAP7_75t_SL in lane 1), and the worst path through the new
+cells then reads -2.37 ps
+(``g_lane[1].u_lane/u_return_buffer/count[0]`` to
+``u_completion_tracker/destination_hold``, 157.4 ps in the INVx2). The worst
+hold path (-24.30 ps, return buffer entry data into a register file) does not
+pass through a new cell.
+
+``make eco-compare`` on the patched netlist and on the placed one:
+
+.. code-block:: text
+
+   eco compare: 30943 endpoints on 1024 random words, 0 differ, 0 missing: PASS
+
+``make eco-compare-fault`` on the base's final netlist:
+
+.. code-block:: text
+
+   eco compare: 30943 endpoints on 1024 random words, 766 differ, 0 missing: FAIL
+
+Detailed route
+--------------
+
+The detailed route of the 28 nets did not finish. The router runs pin
+access and its first iteration over the whole partition, even for a few nets.
+At four threads, pin access took 12 min 52 s and the process then passed
+10.5 GB at the start of the first iteration, over the 10 GB that the machine
+allows a session. It was stopped there. At two threads, pin access took
+21 min 31 s and the process reached 9.1 GB in the first iteration. The
+kernel's out-of-memory killer then ended it, while another session's
+detailed route held 31.7 GB of the shared memory.
+
+Not run
+-------
+
+The detailed route, antenna check, fill, GDS and views of the ECO, and the
+sign-off on ``signoff/pim_partition_eco.toml`` (``equiv``, ``frozen`` and the
+rest) were not run, because they need the routed ``final.odb``. The
+comparison by simulation is not a proof of equivalence. The steps for new and
+removed flops did not run, because the revision adds and removes none.
