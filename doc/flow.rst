@@ -638,9 +638,10 @@ unbuffered netlist (an INVx1 on a net of 104 pins added 404 ps in the trial,
 runs/eco_function_trial.rst). A register input moves at the far end of a
 single-load repeater chain, so hold buffers stay.
 Logic that nothing reads any more is taken out. A new flop takes the scan twin
-of its master, its clock from the leaf net of the nearest flop on the same
-clock root and its scan input after the nearest flop of a chain. A removed flop
-leaves its chain joined around it.
+of its master, the clock leaf net and scan enable net of the nearest flop on
+the same clock root, and a place in the chain of the nearest stitched flop,
+ahead of the next scan input and behind the hold buffers of that link. A
+removed flop leaves its chain joined around it.
 
 New cells are placed at the centre of the cells that they connect. Every other
 cell is locked around ``detailed_placement`` and released after it, so only
@@ -665,8 +666,9 @@ fails on a difference or on an endpoint that the layout lacks. ``make
 eco-compare-fault`` runs it on the base's final netlist, which must fail.
 Neither is a proof. The sign-off's ``equiv`` check on
 ``signoff/pim_partition_eco.toml`` proves the final netlist equal to the
-revision's synthesized one. The steps for new and removed flops have not yet
-met a revision that needs them.
+revision's synthesized one. The step for new flops was tried only on a
+scratch patch (runs/eco_function_trial.rst), and the step for removed flops
+has not run.
 
 Checks
 ------

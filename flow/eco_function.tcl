@@ -344,7 +344,30 @@ proc in_chain {other} {
   expr {[[$other findITerm SI] getNet] ne "NULL"}
 }
 
-set scan_enable [scan_port_load_net scan_en]
+# the scan input or scan output that a flop's output reaches through repeaters
+proc next_scan_input {net} {
+  set found {}
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set onward NULL
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[[$term getMTerm] getName] eq "SI"} {
+        lappend found $term
+      } elseif {[repeater_input [$term getInst]] ne "NULL"} {
+        set onward [lindex [scan_signal_iterms [$term getInst] OUTPUT] 0]
+      }
+    }
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} {
+        lappend found [list port $term]
+      }
+    }
+    if {[llength $found] || $onward eq "NULL"} break
+    set net [$onward getNet]
+  }
+  return $found
+}
+
 foreach line $lines {
   lassign $line kind name
   if {$kind ne "register"} continue
@@ -358,32 +381,30 @@ foreach line $lines {
   }
   reconnect $clock [[$leaf findITerm CLK] getNet]
 
-  reconnect [$inst findITerm SE] $scan_enable
+  # the flop goes in ahead of the next flop's scan input, behind the hold buffers of that link
   set previous [nearest_flop $inst in_chain]
-  set chain_net [[$previous findITerm QN] getNet]
-  set next {}
-  foreach term [$chain_net getITerms] {
-    if {[[$term getMTerm] getName] eq "SI"} {
-      lappend next $term
-    }
-  }
+  reconnect [$inst findITerm SE] [[$previous findITerm SE] getNet]
+  set next [next_scan_input [[$previous findITerm QN] getNet]]
   set output [$inst findITerm QN]
   if {[$output getNet] eq "NULL"} {
     set net [odb::dbNet_create $block [$inst getName]_scan]
     $output connect $net
     dict set touched $net 1
   }
-  reconnect [$inst findITerm SI] $chain_net
-  foreach term $next {
-    reconnect $term [$output getNet]
+  if {[llength $next] != 1} {
+    error "no single scan link after [$previous getName]"
   }
-  foreach term [$chain_net getBTerms] {
-    # the chain's last flop drove the scan output
+  set next [lindex $next 0]
+  if {[lindex $next 0] eq "port"} {
+    set term [lindex $next 1]
+    set chain_net [$term getNet]
     dict set touched $chain_net 1
     $term disconnect
     $term connect [$output getNet]
-    dict set touched [$output getNet] 1
+  } else {
+    set chain_net [reconnect $next [$output getNet]]
   }
+  reconnect [$inst findITerm SI] $chain_net
   puts "eco: flop [$inst getName] on clock net [[$clock getNet] getName], scan after [$previous getName]"
 }
 

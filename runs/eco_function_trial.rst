@@ -104,11 +104,32 @@ allows a session. It was stopped there. At two threads, pin access took
 kernel's out-of-memory killer then ended it, while another session's
 detailed route held 31.7 GB of the shared memory.
 
+New flop on a scratch patch
+---------------------------
+
+The revision adds no flop, so the new-flop step was tried on a patch written
+by hand (not committed): one ``DFFHQNx1_ASAP7_75t_L`` fed from an existing
+net and clocked from ``core_clk``, run through the stage up to the
+legalization. The flop became an SDFH flop on the clock leaf net of the
+nearest flop with the same clock root, and went into that flop's chain:
+
+.. code-block:: text
+
+   eco: flop eco_trial_flop on clock net clknet_leaf_8_core_clk_regs, scan after u_req_path/g_lane\[1\].u_addr_queue.entry_data\[140\]$_DFF_P_
+   trial: SI from hold18782
+   trial: QN net has u_req_path/g_lane\[1\].u_addr_queue.entry_addr\[73\]$_DFF_P_/SI
+
+A first version looked for the next scan input on the previous flop's output
+net only. The link runs through a hold buffer there, so the flop hung off the
+chain with its output unread. The step now follows the link through repeaters
+and goes in behind its hold buffers.
+
 Not run
 -------
 
 The detailed route, antenna check, fill, GDS and views of the ECO, and the
 sign-off on ``signoff/pim_partition_eco.toml`` (``equiv``, ``frozen`` and the
 rest) were not run, because they need the routed ``final.odb``. The
-comparison by simulation is not a proof of equivalence. The steps for new and
-removed flops did not run, because the revision adds and removes none.
+comparison by simulation is not a proof of equivalence. The new-flop step ran
+only on the scratch patch, to the legalization, and the removed-flop step did
+not run, because the revision adds and removes no flop.
