@@ -666,9 +666,8 @@ fails on a difference or on an endpoint that the layout lacks. ``make
 eco-compare-fault`` runs it on the base's final netlist, which must fail.
 Neither is a proof. The sign-off's ``equiv`` check on
 ``signoff/pim_partition_eco.toml`` proves the final netlist equal to the
-revision's synthesized one. The step for new flops was tried only on a
-scratch patch (runs/eco_function_trial.rst), and the step for removed flops
-has not run.
+revision's synthesized one. The steps for new and removed flops were tried only
+on scratch patches (runs/eco_function_trial.rst).
 
 Checks
 ------

@@ -417,15 +417,17 @@ foreach name $removed_registers {
   set input [[$inst findITerm SI] getNet]
   set output [[$inst findITerm QN] getNet]
   if {$output ne "NULL" && $input ne "NULL"} {
-    foreach term [$output getITerms] {
-      if {[[$term getMTerm] getName] eq "SI"} {
-        reconnect $term $input
+    foreach next [next_scan_input $output] {
+      if {[lindex $next 0] eq "port"} {
+        set term [lindex $next 1]
+        dict set touched [$term getNet] 1
+        $term disconnect
+        $term connect $input
+      } else {
+        lappend freed [reconnect $next $input]
       }
     }
-    foreach term [$output getBTerms] {
-      $term disconnect
-      $term connect $input
-    }
+    lappend freed $output
   }
   foreach term [scan_signal_iterms $inst INPUT] {
     if {[$term getNet] ne "NULL"} {

@@ -124,12 +124,22 @@ net only. The link runs through a hold buffer there, so the flop hung off the
 chain with its output unread. The step now follows the link through repeaters
 and goes in behind its hold buffers.
 
+A second scratch patch removed
+``u_req_path/g_lane[1].u_addr_queue.entry_addr[73]``. The next flop's scan
+input then read the removed flop's own scan link (``hold18782``), and the
+hold buffer of the removed flop's outgoing link was taken out as unread:
+
+.. code-block:: text
+
+   trial: u_req_path/g_lane\[1\].u_addr_queue.entry_data\[154\]$_DFF_P_ SI now on net18782 driven by hold18782
+   eco: 1 cells of the old logic taken out
+
 Not run
 -------
 
 The detailed route, antenna check, fill, GDS and views of the ECO, and the
 sign-off on ``signoff/pim_partition_eco.toml`` (``equiv``, ``frozen`` and the
 rest) were not run, because they need the routed ``final.odb``. The
-comparison by simulation is not a proof of equivalence. The new-flop step ran
-only on the scratch patch, to the legalization, and the removed-flop step did
-not run, because the revision adds and removes no flop.
+comparison by simulation is not a proof of equivalence. The new-flop and
+removed-flop steps ran only on the scratch patches, to the legalization,
+because the revision adds and removes no flop.
