@@ -7,7 +7,9 @@ routed partition built by the flow of ffa0e29, whose ``synth.v``,
 ``final.odb`` and views were copied into ``build/pim_partition``. That
 database has an older outline than the current floorplan, which does not
 matter to the stage. The stage is that of e33d544 (``make eco-function``,
-described in doc/flow.rst), run step by step at two threads.
+described in doc/flow.rst), run step by step at two threads. The stage of
+58a8854, which changes only the steps for new and removed flops, gave the same
+counts and slacks up to the global route.
 
 Comparison
 ----------
