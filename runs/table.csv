@@ -91,3 +91,4 @@ top core reset wire down the west channel (d550762),pim_top,grt (killed in its f
 operand-queue entries cleared in reset (6d111fc),pim_partition,synth,,,,,,,,12174,reset_x_fix.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,place,-7,,,-58,,,,13418,reset_x_fix.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,tree,-23,,,-187,13,,,14801,reset_x_fix.rst
+functional ECO trial (stage of e33d544; base routed partition of ffa0e29),pim_partition,ECO patch placed and globally routed (8 cells added; detailed route stopped at 10 GB),-2 (estimate),,,-2,-24 (estimate),,,,eco_function_trial.rst
