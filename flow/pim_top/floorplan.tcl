@@ -14,9 +14,10 @@ set partition_width [expr {[$partition getWidth] / double($micron)}]
 set partition_height [expr {[$partition getHeight] / double($micron)}]
 
 # partition origins and pitch are multiples of 0.432 um, so the partitions' M3 and M5 pins stay on the top's tracks
-set pitch [expr {floor(($partition_width + $partition_channel) / $partition_grid) * $partition_grid}]
+# the small term keeps a whole number of grid steps from flooring one short (11.664 um read 26.99999 steps)
+set pitch [expr {floor(($partition_width + $partition_channel) / $partition_grid + 1e-6) * $partition_grid}]
 set channel [expr {$pitch - $partition_width}]
-set margin [expr {floor($channel / $partition_grid) * $partition_grid}]
+set margin [expr {floor($channel / $partition_grid + 1e-6) * $partition_grid}]
 set die_width [expr {2 * $margin + ($partition_count - 1) * $pitch + $partition_width}]
 set die_height [expr {$south_strip + $partition_height + $partition_north_gap}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \

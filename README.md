@@ -31,109 +31,103 @@ dispatcher's second broadcast stage, and the reduction network's own ALU),
 and two in the partition. In 3ea6e8c the operand queue's take select is four
 registers of 16 bits each in place of one that drove 64 select bits through
 three buffers (the worst placed path, -87.2 ps). In 6d111fc the operand
-queues' entry data is cleared in reset. The reset X check had failed with
+queues' entry data is cleared in reset, because the reset X check failed with
 bits of `pc_req_addr` and `pc_req_data` unknown at core cycles 248 and 249,
 traced to unwritten first-operand entries that made bit 21 of the first IOTA
 results unknown in four-state gate simulation (runs/reset_x_fix.rst). The
-partition's synthesis grows from 76,313 to 77,253 cells (+940, of which at
-most 528 gates are the reset itself and the rest ABC's new mapping of the
-lanes and the completion tracker). On 6d111fc both levels' bench (16 of 16),
-coverage and mutants pass, the transcript comparison with the trial RTL
-matches every run cycle for cycle, and the reset X check passes on the
-synthesized, placed and tree-stage partition with the seventh pass's trial
-top. The reset costs the entry write path 20 ps at the tree stage, where it
-now fails by 8.4 ps (worst -23.1 ps).
+partition's synthesis grows from 76,313 to 77,253 cells. On 6d111fc both
+levels' bench (16 of 16), coverage and mutants pass, the transcript
+comparison with the trial RTL matches every run cycle for cycle, and the
+reset X check passes on the synthesized, placed and tree-stage partition
+with the seventh pass's trial top. The reset costs the entry write path
+20 ps at the tree stage (worst -23.1 ps there).
 
-The seventh pass (runs/seventh_pass.rst) built the partition from a clean
-clone of a360f9b with `make signoff THREADS=10`: placement -17.8 ps at SS,
-detailed route clean in 53 minutes, 64% utilization. Its sign-off is
-SIGNOFF FAIL with 22 checks passing. DRC now passes (register-file via pads
-of 0.120 um), and no pin is over the slew limit (53 on the sixth pass,
-before the global route's repair took a 40% margin). Open: setup -1.8 ps at
-SS at one endpoint (`slide_in_valid` into the slide port's clock gate), a
-drop of 0.608% against 0.5% beside the west register-file column, and 62.4
-ps of clock slew at `slide_vd[0]`; hold is +1.4 ps at FF. Three flow
-changes for the next pass came from this run, each tried on its stage but
-not yet through a routed pass: M5 strap pairs beside the register files'
-halos (OpenROAD's static analysis: 6.75 to 2.90 mV at the drop's site),
-registers moved off the tree's branch nets (d76b43c), and a second hold
-repair at the end of the global route (hold +14.99 ps there against +1.7
-ps, d332527). The flow now estimates signal wires with per-layer figures
-fitted to the routed extraction (22c99fd), which took the partition's global
-route estimate from -46.1 to -18.2 ps of error on its 300 worst endpoints
-(runs/wire_rc_calibration.rst); no routed pass has used them yet.
+The partition's outline now follows the specification's 50%: 95.04 um by
+285.12 um from the frozen RTL's placed 13,330 um2, and the top, which takes
+its size from the partition's abstract, becomes 865.296 um by 343.12 um (not
+yet built). The eighth pass (runs/eighth_pass.rst, scratch clone of the flow
+of 10910da, RTL before 6d111fc) placed the partition at 50.6%. Its tree
+stage needed 731 hold cells where the seventh pass's needed 6,927, because
+the hold repair now holds the shift links out of its 15 ps margin and
+repairs them to 3 ps (`flow/hold.tcl`); 5,468 of the old cells had driven a
+scan input. With the enable logic of the slide port's clock gate placed at
+the gate and its other loads buffered (e92b36b), that gate reads +54.6 ps
+at the tree stage, where the seventh pass's sign-off read -1.8 ps. Its
+first global route left 54 grid cells over capacity by one track, against
+537 on the seventh pass, along the request region's south edge; setup reads
+-46.3 ps and hold +3.0 ps at the end of the stage. The detailed route was
+running when this commit was made; the first attempt was killed by the
+kernel's out-of-memory killer at 22.9 GB while other runs held 20 GB.
 
-The top's clock was the cause of its fifth-pass hold and setup misses, and
-its tree stage now balances the trunk on clock wires calibrated to the
-extraction, with the balance redone on the extracted top in the ECO stage
-(2ab91b1). On this pass the top ran from the partition's tree-stage views in
-a scratch tree, beside the partition's route, and took the partition's
-final views before its ECO stage. Its detailed route ended clean after 88
-minutes, 14 grid cells congested on the global route. On the flow's
-extraction the ECO stage read the top's registers 1,262.4 ps and the
-partitions' 1,301.3 ps at SS and took two delay cells out of the
-partitions' line. Setup reads -96.0 ps at the `cmd_ready` output after the
-threshold swaps: the dispatcher's leaves of the top's tree arrive late, on
-upper tree nets of up to 132 um. On sign-off's SS parasitics of the routed
-top the partitions' registers are 21.0 ps after the top's (188 ps apart on
-the fifth pass), and the port registers reach 132.5 ps from the mean, set by
-`core_reset_n` at the west edge (scripts/clock_figures.tcl, whose level
-offset now takes the partition's latency from its views, 3ec0ab4). The top's placed functional slack read
--67.2 ps on this run (`core_reset_n` into the dispatcher) against -33.8 ps
-on the sixth pass; the placement stage now ends with a setup repair at the
-top too, which took it to -4.0 ps on a trial of this run's placement
-(eb83191). The sign-off of this
-trial top is SIGNOFF FAIL with 19 checks passing (drop 1.96% and 2.95%
-against 1.5%, from 4.46%; port skew 132.3 ps at `core_reset_n`; clock
-slew 140.9 ps at 87 pins; routing clean); its timing checks read setup -96.3 ps at SS (from `core_reset_n`, whose path the placement
-repair addresses) and hold -0.13 ps at FF (-125.9 ps on the fifth pass),
-33 slew pins, DRC clean in the windows drawn (M4.W.3 gone), and 5 shorts
-into the partitions from routing against the
-tree-stage abstract, which stops 0.5 um short of the final one's edges.
-Flat timing of the pair reads setup -459.6 ps at SS on `issue_data[63]`
-into `u_part0`. The join of the two levels' parasitics is correct there: the
-top's buffer drives four partition pins over a 499 um unbuffered wire, and
-the partition's hold buffer behind the pin sees 1,775 ps of slew
-(runs/flat_timing_join.rst). At SS 670 partition pins on joined nets are over
-the 320 ps slew limit, which the partition's view did not carry, so neither
-level's sign-off saw them. The flat hold misses (-26.6 ps at FF into
-`u_part5` and `u_part3`, -97.2 ps into the ring master) are port paths: the
-flat session places the port delays at a mean that counts the partitions'
-registers (85.1 ps earlier for `ring_clk` at FF), and the partition's view
-carries its port checks without the on-chip variation derates (20.0 ps on
-the `pc_req_ready` path).
+The flow's estimates of signal wires now use per-layer figures fitted to
+the routed extraction (flow/rc_calibration.tcl, runs/wire_rc_calibration.rst):
+on the seventh pass's partition the global route's error on its 300 worst
+endpoints falls from -46.1 to -18.2 ps and the placement's mean error from
+-50.1 to +6.9 ps. No routed pass has used them yet, and the clock arrivals
+on the global-route estimate now read 10 to 19 ps late.
 
-Flat timing joins each port net's two halves from both levels' SPEF
-(scripts/flat_spef_stitch.py), converts the partition's units, and fails on
-a partially annotated driver, on a joined load with no resistive path from
-its driver, and on a joined load over its slew limit; on the fifth pass's
-parasitics the partially annotated drivers went from 8,484 to 0. The
-partition's views now carry the kit's 320 ps slew limit at their input pins
-(2fb5640), not yet through a top build. `make ci` passed on a clean clone of d332527 in 821 s. Nothing is
-signed off.
+The partition's abstract is written once from its grid stage, with every
+routing layer obstructed over the whole outline, so the tree-stage and final
+abstracts are identical (the 5 shorts of the seventh pass's trial top came
+from a tree-stage abstract that stopped 0.5 um short); `make signoff` starts
+the top on the partition's tree-stage timing views beside the partition's
+route and gives the top its final views before its ECO stage, with a lock
+that keeps the two detailed routes apart (runs/make_signoff_schedule.rst,
+about 6 h 05 min estimated with the top's sign-off whole, not yet run).
 
-Closed: the twelve bench runs pass on both levels and every run's port
-transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`);
-coverage is 100% of lines and branches at both levels; the mutation bars are
-met at both levels; the protocol models pass and each broken variant fails
-(`make model`); the scan chains flush and the final netlists' transcripts
-match on the timed run; placed timing at both levels (at the top with the
-placement repair of eb83191, on a trial); the partition's design, bench,
-coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
+At the top, the core reset's synchronizer is placed at the centre of its
+fan-out beside the dispatcher and the synchronized reset reaches the eight
+partitions through a balanced tree; leaf drivers stand beside their
+registers. On trial placements and tree stages with the seventh pass's
+partition views (runs/top_reset_and_leaves.rst) the `core_clk` port offset
+fell from 125.0 to 29.8 ps, the clock slew pins from 62 to 1, and the worst
+path from `core_reset_n` from -43.9 to +157.7 ps; the tree stage's worst
+functional path is a clock gate's enable in the dispatcher (-138.8 ps), and
+the level offset (20.4 ps against 5 ps) still fails. Every stage reports
+functional and scan paths apart; both stay judged at the functional
+period, as sign-off's functional mode judges them.
+
+Flat timing of the seventh pass's pair read setup -459.6 ps at SS on
+`issue_data[63]` into `u_part0`. The join of the two levels' parasitics is
+correct there: the top's buffer drives four partition pins over a 499 um
+unbuffered wire, and the partition's hold buffer behind the pin sees 1,775
+ps of slew (runs/flat_timing_join.rst). At SS 670 partition pins on joined
+nets are over the 320 ps slew limit, which the partition's view did not
+carry; the views now carry it (2fb5640) and flat timing fails on such pins.
+The flat hold misses are port paths, timed against a port reference that
+counts the partitions' registers and a view without on-chip variation.
+
+The return-priority ECO has its specification (doc/interface.rst), an
+independent review of the specification and patch (thirteen findings,
+doc/design_review.rst RP-1 to RP-13; eight fixed in the specification, no
+RTL fault, five open questions for the customer and for integration), the
+patch and `make eco-rtl`, the release model in both revisions, a directed
+bench and bench rounds at three and four entries in both revisions, a
+sign-off configuration (signoff/pim_partition_eco.toml) and a scripted ECO
+stage (`make eco-function`). On a trial on the last routed partition the
+stage added 8 cells and moved none, and the ECO netlist matched the ECO
+synthesis on 30,943 endpoints by simulation; its detailed route did not run
+for lack of memory. Nothing of the ECO revision is signed off.
+
+Closed: the bench runs pass on both levels and every run's port transcript
+equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage
+is 100% of lines and branches at both levels; the mutation bars are met at
+both levels; the protocol models pass and each broken variant fails (`make
+model`); the scan chains flush and the final netlists' transcripts match on
+the timed run; the partition's placement at 50%; the partition's design,
+bench, coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
-constrained, sdc, exceptions and routing checks; the reset X check on the
-synthesized, placed and tree-stage partition of 6d111fc.
+constrained, sdc, exceptions and routing checks on the seventh pass.
 
-Open, each in signoff/pending with its figure: the partition's setup at the
-slide port's clock gate, its drop and its clock slew at one pin (fixes in
-the flow, not yet routed); the partition's first global route leaves 537
-grid cells congested; the top's sign-off (setup, hold, clock slew and port
-skew, slew pins, drop, shorts of the fifth pass); flat timing on a signed-off pair of levels;
-the reset X check on the final netlists of 6d111fc, which no routed pass has
-made yet.
+Open, each in signoff/pending with its figure: both levels' sign-off on the
+new outline (the partition's routed pass is running; the top is not built
+at it); the partition's global route overflow (54 cells); the top's setup,
+hold, clock slew and port skew, slew pins, drop, and macros and LVS on the
+fixed abstract; flat timing on a signed-off pair; the reset X check on final
+netlists of 6d111fc; the ECO revision. Nothing is signed off.
 
-Figures in this section come from the seventh pass unless another run is
-named; this README is at the commit that records them.
+Figures in this section come from the runs that each sentence names; this
+README is at the commit that records them.
 
 ## Targets and results
 
@@ -156,20 +150,20 @@ runs/table.csv, each naming its commit.
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14; the same on 6d111fc) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c; 77,253 on 6d111fc | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
-| partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
-| top outline | 5:2, channels at most 12 um | 827.0 x 328.0 um (2.52:1), channels of 11.95 um | met |
+| partition outline | 1:3, 50% | 95.04 x 285.12 um (die 27,098 um2, goal at most 27,600); 50.6% placed with scan flops and port buffers (13,465 of 26,587 um2), 55% after the global route (eighth pass, runs/eighth_pass.rst) | met at placement |
+| top outline | 5:2, channels at most 12 um | 865.296 x 343.12 um (2.52:1, 296,900 um2, goal at most 306,000), channels of 11.664 um, from the abstract of the new outline; not yet built (827.0 x 328.0 um on the seventh pass) | open until built |
 | placed setup at SS, partition | worst slack no worse than about -55 ps | -17.8 ps after placement with the setup repair by sizing (sixth and seventh passes; -87.2 ps on the fifth pass); routed, -1.8 ps at sign-off on the seventh pass (+2.4 ps on the sixth) | met after placement |
 | placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
-| clock trees | port registers within 5% of the period of the mean | partition: port skew 44.8 ps, clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top 64.0 ps at SS (276 of 1,370 over), clock slew 154.8 ps at TT at 57 pins (fifth pass sign-off) | open |
+| clock trees | port registers within 5% of the period of the mean | partition: port skew 44.8 ps, clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
 | reset X check | no control output unknown after reset | RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before routing |
-| routing | no overflow before detailed routing, then clean | partition: 537 congested grid cells after the first global route, detailed routing clean (53 minutes, 10 threads, seventh pass); top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top); 3 M3 shorts left at the 40th iteration on the fifth pass | open |
+| routing | no overflow before detailed routing, then clean | partition: 54 congested grid cells (one track over each) after the first global route of the eighth pass, 537 on the seventh, whose detailed route ended clean in 53 minutes; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.608% on VDD (seventh pass; 0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
-| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | seventh pass trial pair (func): hold -26.6 ps at FF inside two partitions and -97.2 ps on ring_clk into the ring master, setup -67.7 ps at FF and -459.6 ps at SS on a joined port net not yet explained (runs/seventh_pass.rst) | open |
-| `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0: partition views after 1 h 45 min, top GDS after 4 h 18 min, top sign-off after 6 h 35 min, flat timing last (runs/make_signoff.rst); the target in steps, with the top started on the partition's tree-stage views and its sign-off in two runs, is estimated at 5 h 06 min and has not yet run (runs/make_signoff_schedule.rst) | noted |
+| flat timing | both levels' final netlists and parasitics, SS and FF, both modes | seventh pass trial pair (func): setup -459.6 ps at SS from a 499 um unbuffered top wire into `u_part0` (the join is correct, runs/flat_timing_join.rst), 670 joined partition pins over the slew limit at SS; hold -26.6 ps at FF and -97.2 ps on ring_clk, both port paths | open |
+| `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0 (runs/make_signoff.rst); the target in steps, with the top started on the partition's tree-stage views and the fixed abstract, is estimated at about 6 h 05 min with the top's sign-off whole (5 h 06 min with it split, which gives no verdict) and has not yet run (runs/make_signoff_schedule.rst) | noted |
 
 The partition and the top are larger than the plan estimated, with every
 unit at the size that its function needs. `QUEUE_DEPTH` is 4, the depth
@@ -191,6 +185,7 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
 | `make eco-rtl` | the ECO revision's RTL: `eco/return_priority.patch` applied to a copy of `rtl/` in `build/eco/rtl`, failing unless it applies exactly |
+| `make eco-function` | the ECO revision's layout: the patched RTL synthesized and its changed logic copied into the base's routed partition (doc/flow.rst, Functional ECO) |
 
 `build/` is a scratch folder and may be a link to a larger disk. Every result
 is rebuilt from the committed files by `make`.
