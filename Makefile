@@ -289,7 +289,7 @@ flat-stitch-cases:
 
 # continuous integration: the sources' checks and the quick flow run side by side
 CI_CORES ?= 5
-ci: flat-stitch-cases
+ci: flat-stitch-cases check-wire-rc-fault
 	$(MAKE) -j3 ci-signoff-partition ci-signoff-top ci-flow ci-eco
 
 ci-eco:
