@@ -92,3 +92,8 @@ operand-queue entries cleared in reset (6d111fc),pim_partition,synth,,,,,,,,1217
 operand-queue entries cleared in reset (6d111fc),pim_partition,place,-7,,,-58,,,,13418,reset_x_fix.rst
 operand-queue entries cleared in reset (6d111fc),pim_partition,tree,-23,,,-187,13,,,14801,reset_x_fix.rst
 functional ECO trial (stage of e33d544; base routed partition of ffa0e29),pim_partition,ECO patch placed and globally routed (8 cells added; detailed route stopped at 10 GB),-2 (estimate),,,-2,-24 (estimate),,,,eco_function_trial.rst
+eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,place,-24,,,-839,,,,13465,eighth_pass.rst
+eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,tree (731 hold cells),-5,,,-21,1,,,14292,eighth_pass.rst
+eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,grt,-46,,,-1368,3,54 congested cells,,14696,eighth_pass.rst
+eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,route (first attempt killed out of memory at 22.9 GB),,,,,,,,,eighth_pass.rst
+eighth-pass trial (enable logic at the gate with its other loads buffered; flow e92b36b),pim_partition,tree (677 hold cells),-11,,,-66,1,,,14299,eighth_pass.rst
