@@ -44,7 +44,7 @@ ROUTE_LOCK := flock build/route.lock
 ECO_LOCK := $(if $(filter pim_top,$(LEVEL)),$(ROUTE_LOCK))
 
 .PHONY: all synth floorplan pdn place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow flat-stitch-cases check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
-  wire-rc-calibration estimate-error check-wire-rc-fault eco-function eco-compare eco-compare-fault partition-tree-views partition-views partition-gds clean FORCE
+  wire-rc-calibration estimate-error check-wire-rc-fault eco-function eco-compare eco-compare-fault partition-tree-views partition-views partition-gds clean handoff FORCE
 
 all: gds
 
@@ -556,3 +556,11 @@ signoff-flat: signoff-top signoff-partition
 	done
 	$(MAKE) flat-timing
 	@$(call stamp,flat timing end)
+
+# the hand-off to chip integration in build/handoff/REVISION/LEVEL, copied from the flow's folders and the sign-off
+# runs; the ECO's sign-off has no target here and writes to the command's own default folder
+HANDOFF_ROOT ?= build
+ECO_SIGNOFF_OUT ?= build/signoff/pim_partition_eco
+handoff:
+	HANDOFF_ROOT=$(HANDOFF_ROOT) PARTITION_SIGNOFF=signoff/pim_partition TOP_SIGNOFF=$(TOP_OUT:build/%=%) \
+	  TOP_PARASITICS=$(TOP_TIMING_OUT:build/%=%) ECO_SIGNOFF=$(ECO_SIGNOFF_OUT:build/%=%) scripts/handoff.sh
