@@ -186,6 +186,7 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
 | `make eco-rtl` | the ECO revision's RTL: `eco/return_priority.patch` applied to a copy of `rtl/` in `build/eco/rtl`, failing unless it applies exactly |
 | `make eco-function` | the ECO revision's layout: the patched RTL synthesized and its changed logic copied into the base's routed partition (doc/flow.rst, Functional ECO) |
+| `make handoff` | both revisions' databases, GDS, partition abstract and views, netlists, sign-off parasitics, SDC and the ECO's script and patches in `build/handoff/REVISION/LEVEL`, failing with every missing input named (doc/integration.rst) |
 
 `build/` is a scratch folder and may be a link to a larger disk. Every result
 is rebuilt from the committed files by `make`.
