@@ -140,3 +140,9 @@ one track over; the next pass needs them cleared at placement.
      - -1,368
      - +3.01
      - 54 congested cells; 1,515 buffers on 795 nets for slew, 55%
+   * - detailed route
+     - -84.54
+     - not read
+     - not read
+     - 0 violations after 11 iterations, 1 h 07 min 43 s at 8 threads
+       beside helper runs, peak 31.6 GB (flow's extraction)

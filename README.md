@@ -55,9 +55,11 @@ the gate and its other loads buffered (e92b36b), that gate reads +54.6 ps
 at the tree stage, where the seventh pass's sign-off read -1.8 ps. Its
 first global route left 54 grid cells over capacity by one track, against
 537 on the seventh pass, along the request region's south edge; setup reads
--46.3 ps and hold +3.0 ps at the end of the stage. The detailed route was
-running when this commit was made; the first attempt was killed by the
-kernel's out-of-memory killer at 22.9 GB while other runs held 20 GB.
+-46.3 ps and hold +3.0 ps at the end of the stage. The detailed route ended
+with no violation after 11 iterations (1 h 08 min at 8 threads, peak 31.6
+GB; the first attempt was killed by the kernel's out-of-memory killer at
+22.9 GB while other runs held 20 GB), and the flow's extraction reads -84.5
+ps before the threshold swaps.
 
 The flow's estimates of signal wires now use per-layer figures fitted to
 the routed extraction (flow/rc_calibration.tcl, runs/wire_rc_calibration.rst):
@@ -117,7 +119,10 @@ model`); the scan chains flush and the final netlists' transcripts match on
 the timed run; the partition's placement at 50%; the partition's design,
 bench, coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
-constrained, sdc, exceptions and routing checks on the seventh pass.
+constrained, sdc, exceptions and routing checks on the seventh pass. `make ci`
+passed on a clean clone of cbcd2f6 in 799 s, beside a 31 GB detailed route;
+the memory guard of that route stopped one equivalence proof of the top's
+surviving mutants, and the mutants item passed without it.
 
 Open, each in signoff/pending with its figure: both levels' sign-off on the
 new outline (the partition's routed pass is running; the top is not built
