@@ -170,8 +170,9 @@ Runs
        gathers hold the lower slots and an older gather's returns arrive one
        to four a cycle, with its dependent gather on one channel while the
        channels it leaves idle are stopped. Link latency as in ``chain``.
+       Then the return priority rounds below.
      - DR-2, DR-4
-     - 3,967
+     - 4,777
    * - ``sameword``
      - Scatter then gather, gather then scatter, and four masked scatters on
        one word, with lanes 0, 2 and 3 on channel 0 and lane 1 on channel 1
@@ -212,16 +213,18 @@ Runs
        ``SCRATCH``. The first command after each
        release must be taken at the third or fourth edge. Old returns arrive
        in the drain window while new gathers reuse their slots.
-       ``STATUS`` bit 0 reads 1 during the reset and 0 after.
+       ``STATUS`` bit 0 reads 1 during the reset and 0 after. Then a core
+       reset at a return burst, below.
      - DR-3
-     - 1,710
+     - 2,019
    * - ``ring_reset``
      - A ring reset during core and ring traffic. Frames sent during the
        reset are dropped, and a frame whose header is sampled at the fourth
        ``ring_clk`` edge after the release is served. ``SCRATCH`` and
        ``CONFIG`` read their reset values. Core results are checked as usual.
+       Then a ring reset alone at a return burst, below.
      - DR-3
-     - 5,523
+     - 6,235
    * - ``random``
      - 560 mixed commands with random ignored bits and unknown op codes,
        random indices, indices equal to the element mod 4, scatters with
@@ -250,6 +253,107 @@ presented at edge ``t + 7``, as the interface specification states for the
 conditions that these runs set up. A link counts only where the channel
 presenting that request had no request waiting for ready from ``t - 8`` on.
 Both runs also require every link to be measured.
+
+Return priority
+~~~~~~~~~~~~~~~
+
+The interface specification, section Return priority at a lane's banks,
+holds every step that reads a register while a lane of its partition has the
+return priority. The count of a return buffer cannot be seen at the ports,
+so ``release`` ends with rounds whose counts follow from the stimulus, each
+compared with a reference round that differs only in when lane 0's returns
+arrive.
+
+A round starts from an idle core. Channel 0 of every partition is stopped
+while one or two unit-stride gathers are accepted, so lane 0's four or eight
+reads wait there. The channel is released 12 cycles after the start, the
+reads go out back to back, and their returns arrive while 24 ``ADD``
+commands read registers 16 to 23 and write back into both banks of every
+lane. A gather behind the ``ADD`` commands reads its index register, and the
+bench takes the edge of its first request at each partition's ports,
+counted from the start. In the reference round the channel is released at
+once, so lane 0's returns arrive before the writebacks. A round must be
+later than its reference in every partition when its count reaches the
+revision's threshold, and exactly as late when it does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - gathers
+     - lane 0 at most, base revision
+     - probe request, base (reference)
+     - probe request, ECO (reference)
+   * - three entries
+     - 1
+     - 3
+     - 113 (113), not held
+     - 114 (113), held
+   * - four entries
+     - 2
+     - 4
+     - 118 (117), held
+     - 119 (117), held
+
+The bench's threshold ``PRIORITY_ENTRIES`` is 4, and
+``eco/return_priority_bench.patch`` sets it to 3 for the ECO revision. The
+lane counts in the table were read once from the return buffers' counters,
+in every partition, by a copy of the bench with a monitor inside the design.
+The committed bench has no such monitor.
+
+In ``core_reset`` three such gathers and the ``ADD`` commands are sent with
+channel 0 stopped, and the core reset is asserted 54 cycles after the start.
+Lanes 1 to 3 of partition 0 then hold four entries (three in the ECO
+revision) and have the priority, and 48 reads are out, whose returns arrive
+in the drain window. The first command after the release is an ``IOTA`` of
+register 8, taken at the third or fourth edge. Eight ``SPLAT`` commands
+follow, each with a ``REDSUM`` of register 8 behind it, so that writebacks
+and register reads meet the returns of the drain window. The last result
+must arrive as many cycles after the release as after a reset with nothing
+in flight (91 in both revisions). The run fails if no read is out at the
+reset.
+
+In ``ring_reset`` the four-entry round is run twice. In the second, the ring
+is reset for four ``ring_clk`` cycles from 32 cycles after channel 0 is
+released, and frames follow from the fourth ring edge after the release
+(``SCRATCH`` of nodes 0 and 3 read and written, ``CONFIG`` of every node
+read). The probe request must come at the same edge as in the first round
+(118 in the base revision, 119 in the ECO revision).
+
+Each of these checks was run once on a wrong design or bench and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - wrong input
+     - result
+   * - rounds, base bench
+     - ECO RTL
+     - three-entry round held one cycle in all eight partitions, ``BENCH FAIL``
+   * - rounds, ECO bench
+     - base RTL
+     - three-entry round not held in all eight partitions, ``BENCH FAIL``
+   * - reads out at the core reset
+     - reset four cycles later (``PRIORITY_RESET_AT`` 46)
+     - no read in flight, ``BENCH FAIL``
+   * - probe after the ring reset
+     - the synchronized ring reset holds register reads as the priority does
+       (``pim_partition``)
+     - probe request after 170 cycles against 118 in all eight partitions,
+       ``BENCH FAIL``
+
+The comparison of the reductions after the two core resets has not yet
+failed on a wrong design, so it stands as an open check. Five wrong designs
+were run on ``core_reset``. With the drained returns accepted by the
+partition, or taken by the lanes alone, the run stops at the watchdog in its
+first phase. With the lanes' return counts not cleared by the core reset the
+reductions matched (on the first version of the check, with one
+reduction) and the run stopped at the watchdog later. With the writeback
+queues not cleared the run passes, because the queues drain during the
+reset. With register reads held by every return sampled in the drain window,
+the run passes with 91 cycles in both, although its transcript differs from
+cycle 186 on. Why the last result does not move there has not been traced.
 
 Gathers behind SPLAT and IOTA
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,23 +484,99 @@ ECO revision
 ------------
 
 ``make eco-rtl`` applies ``eco/return_priority.patch`` to a copy of ``rtl/``
-in ``build/eco/rtl`` and fails when a hunk does not apply exactly, by offset
-or fuzz included. ``make eco-rtl-fault`` shows it refusing a patch with stale
-context and one whose hunk lands only by an offset of ten lines (both in
-``tests/cases/``).
+in ``build/eco/rtl`` and ``eco/return_priority_bench.patch`` to a copy of
+``tb/`` in ``build/eco/tb``, and fails when a hunk does not apply exactly, by
+offset or fuzz included. ``make eco-rtl-fault`` shows it refusing a patch with
+stale context and one whose hunk lands only by an offset of ten lines (both
+in ``tests/cases/``). The bench patch sets only the threshold of the return
+priority rounds, because the reference model predicts results, and these do
+not depend on the revision.
 
-The bench is the same for both revisions, because the reference model
-predicts only results, and these do not depend on the revision. A first run of
-``scripts/transcript.sh build/eco/rtl/*.sv model/fakeregfile_64x64.sv`` with
-the bench of this commit gave ``BENCH PASS`` in all twelve runs. Eleven
-transcripts equal the base revision's recorded ones cycle for cycle. In
-``sameword`` the return bursts of the writeback rounds reach three entries,
-and the first difference is at cycle 2011, where the base revision accepts
-command 141 and the ECO revision accepts it at cycle 2023. The run takes 6,338
-cycles against 6,226, and its commands and results are the same, in the same
-order. The mixed stream of the same run still takes 175 cycles for its 15
-gathers. The same script on the unpatched RTL gave ``TRANSCRIPT PASS``. No
-coverage, mutants or sign-off bench has been run on the ECO revision yet.
+``signoff/pim_partition_eco.toml`` is the sign-off configuration of the ECO
+revision. It includes the partition's limits, reads
+``designs/pim_partition_eco.json``, which names the patched RTL and bench,
+and adds its own goals of at most 150 cells added and 400 cells moved. Its
+``[frozen]`` table starts from the base revision's routed partition
+(``build/pim_partition/final.odb``) and keeps the ports, pins, pin order,
+outline and clock tree. The resynthesised netlist and the ECO layout are
+expected under ``build/pim_partition_eco``, which no make target writes yet,
+so only the groups that need the sources have been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - base revision
+     - ECO revision
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants``, partition
+     - design, bench (16 of 16), coverage and mutants pass
+     - design, bench (16 of 16), coverage and mutants pass
+   * - lines, branches (partition)
+     - 957 of 957, 359 of 359
+     - 957 of 957, 359 of 359
+   * - mutants (partition)
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - same, top (``signoff/pim_top.toml``), bench of f16aab8
+     - design, bench (16 of 16), coverage (1,289 of 1,289 lines, 499 of 499
+       branches) and mutants (29 of 30, 17 of 20) pass
+     - not run
+   * - gather, scatter elements per cycle (``workload``)
+     - 4.000, 4.000
+     - 4.000, 4.000
+   * - ALU bits per cycle (``workload``)
+     - 256.0
+     - 256.0
+   * - random-index gathers per cycle (``workload``)
+     - 1.533
+     - 1.533
+
+The lock check reads N/A in these runs, because the clone has no locked
+copy beside it. The survivors of both draws are those listed under Mutants,
+at the same places. The ECO draw differs from the base draw only in the run
+that catches a mutant first.
+
+Transcripts
+~~~~~~~~~~~
+
+The transcripts of ``release``, ``core_reset`` and ``ring_reset``, whose
+stimulus grew, were recorded again on the trial RTL (the RTL of 27d5d73,
+at which the trial transcript was last recorded) with this bench. The other
+nine runs of the trial RTL still equal their recorded transcripts. The base
+revision reproduces all twelve cycle for cycle (``TRANSCRIPT PASS``).
+
+``BENCH_DIR=build/eco/tb scripts/transcript.sh build/eco/rtl/*.sv
+model/fakeregfile_64x64.sv`` runs the ECO revision with its own bench. All
+twelve runs pass, and nine transcripts equal the base revision's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first difference
+     - cycles, base and ECO
+     - cause
+   * - ``release``
+     - 4,260
+     - 4,777, 4,779
+     - The three-entry round holds one ``ADD`` step, and its probe request
+       comes at cycle 114 of the round against 113. The four-entry round
+       holds from the third entry on (119 against 118).
+   * - ``sameword``
+     - 2,011
+     - 6,226, 6,338
+     - The return bursts of the writeback rounds reach three entries and
+       hold steps, and command 141 is accepted at cycle 2023 against 2011.
+       Commands and results are the same, in the same order, and the mixed
+       stream still takes 175 cycles for its 15 gathers.
+   * - ``ring_reset``
+     - 5,584
+     - 6,235, 6,235
+     - Both four-entry rounds hold from the third entry on (119 against 118).
+       The run still ends at cycle 6,235.
+
+The ``core_reset`` transcript of the ECO revision equals the base
+revision's, its core reset at the return burst included.
 
 Mutants
 -------
@@ -468,8 +648,10 @@ or a ``?:``, or one item of a ``case``, and a module counts once however many
 instances it has. The partition level counts the modules of the partition
 design under the top bench, and the top level counts every module of the top
 design, the partition's included. Each level must reach 90% of its lines and of
-its branches. The figures below are from that check on the RTL of 83bf4bd
-with the bench of fff2f14.
+its branches. The partition's figures below are from that check on the RTL
+of 16b76a4 with the bench of this commit, and the top's on the same RTL with
+the bench of f16aab8, whose ``core_reset`` had one reduction after each
+reset in place of eight.
 
 .. list-table::
    :header-rows: 1
@@ -478,11 +660,11 @@ with the bench of fff2f14.
      - lines
      - branches
    * - ``pim_partition``
-     - 956 of 956 (100%)
-     - 357 of 357 (100%)
+     - 957 of 957 (100%)
+     - 359 of 359 (100%)
    * - ``pim_top``
-     - 1,236 of 1,236 (100%)
-     - 470 of 470 (100%)
+     - 1,289 of 1,289 (100%)
+     - 499 of 499 (100%)
 
 Nothing is excluded. Every line and branch is reached by at least two runs,
 except the second writeback of a lane, which sends the second entry of the

@@ -1419,7 +1419,7 @@ module pim_tb;
   endtask
 
   // a core reset while lane 0 is at the return priority and its last reads return in the drain window, against
-  // one with nothing in flight; the reduction behind the first command after each release must take as long
+  // one with nothing in flight; the reductions behind the first command after each release must take as long
   task automatic reset_at_burst(bit busy, output longint delay);
     longint start;
     int k;
@@ -1451,7 +1451,12 @@ module pim_tb;
     core_reset_assert();
     tick(3);
     core_reset_release(command(OP_IOTA, 8, .scalar(64'h0000_0000_0001_0000)));
-    send(command(OP_REDSUM, 0, 8));
+
+    // writebacks meet the returns of the drain window, with reductions reading between them
+    for (int k = 0; k < 8; k++) begin
+      send(command(OP_SPLAT, 20 + k % 4, .scalar(64'(k))));
+      send(command(OP_REDSUM, 0, 8));
+    end
     settle();
     delay = result_cycle - release_cycle;
   endtask
@@ -1462,10 +1467,10 @@ module pim_tb;
 
     reset_at_burst(1'b0, idle);
     reset_at_burst(1'b1, busy);
-    $display("reduction after a core reset: result %0d cycles after the release at rest, %0d at the return burst",
+    $display("reductions after a core reset: last result %0d cycles after the release at rest, %0d at the return burst",
              idle, busy);
     if (busy != idle)
-      fail($sformatf("reduction after the core reset at the return burst took %0d cycles, %0d at rest", busy, idle));
+      fail($sformatf("reductions after the core reset at the return burst took %0d cycles, %0d at rest", busy, idle));
     make_iota();
     readback(8, 8);
     fence();
