@@ -87,6 +87,23 @@ the fifth pass's parasitics the partially annotated drivers went from 8,484
 to 0. `make ci` passed on a clean clone of d332527 in 821 s. Nothing is
 signed off.
 
+The design ships in two revisions, which differ only in the return priority
+threshold of every lane (four entries in the base revision, three in the ECO
+revision; doc/interface.rst, section Return priority at a lane's banks).
+`make eco-rtl` writes the ECO revision's RTL and bench to `build/eco`, and
+`signoff/pim_partition_eco.toml` signs it off. The bench's `release` run now
+fills a lane's return buffer to three and to four entries against ALU
+operand reads and checks each revision's hold at the ports, and `core_reset`
+and `ring_reset` each reset at such a burst. On 0a6c6fb the ECO revision
+passes design, bench (16 of 16) and coverage (957 lines, 359 branches) in
+the partition's sign-off groups, with mutants 29 of 30 and 18 of 20 on the
+bench of f16aab8; its workload run measures 4.000 gather and 4.000 scatter
+elements and 256.0 ALU bits per cycle, as the base revision does. Its
+transcripts differ from the base revision's in `release`, `sameword` and
+`ring_reset`, by steps held at three entries (doc/verification.rst). Its
+netlist and layout are not yet made. The comparison of reductions after a
+core reset at the return burst has not yet failed on a wrong design.
+
 Closed: the twelve bench runs pass on both levels and every run's port
 transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`);
 coverage is 100% of lines and branches at both levels; the mutation bars are
@@ -117,17 +134,17 @@ runs/table.csv, each naming its commit.
 
 | target | required | measured | state |
 |---|---|---|---|
-| gather elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments) | met |
-| scatter elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments) | met |
-| ALU bits per cycle per partition | at least 256 | 256.0 (workload run) | met |
+| gather elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions on 0a6c6fb | met |
+| scatter elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions on 0a6c6fb | met |
+| ALU bits per cycle per partition | at least 256 | 256.0 (workload run), both revisions on 0a6c6fb | met |
 | random-index gather rate | reported | 1.533 elements per cycle | reported |
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 956 lines, 357 branches; top 1,236 and 470) | met |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
-| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14) | met |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 16b76a4 with the bench of 0a6c6fb (release, core_reset and ring_reset recorded again on the trial RTL); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 957 lines, 359 branches, both revisions; top 1,289 and 499, bench of f16aab8) | met |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, both revisions (RTL of 16b76a4, bench of f16aab8) | met |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 16b76a4, bench of f16aab8) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
@@ -162,7 +179,7 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make own-checks` | scan flush, clock and design figures, reset X check, netlist transcript (`own-checks-layout`), then flat timing (`flat-timing`) |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
-| `make eco-rtl` | the ECO revision's RTL: `eco/return_priority.patch` applied to a copy of `rtl/` in `build/eco/rtl`, failing unless it applies exactly |
+| `make eco-rtl` | the ECO revision: `eco/return_priority.patch` and `eco/return_priority_bench.patch` applied to copies of `rtl/` and `tb/` in `build/eco`, failing unless they apply exactly |
 
 `build/` is a scratch folder and may be a link to a larger disk. Every result
 is rebuilt from the committed files by `make`.
