@@ -8,4 +8,4 @@
 +  localparam int PRIORITY_ENTRIES = 3;
    localparam int PRIORITY_ALUS = 24;
    localparam int PRIORITY_STALL = 12;
-   localparam int PRIORITY_RESET_AT = 42;
+   localparam int PRIORITY_RESET_STALL = 40;

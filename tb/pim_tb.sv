@@ -19,7 +19,8 @@ module pim_tb;
   localparam int PRIORITY_ENTRIES = 4;
   localparam int PRIORITY_ALUS = 24;
   localparam int PRIORITY_STALL = 12;
-  localparam int PRIORITY_RESET_AT = 42;
+  localparam int PRIORITY_RESET_STALL = 40;
+  localparam int PRIORITY_RESET_AT = 14;
   localparam bit [27:0] LOAD_BASE = 28'h8000000;
   localparam bit [27:0] READBACK_BASE = 28'hC000000;
 
@@ -1434,8 +1435,8 @@ module pim_tb;
       for (int g = 0; g < 3; g++)
         send(command(OP_GATHER, 8 + g, 0, iota_register, 28'h0700000 + 28'(g * 128)));
       k = 0;
-      while (cycle < start + PRIORITY_STALL + PRIORITY_RESET_AT) begin
-        if (cycle >= start + PRIORITY_STALL)
+      while (cycle < start + PRIORITY_RESET_STALL + PRIORITY_RESET_AT) begin
+        if (cycle >= start + PRIORITY_RESET_STALL)
           for (int c = 0; c < CHANNELS; c++)
             channels.ready_percent[c] = 100;
         if (k < PRIORITY_ALUS && commands.size() < 4) begin
