@@ -302,10 +302,11 @@ in every partition, by a copy of the bench with a monitor inside the design.
 The committed bench has no such monitor.
 
 In ``core_reset`` three such gathers and the ``ADD`` commands are sent with
-channel 0 stopped, and the core reset is asserted 54 cycles after the start.
-Lanes 1 to 3 of partition 0 then hold four entries (three in the ECO
-revision) and have the priority, and 48 reads are out, whose returns arrive
-in the drain window. The first command after the release is an ``IOTA`` of
+channel 0 stopped for 40 cycles, and the core reset is asserted 14 cycles
+after its release. In the base revision lanes 1 to 3 of partition 0 then
+hold four entries and have the priority. The 168 reads that are out were
+sent just before the reset, so their returns arrive in the drain window
+while the commands after the release run. The first command after the release is an ``IOTA`` of
 register 8, taken at the third or fourth edge. Eight ``SPLAT`` commands
 follow, each with a ``REDSUM`` of register 8 behind it, so that writebacks
 and register reads meet the returns of the drain window. The last result
@@ -335,25 +336,25 @@ Each of these checks was run once on a wrong design or bench and failed.
      - base RTL
      - three-entry round not held in all eight partitions, ``BENCH FAIL``
    * - reads out at the core reset
-     - reset four cycles later (``PRIORITY_RESET_AT`` 46)
+     - the reset later in the burst, in the first version of the phase
+       (12-cycle stop, ``PRIORITY_RESET_AT`` 46 against 42)
      - no read in flight, ``BENCH FAIL``
+   * - reductions after the core reset
+     - every return sampled in the drain window holds register reads as the
+       priority does (``pim_partition``)
+     - last result 102 cycles after the release against 91, ``BENCH FAIL``
+       with no other error
    * - probe after the ring reset
-     - the synchronized ring reset holds register reads as the priority does
+     - ``ring_rst_n`` low holds register reads as the priority does
        (``pim_partition``)
      - probe request after 170 cycles against 118 in all eight partitions,
        ``BENCH FAIL``
 
-The comparison of the reductions after the two core resets has not yet
-failed on a wrong design, so it stands as an open check. Five wrong designs
-were run on ``core_reset``. With the drained returns accepted by the
-partition, or taken by the lanes alone, the run stops at the watchdog in its
-first phase. With the lanes' return counts not cleared by the core reset the
-reductions matched (on the first version of the check, with one
-reduction) and the run stopped at the watchdog later. With the writeback
-queues not cleared the run passes, because the queues drain during the
-reset. With register reads held by every return sampled in the drain window,
-the run passes with 91 cycles in both, although its transcript differs from
-cycle 186 on. Why the last result does not move there has not been traced.
+Earlier versions of the core reset at the burst, with one reduction after
+the release or with a 12-cycle stop and the reset 42 cycles after it, did
+not fail on that design. The same run also stops at the watchdog, in its
+first phase, when the drained returns are accepted by the partition or
+taken by the lanes alone.
 
 Gathers behind SPLAT and IOTA
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,20 +509,21 @@ so only the groups that need the sources have been run.
    * - run
      - base revision
      - ECO revision
-   * - ``signoff run ... --only lock,design,bench,coverage,mutants``, partition
-     - design, bench (16 of 16), coverage and mutants pass
-     - design, bench (16 of 16), coverage and mutants pass
-   * - lines, branches (partition)
-     - 957 of 957, 359 of 359
-     - 957 of 957, 359 of 359
-   * - mutants (partition)
+   * - partition design, bench and coverage, bench of 5529109
+     - BASE3
+     - design, bench (16 of 16) and coverage (957 of 957 lines, 359 of 359
+       branches) pass
+   * - partition mutants, bench of f16aab8
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
-   * - same, top (``signoff/pim_top.toml``), bench of f16aab8
+   * - partition mutants, bench of 0a6c6fb
+     - not run to the end
+     - 29 of 30, 18 of 20
+   * - top design, bench, coverage and mutants, bench of f16aab8
      - design, bench (16 of 16), coverage (1,289 of 1,289 lines, 499 of 499
        branches) and mutants (29 of 30, 17 of 20) pass
      - not run
-   * - gather, scatter elements per cycle (``workload``)
+   * - gather, scatter elements per cycle (``workload``, bench of 5529109)
      - 4.000, 4.000
      - 4.000, 4.000
    * - ALU bits per cycle (``workload``)
@@ -532,16 +534,19 @@ so only the groups that need the sources have been run.
      - 1.533
 
 The lock check reads N/A in these runs, because the clone has no locked
-copy beside it. The survivors of both draws are those listed under Mutants,
-at the same places. The ECO draw differs from the base draw only in the run
-that catches a mutant first.
+copy beside it. Every draw leaves the survivors listed under Mutants, at the
+same places, and the ECO draws differ from the base draw only in the run
+that catches a mutant first. Between the benches of f16aab8 and 5529109 only
+the phases after the core resets of ``core_reset`` changed. The mutants
+have not been drawn again on the bench of 5529109.
 
 Transcripts
 ~~~~~~~~~~~
 
 The transcripts of ``release``, ``core_reset`` and ``ring_reset``, whose
 stimulus grew, were recorded again on the trial RTL (the RTL of 27d5d73,
-at which the trial transcript was last recorded) with this bench. The other
+at which the trial transcript was last recorded) with the bench of 5529109.
+The other
 nine runs of the trial RTL still equal their recorded transcripts. The base
 revision reproduces all twelve cycle for cycle (``TRANSCRIPT PASS``).
 
@@ -559,8 +564,8 @@ twelve runs pass, and nine transcripts equal the base revision's.
    * - ``release``
      - 4,260
      - 4,777, 4,779
-     - The three-entry round holds one ``ADD`` step, and its probe request
-       comes at cycle 114 of the round against 113. The four-entry round
+     - The three-entry round holds the ``ADD`` steps for one cycle, and its
+       probe request comes at cycle 114 of the round against 113. The four-entry round
        holds from the third entry on (119 against 118).
    * - ``sameword``
      - 2,011
@@ -649,9 +654,8 @@ instances it has. The partition level counts the modules of the partition
 design under the top bench, and the top level counts every module of the top
 design, the partition's included. Each level must reach 90% of its lines and of
 its branches. The partition's figures below are from that check on the RTL
-of 16b76a4 with the bench of this commit, and the top's on the same RTL with
-the bench of f16aab8, whose ``core_reset`` had one reduction after each
-reset in place of eight.
+of 16b76a4 with the bench of 5529109, and the top's on the same RTL with the
+bench of f16aab8, whose ``core_reset`` differs only after its last reset.
 
 .. list-table::
    :header-rows: 1

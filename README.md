@@ -94,15 +94,15 @@ revision; doc/interface.rst, section Return priority at a lane's banks).
 `signoff/pim_partition_eco.toml` signs it off. The bench's `release` run now
 fills a lane's return buffer to three and to four entries against ALU
 operand reads and checks each revision's hold at the ports, and `core_reset`
-and `ring_reset` each reset at such a burst. On 0a6c6fb the ECO revision
+and `ring_reset` each reset at such a burst; each new check has failed once
+on a wrong design or bench. With the bench of 5529109 the ECO revision
 passes design, bench (16 of 16) and coverage (957 lines, 359 branches) in
-the partition's sign-off groups, with mutants 29 of 30 and 18 of 20 on the
-bench of f16aab8; its workload run measures 4.000 gather and 4.000 scatter
-elements and 256.0 ALU bits per cycle, as the base revision does. Its
-transcripts differ from the base revision's in `release`, `sameword` and
-`ring_reset`, by steps held at three entries (doc/verification.rst). Its
-netlist and layout are not yet made. The comparison of reductions after a
-core reset at the return burst has not yet failed on a wrong design.
+the partition's sign-off groups, and mutants 29 of 30 and 18 of 20 on the
+benches of f16aab8 and 0a6c6fb. Its workload run measures 4.000 gather and
+4.000 scatter elements and 256.0 ALU bits per cycle, as the base revision
+does. Its transcripts differ from the base revision's in `release`,
+`sameword` and `ring_reset`, by steps held at three entries
+(doc/verification.rst). Its netlist and layout are not yet made.
 
 Closed: the twelve bench runs pass on both levels and every run's port
 transcript equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`);
@@ -134,15 +134,15 @@ runs/table.csv, each naming its commit.
 
 | target | required | measured | state |
 |---|---|---|---|
-| gather elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions on 0a6c6fb | met |
-| scatter elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions on 0a6c6fb | met |
-| ALU bits per cycle per partition | at least 256 | 256.0 (workload run), both revisions on 0a6c6fb | met |
+| gather elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions, bench of 5529109 | met |
+| scatter elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions, bench of 5529109 | met |
+| ALU bits per cycle per partition | at least 256 | 256.0 (workload run), both revisions, bench of 5529109 | met |
 | random-index gather rate | reported | 1.533 elements per cycle | reported |
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 16b76a4 with the bench of 0a6c6fb (release, core_reset and ring_reset recorded again on the trial RTL); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 957 lines, 359 branches, both revisions; top 1,289 and 499, bench of f16aab8) | met |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 16b76a4 with the bench of 5529109 (release, core_reset and ring_reset recorded again on the trial RTL); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 957 lines, 359 branches, both revisions, bench of 5529109; top 1,289 and 499, bench of f16aab8) | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, both revisions (RTL of 16b76a4, bench of f16aab8) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 16b76a4, bench of f16aab8) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c | estimate corrected to about 77,000 |
