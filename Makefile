@@ -25,7 +25,7 @@ PARTITION_VIEWS := build/pim_partition/views/pim_partition.lef \
   build/pim_partition/views/pim_partition_SS.latency
 LEVEL_VIEWS := $(if $(filter pim_top,$(LEVEL)),$(PARTITION_VIEWS))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
+.PHONY: all synth floorplan pdn place global-place cts grt route eco gds views own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault eco-signoff ci-eco \
   partition-views clean FORCE
 
 all: gds
@@ -220,6 +220,10 @@ eco-rtl:
 	rmdir $(ECO_DIR)/stage
 	cat $(ECO_DIR)/patch.log
 	@echo "ECO RTL PASS: $(ECO_DIR)/rtl and $(ECO_DIR)/tb"
+
+# the ECO revision's sign-off groups that need only the sources
+eco-signoff: eco-rtl
+	$(SIGNOFF) signoff/pim_partition_eco.toml --only lock,design,bench,coverage,mutants --out build/eco/signoff
 
 # a patch whose context no longer matches, and one whose hunk lands only by offset, must both be refused
 eco-rtl-fault:

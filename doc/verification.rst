@@ -501,7 +501,8 @@ and adds its own goals of at most 150 cells added and 400 cells moved. Its
 (``build/pim_partition/final.odb``) and keeps the ports, pins, pin order,
 outline and clock tree. The resynthesised netlist and the ECO layout are
 expected under ``build/pim_partition_eco``, which no make target writes yet,
-so only the groups that need the sources have been run.
+so only the groups that need the sources have been run. ``make eco-signoff``
+runs them.
 
 .. list-table::
    :header-rows: 1

@@ -180,6 +180,7 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
 | `make eco-rtl` | the ECO revision: `eco/return_priority.patch` and `eco/return_priority_bench.patch` applied to copies of `rtl/` and `tb/` in `build/eco`, failing unless they apply exactly |
+| `make eco-signoff` | `make eco-rtl`, then `signoff run signoff/pim_partition_eco.toml --only lock,design,bench,coverage,mutants` |
 
 `build/` is a scratch folder and may be a link to a larger disk. Every result
 is rebuilt from the committed files by `make`.
