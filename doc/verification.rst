@@ -511,7 +511,8 @@ runs them.
      - base revision
      - ECO revision
    * - partition design, bench and coverage, bench of 5529109
-     - BASE3
+     - design, bench (16 of 16) and coverage (957 of 957 lines, 359 of 359
+       branches) pass
      - design, bench (16 of 16) and coverage (957 of 957 lines, 359 of 359
        branches) pass
    * - partition mutants, bench of f16aab8
