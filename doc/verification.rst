@@ -515,11 +515,8 @@ runs them.
        branches) pass
      - design, bench (16 of 16) and coverage (957 of 957 lines, 359 of 359
        branches) pass
-   * - partition mutants, bench of f16aab8
+   * - partition mutants, bench of 5529109
      - 29 of 30, 18 of 20
-     - 29 of 30, 18 of 20
-   * - partition mutants, bench of 0a6c6fb
-     - not run to the end
      - 29 of 30, 18 of 20
    * - top design, bench, coverage and mutants, bench of f16aab8
      - design, bench (16 of 16), coverage (1,289 of 1,289 lines, 499 of 499
@@ -536,11 +533,9 @@ runs them.
      - 1.533
 
 The lock check reads N/A in these runs, because the clone has no locked
-copy beside it. Every draw leaves the survivors listed under Mutants, at the
-same places, and the ECO draws differ from the base draw only in the run
-that catches a mutant first. Between the benches of f16aab8 and 5529109 only
-the phases after the core resets of ``core_reset`` changed. The mutants
-have not been drawn again on the bench of 5529109.
+copy beside it. Both draws leave the survivors listed under Mutants, at the
+same places and with the same verdict for every mutant. The draws on the
+bench of f16aab8 gave the same figures.
 
 Transcripts
 ~~~~~~~~~~~

@@ -91,14 +91,14 @@ The design ships in two revisions, which differ only in the return priority
 threshold of every lane (four entries in the base revision, three in the ECO
 revision; doc/interface.rst, section Return priority at a lane's banks).
 `make eco-rtl` writes the ECO revision's RTL and bench to `build/eco`, and
-`signoff/pim_partition_eco.toml` signs it off. The bench's `release` run now
+`signoff/pim_partition_eco.toml` is its sign-off configuration. The bench's `release` run now
 fills a lane's return buffer to three and to four entries against ALU
 operand reads and checks each revision's hold at the ports, and `core_reset`
 and `ring_reset` each reset at such a burst; each new check has failed once
 on a wrong design or bench. With the bench of 5529109 the ECO revision
 passes design, bench (16 of 16) and coverage (957 lines, 359 branches) in
-the partition's sign-off groups, and mutants 29 of 30 and 18 of 20 on the
-benches of f16aab8 and 0a6c6fb. Its workload run measures 4.000 gather and
+the partition's sign-off groups, and mutants 29 of 30 and 18 of 20, as the
+base revision does. Its workload run measures 4.000 gather and
 4.000 scatter elements and 256.0 ALU bits per cycle, as the base revision
 does. Its transcripts differ from the base revision's in `release`,
 `sameword` and `ring_reset`, by steps held at three entries
@@ -143,7 +143,7 @@ runs/table.csv, each naming its commit.
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
 | trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 16b76a4 with the bench of 5529109 (release, core_reset and ring_reset recorded again on the trial RTL); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (partition 957 lines, 359 branches, both revisions, bench of 5529109; top 1,289 and 499, bench of f16aab8) | met |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, both revisions (RTL of 16b76a4, bench of f16aab8) | met |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, both revisions (RTL of 16b76a4, bench of 5529109) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 16b76a4, bench of f16aab8) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
