@@ -518,7 +518,7 @@ runs them.
    * - partition mutants, bench of 5529109
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
-   * - top design, bench, coverage and mutants, bench of f16aab8
+   * - top design, bench, coverage and mutants, bench of 5529109
      - design, bench (16 of 16), coverage (1,289 of 1,289 lines, 499 of 499
        branches) and mutants (29 of 30, 17 of 20) pass
      - not run
@@ -651,8 +651,7 @@ instances it has. The partition level counts the modules of the partition
 design under the top bench, and the top level counts every module of the top
 design, the partition's included. Each level must reach 90% of its lines and of
 its branches. The partition's figures below are from that check on the RTL
-of 16b76a4 with the bench of 5529109, and the top's on the same RTL with the
-bench of f16aab8, whose ``core_reset`` differs only after its last reset.
+of 16b76a4 with the bench of 5529109, and so are the top's.
 
 .. list-table::
    :header-rows: 1

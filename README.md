@@ -142,9 +142,9 @@ runs/table.csv, each naming its commit.
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
 | trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 16b76a4 with the bench of 5529109 (release, core_reset and ring_reset recorded again on the trial RTL); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 957 lines, 359 branches, both revisions, bench of 5529109; top 1,289 and 499, bench of f16aab8) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 957 lines, 359 branches, both revisions, bench of 5529109; top 1,289 and 499, base revision) | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20, both revisions (RTL of 16b76a4, bench of 5529109) | met |
-| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 16b76a4, bench of f16aab8) | met |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 16b76a4, bench of 5529109) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 90 x 270 um, 56% placed with scan flops, 63.2% routed with 92,961 cells (timed `make signoff` run, flow of 1e59749, scripts/design_figures.tcl) | outline kept |
