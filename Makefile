@@ -44,7 +44,7 @@ ROUTE_LOCK := flock build/route.lock
 ECO_LOCK := $(if $(filter pim_top,$(LEVEL)),$(ROUTE_LOCK))
 
 .PHONY: all synth floorplan pdn place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow flat-stitch-cases check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
-  wire-rc-calibration estimate-error check-wire-rc-fault eco-function eco-compare eco-compare-fault partition-tree-views partition-views partition-gds clean handoff FORCE
+  wire-rc-calibration estimate-error check-wire-rc-fault eco-function eco-compare eco-compare-fault partition-tree-views partition-views partition-gds clean handoff eco-signoff FORCE
 
 all: gds
 
@@ -407,6 +407,10 @@ eco-compare-fault:
 	  echo "eco-compare passed the base netlist"; exit 1; \
 	fi
 	grep "FAIL$$" build/eco_compare_fault.log
+
+# the ECO revision's sign-off groups that need only the sources
+eco-signoff: eco-rtl
+	$(SIGNOFF) signoff/pim_partition_eco.toml --only lock,design,bench,coverage,mutants --out build/eco/signoff
 
 # a patch whose context no longer matches, and one whose hunk lands only by offset, must both be refused
 eco-rtl-fault:

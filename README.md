@@ -111,6 +111,23 @@ stage added 8 cells and moved none, and the ECO netlist matched the ECO
 synthesis on 30,943 endpoints by simulation; its detailed route did not run
 for lack of memory. Nothing of the ECO revision is signed off.
 
+The design ships in two revisions, which differ only in the return priority
+threshold of every lane (four entries in the base revision, three in the ECO
+revision; doc/interface.rst, section Return priority at a lane's banks).
+`make eco-rtl` writes the ECO revision's RTL and bench to `build/eco`, and
+`signoff/pim_partition_eco.toml` is its sign-off configuration. The bench's `release` run now
+fills a lane's return buffer to three and to four entries against ALU
+operand reads and checks each revision's hold at the ports, and `core_reset`
+and `ring_reset` each reset at such a burst; each new check has failed once
+on a wrong design or bench. With the bench of 5529109 the ECO revision
+passes design, bench (16 of 16) and coverage (957 lines, 359 branches) in
+the partition's sign-off groups, and mutants 29 of 30 and 18 of 20, as the
+base revision does. Its workload run measures 4.000 gather and
+4.000 scatter elements and 256.0 ALU bits per cycle, as the base revision
+does. Its transcripts differ from the base revision's in `release`,
+`sameword` and `ring_reset`, by steps held at three entries
+(doc/verification.rst). Its netlist and layout exist only as the trial above.
+
 Closed: the bench runs pass on both levels and every run's port transcript
 equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage
 is 100% of lines and branches at both levels; the mutation bars are met at
@@ -142,17 +159,17 @@ runs/table.csv, each naming its commit.
 
 | target | required | measured | state |
 |---|---|---|---|
-| gather elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments) | met |
-| scatter elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments) | met |
-| ALU bits per cycle per partition | at least 256 | 256.0 (workload run) | met |
+| gather elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions, bench of 5529109 | met |
+| scatter elements per cycle per partition | at least 4 | 4.000 (workload run, all four alignments), both revisions, bench of 5529109 | met |
+| ALU bits per cycle per partition | at least 256 | 256.0 (workload run), both revisions, bench of 5529109 | met |
 | random-index gather rate | reported | 1.533 elements per cycle | reported |
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8); 12 of 12 on the RTL of 6d111fc (runs/reset_x_fix.rst) | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (partition 959 lines, 361 branches; top 1,291 and 501; RTL of 6d111fc, runs/reset_x_fix.rst) | met |
-| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (RTL of 83bf4bd, bench of fff2f14; the same on 6d111fc) | met |
-| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 (RTL of 83bf4bd, bench of fff2f14; the same on 6d111fc) | met |
+| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 16b76a4 with the bench of 5529109 (release, core_reset and ring_reset recorded again on the trial RTL); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels: partition 959 lines and 361 branches, top 1,291 and 501 on the RTL of 6d111fc (runs/reset_x_fix.rst); partition 957 and 359 in both revisions, top 1,289 and 499, with the bench of 5529109 on the RTL before 6d111fc | met |
+| mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 on 6d111fc, and in both revisions with the bench of 5529109 (RTL of 16b76a4) | met |
+| mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 on 6d111fc, and with the bench of 5529109 (RTL of 16b76a4) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c; 77,253 on 6d111fc | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 95.04 x 285.12 um (die 27,098 um2, goal at most 27,600); 50.6% placed with scan flops and port buffers (13,465 of 26,587 um2), 55% after the global route (eighth pass, runs/eighth_pass.rst) | met at placement |
@@ -189,7 +206,8 @@ nearest the planned count (runs/partition_first_synthesis.rst).
 | `make own-checks` | scan flush, clock and design figures, reset X check, netlist transcript (`own-checks-layout`), then flat timing (`flat-timing`) |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `scripts/transcript.sh` | compares every bench run's port transcript with the trial RTL's |
-| `make eco-rtl` | the ECO revision's RTL: `eco/return_priority.patch` applied to a copy of `rtl/` in `build/eco/rtl`, failing unless it applies exactly |
+| `make eco-rtl` | the ECO revision: `eco/return_priority.patch` and `eco/return_priority_bench.patch` applied to copies of `rtl/` and `tb/` in `build/eco`, failing unless they apply exactly |
+| `make eco-signoff` | `make eco-rtl`, then `signoff run signoff/pim_partition_eco.toml --only lock,design,bench,coverage,mutants` |
 | `make eco-function` | the ECO revision's layout: the patched RTL synthesized and its changed logic copied into the base's routed partition (doc/flow.rst, Functional ECO) |
 | `make handoff` | both revisions' databases, GDS, partition abstract and views, netlists, sign-off parasitics, SDC and the ECO's script and patches in `build/handoff/REVISION/LEVEL`, failing with every missing input named (doc/integration.rst) |
 
