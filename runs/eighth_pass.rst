@@ -115,7 +115,12 @@ vertical), against 537 on the seventh pass. They lie along the request
 region's south edge (y 157 to 169 um), where the address queues' head data
 and the lanes' next-scalar buses cross from the lanes into the crossbar. The
 detailed route was started with them, as on earlier passes, since each is
-one track over; the next pass needs them cleared at placement.
+one track over; the next pass needs them cleared at placement. The routed
+layout shows why they stay: global placement packs the cells to its 60%
+density target in the upper half, beside the register-file columns, and
+leaves the lower half thinly used (doc/images/pim_partition_final.png), so
+the request and lane logic is as crowded as at the old outline. A density
+target near the 50% utilization is the fix to try first.
 
 .. list-table::
    :header-rows: 1

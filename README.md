@@ -12,9 +12,12 @@ pseudo-channel ports on its north edge.
 
 ![routed partition: M5 and M6 wiring over the filled rows, register-file columns at the west and east edges](doc/images/pim_partition_final.png)
 
-The routed partition of the seventh pass (runs/seventh_pass.rst), drawn
-from its `build/pim_partition/final.gds` by scripts/layout_picture_gds.py
-(M2 to M7; the M6 supply straps at a 2.7 um pitch dominate). The routed trial top
+The routed partition of the eighth pass at the new outline
+(runs/eighth_pass.rst), drawn from its `build/pim_partition/final.gds` by
+scripts/layout_picture_gds.py (M2 to M7; the M6 supply straps at a 2.7 um
+pitch dominate). The signal wiring fills the upper half, beside the
+register-file columns, and thins out in the lower half, since global
+placement packs the cells to its 60% density target. The routed trial top
 of the seventh pass with its eight partitions, the M7 straps that join them
 and the south strip's logic is in doc/images/pim_top_final.png (same
 script, that run's top GDS); the placed
