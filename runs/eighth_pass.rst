@@ -151,3 +151,16 @@ target near the 50% utilization is the fix to try first.
      - not read
      - 0 violations after 11 iterations, 1 h 07 min 43 s at 8 threads
        beside helper runs, peak 31.6 GB (flow's extraction)
+   * - ECO (214 threshold swaps)
+     - -16.04
+     - -16.0
+     - -12.56
+     - flow's extraction; 55%
+
+After the swaps the one failing setup endpoint is the slide port's clock
+gate again (-16.04 ps), in this run's form of the enable placement, which
+moved the logic but left its other loads on it; the buffered form of e92b36b
+read +54.6 ps at its tree stage and has not been routed. Hold reads -12.56
+ps on the flow's extraction, from a bank queue's gated entry register into a
+free one 118 ps later on the clock; the partition's ECO stage does no hold
+repair (``eco_repair`` 0), so this is left to the next pass.

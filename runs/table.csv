@@ -97,3 +97,5 @@ eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved
 eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,grt,-46,,,-1368,3,54 congested cells,,14696,eighth_pass.rst
 eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,route (first attempt killed out of memory at 22.9 GB),,,,,,,,,eighth_pass.rst
 eighth-pass trial (enable logic at the gate with its other loads buffered; flow e92b36b),pim_partition,tree (677 hold cells),-11,,,-66,1,,,14299,eighth_pass.rst
+eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,route,-85,,,,,,0 router violations (11 iterations),14696,eighth_pass.rst
+eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,final (214 threshold swaps),-16,,,-16,-13,,0 router violations,14696,eighth_pass.rst
