@@ -164,3 +164,30 @@ read +54.6 ps at its tree stage and has not been routed. Hold reads -12.56
 ps on the flow's extraction, from a bank queue's gated entry register into a
 free one 118 ps later on the clock; the partition's ECO stage does no hold
 repair (``eco_repair`` 0), so this is left to the next pass.
+
+Sign-off
+--------
+
+``signoff run signoff/pim_partition.toml -j 10`` on the eighth pass's
+databases (scratch clone, no lock beside it; excerpt in
+runs/eighth_pass_signoff_partition.txt) ends SIGNOFF FAIL with 24 checks
+passing. DRC, LVS, routing, electrical, power, equivalence and gate
+simulation pass. ``record`` fails because the recorded figures are the old
+outline's (no ``--record`` run yet at the new one). Against the seventh pass:
+
+- ir: 0.29% on VDD and 0.28% on VSS (2.04 mV), against 0.608% and 0.560%,
+  with the M5 strap pairs beside the register files' halos (d76b43c); the
+  check fails only on its stale pending row, now removed. The workload's
+  energy is 1,039 nJ over 14,441 ns (72 mW).
+
+- clocks: no clock pin is over the slew limit (62.4 ps at ``slide_vd[0]``
+  before d76b43c moved it to a register leaf), but port skew fails at
+  81.5 ps against 55.6 ps (18 of 1,239 port registers, the bank queues'
+  ``hit`` registers at the end of their gated branches, 0.555 ns against a
+  mean of 0.474 ns); it read 44.8 ps on the seventh pass.
+- slack: setup -15.9 ps at SS at the slide port's gate, in this run's
+  unbuffered form of the enable placement; hold -12.3 ps at FF at 16 of
+  29,415 endpoints, shift links (``req_data[50]`` into a bank queue's age
+  flop) that the 3 ps margin of the second hold pass left short once the
+  route had moved the clock; a margin for the route's clock change, or a
+  hold repair after the route, is needed.

@@ -62,7 +62,14 @@ first global route left 54 grid cells over capacity by one track, against
 with no violation after 11 iterations (1 h 08 min at 8 threads, peak 31.6
 GB; the first attempt was killed by the kernel's out-of-memory killer at
 22.9 GB while other runs held 20 GB), and the flow's extraction reads -84.5
-ps before the threshold swaps.
+ps before the threshold swaps. Its sign-off (runs/eighth_pass.rst) ends
+SIGNOFF FAIL with 24 checks passing: the drop is 0.29% (0.608% on the
+seventh pass) and no clock pin is over the slew limit, both fixes of the
+seventh pass now shown routed; DRC, LVS, routing and electrical pass. Open:
+setup -15.9 ps at the slide port's gate in this run's unbuffered form of
+the enable placement, hold -12.3 ps at 16 shift links that the 3 ps margin
+left short after the route, port skew 81.5 ps at the bank queues' `hit`
+registers, and `record`, whose figures are still the old outline's.
 
 The flow's estimates of signal wires now use per-layer figures fitted to
 the routed extraction (flow/rc_calibration.tcl, runs/wire_rc_calibration.rst):
@@ -184,9 +191,9 @@ runs/table.csv, each naming its commit.
 | clock trees | port registers within 5% of the period of the mean | partition: port skew 44.8 ps, clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
 | reset X check | no control output unknown after reset | RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before routing |
 | routing | no overflow before detailed routing, then clean | partition: 54 congested grid cells (one track over each) after the first global route of the eighth pass, 537 on the seventh, whose detailed route ended clean in 53 minutes; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
-| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
+| sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the eighth pass at the new outline (RTL 3ea6e8c, flow of 10910da with the unbuffered enable placement): 24 checks pass, drop 0.29%, no clock slew pin; setup -15.9 ps, hold -12.3 ps at 16 shift links, port skew 81.5 ps, record on old figures (runs/eighth_pass_signoff_partition.txt). SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
-| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.608% on VDD (seventh pass; 0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
+| IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.29% on VDD and 0.28% on VSS (eighth pass, runs/eighth_pass.rst); 0.608% on VDD on the seventh pass (0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
 | flat timing | both levels' final netlists and parasitics, SS and FF, both modes | seventh pass trial pair (func): setup -459.6 ps at SS from a 499 um unbuffered top wire into `u_part0` (the join is correct, runs/flat_timing_join.rst), 670 joined partition pins over the slew limit at SS; hold -26.6 ps at FF and -97.2 ps on ring_clk, both port paths | open |
 | `make signoff` time | noted | 6 h 52 min 50 s wall clock from a clean clone of 1e59749 at 12 threads, exit 0 (runs/make_signoff.rst); the target in steps, with the top started on the partition's tree-stage views and the fixed abstract, is estimated at about 6 h 05 min with the top's sign-off whole (5 h 06 min with it split, which gives no verdict) and has not yet run (runs/make_signoff_schedule.rst) | noted |
 
