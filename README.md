@@ -147,9 +147,11 @@ the timed run; the partition's placement at 50%; the partition's design,
 bench, coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
 constrained, sdc, exceptions and routing checks on the seventh pass. `make ci`
-passed on a clean clone of cbcd2f6 in 799 s, beside a 31 GB detailed route;
-the memory guard of that route stopped one equivalence proof of the top's
-surviving mutants, and the mutants item passed without it.
+passed on a clean clone of 8c146c6 in 1,035 s (and of cbcd2f6 in 799 s,
+beside a 31 GB detailed route whose memory guard stopped one equivalence
+proof of the top's surviving mutants). On the RTL of 6d111fc with the bench
+of 5529109 `scripts/transcript.sh` matches all twelve runs with the trial
+RTL cycle for cycle (TRANSCRIPT PASS, clean clone of 8c146c6).
 
 Open, each in signoff/pending with its figure: both levels' sign-off on the
 new outline (the partition's routed pass is running; the top is not built
