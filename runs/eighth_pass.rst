@@ -6,7 +6,7 @@ two-pass hold repair and the first form of the clock-gate enable placement
 (flow of 10910da, RTL before 6d111fc, kit wire figures), ``make gds views
 THREADS=8``. A second scratch tree ran placement and the tree stage with the
 enable placement of e92b36b. The first detailed route was killed by the
-kernel's out-of-memory killer at 22.9 GB, 12 minutes in, while helper runs
+kernel's out-of-memory killer at 22.9 GB, 12 minutes in, while other runs
 held about 20 GB of the machine's 47; the second ran with a watchdog that
 stopped the largest other process whenever less than 5 GB was free (three
 were stopped).
@@ -150,7 +150,7 @@ target near the 50% utilization is the fix to try first.
      - not read
      - not read
      - 0 violations after 11 iterations, 1 h 07 min 43 s at 8 threads
-       beside helper runs, peak 31.6 GB (flow's extraction)
+       beside other runs, peak 31.6 GB (flow's extraction)
    * - ECO (214 threshold swaps)
      - -16.04
      - -16.0
