@@ -278,6 +278,87 @@ if {[info exists leaf_move_distance]} {
   puts "leaf drivers moved to their clock pins: $moved; registers that joined a nearer leaf: $rejoined"
 }
 
+# branch drivers at the centre of their loads
+# The tree builder's taps of the last H-tree level can stand far from the leaf buffers that hang on them: on the
+# eighth pass the level-4 driver clkbuf_4_7__f_core_clk_regs stood at y = 151 um and drove 14 leaf buffers up to
+# 81 um north of it, whose inputs saw 200 ps of slew and whose registers were clocked 60 to 80 ps after the mean
+# (the bank queues' port registers, sign-off's port skew 81.5 ps; the tree stage's placement estimate read a port
+# offset of 97.3 ps on that pass, and 66.1 ps with the moves below, runs/ninth_pass.rst). A clock buffer that drives only other clock
+# leaf buffers, and whose farthest load stands more than branch_move_distance from it, moves to the centre of its
+# loads, so that the long wire lies on the net above, which drives two loads, and not on the net that drives many.
+# Moving every level this way unbalanced the tree's halves by 40 ps (runs/ninth_pass.rst). Clock gates and the
+# register files' own branch buffers stay.
+proc clock_branch_moves {block distance} {
+  set micron [$block getDbUnitsPerMicron]
+  set limit [expr {$distance * $micron}]
+  set entries {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set all_buffers 1
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isOutputSignal]} {
+        set driver $inst
+      } elseif {[$pin isInputSignal]} {
+        if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+          set all_buffers 0
+        }
+        lappend loads $inst
+      }
+    }
+    if {$driver eq "" || !$all_buffers || ![llength $loads]} continue
+    set last_level 1
+    foreach inst $loads {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [drives_buffers $output]} {
+        set last_level 0
+      }
+    }
+    if {!$last_level} continue
+    if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_macro* [$driver getName]]} continue
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
+    lappend entries [list $driver $loads [tree_depth $net]]
+  }
+  set moved 0
+  foreach entry [lsort -integer -decreasing -index 2 $entries] {
+    lassign $entry driver loads depth
+    set master [$driver getMaster]
+    lassign [$driver getLocation] dx dy
+    set dx [expr {$dx + [$master getWidth] / 2}]
+    set dy [expr {$dy + [$master getHeight] / 2}]
+    set sum_x 0.0
+    set sum_y 0.0
+    set farthest 0
+    set count 0
+    foreach inst $loads {
+      # dummy loads that the tree builder adds for balance sit at their driver and do not steer it
+      if {[string match clkload* [$inst getName]]} continue
+      set load_master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set x [expr {$x + [$load_master getWidth] / 2}]
+      set y [expr {$y + [$load_master getHeight] / 2}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+      incr count
+    }
+    if {!$count || $farthest <= $limit} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    $driver setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+    puts [format "%s (depth %d) moves %.1f um to the centre of its %d clock buffers, the farthest %.1f um away" \
+      [$driver getName] $depth [expr {(abs($x - $dx) + abs($y - $dy)) / $micron}] $count [expr {$farthest / $micron}]]
+    incr moved
+  }
+  puts "clock branch drivers moved to the centre of their loads: $moved"
+  return $moved
+}
+if {[info exists clock_branch_move_distance]} {
+  clock_branch_moves $block $clock_branch_move_distance
+}
+
 # each register file gets a leaf buffer of its own beside its clock pins, so that it is clocked with the registers;
 # hung on the leaf net itself, its pins sat 37 ps of wire from an overloaded leaf buffer, which cost the write data
 # 28 ps of hold. The leaf buffers of the register files that share the nearest register leaf's parent net hang on a

@@ -76,6 +76,8 @@ if {$eco_repair} {
   if {[llength $hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
   }
+  # a level may repair hold alone: delay cells on the few endpoints that the route left short
+  set hold_only [expr {[info exists eco_hold_only] && $eco_hold_only}]
   # an input port that meets logic directly gets back its port buffer, which a repair may have taken out
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -88,7 +90,7 @@ if {$eco_repair} {
     if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
         [$term getName] in $clock_ports} continue
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {$hold_only || ([llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]])} continue
     set box [$term getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
@@ -99,14 +101,14 @@ if {$eco_repair} {
 
   # slew and capacitance on the extracted wires, whose detours round the register-file pins the global route
   # did not show
-  if {$eco_repair_design} {
+  if {$eco_repair_design && !$hold_only} {
     repair_design
   }
   if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
     puts "hold repair stopped: $message"
   }
   # a setup repair that resizes cells changes their footprints; a level can leave it out with empty arguments
-  if {[llength $eco_setup_repair_arguments]} {
+  if {[llength $eco_setup_repair_arguments] && !$hold_only} {
     repair_timing -setup {*}$eco_setup_repair_arguments
   }
 
@@ -148,13 +150,15 @@ if {$eco_repair} {
   }
   puts "eco: [dict size $nets] nets routed again"
   global_route -end_incremental {*}$route_congestion_arguments
-  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-  if {![design_is_routed]} {
-    error "nets are left unrouted"
+  if {[dict size $nets]} {
+    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+      error "nets are left unrouted"
+    }
+    check_antennas -report_file $build_dir/eco_antennas.rpt
+    # the repaired route's parasitics are estimated, since an extraction would take the router's patches off
+    estimate_parasitics -global_routing
   }
-  check_antennas -report_file $build_dir/eco_antennas.rpt
-  # the repaired route's parasitics are estimated, since an extraction would take the router's patches off
-  estimate_parasitics -global_routing
 }
 
 # filler

@@ -8,7 +8,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour
 # global placement
 # the quick check of every landing places without timing; the placement stage proper is timing-driven
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # legalization without the partial blockages, which steer global placement only
 set block [ord::get_db_block]

@@ -12,7 +12,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour
 # global placement
 # SLVT stays out until the setup repair after the clock tree, which may swap failing paths to it
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}[expr {$place_routability_driven ? "-routability_driven" : ""}] -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # port buffers at their pins
 # each port buffer stands at its pin, so that the pin sees one buffer input and the wire behind it is repaired

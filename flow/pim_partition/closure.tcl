@@ -5,6 +5,8 @@ set cts_arguments {-root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUF
 set clock_trunk_script {}
 set tree_leaf_macros {fakeregfile_64x64}
 set macro_clock_pin_names {rclk wclk}
+# a clock buffer that drives only clock buffers moves to their centre when its farthest load is further (um)
+set clock_branch_move_distance 35
 # with buffering moves the setup repair made no progress in over ten minutes at this size, and each step takes
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
@@ -15,8 +17,9 @@ set route_hold_repair 1
 # the tree's hold repair sees the placement estimate, on which hold read 45 ps better than on the global route
 # (+5.0 against -39.8 ps in the second full pass), so it repairs with a margin
 set hold_margin 15
-# shift links, on short wires that the estimate gets nearly right (flow/platform.tcl, repair_hold)
-set shift_hold_margin 3
+# shift links, on short wires that the estimate gets nearly right (flow/hold.tcl); the route moved the clock of
+# links between leaves by up to 15 ps on the eighth pass, and the ECO stage repairs what is still short
+set shift_hold_margin 8
 # delay cells that the hold repair may use
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -25,7 +28,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # off: on the partition of 1fc247d its 1,433 new or resized cells and 2,815 rerouted nets brought the detailed
 # route's first iteration to 2.55 million violations at 60%, as the earlier repair with setup sizing had, so the
 # stage swaps thresholds and fills only
-set eco_repair 0
+set eco_repair 1
+# hold alone: on the eighth pass the route left 16 shift links 12.3 ps short of hold at FF, which the tree stage's
+# 3 ps margin for shift links had not covered (runs/eighth_pass.rst), and a route of five hold buffers alone had
+# met no violation where the full repair met millions
+set eco_hold_only 1
 # the most steps of the threshold-swap repair on the routed database (flow/eco_swaps.tcl chooses the swaps in a
 # session of its own, flow/eco.tcl applies them with plain master swaps that keep every wire), and the setup margin
 # that it repairs to, for the difference between the flow's extraction with grounded coupling and sign-off's

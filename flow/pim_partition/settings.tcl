@@ -16,8 +16,9 @@ set keep_modules {pim_return_port pim_completion_tracker pim_return_buffer pim_b
 set clock_period 1111
 
 # floorplan
-# core of 93.96 um by 282.96 um (1,740 sites, 1,048 rows) at 50% of the placed frozen RTL's 13,330 um2
-set die_size {95.04 285.12}
+# the largest outline on the pin and macro grids within the specification's 27,600 um2: core of 94.824 um by
+# 285.12 um (1,756 sites, 1,056 rows, 27,036 um2), 51.2% for the 13,847 um2 placed on the ninth pass
+set die_size {95.904 287.28}
 set core_margin {1.08 1.08 0.54 0.54}
 set utilization_target 0.50
 set utilization_window {0.48 0.52}
@@ -55,6 +56,10 @@ set m6_straps {-width 0.576 -spacing 0.096 -pitch 2.7 -offset 0.513}
 
 # placement
 set place_density 0.60
+# sites of padding on each side of every cell in global placement
+set place_padding 1
+# the placer's routability mode could not reach its target on the partition and lengthened the wires by 4%
+set place_routability_driven 0
 # a setup repair on the placement estimate (sizing and pin swaps), ahead of the tree's
 set place_setup_repair_arguments {-sequence sizeup,swap -repair_tns 5 -max_iterations 300 -setup_margin 0}
 set routing_layers {M2 M6}
