@@ -311,15 +311,22 @@ Outline
 ~~~~~~~
 
 The placed partition of the frozen RTL, with scan flops and port buffers in,
-has 13,330 um2 of cells, taps and macros. At 50% utilization the core needs
-26,660 um2, and at 1:3 that is 94.3 um by 282.8 um. The die is set to
-95.04 um by 285.12 um, with the core 0.54 um inside the west and east edges
-and 1.08 um inside the north and south edges. The core is then 93.96 um by
-282.96 um (26,587 um2, 1,740 sites by 1,048 rows), and the die's height is a
-multiple of the 2.16 um macro grid. The floorplan check holds placement
-between 48% and 52%. The first outline, 90 um by 270 um, came from the first
-synthesis at ``QUEUE_DEPTH`` 8 (11,798 um2) before scan flops, port buffers
-and the restructured RTL, and the placed design filled 56% of its core.
+had 13,330 um2 of cells, taps and macros. At 50% utilization the core needs
+26,660 um2, and at 1:3 that is 94.3 um by 282.8 um, which gave a die of
+95.04 um by 285.12 um. The reset fix of the operand queues (940 cells) and
+the calibrated wire estimate, whose electrical repair buffers the longer
+wires that it now sees, took placement to 13,847 um2, 52.1% of that core.
+The specification's die-area goal of 27,600 um2 allows no core for 50% at
+this size, so the die is now the largest outline within the goal on the
+grids: 95.904 um by 287.28 um (27,551 um2). The width is a multiple of the
+0.432 um pin grid and the height of the 2.16 um macro grid. The core stands
+0.54 um inside the west and east edges and 1.08 um inside the north and south
+edges, 94.824 um by 285.12 um (27,036 um2, 1,756 sites by 1,056 rows), and
+the ninth pass's placement fills 51.1% of it (13,809 um2). The floorplan check holds
+placement between 48% and 52%. The first outline, 90 um by 270 um, came from
+the first synthesis at ``QUEUE_DEPTH`` 8 (11,798 um2) before scan flops, port
+buffers and the restructured RTL, and the placed design filled 56% of its
+core.
 
 Register-file columns
 ~~~~~~~~~~~~~~~~~~~~~
@@ -422,9 +429,9 @@ The partitions stand in one row, ``u_part0`` at the west, with their north
 edges 8 um below the top's north edge. The partition origins and pitch are
 multiples of 0.432 um, the least common multiple of the site width and the M3
 and M5 pitches, so that the partitions' pins stay on the top's tracks. With a
-95.04 um partition this gives a pitch of 106.704 um, channels of 11.664 um
-between the partitions and at both ends. The die is then 865.296 um by
-343.12 um (about 5:2), with a south strip of 50 um. Both figures follow from
+95.904 um partition this gives a pitch of 107.568 um, channels of 11.664 um
+between the partitions and at both ends. The die is then 872.208 um by
+345.28 um (about 5:2), with a south strip of 50 um. Both figures follow from
 the partition's abstract, which the floorplan reads. The channels carry a soft
 blockage, so that only clock and repair buffers go there.
 

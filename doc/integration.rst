@@ -92,13 +92,13 @@ The top at this outline has not been built.
      - pin layers
      - routing layers
    * - ``pim_partition``
-     - 95.04
-     - 285.12
+     - 95.904
+     - 287.28
      - M3, M5
      - M2 to M6
    * - ``pim_top``
-     - 865.296
-     - 343.12
+     - 872.208
+     - 345.28
      - M5, M7 (north, south), M4, M6 (east, west)
      - M2 to M7
 

@@ -159,6 +159,9 @@ The first synthesis gave the partition 60,519 cells at ``QUEUE_DEPTH`` 4 and
 69,208 at 12, against the 28,000 estimated, so the depth is 4 and the
 estimate is corrected. The outline was set again at RTL freeze from the
 placed area of the frozen RTL (13,330 um2 of cells, taps and macros with scan
-flops and port buffers in): at 50% utilization and 1:3 the partition is
-95.04 um by 285.12 um, and the top, with eight partitions at a pitch of
-106.704 um and a south strip of 50 um, is 865.296 um by 343.12 um.
+flops and port buffers in), for 50% utilization at 1:3. With the reset fix of
+the operand queues and the calibrated wire estimate, placement grew to
+13,847 um2, so the partition is now the largest outline on its grids within
+the die-area goal of 27,600 um2: 95.904 um by 287.28 um. The top, with eight
+partitions at a pitch of 107.568 um and a south strip of 50 um, is
+872.208 um by 345.28 um.

@@ -99,3 +99,9 @@ eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved
 eighth-pass trial (enable logic at the gate with its other loads buffered; flow e92b36b),pim_partition,tree (677 hold cells),-11,,,-66,1,,,14299,eighth_pass.rst
 eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,route,-85,,,,,,0 router violations (11 iterations),14696,eighth_pass.rst
 eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,final (214 threshold swaps),-16,,,-16,-13,,0 router violations,14696,eighth_pass.rst
+ninth-pass trial (outline 95.04 x 285.12 um; regions sized at placement size; routability-driven placement; clock branch drivers moved at every level; RTL 6d111fc; calibrated wire RC),pim_partition,place (FLOORPLAN FAIL utilization 52.1%),-137,-137,60,-93540,,,,13847,ninth_pass.rst
+ninth-pass trial (as above),pim_partition,tree (2954 hold cells; port offset 69.9 ps),-100,-100,-72,-57178,6,,,14734,ninth_pass.rst
+ninth-pass trial (as above),pim_partition,grt (stopped in its repair),-201,,,,-57,796 congested cells,,,ninth_pass.rst
+ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,place (51.1%),-110,-110,128,-70925,,,,13808,ninth_pass.rst
+ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,tree (1392 hold cells; port offset 73.1 ps),-76,-76,-47,-24422,6,,,14736,ninth_pass.rst
+ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,grt,-130,-130,5782,-33778,8,114 congested cells (170 before repair),,15057,ninth_pass.rst

@@ -17,7 +17,7 @@ set clock_period 1111
 
 # floorplan
 # the largest outline on the pin and macro grids within the specification's 27,600 um2: core of 94.824 um by
-# 285.12 um (1,756 sites, 1,056 rows, 27,036 um2), 51.2% for the 13,847 um2 placed on the ninth pass
+# 285.12 um (1,756 sites, 1,056 rows, 27,036 um2), 51.1% placed on the ninth pass
 set die_size {95.904 287.28}
 set core_margin {1.08 1.08 0.54 0.54}
 set utilization_target 0.50
