@@ -161,7 +161,19 @@ the stage's last route 114, each one or two tracks over, between y = 150 and
 south edge (168.4 um). The nets are the crossbar's repair buffers, the
 lanes' register-file data and the south-edge ports. The detailed route was
 started with them, as on the eighth pass, to measure the calibrated estimate
-and the hold-only ECO stage on a routed database.
+and the hold-only ECO stage on a routed database. It converged more slowly
+than the eighth pass's, which ended clean after 11 iterations in 68 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40840.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 9433.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 7648.     (iteration 2, 61 minutes in, 33.1 GB)
+
+It was stopped there, since with the ECO stage, the views and a sign-off of
+about 50 minutes it could not have ended within the session, so neither the
+hold-only ECO stage nor a sign-off ran on this pass. The pass is not signed
+off.
 
 Where the lanes sit
 -------------------

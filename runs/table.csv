@@ -105,3 +105,5 @@ ninth-pass trial (as above),pim_partition,grt (stopped in its repair),-201,,,,-5
 ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,place (51.1%),-110,-110,128,-70925,,,,13808,ninth_pass.rst
 ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,tree (1392 hold cells; port offset 73.1 ps),-76,-76,-47,-24422,6,,,14736,ninth_pass.rst
 ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,grt,-130,-130,5782,-33778,8,114 congested cells (170 before repair),,15057,ninth_pass.rst
+ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,route (stopped after iteration 2 at 7648 violations),,,,,,,7648 router violations,,ninth_pass.rst
+ninth-pass trial (register-file columns 44 um lower; flow 49835c9 otherwise),pim_partition,place,-182,,,-118079,,,,13783,ninth_pass.rst

@@ -45,11 +45,38 @@ reset X check passes on the synthesized, placed and tree-stage partition
 with the seventh pass's trial top. The reset costs the entry write path
 20 ps at the tree stage (worst -23.1 ps there).
 
-The partition's outline now follows the specification's 50%: 95.04 um by
-285.12 um from the frozen RTL's placed 13,330 um2, and the top, which takes
-its size from the partition's abstract, becomes 865.296 um by 343.12 um (not
-yet built). The eighth pass (runs/eighth_pass.rst, scratch clone of the flow
-of 10910da, RTL before 6d111fc) placed the partition at 50.6%. Its tree
+The ninth pass (runs/ninth_pass.rst, flow of 256012a, RTL 6d111fc) is the
+first on the calibrated wire figures and the reset fix, and it is not signed
+off. Its placement filled 13,847 um2, 52.1% of the eighth pass's core, so
+the partition is now the largest outline on its grids within the
+specification's die-area goal of 27,600 um2: 95.904 um by 287.28 um
+(27,551 um2), placed at 51.1% (13,809 of 27,036 um2, floorplan check
+passes). The goal leaves no core for exactly 50% at this size. The top
+follows at 872.208 um by 345.28 um (not yet built). On the calibrated
+estimate the partition reads -109.5 ps after placement, -76.3 ps after the
+tree and -130.1 ps after the global route (TNS -33,778 ps), where the
+eighth pass's kit figures read -24.5, -5.4 and -46.3 ps and its extraction
+-84.5 ps after the detailed route. The worst path carries a register file's
+operand about 170 um from lane 0's banks at the top of the west column to
+its operand queue, since every lane's datapath sits 100 um or more south of
+its banks. The first global route left 170 congested grid cells (114 after
+the stage's repairs) under the register-file columns' south ends, and the
+detailed route, started with them to measure the estimate, was stopped
+after its second iteration at 7,648 violations because it could not end with
+a sign-off within the session. A clock buffer that drives only leaf buffers
+now moves to the centre of its loads (port offset 73.1 ps at the tree
+stage, 97.3 ps on the eighth pass's), the shift links' hold margin is 8 ps
+(1,392 tree-stage hold cells), and the ECO stage repairs hold alone on the
+routed database (not yet run). Trials with the placer's routability mode
+and larger regions (796 congested cells), with tree moves at every level
+(halves 40 ps apart) and with the register-file columns 44 um lower
+(-182.1 ps at placement) were dropped. The floorplan of lanes against their
+banks is the next step.
+
+The eighth pass (runs/eighth_pass.rst, flow of 10910da, RTL before 6d111fc,
+kit wire figures, outline 95.04 x 285.12 um) is the last layout that went
+through sign-off.
+It placed the partition at 50.6%. Its tree
 stage needed 731 hold cells where the seventh pass's needed 6,927, because
 the hold repair now holds the shift links out of its 15 ps margin and
 repairs them to 3 ps (`flow/hold.tcl`); 5,468 of the old cells had driven a
@@ -75,8 +102,8 @@ The flow's estimates of signal wires now use per-layer figures fitted to
 the routed extraction (flow/rc_calibration.tcl, runs/wire_rc_calibration.rst):
 on the seventh pass's partition the global route's error on its 300 worst
 endpoints falls from -46.1 to -18.2 ps and the placement's mean error from
--50.1 to +6.9 ps. No routed pass has used them yet, and the clock arrivals
-on the global-route estimate now read 10 to 19 ps late.
+-50.1 to +6.9 ps. The ninth pass uses them from placement on; no pass with
+them has been routed to the end.
 
 The partition's abstract is written once from its grid stage, with every
 routing layer obstructed over the whole outline, so the tree-stage and final
@@ -143,7 +170,7 @@ equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage
 is 100% of lines and branches at both levels; the mutation bars are met at
 both levels; the protocol models pass and each broken variant fails (`make
 model`); the scan chains flush and the final netlists' transcripts match on
-the timed run; the partition's placement at 50%; the partition's design,
+the timed run; the partition's placement within the floorplan check's 48% to 52% (51.1% on the ninth pass); the partition's design,
 bench, coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
 constrained, sdc, exceptions and routing checks on the seventh pass. `make ci`
@@ -154,8 +181,10 @@ of 5529109 `scripts/transcript.sh` matches all twelve runs with the trial
 RTL cycle for cycle (TRANSCRIPT PASS, clean clone of 8c146c6).
 
 Open, each in signoff/pending with its figure: both levels' sign-off on the
-new outline (the partition's routed pass is running; the top is not built
-at it); the partition's global route overflow (54 cells); the top's setup,
+new outline (the ninth pass's detailed route was stopped; the top is not
+built at it); the partition's setup on the calibrated estimate (-130.1 ps
+at the global route) and the floorplan of its lanes against their banks; the
+partition's port skew; its global route overflow (170 cells); the top's setup,
 hold, clock slew and port skew, slew pins, drop, and macros and LVS on the
 fixed abstract; flat timing on a signed-off pair; the reset X check on final
 netlists of 6d111fc; the ECO revision. Nothing is signed off.
@@ -184,15 +213,15 @@ runs/table.csv, each naming its commit.
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 on 6d111fc, and with the bench of 5529109 (RTL of 16b76a4) | met |
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c; 77,253 on 6d111fc | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
-| partition outline | 1:3, 50% | 95.04 x 285.12 um (die 27,098 um2, goal at most 27,600); 50.6% placed with scan flops and port buffers (13,465 of 26,587 um2), 55% after the global route (eighth pass, runs/eighth_pass.rst) | met at placement |
-| top outline | 5:2, channels at most 12 um | 865.296 x 343.12 um (2.52:1, 296,900 um2, goal at most 306,000), channels of 11.664 um, from the abstract of the new outline; not yet built (827.0 x 328.0 um on the seventh pass) | open until built |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -17.8 ps after placement with the setup repair by sizing (sixth and seventh passes; -87.2 ps on the fifth pass); routed, -1.8 ps at sign-off on the seventh pass (+2.4 ps on the sixth) | met after placement |
+| partition outline | 1:3, 50% | 95.904 x 287.28 um (die 27,551 um2, goal at most 27,600, the largest outline on the grids within it); 51.1% placed with scan flops and port buffers (13,809 of 27,036 um2), 56% after the global route (ninth pass, runs/ninth_pass.rst); 50% needs a core of 27,618 um2, which the goal does not leave | 51.1%, within the floorplan check's 48% to 52% |
+| top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um, from the abstract of the ninth pass's outline; not yet built (827.0 x 328.0 um on the seventh pass) | open until built |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -109.5 ps after placement on the calibrated wire estimate (ninth pass, runs/ninth_pass.rst; TNS -70,925 ps), where the kit's figures read -24.5 ps on the eighth pass and -17.8 ps on the sixth and seventh; routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth | open on the calibrated estimate |
 | placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
-| clock trees | port registers within 5% of the period of the mean | partition: port skew 44.8 ps, clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
+| clock trees | port registers within 5% of the period of the mean | partition: port offset 73.1 ps at the ninth pass's tree stage (placement estimate), port skew 81.5 ps at the eighth pass's sign-off, 44.8 ps and clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
 | reset X check | no control output unknown after reset | RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before routing |
-| routing | no overflow before detailed routing, then clean | partition: 54 congested grid cells (one track over each) after the first global route of the eighth pass, 537 on the seventh, whose detailed route ended clean in 53 minutes; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
+| routing | no overflow before detailed routing, then clean | partition: 170 congested grid cells after the first global route of the ninth pass (114 after the stage's repairs), whose detailed route was stopped at 7,648 violations after two iterations; 54 on the eighth pass, whose detailed route ended clean in 11 iterations; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the eighth pass at the new outline (RTL 3ea6e8c, flow of 10910da with the unbuffered enable placement): 24 checks pass, drop 0.29%, no clock slew pin; setup -15.9 ps, hold -12.3 ps at 16 shift links, port skew 81.5 ps, record on old figures (runs/eighth_pass_signoff_partition.txt). SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.29% on VDD and 0.28% on VSS (eighth pass, runs/eighth_pass.rst); 0.608% on VDD on the seventh pass (0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
