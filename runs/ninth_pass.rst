@@ -97,6 +97,26 @@ since the level-3 driver stands far from them. Its own count (44.6 ps
 before, 66.3 ps after) used a mean that differs from
 ``scripts/clock_figures.tcl``'s, which was not traced, so only the direction
 is taken from it.
+Two tree builder options were tried on the ninth pass's placement, each
+with the same last-level moves, and read at the tree stage before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree builder arguments added
+     - port offset (ps)
+     - register skew (ps)
+   * - none (the pass)
+     - 73.1
+     - 130.7
+   * - ``-balance_levels``
+     - 73.1
+     - 130.7
+   * - ``-distance_between_buffers 30``
+     - 65.8
+     - 117.5
+
+Neither brings the port registers within 55.6 ps, and neither was adopted.
 The port skew stays open.
 
 Hold cells
