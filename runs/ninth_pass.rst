@@ -209,3 +209,44 @@ generator at 86 um. A trial that lowered both register-file columns by 44 um
 dropped. Where the lanes, their banks and the release band stand against
 each other is the open question for the next floorplan; no other
 arrangement was tried.
+
+Hold-only ECO stage
+-------------------
+
+The ECO stage of 256012a repairs hold alone on the routed database (delay
+cells at a 10 ps margin, the changed cells' nets routed again). Since the
+ninth pass was not routed, the stage ran on a copy of the eighth pass's
+``route.odb``, with that pass's extraction and list of 214 threshold swaps
+(``openroad -threads 8 flow/eco.tcl``, 33 minutes, peak 32.6 GB in the
+detailed route):
+
+.. code-block:: text
+
+   slack by mode: route min scan -12.56 21 u_req_path/g_channel[1].u_bank_queue/held_valid[1]$_SDFF_PN0_/SI
+   [INFO RSZ-0046] Found 677 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco: 660 new or resized cells
+   eco: 1320 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The detailed route of the 1,320 nets ended clean after seven iterations,
+where the full repair of the fourth pass's era had met millions of
+violations. The stage's own report after it is on the global route's
+estimate (setup +98.7 ps, hold -24.5 ps) and is not a measure. A separate
+session on the saved ``final.odb`` with the flow's extraction read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the stage (ps)
+     - after the stage (ps)
+   * - hold, worst, FF
+     - -12.56 (16 shift links)
+     - +2.71
+   * - setup, worst, SS
+     - -16.04 (slide port gate)
+     - -22.40 (4 endpoints, a bank queue's ``pending_row``)
+
+The hold cells fix the shift links and cost one bank-queue setup path
+6.4 ps. Sign-off was not run on this database.
