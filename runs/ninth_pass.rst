@@ -230,8 +230,8 @@ detailed route):
    [INFO DRT-0199]   Number of violations = 0.
 
 The detailed route of the 1,320 nets ended clean after seven iterations,
-where the full repair of the fourth pass's era had met millions of
-violations. The stage's own report after it is on the global route's
+where the full repair on the partition of 1fc247d (1,433 new or resized
+cells) had met 2.55 million in its first iteration. The stage's own report after it is on the global route's
 estimate (setup +98.7 ps, hold -24.5 ps) and is not a measure. A separate
 session on the saved ``final.odb`` with the flow's extraction read:
 

@@ -24,14 +24,11 @@ set shift_hold_margin 8
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed database (flow/eco.tcl)
-# the repair (port buffers, electrical and hold repair with delay cells, then a new route of the changed nets) is
-# off: on the partition of 1fc247d its 1,433 new or resized cells and 2,815 rerouted nets brought the detailed
-# route's first iteration to 2.55 million violations at 60%, as the earlier repair with setup sizing had, so the
-# stage swaps thresholds and fills only
+# the full repair (port buffers, electrical and hold repair, then a new route of the changed nets) brought the
+# detailed route's first iteration to 2.55 million violations on the partition of 1fc247d (1,433 new or resized
+# cells), so the partition repairs hold alone: on a copy of the eighth pass's routed database 660 delay cells and
+# 1,320 nets routed again ended clean and took hold at FF from -12.56 to +2.71 ps (runs/ninth_pass.rst)
 set eco_repair 1
-# hold alone: on the eighth pass the route left 16 shift links 12.3 ps short of hold at FF, which the tree stage's
-# 3 ps margin for shift links had not covered (runs/eighth_pass.rst), and a route of five hold buffers alone had
-# met no violation where the full repair met millions
 set eco_hold_only 1
 # the most steps of the threshold-swap repair on the routed database (flow/eco_swaps.tcl chooses the swaps in a
 # session of its own, flow/eco.tcl applies them with plain master swaps that keep every wire), and the setup margin
