@@ -67,7 +67,10 @@ a sign-off within the session. A clock buffer that drives only leaf buffers
 now moves to the centre of its loads (port offset 73.1 ps at the tree
 stage, 97.3 ps on the eighth pass's), the shift links' hold margin is 8 ps
 (1,392 tree-stage hold cells), and the ECO stage repairs hold alone on the
-routed database (not yet run). Trials with the placer's routability mode
+routed database: on a copy of the eighth pass's routed partition it added
+660 delay cells, routed 1,320 nets again clean, and took hold at FF from
+-12.56 to +2.71 ps on the flow's extraction, for 6.4 ps of setup on one
+bank-queue path (-22.4 ps; sign-off not run on it). Trials with the placer's routability mode
 and larger regions (796 congested cells), with tree moves at every level
 (halves 40 ps apart) and with the register-file columns 44 um lower
 (-182.1 ps at placement) were dropped. The floorplan of lanes against their
