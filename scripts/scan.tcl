@@ -184,8 +184,10 @@ proc scan_swap {} {
   }
 }
 
+# the depth only guards against a loop: at the outline of 95.04 x 285.12 um the ring master's gated registers sit
+# 34 cells below ring_clk, 13 of them the tree builder's delay buffers
 proc scan_domain {net domains {depth 0}} {
-  if {$depth > 32 || $net eq "NULL"} {
+  if {$depth > 256 || $net eq "NULL"} {
     return ""
   }
   foreach term [$net getBTerms] {
