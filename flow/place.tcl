@@ -122,9 +122,11 @@ foreach term [$block getBTerms] {
   if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $net eq "NULL"} continue
   set loads [$net getITerms]
   if {[llength $loads] != 1 || [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  # inside the core, like the other port buffers: at the pin itself the buffer stood outside the rows
   set box [$term getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour -net [$net getName] -location [list $x $y] \
     -buffer_name port_buffer_[$term getId]
   puts "place: port buffer on [$term getName]"
@@ -139,8 +141,16 @@ foreach blockage [$block getBlockages] {
 
 # electrical and setup repair
 # sizing and pin swaps only, since SLVT stays barred until the tree
+# A single repair_design left the scan inputs' long wires (141 fF and 4.1 ns at scan_in[12] on the seventh pass's
+# trial top) that a second one in the same session buffered, so it runs until a pass inserts nothing.
 estimate_parasitics -placement
-repair_design
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set before [llength [$block getInsts]]
+  repair_design
+  set inserted [expr {[llength [$block getInsts]] - $before}]
+  puts "place: repair_design pass $pass inserted $inserted cells"
+  if {$inserted == 0} break
+}
 if {[llength $place_setup_repair_arguments]} {
   repair_timing -setup {*}$place_setup_repair_arguments
 }

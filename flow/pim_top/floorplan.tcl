@@ -88,8 +88,18 @@ foreach name [port_names [dict get $pin_sides west]] {
     lappend west $name
   }
 }
-set_io_pin_constraint -region left:* -pin_names $west
-set_io_pin_constraint -region right:* -pin_names $east
+# the scan ports stand beside the south strip, where the chains of the top's own flops begin and end; at the north end of
+# the west edge scan_in[12] ran 810 um to its first flop
+set scan_west [lsearch -all -inline -glob $west scan_*]
+set scan_east [lsearch -all -inline -glob $east scan_*]
+set strip_edge [list $core_margin $south_strip]
+set_io_pin_constraint -region left:[join $strip_edge -] -pin_names $scan_west
+set_io_pin_constraint -region right:[join $strip_edge -] -pin_names $scan_east
+foreach {side names} [list left [lsearch -all -inline -not -glob $west scan_*] right [lsearch -all -inline -not -glob $east scan_*]] {
+  if {[llength $names]} {
+    set_io_pin_constraint -region $side:* -pin_names $names
+  }
+}
 place_pins -hor_layers {M4 M6} -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks
 
 # tap cells
