@@ -72,9 +72,68 @@ proc enable_cone {term} {
   list $reaches_port $cone
 }
 
+# the cells on the paths from an input's port buffer to a pin, at most depth cells back; the other inputs of these
+# cells come from registers and keep a whole cycle
+proc enable_port_path {term depth} {
+  set net [$term getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return {}
+  }
+  set path {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[$inst isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+    set fed 0
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      if {[llength [[$input getNet] getBTerms]]} {
+        # the port buffer itself stays at its pin
+        if {[string match BUF* [$master getName]]} {
+          return {}
+        }
+        set fed 1
+        continue
+      }
+      set upstream [enable_port_path $input [expr {$depth - 1}]]
+      if {[llength $upstream] || [enable_port_buffer [$input getNet]]} {
+        set fed 1
+        lappend path {*}$upstream
+      }
+    }
+    if {$fed} {
+      lappend path $inst
+    }
+  }
+  lsort -unique $path
+}
+
+proc enable_port_buffer {net} {
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   lassign [enable_cone [$inst findITerm ENA]] reaches_port cone
+  # where the cone is shared logic, the levels with enable_port_path_depth set move only the cells on the input's
+  # own path (the dispatcher's result gate: res_ready through the result take into u_result_gate)
+  if {[llength $cone] > 4 && [info exists enable_port_path_depth]} {
+    set cone [enable_port_path [$inst findITerm ENA] $enable_port_path_depth]
+    set reaches_port [llength $cone]
+  }
   # deeper cones are shared logic (the bank queues' enables, eight cells and more), which stays where it is
   if {!$reaches_port || ![llength $cone] || [llength $cone] > 4} continue
   lassign [$inst getLocation] x y

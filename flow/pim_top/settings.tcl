@@ -46,6 +46,8 @@ set m6_m7_cut_pitch {0.34 0.08}
 
 # placement
 set place_density 0.60
+# cells between an input's port buffer and a clock gate's enable, looked for in a shared cone
+set enable_port_path_depth 4
 # a setup repair on the placement estimate (sizing and pin swaps), ahead of the tree's; the flow times the scan
 # inputs at the functional period (scan_en free), so they stay the worst paths, and on the seventh pass's placement
 # the repair took the functional worst from -67.2 ps (core_reset_n into the dispatcher) to -4.0 ps (bus_out[42])
