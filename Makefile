@@ -43,7 +43,7 @@ endif
 ROUTE_LOCK := flock build/route.lock
 ECO_LOCK := $(if $(filter pim_top,$(LEVEL)),$(ROUTE_LOCK))
 
-.PHONY: all synth floorplan pdn place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow flat-stitch-cases check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
+.PHONY: all synth floorplan pdn power-sources place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow flat-stitch-cases check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
   wire-rc-calibration estimate-error check-wire-rc-fault eco-function eco-compare eco-compare-fault partition-tree-views partition-views partition-gds clean handoff eco-signoff FORCE
 
 all: gds
@@ -197,6 +197,13 @@ build/pim_partition/final.gds: partition-gds
 partition-gds:
 	$(MAKE) gds LEVEL=pim_partition
 endif
+
+# the top's supply feed points under its microbumps, written from its grid by scripts/bump_sources.tcl
+power-sources:
+	$(MAKE) pdn LEVEL=pim_top
+	LEVEL=pim_top $(OPENROAD) scripts/bump_sources.tcl > build/pim_top/bump_sources.log 2>&1 || \
+	  { tail -n 20 build/pim_top/bump_sources.log; exit 1; }
+	grep "bump sites" build/pim_top/bump_sources.log
 
 # checks
 check-floorplan: $(BUILD)/place.odb

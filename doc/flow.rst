@@ -440,7 +440,9 @@ capacity and the placer diverged (GPL-0305). The ``pc_*`` pins of partition ``p`
 72 bits of ``bus_out`` are on the north edge over that partition, its 72 bits
 of ``bus_in`` on the south edge under it. ``cmd_*`` and ``res_*`` are on the
 south edge within 60 um of the middle, and the ring, clock, reset, scan enable
-and scan input pins on the west edge. The scan outputs are on the east edge,
+and scan input pins on the west edge, the scan pins beside the south strip
+that holds the chains' flops. The scan outputs are on the east edge, also
+beside the south strip,
 where every chain through the partitions leaves ``u_part7``: on the west edge
 their path from ``u_part7`` needed 930 ps against the 633 ps that the
 functional mode's budget leaves (top placement of a85854f). North and south
@@ -469,7 +471,9 @@ margin.
 Top power grid
 --------------
 
-The strips and channels have the partition's rails and M5 and M6 straps. M7
+The strips and channels have the partition's rails, M5 straps of 0.984 um at
+a 4.32 um pitch and M6 straps of 0.544 um at a 2.7 um pitch, kept 0.54 um from
+the partitions so that the south strip's top VDD rail gets its vias. M7
 straps of 0.544 um run north to south over the whole die at a 2.7 um pitch,
 join the partitions' M6 pins and are the top's supply pins, fed at the
 microbump sites. Each partition draws about 100 mA through them. At a 10.8 um
@@ -484,6 +488,28 @@ beneath it, so ``scripts/bump_sources.tcl`` gives sign-off feed points on each
 of those straps at 4 um steps along the pad, in place of one point a bump. The V6 arrays are drawn at
 a 0.34 um by 0.08 um cut pitch, because pdngen's own arrays break the V6
 spacing rule. The top's share of the static drop is 1.5%.
+
+The top's own cells draw their current in the strips and channels, where
+only some of it finds a pad nearby. The south strip has no VSS bump, since
+the VSS rows stand at multiples of 55 um, and of the nine channels only the
+one between ``u_part6`` and ``u_part7`` and the east one lie partly under
+a VDD pad. That current
+runs north or south along the straps to the strips' M6 and the pads' straps.
+M7 is at the widest width that the layer allows (0.544 um), and over the
+partitions its pitch is held by the bus and the pseudo-channel nets, which
+have no other layer there. The partitions obstruct M5 and M6, so these two
+layers belong to the strips and channels alone: M5 at 0.984 um carries the
+north-south current beside M7, and M6 at 0.544 um spreads it east and west.
+That grid takes 47% of M5 and 40% of M6 there, and the first global route of
+its tree stage found 1,666 congested grid cells against 174 with the old one,
+which is open.
+``scripts/power_drop.tcl`` estimates the drop with OpenROAD's solver at TT,
+fed at the points of ``signoff/pim_top.power.toml`` and with each partition
+drawing its own sign-off power, and prints the worst cell of each strip and
+channel (runs/top_power_grid.rst). The solver joins a partition's current to
+one column of its pins, so its figure for the partitions is a bound rather
+than a map. ``make power-sources`` writes the feed points from the top's
+grid.
 
 Clocking plan
 -------------
@@ -628,6 +654,10 @@ Placement moves the enable logic of such a gate (at most four cells between
 the pin's buffer and the gate) to the gate, and puts the logic's other loads
 behind a buffer there. On the eighth pass's tree stage the slide port's gate
 then read +54.6 ps, against -0.97 ps on the seventh pass's routed partition.
+Where the enable's cone is larger, shared with register-fed logic, a level
+that sets ``enable_port_path_depth`` (the top) moves only the cells on the
+paths from the pin's buffer, at most that many deep, whose other inputs come
+from registers (runs/top_result_gate.rst).
 
 Every stage from placement on reports the worst setup and hold slack of the
 functional paths and of the scan paths apart, in its log and in
@@ -657,7 +687,9 @@ chains with the same ports and lengths as before. Repeaters that carried only
 the old links are removed, and the new links' slew and load are repaired at
 the global route. The scan inputs meet their first flops only when the chains
 are stitched, after the port buffers went in, so placement then gives each of
-them a buffer at its pin.
+them a buffer at its pin, clamped into the core. The placement's electrical
+repair runs until a pass inserts nothing, because a single pass left four of
+the top's five scan-input wires unbuffered (runs/top_scan_inputs.rst).
 
 The detailed route of the top ends at its 40th iteration
 (``route_end_iteration`` in ``flow/pim_top/closure.tcl``): on the third pass the

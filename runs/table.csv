@@ -99,3 +99,7 @@ eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved
 eighth-pass trial (enable logic at the gate with its other loads buffered; flow e92b36b),pim_partition,tree (677 hold cells),-11,,,-66,1,,,14299,eighth_pass.rst
 eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,route,-85,,,,,,0 router violations (11 iterations),14696,eighth_pass.rst
 eighth pass (outline 95.04 x 285.12 um; flow 10910da with the enable logic moved alone; RTL 3ea6e8c),pim_partition,final (214 threshold swaps),-16,,,-16,-13,,0 router violations,14696,eighth_pass.rst
+top base at the new outline (flow fd34fd4 with 929bff8; eighth-pass final views),pim_top,place,-1078,-47,-1078,-2066,not judged,,,224716,top_scan_inputs.rst
+top base at the new outline (flow fd34fd4 with 929bff8; eighth-pass final views),pim_top,tree,-1860,-153,-1860,-7765,-37.7,174 congested cells at a first route alone,,225699,top_power_grid.rst
+"top scan inputs, result gate and strip grid (b699428, b8ccce5 and the grid of this record)",pim_top,place,-14,-14,4,-82,not judged,,,224703,top_scan_inputs.rst
+"top scan inputs, result gate and strip grid (b699428, b8ccce5 and the grid of this record)",pim_top,tree,-504,-141,-504,-5765,-37.7,1666 congested cells at the first route (stage stopped in its first repair),,225799,top_power_grid.rst

@@ -38,8 +38,16 @@ set tap_distance 25
 
 # power grid
 set rail_width 0.018
-set m5_straps {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
-set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# M5 and M6 straps exist only in the strips and channels, since the partitions obstruct both layers. There the top's own
+# cells draw about 40 mW, and much of their current runs north or south to a pad: the south strip has no VSS bump, and
+# most channels have a pad of only one supply. M5 at 0.984 um (the widest that the layer allows) carries it beside M7, and
+# M6 at 0.544 um on M7's pitch spreads it to the straps under the pads (runs/top_power_grid.rst).
+set m5_straps {-width 0.984 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m6_straps {-width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513}
+# The core grid's straps keep this far from a partition. At the placement halo of 1.08 um the M5 straps stopped short of
+# the south strip's top VDD rail (48.87 um), which then reached M5 only in the channels, 107 um apart, and held the
+# strip's worst drop (a clock buffer on that rail, on the seventh pass's sign-off too).
+set pdn_macro_halo 0.54
 # each partition draws about 100 mA through these straps, which dropped 8.6% (VDD) and 12.7% (VSS) at a 10.8 um pitch
 set m7_straps {-width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.0}
 set m6_m7_cut_pitch {0.34 0.08}
