@@ -87,6 +87,21 @@ route and gives the top its final views before its ECO stage, with a lock
 that keeps the two detailed routes apart (runs/make_signoff_schedule.rst,
 about 6 h 05 min estimated with the top's sign-off whole, not yet run).
 
+The top has now been placed and taken through its tree stage at the new
+outline, with the partition's abstract and the eighth pass's final views.
+The scan inputs' wires are buffered at placement (scan setup from -1,077.7 to
++3.6 ps, runs/top_scan_inputs.rst); the dispatcher's result clock gate gains
+11.9 ps from its enable path placed at the gate and stays the worst
+functional path at -141.3 ps, behind a hold buffer on `res_ready`
+(runs/top_result_gate.rst). A wider M5 and M6 grid in the strips and channels
+brings the solver's drop estimate at the tree stage from 2.10% to 1.07% on
+VDD and from 2.20% to 1.16% on VSS outside the partitions, at the cost of
+1,666 congested grid cells at the first global route against 174
+(runs/top_power_grid.rst). The views used carry no slew limit on the
+partitions' pins, and 630 of them are over 320 ps at the tree stage
+(runs/top_partition_pin_slew.rst). No global route of the top finished at
+this outline.
+
 At the top, the core reset's synchronizer is placed at the centre of its
 fan-out beside the dispatcher and the synchronized reset reaches the eight
 partitions through a balanced tree; leaf drivers stand beside their
