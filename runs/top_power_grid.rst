@@ -266,7 +266,11 @@ pins over 320 ps (now printed by ``flow/grt.tcl``) were not reached.
 A lighter variant (M6 back to 0.544 um at 5.4 um, M5 and the halo as
 chosen) was tried on the new tree stage with the grid rebuilt in the session;
 its first global route stopped with ``ORD-2008 unknown master term type``
-right after the rebuilt grid, and was not run again.
+right after the rebuilt grid, and was not run again. Its drop on the new tree
+stage (``GRID_TRIAL``) reads 6.03 mV (0.86%) in the south strip, 8.25 mV
+(1.18%) in the channels and 7.91 mV (1.13%) in the north strip on VDD, and
+9.92 mV (1.42%) in the south strip and 3.09 mV in the channels on VSS, so it
+meets the 1.5% on this estimate with little margin on VSS.
 
 Not run or open
 ---------------
