@@ -72,9 +72,68 @@ proc enable_cone {term} {
   list $reaches_port $cone
 }
 
+# the cells on the paths from an input's port buffer to a pin, at most depth cells back; the other inputs of these
+# cells come from registers and keep a whole cycle
+proc enable_port_path {term depth} {
+  set net [$term getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return {}
+  }
+  set path {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[$inst isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+    set fed 0
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      if {[llength [[$input getNet] getBTerms]]} {
+        # the port buffer itself stays at its pin
+        if {[string match BUF* [$master getName]]} {
+          return {}
+        }
+        set fed 1
+        continue
+      }
+      set upstream [enable_port_path $input [expr {$depth - 1}]]
+      if {[llength $upstream] || [enable_port_buffer [$input getNet]]} {
+        set fed 1
+        lappend path {*}$upstream
+      }
+    }
+    if {$fed} {
+      lappend path $inst
+    }
+  }
+  lsort -unique $path
+}
+
+proc enable_port_buffer {net} {
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   lassign [enable_cone [$inst findITerm ENA]] reaches_port cone
+  # where the cone is shared logic, the levels with enable_port_path_depth set move only the cells on the input's
+  # own path (the dispatcher's result gate: res_ready through the result take into u_result_gate)
+  if {[llength $cone] > 4 && [info exists enable_port_path_depth]} {
+    set cone [enable_port_path [$inst findITerm ENA] $enable_port_path_depth]
+    set reaches_port [llength $cone]
+  }
   # deeper cones are shared logic (the bank queues' enables, eight cells and more), which stays where it is
   if {!$reaches_port || ![llength $cone] || [llength $cone] > 4} continue
   lassign [$inst getLocation] x y
@@ -122,9 +181,11 @@ foreach term [$block getBTerms] {
   if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || $net eq "NULL"} continue
   set loads [$net getITerms]
   if {[llength $loads] != 1 || [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  # inside the core, like the other port buffers: at the pin itself the buffer stood outside the rows
   set box [$term getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_$synthesis_flavour -net [$net getName] -location [list $x $y] \
     -buffer_name port_buffer_[$term getId]
   puts "place: port buffer on [$term getName]"
@@ -139,8 +200,16 @@ foreach blockage [$block getBlockages] {
 
 # electrical and setup repair
 # sizing and pin swaps only, since SLVT stays barred until the tree
+# A single repair_design left the scan inputs' long wires (141 fF and 4.1 ns at scan_in[12] on the seventh pass's
+# trial top) that a second one in the same session buffered, so it runs until a pass inserts nothing.
 estimate_parasitics -placement
-repair_design
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set before [llength [$block getInsts]]
+  repair_design
+  set inserted [expr {[llength [$block getInsts]] - $before}]
+  puts "place: repair_design pass $pass inserted $inserted cells"
+  if {$inserted == 0} break
+}
 if {[llength $place_setup_repair_arguments]} {
   repair_timing -setup {*}$place_setup_repair_arguments
 }

@@ -107,3 +107,7 @@ ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wi
 ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,grt,-130,-130,5782,-33778,8,114 congested cells (170 before repair),,15057,ninth_pass.rst
 ninth pass (outline 95.904 x 287.28 um; flow 256012a; RTL 6d111fc; calibrated wire RC),pim_partition,route (stopped after iteration 2 at 7648 violations),,,,,,,7648 router violations,,ninth_pass.rst
 ninth-pass trial (register-file columns 44 um lower; flow 49835c9 otherwise),pim_partition,place,-182,,,-118079,,,,13783,ninth_pass.rst
+top base at the outline of 95.04 x 285.12 um partitions (flow fd34fd4 with 929bff8; eighth-pass final views),pim_top,place,-1078,-47,-1078,-2066,not judged,,,224716,top_scan_inputs.rst
+top base at the outline of 95.04 x 285.12 um partitions (flow fd34fd4 with 929bff8; eighth-pass final views),pim_top,tree,-1860,-153,-1860,-7765,-37.7,174 congested cells at a first route alone,,225699,top_power_grid.rst
+"top scan inputs, result gate and strip grid (b699428, b8ccce5 and the grid of this record)",pim_top,place,-14,-14,4,-82,not judged,,,224703,top_scan_inputs.rst
+"top scan inputs, result gate and strip grid (b699428, b8ccce5 and the grid of this record)",pim_top,tree,-504,-141,-504,-5765,-37.7,1666 congested cells at the first route (stage stopped in its first repair),,225799,top_power_grid.rst
