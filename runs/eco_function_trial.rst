@@ -145,3 +145,27 @@ rest) were not run, because they need the routed ``final.odb``. The
 comparison by simulation is not a proof of equivalence. The new-flop and
 removed-flop steps ran only on the scratch patches, to the legalization,
 because the revision adds and removes no flop.
+
+Routed trial on the eighth pass
+-------------------------------
+
+``make eco-function THREADS=8`` ran to its end on a copy of the eighth
+pass's routed partition (the outline of 95.04 x 285.12 um) after its
+hold-only ECO stage (runs/ninth_pass.rst). That layout was built from the
+RTL of 3ea6e8c, so the clone's ``rtl/`` was set to 3ea6e8c for this run, and
+the base ``synth.v`` was the eighth pass's, so that the revision differs from
+the base by the patch alone:
+
+.. code-block:: text
+
+   eco cones: 8 new gates, 16 base pins moved to them
+   eco: 8 cells added, 0 removed, 0 resized, 0 moved, 27 nets routed again
+   [INFO DRT-0199]   Number of violations = 223.   (iteration 0; then 17, 5, 0)
+   eco compare: 30943 endpoints on 1024 random words, 0 differ, 0 missing: PASS
+   build/pim_partition_eco/final.gds written
+
+The stage took 27 minutes, 18 of them in the detailed route, at a peak of
+31.9 GB. The goals of ``signoff/pim_partition_eco.toml`` allow 150 added and
+400 moved cells. The views were being written when this record was made;
+the ECO revision's sign-off was not run, and a final ECO on the database
+that closure signs off is still to come.
