@@ -133,7 +133,8 @@ VDD and from 2.20% to 1.16% on VSS outside the partitions, at the cost of
 (runs/top_power_grid.rst). The views used carry no slew limit on the
 partitions' pins, and 630 of them are over 320 ps at the tree stage
 (runs/top_partition_pin_slew.rst). No global route of the top finished at
-this outline.
+this outline. `make power-sources` at the ninth pass's outline writes the
+same feed points as at the eighth's.
 
 At the top, the core reset's synchronizer is placed at the centre of its
 fan-out beside the dispatcher and the synchronized reset reaches the eight
@@ -164,10 +165,12 @@ RTL fault, five open questions for the customer and for integration), the
 patch and `make eco-rtl`, the release model in both revisions, a directed
 bench and bench rounds at three and four entries in both revisions, a
 sign-off configuration (signoff/pim_partition_eco.toml) and a scripted ECO
-stage (`make eco-function`). On a trial on the last routed partition the
-stage added 8 cells and moved none, and the ECO netlist matched the ECO
-synthesis on 30,943 endpoints by simulation; its detailed route did not run
-for lack of memory. Nothing of the ECO revision is signed off.
+stage (`make eco-function`). On a copy of the eighth pass's routed
+partition the stage ran to GDS: 8 cells added, none moved, 27 nets routed
+again clean in four iterations (27 minutes, 31.9 GB), and the ECO netlist
+matched the ECO synthesis on 30,943 endpoints by simulation
+(runs/eco_function_trial.rst). Nothing of the ECO revision is signed off,
+and its final run waits for a signed-off base.
 
 The design ships in two revisions, which differ only in the return priority
 threshold of every lane (four entries in the base revision, three in the ECO
