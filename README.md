@@ -208,7 +208,11 @@ Open, each in signoff/pending with its figure: both levels' sign-off on the
 new outline (the ninth pass's detailed route was stopped; the top is not
 built at it); the partition's setup on the calibrated estimate (-130.1 ps
 at the global route) and the floorplan of its lanes against their banks; the
-partition's port skew; its global route overflow (170 cells); the top's setup,
+partition's port skew; its global route overflow (170 cells); the top's
+strip grid, whose first global route at the eighth pass's outline read
+1,666 congested cells against 174; the placement's repeated electrical
+repair and port-buffer clamp of the top's scan-input work, which the
+partition's flow shares and has not yet run; the top's setup,
 hold, clock slew and port skew, slew pins, drop, and macros and LVS on the
 fixed abstract; flat timing on a signed-off pair; the reset X check on final
 netlists of 6d111fc; the ECO revision. Nothing is signed off.
