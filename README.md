@@ -198,7 +198,8 @@ the timed run; the partition's placement within the floorplan check's 48% to 52%
 bench, coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
 constrained, sdc, exceptions and routing checks on the seventh pass. `make ci`
-passed on a clean clone of 8c146c6 in 1,035 s (and of cbcd2f6 in 799 s,
+passed on a clean clone of 2c35309 in 846 s (later commits change only this
+README), of 49835c9 in 1,009 s, of 8c146c6 in 1,035 s (and of cbcd2f6 in 799 s,
 beside a 31 GB detailed route whose memory guard stopped one equivalence
 proof of the top's surviving mutants). On the RTL of 6d111fc with the bench
 of 5529109 `scripts/transcript.sh` matches all twelve runs with the trial
