@@ -166,6 +166,6 @@ the base by the patch alone:
 
 The stage took 27 minutes, 18 of them in the detailed route, at a peak of
 31.9 GB. The goals of ``signoff/pim_partition_eco.toml`` allow 150 added and
-400 moved cells. The views were being written when this record was made;
-the ECO revision's sign-off was not run, and a final ECO on the database
+400 moved cells. The make target then wrote the SS, TT and FF views and
+ended with exit 0. The ECO revision's sign-off was not run, and a final ECO on the database
 that closure signs off is still to come.
