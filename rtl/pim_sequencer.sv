@@ -142,8 +142,8 @@ module pim_sequencer (
     c.uses_a  = c.alu || c.scatter || c.reduce || c.slide;
     c.uses_b  = (c.alu && !c.sx) || c.gather || c.scatter;
     c.writes    = c.alu || c.splat || c.iota;
-    c.elements  = c.gather || c.scatter;
-    c.steps     = c.writes || c.elements || c.reduce || c.slide;
+    c.elements  = c.gather || (c.scatter && data[39:32] != 8'd0);
+    c.steps     = c.writes || c.gather || c.scatter || c.reduce || c.slide;
     c.dest_used = c.writes || c.gather || c.slide;
     c.sew     = c.iota ? 2'd3 : data[22:21];
     c.scale   = data[28:27];
