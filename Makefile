@@ -17,7 +17,9 @@ OPENROAD_ROUTE := timeout $(ROUTE_LIMIT) openroad -threads $(THREADS) -no_init -
 SIGNOFF := signoff run -j $(THREADS)
 CORNERS := SS TT FF
 
-COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl
+# the register file's slow and fast views, scaled from its typical view by the kit's own corner ratios
+REGFILE_VIEWS := build/regfile_views/fakeregfile_64x64_SS.lib build/regfile_views/fakeregfile_64x64_FF.lib
+COMMON := flow/platform.tcl flow/$(LEVEL)/settings.tcl $(REGFILE_VIEWS)
 WIRE_RC := flow/rc_calibration.tcl
 CLOSURE := $(COMMON) $(WIRE_RC) flow/$(LEVEL)/closure.tcl
 
@@ -96,6 +98,12 @@ $(BUILD)/abstract.inputs: flow/abstract.tcl $(COMMON) FORCE
 	$(call record_inputs)
 
 FORCE:
+
+$(REGFILE_VIEWS) &: scripts/regfile_views.py
+	@mkdir -p build/regfile_views
+	python3 scripts/regfile_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM build/regfile_views > build/regfile_views/regfile_views.log
+	grep "ratio median" build/regfile_views/regfile_views.log
 
 # stages
 # each writes its end time to the level's times.txt; the detailed route's time includes its wait for the lock
@@ -303,10 +311,10 @@ ci-eco:
 	$(MAKE) eco-rtl
 	$(MAKE) eco-rtl-fault
 
-ci-signoff-partition:
+ci-signoff-partition: $(REGFILE_VIEWS)
 	$(SIGNOFF) signoff/pim_partition.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/pim_partition
 
-ci-signoff-top:
+ci-signoff-top: $(REGFILE_VIEWS)
 	$(SIGNOFF) signoff/pim_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/pim_top
 
 # synthesis, floorplan, grid and global placement of the partition, its floorplan and abstract checks, and both
@@ -337,7 +345,7 @@ early:
 	$(SIGNOFF) signoff/pim_top.toml --early build/pim_top/synth.v
 
 # sign-off groups that need only the sources
-bench:
+bench: $(REGFILE_VIEWS)
 	$(SIGNOFF) signoff/pim_partition.toml --only lock,design,bench
 	$(SIGNOFF) signoff/pim_top.toml --only lock,design,bench
 
@@ -416,7 +424,7 @@ eco-compare-fault:
 	grep "FAIL$$" build/eco_compare_fault.log
 
 # the ECO revision's sign-off groups that need only the sources
-eco-signoff: eco-rtl
+eco-signoff: eco-rtl $(REGFILE_VIEWS)
 	$(SIGNOFF) signoff/pim_partition_eco.toml --only lock,design,bench,coverage,mutants --out build/eco/signoff
 
 # a patch whose context no longer matches, and one whose hunk lands only by offset, must both be refused

@@ -20,9 +20,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the register file has a typical view only, so it takes twice the derate of the kit cells
+# The register file's slow and fast views are its typical view scaled by the median ratio of the kit's LVT flops
+# between corners (scripts/regfile_views.py: 1.433 at SS, 0.740 at FF). Those ratios spread 4% about their median,
+# so the macro takes 10% in place of 5%, on its delays and on its setup and hold, which a larger value makes
+# pessimistic in both analyses.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
 # the timing views are written without drivers, because write_timing_model adds the driver to every arc

@@ -204,7 +204,18 @@ Each level has one SDC per mode, ``constraints/<level>.func.sdc`` and
 in ps and loads in fF. ``core_clk`` has a period of 1,111 ps in ``func`` and
 10,000 ps in ``shift``. ``ring_clk`` has 10,000 ps in both. The uncertainty is
 33 ps for setup and 10 ps for hold, and cells and nets are derated by 5% early
-and late. The register file has only a typical view and is derated by 10%.
+and late. The kit gives the register file a typical view only (0.7 V, 25 C,
+218 ps from clock to output, 50 ps setup and hold). Its slow and fast views
+are generated from it by ``scripts/regfile_views.py``, which scales every
+delay and check by the median ratio of the kit's LVT flops' clock-to-output
+delays between the corners (1.433 at SS, 0.740 at FF; their 5th and 95th
+percentiles lie 4% from the median) and every transition by that of their
+output transitions. The macro is derated by 10% early and late on its delays,
+and by 10% upward on its setup and hold in both analyses, which covers the
+5% of the kit's cells and the spread of the ratios. Its clock-to-output is
+then 344 ps late at SS and 145 ps early at FF, and its setup and hold 79 ps
+at SS and 41 ps at FF. These figures rest on a typical-only model and are
+estimates.
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. Every input is
 driven by ``BUFx2_ASAP7_75t_R`` and every output carries 4 fF, except in the
 sessions that write the partition's timing views, where the driver is left out

@@ -182,7 +182,7 @@ slide port.
      - hazards, stalls and release, grant, macro ``ren_in`` and ``raddr_in``
    * - 1
      - data
-     - macro output (227 ps), forwarding select, operand queue write
+     - macro output (344 ps estimated at SS), forwarding select, operand queue write
    * - 2
      - execute
      - operand select, ALU or address add or reduction step, write into the

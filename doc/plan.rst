@@ -131,7 +131,8 @@ and the bank arbiter to the address and enable pins of the macros. To shorten
 it, the flags ``count == 1`` to ``count == 4`` of each slot are computed a
 cycle ahead, so the zero detect is a one-of-four select by the number of
 returns that match the slot in this cycle. The macros' clock-to-output of
-227 ps at the slow corner leaves the rest of the following cycle for the
+about 344 ps at the slow corner (an estimate from the typical view, see the
+flow document's Constraints) leaves the rest of the following cycle for the
 forwarding select and the address generation.
 
 IR drop

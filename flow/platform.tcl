@@ -29,8 +29,8 @@ proc read_platform {{corners {SS FF}}} {
     read_lef $lef
   }
 
-  # the kit's corners differ in a few arcs and its tables carry timing groups on outputs, and the register
-  # file has one view that is read for every corner: all three warnings are harmless
+  # the kit's corners differ in a few arcs and its tables carry timing groups on outputs: these warnings are
+  # harmless
   suppress_message STA 1111
   suppress_message STA 1140
   suppress_message STA 1212

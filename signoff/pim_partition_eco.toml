@@ -40,7 +40,7 @@ sdc = ["constraints/pim_partition.shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { slow = "build/regfile_views/fakeregfile_64x64_SS.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "build/regfile_views/fakeregfile_64x64_FF.lib" }
 model = ["model/fakeregfile_64x64.sv"]
 
 # port budgets at the partition's pins, derived from the top's in the flow document

@@ -2,8 +2,9 @@
 set vt_flavours {LVT RVT SLVT}
 set vt_tags {L R SL}
 set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
-set macro_libs [dict create \
-  SS $lib_dir/fakeregfile_64x64.lib TT $lib_dir/fakeregfile_64x64.lib FF $lib_dir/fakeregfile_64x64.lib]
+# slow and fast views scaled from the typical one by scripts/regfile_views.py
+set macro_libs [dict create SS build/regfile_views/fakeregfile_64x64_SS.lib TT $lib_dir/fakeregfile_64x64.lib \
+  FF build/regfile_views/fakeregfile_64x64_FF.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # synthesis
