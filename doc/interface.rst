@@ -486,8 +486,9 @@ requests of different lanes join is not specified.
 
 While a request is presented, the next one has already been chosen. If the
 previous request of the pseudo-channel was first presented at edge ``p``, the
-next one was chosen from the waiting requests with the open rows of the
-transfers up to edge ``p - 2``. A request that joins an empty queue is chosen
+next one was chosen in the cycle that ends at edge ``p - 1``, from the
+requests waiting in that cycle, with the open rows of the transfers up to
+edge ``p - 2``. A request that joins an empty queue is chosen
 as it joins. Each choice takes the oldest waiting request whose row is open,
 and the oldest waiting request if none is. A request waits from the cycle
 after it joins, and counts as open only from the cycle after that. Once the
@@ -495,11 +496,12 @@ oldest waiting request has been passed over by eight choices in a row, the
 next choice takes it. While ``CONFIG`` bit 0 is 0, every choice takes the
 oldest waiting request.
 
-The requests of one command do not wait for one another across
-pseudo-channels. When no request of an older command is waiting in the
-partition, a pseudo-channel that holds ``pc_req_ready`` low holds back only the
-requests addressed to it, and the command's requests to every other
-pseudo-channel that accepts them are transferred.
+A pseudo-channel that holds ``pc_req_ready`` low holds back the requests
+addressed to it. Once its queue is full, it also holds back the later requests
+of each lane whose next request is addressed to it. Since no two reads of one
+lane are presented in one cycle (see Tags), a read that it holds also holds
+back the other reads of that lane and the requests queued behind them at other
+pseudo-channels.
 
 Latency of dependent gathers
 ----------------------------
