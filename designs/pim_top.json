@@ -83,7 +83,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=random",
-      "+test=starve"
+      "+test=starve",
+      "+test=scatter_mask0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 --- a/tb/pim_tb.sv
 +++ b/tb/pim_tb.sv
-@@ -16,7 +16,7 @@
+@@ -17,7 +17,7 @@
    localparam real ALU_RATE = 256.0;
  
    // return priority rounds, whose threshold is the revision's

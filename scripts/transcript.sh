@@ -41,7 +41,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 fi
 
-runs=(${TRANSCRIPT_RUNS:-workload latency48 chain release sameword slide reduce ring core_reset ring_reset random starve})
+runs=(${TRANSCRIPT_RUNS:-workload latency48 chain release sameword slide reduce ring core_reset ring_reset random starve scatter_mask0})
 printf '%s\n' "${runs[@]}" |
   xargs -P "$jobs" -I RUN sh -c "timeout ${RUN_SECONDS:-900} $out/obj/Vpim_tb +test=RUN +transcript +period_ns=1.111 > $out/RUN.log 2>&1 || true"
 

@@ -319,9 +319,8 @@ package pim_bench_pkg;
           hits[key[i]] = 1;
       end
 
-      if (mask != 0)
-        foreach (hits[k])
-          expected_writes[k[30:28]]++;
+      foreach (hits[k])
+        expected_writes[k[30:28]]++;
 
       foreach (hits[k]) begin
         old_value = read_word(k, old_known);
@@ -408,7 +407,8 @@ package pim_bench_pkg;
           next_known[i] = known[vs2][i] && word_known;
         end
       end else if (op == OP_SCATTER) begin
-        scatter(vs1, vs2, scalar, scale, mask);
+        if (mask != 0)
+          scatter(vs1, vs2, scalar, scale, mask);
         return 1'b0;
       end else if (op >= OP_REDSUM && op <= OP_REDMAXU) begin
         result = reduce(op, sew, vs1, result_known);

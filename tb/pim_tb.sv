@@ -12,6 +12,7 @@ module pim_tb;
   localparam int STARVE_BOUND = 2000;
   localparam int MIXED_GATHERS = 15;
   localparam int APART_WAIT = 100;
+  localparam int ZERO_MASK_WAIT = 100;
   localparam real ELEMENT_RATE = 4.0;
   localparam real ALU_RATE = 256.0;
 
@@ -157,6 +158,7 @@ module pim_tb;
   longint results_received = 0;
   longint unchecked_results = 0;
   longint write_baseline [PARTITIONS];
+  longint scatter_elements [PARTITIONS];
   int cmd_gap_percent = 0;
   int res_ready_percent = 100;
 
@@ -183,6 +185,7 @@ module pim_tb;
     bus_seen[1] = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
       write_baseline[p] = 0;
+      scatter_elements[p] = 0;
       fence_writes[p] = 0;
     end
   end
@@ -271,7 +274,12 @@ module pim_tb;
     vs2 = int'(word[20:16]);
     if (op != OP_GATHER && op != OP_SCATTER)
       return;
-    if (op == OP_SCATTER && word[39:32] == 0 || !model.register_known(vs2)) begin
+    if (op == OP_SCATTER && word[39:32] == 0)
+      return;
+    if (op == OP_SCATTER)
+      for (int p = 0; p < PARTITIONS; p++)
+        scatter_elements[p] += ELEMENTS / PARTITIONS;
+    if (!model.register_known(vs2)) begin
       channels.lose_order();
       return;
     end
@@ -403,10 +411,14 @@ module pim_tb;
 
     #(drive_delay);
     if (fence_check_due)
-      for (int p = 0; p < PARTITIONS; p++)
+      for (int p = 0; p < PARTITIONS; p++) begin
         if (channels.partition_writes[p] < fence_writes[p])
           fail($sformatf("fence result presented with %0d of %0d writes done in partition %0d",
                          channels.partition_writes[p], fence_writes[p], p));
+        if (channels.partition_writes[p] > scatter_elements[p])
+          fail($sformatf("partition %0d has made %0d writes, and the scatters with a nonzero mask have %0d elements",
+                         p, channels.partition_writes[p], scatter_elements[p]));
+      end
 
     if (!(cmd_valid && !transfer)) begin
       if (commands.size() > 0 && !host_random.chance(cmd_gap_percent)) begin
@@ -1748,6 +1760,119 @@ module pim_tb;
     readback(8, 15);
   endtask
 
+  // every write is an element of a scatter with a nonzero mask, and this run has no core reset
+  function void writes_match(string block);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (channels.partition_writes[p] != scatter_elements[p])
+        fail($sformatf("%s: partition %0d made %0d writes for %0d scatter elements", block, p,
+                       channels.partition_writes[p], scatter_elements[p]));
+  endfunction
+
+  task automatic run_scatter_mask0();
+    longint start;
+
+    // the first commands after reset
+    send(command(OP_IOTA, 31, .scalar(0)));
+    send(command(OP_SCATTER, 0, 31, 31, 28'h0001000, .mask(8'h00)));
+    fence();
+    writes_match("first scatter");
+
+    iota_register = 31;
+    for (int r = 16; r < 25; r++)
+      load_register(r, PATTERN_RANDOM);
+    send(command(OP_AND, 25, iota_register, 0, .scalar(64'h3), .sx(1)));
+    fence();
+    writes_match("loads");
+
+    // words of the first scatter, and one word under four masks
+    send(command(OP_SCATTER, 0, 16, iota_register, 28'h0001000));
+    send(command(OP_SCATTER, 0, 17, iota_register, 28'h0001000, .mask(8'h00)));
+    send(command(OP_GATHER, 8, 0, iota_register, 28'h0001000));
+    send(command(OP_SCATTER, 0, 18, iota_register, 28'h0001000, .mask(8'h00)));
+    send(command(OP_GATHER, 9, 0, iota_register, 28'h0001000));
+    send(command(OP_SCATTER, 0, 19, iota_register, 28'h0002000, .mask(8'h0F)));
+    send(command(OP_SCATTER, 0, 20, iota_register, 28'h0002000, .mask(8'h00)));
+    send(command(OP_SCATTER, 0, 21, iota_register, 28'h0002000, .mask(8'hF0)));
+    send(command(OP_SCATTER, 0, 22, 25, 28'h0002000, .mask(8'h00)));
+    send(command(OP_GATHER, 10, 0, iota_register, 28'h0002000));
+    send(command(OP_REDSUM, 0, 8));
+    send(command(OP_REDXOR, 0, 10));
+    fence();
+    writes_match("same words");
+    readback(8, 10);
+    fence();
+    writes_match("same words, read back");
+
+    // several in a row, over random words and words of several elements
+    for (int k = 0; k < 8; k++)
+      send(command(OP_SCATTER, 0, 16 + k, k % 2 == 0 ? 24 : 25, 28'h0003000 + 28'(k * 512), .scale(k % 4),
+                   .mask(8'h00)));
+    send(command(OP_REDMAXU, 0, 24, .sew(2)));
+    send(command(OP_SCATTER, 0, 20, iota_register, 28'h0003000, .mask(8'h3C)));
+    for (int k = 0; k < 4; k++)
+      send(command(OP_SCATTER, 0, 21 + k, 25, 28'h0003000, .mask(8'h00)));
+    send(command(OP_GATHER, 11, 0, iota_register, 28'h0003000));
+    send(command(OP_REDSUM, 0, 11));
+    fence();
+    writes_match("in a row");
+
+    // registers that are unspecified, still filling, or overwritten behind the scatter
+    send(command(OP_SLIDEUP, 14, 14, .scalar(5)));
+    send(command(OP_SCATTER, 0, 14, 14, 28'h0004000, .mask(8'h00)));
+    send(command(OP_SPLAT, 14, .scalar(64'h0123_4567_89AB_CDEF)));
+    send(command(OP_GATHER, 12, 0, iota_register, 28'h0001000));
+    send(command(OP_SCATTER, 0, 17, 12, 28'h0004000, .mask(8'h00)));
+    send(command(OP_SPLAT, 17, .scalar(64'h5555)));
+    send(command(OP_SCATTER, 0, 12, 25, 28'h0004000, .mask(8'h00)));
+    send(command(OP_AND, 13, 12, 0, .scalar(64'hFF), .sx(1)));
+    send(command(OP_GATHER, 15, 0, 13, 28'h0005000));
+    send(command(OP_ADD, 26, 12, 15));
+    fence();
+    writes_match("hazards");
+    readback(12, 17);
+    readback(26, 26);
+    fence();
+    if (!channels.order_tracked)
+      fail("request order no longer followed after scatters with a zero mask");
+
+    // with every channel stopped, a fence behind these scatters alone still returns
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 0;
+    for (int k = 0; k < 4; k++)
+      send(command(OP_SCATTER, 0, 16 + k, k % 2 == 0 ? iota_register : 24, 28'h0006000, .scale(k),
+                   .mask(8'h00)));
+    send(command(OP_FENCE, .scalar(random.next())));
+    start = cycle;
+    while ((commands.size() > 0 || results.size() > 0) && cycle < start + ZERO_MASK_WAIT)
+      tick();
+    if (results.size() > 0)
+      fail($sformatf("fence behind scatters with a zero mask not returned %0d cycles after its command with every channel stopped",
+                     ZERO_MASK_WAIT));
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 100;
+    fence();
+    writes_match("stopped channels");
+
+    // mixed with masked scatters and gathers at a slow channel 0
+    for (int p = 0; p < PARTITIONS; p++)
+      channels.ready_percent[4 * p] = 30;
+    for (int k = 0; k < 24; k++)
+      case (k % 4)
+        0: send(command(OP_SCATTER, 0, 16 + k % 8, iota_register, 28'h0007000 + 28'((k / 4) % 3 * 128)));
+        1: send(command(OP_SCATTER, 0, 17 + k % 7, iota_register, 28'h0007000 + 28'((k / 4) % 3 * 128),
+                        .mask(8'h00)));
+        2: send(command(OP_GATHER, 8 + k % 8, 0, iota_register, 28'h0007000 + 28'((k / 4) % 3 * 128)));
+        default: send(command(OP_SCATTER, 0, 18 + k % 6, 25, 28'h0007000 + 28'(k % 4), .mask(8'h00)));
+      endcase
+    fence();
+    for (int c = 0; c < CHANNELS; c++)
+      channels.ready_percent[c] = 100;
+    writes_match("slow channel");
+    readback(8, 15);
+    fence();
+    writes_match("end");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1787,6 +1912,7 @@ module pim_tb;
       "ring_reset": run_ring_reset();
       "random": run_random();
       "starve": run_starve();
+      "scatter_mask0": run_scatter_mask0();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
