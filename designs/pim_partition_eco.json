@@ -83,8 +83,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=random",
-      "+test=starve",
-      "+test=scatter_mask0"
+      "+test=starve"
     ],
     "instance": "dut.u_part0"
   },

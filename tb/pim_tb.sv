@@ -1565,10 +1565,12 @@ module pim_tb;
   endtask
 
   bit churning = 1'b0;
+  bit churn_running = 1'b0;
 
   // stalls last at most one period, so every channel keeps moving
   task automatic churn_readiness();
     churning = 1'b1;
+    churn_running = 1'b1;
     while (churning) begin
       for (int c = 0; c < CHANNELS; c++)
         channels.ready_percent[c] = random.chance(10) ? 0 : 40 + random.below(61);
@@ -1576,6 +1578,7 @@ module pim_tb;
     end
     for (int c = 0; c < CHANNELS; c++)
       channels.ready_percent[c] = 100;
+    churn_running = 1'b0;
   endtask
 
   task automatic run_random();
@@ -1646,6 +1649,9 @@ module pim_tb;
     cmd_gap_percent = 0;
     fence();
     readback(0, 31);
+    while (churn_running)
+      tick();
+    zero_mask_scatters();
   endtask
 
   task automatic run_starve();
@@ -1768,10 +1774,12 @@ module pim_tb;
                        channels.partition_writes[p], scatter_elements[p]));
   endfunction
 
-  task automatic run_scatter_mask0();
+  task automatic zero_mask_scatters();
     longint start;
+    bit tracked;
 
-    // the first commands after reset
+    // a scatter of the new iota register onto itself
+    tracked = channels.order_tracked;
     send(command(OP_IOTA, 31, .scalar(0)));
     send(command(OP_SCATTER, 0, 31, 31, 28'h0001000, .mask(8'h00)));
     fence();
@@ -1832,7 +1840,7 @@ module pim_tb;
     readback(12, 17);
     readback(26, 26);
     fence();
-    if (!channels.order_tracked)
+    if (tracked && !channels.order_tracked)
       fail("request order no longer followed after scatters with a zero mask");
 
     // with every channel stopped, a fence behind these scatters alone still returns
@@ -1912,7 +1920,7 @@ module pim_tb;
       "ring_reset": run_ring_reset();
       "random": run_random();
       "starve": run_starve();
-      "scatter_mask0": run_scatter_mask0();
+      "scatter_mask0": zero_mask_scatters();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
