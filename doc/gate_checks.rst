@@ -162,7 +162,7 @@ Transcript match
 
 ``scripts/netlist_transcript.sh`` runs ``scripts/transcript.sh`` with the
 netlists, the cell models and the register-file model as its design list. The
-bench and the twelve runs are the same as on the RTL, with the scan inputs
+bench and its thirteen runs are the same as on the RTL, with the scan inputs
 held at 0. The script then reads the return-to-dependent-request figure of
 the ``chain`` and ``release`` runs, which the bench checks cycle by cycle, and
 fails if either is missing or above the specification's limit of 8 cycles. It
@@ -199,7 +199,7 @@ Settings
      - 4
      - its Verilator and run threads
    * - ``TRANSCRIPT_RUNS``
-     - all twelve
+     - all thirteen
      - the runs it makes
    * - ``RUN_SECONDS``
      - 900

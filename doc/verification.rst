@@ -7,8 +7,10 @@ written. A reference model executes the accepted commands one at a time and
 predicts every result and every memory word. A model of the 32
 pseudo-channels holds the memory and checks each request against the
 pseudo-channel contract. Verilator builds the bench (``--binary --timing``,
-``--timescale 1ns/1ps``), and ``+test=NAME`` selects one of twelve runs. A run
+``--timescale 1ns/1ps``), and ``+test=NAME`` selects one of thirteen runs. A run
 ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the errors it found.
+Sign-off takes at most twelve runs, so the design files list every run except
+``scatter_mask0``, whose steps ``random`` repeats at its end.
 
 Bench
 -----
@@ -62,9 +64,9 @@ passes an older one of its lane must hit an open row that the older one
 misses. Where every listed request of a pseudo-channel comes from one lane, no
 more than eight choices in a row may pass over the oldest. After the bench has
 declared the queues full, with at most three requests left at each stopped
-pseudo-channel, every later choice is predicted and compared. A gather or
-scatter whose index is unspecified, or a scatter with a zero mask, ends the
-following of the order until the next core reset.
+pseudo-channel, every later choice is predicted and compared. A scatter with a
+zero mask lists no request. A gather or scatter whose index is unspecified
+ends the following of the order until the next core reset.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -76,7 +78,7 @@ destination unspecified. A gather with an unspecified index gives unspecified
 elements. A reduction over unspecified elements is not compared, and the runs
 never ask for one. When several elements of one scatter write one word, the
 model keeps every candidate value and accepts any of them. Such words are
-never gathered again.
+never gathered again. A scatter with a zero mask changes no word.
 
 Registers are observed by reductions and by scatters with a unit index
 into a fresh read-back area, and memory is compared with the model at the end
@@ -97,7 +99,8 @@ Checks in every run
    * - ``res_*``
      - When a fence result is first presented, every partition has accepted
        at least as many writes as the distinct words of the older scatters
-       with a nonzero mask.
+       with a nonzero mask, and no more than the elements (16 per partition)
+       of the scatters with a nonzero mask accepted so far.
    * - ``cmd_*``, ``res_*``
      - ``cmd_ready`` and ``res_valid`` are low 10 ps after ``core_rst_n``
        falls, at every edge while it is low and at the first two edges after
@@ -229,9 +232,10 @@ Runs
      - 560 mixed commands with random ignored bits and unknown op codes,
        random indices, indices equal to the element mod 4, scatters with
        unique and with repeated words, random ready per channel (stopped at
-       times), random ``res_ready`` and gaps in ``cmd_valid``.
+       times), random ``res_ready`` and gaps in ``cmd_valid``. Then the
+       steps of ``scatter_mask0``.
      - DR-1
-     - 10,851
+     - 11,769
    * - ``starve``
      - Row-hit gathers from a small region with every channel ready 60% of
        the time, against an older gather 2\ :sup:`24` words away. The old
@@ -243,6 +247,19 @@ Runs
        readiness.
      -
      - 4,846
+   * - ``scatter_mask0``
+     - Right after reset, ``IOTA`` of register 31 and a ``SCATTER`` of it
+       indexed by itself at base ``0x1000`` with a zero mask. Then scatters
+       with a zero mask on the words of masked scatters and gathers, eight
+       in a row over random words and over words that four elements share,
+       with an unspecified register, a register that an older gather still
+       fills and registers that younger commands overwrite, four with every
+       channel stopped, and 24 commands mixed with masked scatters and
+       gathers at a slow channel 0. After each group every partition has
+       made exactly one write per element of the scatters with a nonzero
+       mask.
+     -
+     - 942
 
 Dependent gathers
 ~~~~~~~~~~~~~~~~~
@@ -375,6 +392,20 @@ transferred while channel 0 is still stopped. The specification gives no time
 for this, and the bench allows 100 cycles from the command's transfer. Five
 rounds of one command each place the scatter differently in the partition's
 queues.
+
+Scatters with a zero mask
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification, section Order at a pseudo-channel, makes one
+request of each element of a scatter with a nonzero mask only, so a scatter
+with a zero mask makes none and completes with no effect. ``scatter_mask0``
+has no core reset, and after each group and its fence the writes of every
+partition must equal 16 per scatter with a nonzero mask. A request of a
+zero-mask scatter is also one that no command asked for, and the order must
+still be followed at the end of the steps if it was at their start. With
+every channel stopped, the fence behind four such scatters must return. The
+specification gives no time for this, and the bench allows 100 cycles from
+the fence's command.
 
 Starvation bound
 ~~~~~~~~~~~~~~~~
@@ -522,6 +553,16 @@ runs them.
      - design, bench (16 of 16), coverage (1,289 of 1,289 lines, 499 of 499
        branches) and mutants (29 of 30, 17 of 20) pass
      - not run
+   * - partition design, bench, coverage and mutants, RTL of d543873 and
+       bench of 65874e9
+     - design, bench (16 of 16), coverage (959 of 959 lines, 361 of 361
+       branches) and mutants (29 of 30, 18 of 20) pass
+     - design and bench (16 of 16) pass, coverage and mutants not run
+   * - top design, bench, coverage and mutants, RTL of d543873 and bench of
+       65874e9
+     - design, bench (16 of 16), coverage (1,291 of 1,291 lines, 501 of 501
+       branches) and mutants (29 of 30, 17 of 20) pass
+     - not run
    * - gather, scatter elements per cycle (``workload``, bench of 5529109)
      - 4.000, 4.000
      - 4.000, 4.000
@@ -544,12 +585,18 @@ The transcripts of ``release``, ``core_reset`` and ``ring_reset``, whose
 stimulus grew, were recorded again on the trial RTL (the RTL of 27d5d73,
 at which the trial transcript was last recorded) with the bench of 5529109.
 The other
-nine runs of the trial RTL still equal their recorded transcripts. The base
-revision reproduces all twelve cycle for cycle (``TRANSCRIPT PASS``).
+nine runs of the trial RTL still equal their recorded transcripts. The trial
+RTL makes a request of every element of a scatter with a zero mask and fails
+``scatter_mask0`` and ``random``, so these two were recorded on a copy of it
+whose sequencer pushes elements only for a gather or a scatter with a nonzero
+mask, with the bench of 65874e9. That copy still gives the other eleven
+recorded transcripts. The base revision reproduces all thirteen cycle for
+cycle (``TRANSCRIPT PASS``, RTL of d543873, bench of 65874e9).
 
 ``BENCH_DIR=build/eco/tb scripts/transcript.sh build/eco/rtl/*.sv
 model/fakeregfile_64x64.sv`` runs the ECO revision with its own bench. All
-twelve runs pass, and nine transcripts equal the base revision's.
+thirteen runs pass, and ten transcripts equal the base revision's (bench of
+65874e9).
 
 .. list-table::
    :header-rows: 1
@@ -584,9 +631,11 @@ Mutants
 -------
 
 Signoff's mutation check, over the partition and over the top, leaves these
-mutants alive. The false end of a command in ``pim_address_generator`` and the
-early destination hazard of ``pim_write_tracker``, which survived earlier
-draws, fail ``sameword`` through the two checks above.
+mutants alive. On the RTL of d543873 with the bench of 65874e9 it caught 29 of
+30 and 18 of 20 at the partition, and 29 of 30 and 17 of 20 at the top. The
+false end of a command in ``pim_address_generator`` and the early destination
+hazard of ``pim_write_tracker``, which survived earlier draws, fail
+``sameword`` through the two checks above.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +700,7 @@ instances it has. The partition level counts the modules of the partition
 design under the top bench, and the top level counts every module of the top
 design, the partition's included. Each level must reach 90% of its lines and of
 its branches. The partition's figures below are from that check on the RTL
-of 16b76a4 with the bench of 5529109, and so are the top's.
+of d543873 with the bench of 65874e9, and so are the top's.
 
 .. list-table::
    :header-rows: 1
@@ -660,11 +709,11 @@ of 16b76a4 with the bench of 5529109, and so are the top's.
      - lines
      - branches
    * - ``pim_partition``
-     - 957 of 957 (100%)
-     - 359 of 359 (100%)
+     - 959 of 959 (100%)
+     - 361 of 361 (100%)
    * - ``pim_top``
-     - 1,289 of 1,289 (100%)
-     - 499 of 499 (100%)
+     - 1,291 of 1,291 (100%)
+     - 501 of 501 (100%)
 
 Nothing is excluded. Every line and branch is reached by at least two runs,
 except the second writeback of a lane, which sends the second entry of the
