@@ -61,7 +61,7 @@ endef
 $(BUILD)/synth.inputs: $(RTL_FILES) flow/synth.tcl flow/abc.script $(COMMON) FORCE
 	$(call record_inputs,$(PARAMETERS))
 
-$(BUILD)/floorplan.inputs: flow/$(LEVEL)/floorplan.tcl constraints/$(LEVEL).func.sdc $(COMMON) $(LEVEL_VIEWS) FORCE
+$(BUILD)/floorplan.inputs: flow/$(LEVEL)/floorplan.tcl scripts/scan.tcl constraints/$(LEVEL).func.sdc $(COMMON) $(LEVEL_VIEWS) FORCE
 	$(call record_inputs)
 
 $(BUILD)/pdn.inputs: flow/$(LEVEL)/pdn.tcl $(COMMON) $(WIRE_RC) FORCE

@@ -352,32 +352,47 @@ columns face their pins to the interior. The top of each column lies 16.28 um
 below the north core edge, which leaves the north band to the pseudo-channel
 port registers. Macro origins are multiples of 2.16 um in y, which is a row
 boundary and keeps every macro pin on an M4 track. The macros are 28.08 um
-apart, so the columns reach from y = 140.40 um to y = 252.64 um.
+apart, so the columns reach from y = 157.68 um to y = 269.92 um.
 
 Keep-outs and hold-buffer room
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows stop 1.08 um from every macro. Each macro input needs room for about five
 hold buffers. A macro has 142 inputs, which take 142 x 5 x 0.087 = 62 um2 of
-``BUFx2`` cells, or 2.2 um of packed width along its 28 um pin edge. A strip of
-4.32 um along each pin edge is held at 50% density during global placement,
-so that half of it, 2.2 um, stays free. The detailed placer treats a partial
-blockage as a full one, so the strips are removed after global placement.
+``BUFx2`` cells, or 2.2 um of packed width along its 28 um pin edge. The lane
+regions (below) reach the macros' pin edges and are filled to 70% at global
+placement, which leaves 30% of that area free for them. No partial blockage
+is drawn beside the pins, because global placement subtracts the blocked area
+of every partial blockage from the capacity of every region, wherever it
+lies. Strips of 4.32 um at 50% along both columns would take 491 um2 from each
+lane region of 947 um2.
 
-Release and request regions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lane, release and request regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register read takes the macro's output (an estimated 344 ps at SS), the
+forwarding select against the lane's return buffer and the write into the
+operand queue in one cycle. Each lane's read side is therefore held beside
+its own two banks: its return buffer, its bank arbiters, its operand queues,
+and the combinational cells of the lane that feed the operand queues' entry
+registers, which the floorplan finds by tracing back from those registers to
+the first register or macro. The lane's ALU, writeback queue and execute
+controls are left free.
 
 The release path runs from the return port registers at the north edge
 through the completion tracker to the bank arbiters and the macros' address
 pins, and the sequencer's issue logic reads and writes the tracker in the same
 cycle. The release group (``u_return_port``, ``u_completion_tracker`` and
-``u_sequencer``) is held in a band under the north edge, across the interior
-between the hold-buffer strips. The request group (``u_req_path/g_channel*``
-with the bank queues, the row-hit pick and the request port registers, and
-``u_req_path/u_crossbar``) is held under it, between the macro columns. The
-lanes' return buffers and bank arbiters are left free, and a lane is kept for
-them beside each column, sized from their area. With the present RTL the
-release band is 46.6 um tall and the request box 49.5 um wide and 88 um tall.
+``u_sequencer``) is held under the north edge between the lane regions. The
+request group (``u_req_path/g_channel*`` with the bank queues, the row-hit
+pick and the request port registers, and ``u_req_path/u_crossbar``) is held
+across the interior under the columns.
+
+Each region is sized from the area that its cells take at global placement,
+with scan flops in place of plain ones and a site of padding on each side, so
+that they fill 70% of it. With the present RTL a lane region is 16.9 um wide
+beside its two banks, the release box 42.2 um wide and 56.7 um tall, and the
+request box 46.7 um tall under the columns.
 
 After global placement every port buffer is moved onto its pin, so that a
 pin carries one buffer input and the electrical repair drives the wire behind
@@ -386,12 +401,9 @@ of wire to a buffer placed among its loads, which cost the top 67 ps.
 
 Port buffers and repair buffers belong to no group, and the detailed placer
 keeps such cells out of every region. Before detailed placement, each of them
-that lies inside a region therefore joins that region's group (320 buffers in
-the release region and 525 in the request region in the present run). Each region is one box,
-because global placement bounds a group by the box around all parts of its
-region, while the detailed placer holds it to the parts themselves. Each box
-is sized from the area of its cells, so that they fill 45% of it, below the
-60% target of the rest of the partition.
+that lies inside a region therefore joins that region's group. Each region is
+one box, because global placement bounds a group by the box around all parts
+of its region, while the detailed placer holds it to the parts themselves.
 
 Pins
 ~~~~

@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source scripts/scan.tcl
 read_platform
 read_verilog $build_dir/synth.v
 link_design $top
@@ -52,49 +53,137 @@ dict for {side lanes} $macro_columns {
   }
 }
 
-# hold buffer room at the macro pins
+# the macro pins face the lane regions, whose fill leaves room for the hold buffers there
+# a partial blockage beside them would cost every region its blocked area, since global placement subtracts each
+# one from the capacity of every region wherever it lies
 set west_pins [expr {$core_left + $macro_width + $macro_halo}]
 set east_pins [expr {$core_right - $macro_width - $macro_halo}]
-create_blockage -region [list $west_pins $column_bottom [expr {$west_pins + $hold_buffer_strip}] $column_top] \
-  -max_density $hold_buffer_density
-create_blockage -region [list [expr {$east_pins - $hold_buffer_strip}] $column_bottom $east_pins $column_top] \
-  -max_density $hold_buffer_density
 
-# release and request groups in the upper interior
+# lane, release and request groups
+# each lane's read side (return buffer, bank arbiters, the forwarding select in front of its operand queues, and
+# the operand queues) stands beside its own banks, so that the macros' read data and the return data meet the
+# operand queues within a few microns; the release logic sits between the lanes under the return port pins, and
+# the request logic under the columns
 # every region is one box, because global placement bounds a group by the box around all its region's parts
-set interior_left [expr {$west_pins + $hold_buffer_strip}]
-set interior_right [expr {$east_pins - $hold_buffer_strip}]
-set members {release {} request {} bank_side {}}
-set area {release 0.0 request 0.0 bank_side 0.0}
+set interior_left $west_pins
+set interior_right $east_pins
+
+# area at global placement: scan flops in place of plain ones, and the placer's padding on both sides
+proc cell_area {inst} {
+  global micron place_padding scan_flop_masters synthesis_flavour
+  set master [$inst getMaster]
+  lassign $scan_flop_masters plain scan
+  if {[string match ${plain}* [$master getName]]} {
+    set master [[ord::get_db] findMaster ${scan}$synthesis_flavour]
+  }
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  expr {([$master getWidth] + 2 * $place_padding * $site) * [$master getHeight] / double($micron * $micron)}
+}
+
+# the combinational cells of a lane that feed its operand queues' entry registers
+proc read_cone {prefix} {
+  set cone [dict create]
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${prefix}u_operand_*.entry_data*" [$inst getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend pending $pin
+        }
+      }
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending sink]
+    set net [$sink getNet]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      if {[dict exists $cone $inst] || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
+      if {![string match "${prefix}*" [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  dict keys $cone
+}
+
+set members [dict create release {} request {}]
+set area [dict create release 0.0 request 0.0]
+set lanes {}
+dict for {side side_lanes} $macro_columns {
+  foreach lane $side_lanes {
+    lappend lanes $lane
+    dict set members lane$lane {}
+    dict set area lane$lane 0.0
+  }
+}
+set owned [dict create]
+foreach lane $lanes {
+  set prefix [string map [list LANE $lane] $lane_prefix]
+  foreach inst [read_cone $prefix] {
+    dict set owned $inst lane$lane
+  }
+}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} continue
-  set owner ""
-  foreach {name patterns} [list release $release_group request $request_group bank_side $bank_side_group] {
+  set owner [expr {[dict exists $owned $inst] ? [dict get $owned $inst] : ""}]
+  foreach {name patterns} [list release $release_group request $request_group] {
     foreach pattern $patterns {
       if {$owner eq "" && [string match $pattern [$inst getName]]} {
         set owner $name
       }
     }
   }
+  foreach lane $lanes {
+    set prefix [string map [list LANE $lane] $lane_prefix]
+    foreach pattern $lane_group {
+      if {$owner eq "" && [string match "${prefix}${pattern}" [$inst getName]]} {
+        set owner lane$lane
+      }
+    }
+  }
   if {$owner eq ""} continue
   dict lappend members $owner $inst
-  set master [$inst getMaster]
-  dict set area $owner [expr {[dict get $area $owner] + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  dict set area $owner [expr {[dict get $area $owner] + [cell_area $inst]}]
 }
-foreach name {release request bank_side} {
-  puts [format "%s: %d cells, %.0f um2" $name [llength [dict get $members $name]] [dict get $area $name]]
+dict for {name cells} $members {
+  puts [format "%s: %d cells, %.0f um2" $name [llength $cells] [dict get $area $name]]
 }
 
-# the release logic sits under the return port pins, the request logic under it between the macro columns,
-# and the bank arbiters and return buffers keep a lane of their own beside each column
-set release_bottom [expr {$core_top - [dict get $area release] / $region_density / ($interior_right - $interior_left)}]
-set side [expr {[dict get $area bank_side] / $region_density / (2 * ($column_top - $column_bottom))}]
-set request_left [expr {$interior_left + $side}]
-set request_right [expr {$interior_right - $side}]
-set request_bottom [expr {$release_bottom - [dict get $area request] / $region_density / ($request_right - $request_left)}]
-set boxes [dict create \
-  release [list $interior_left $release_bottom $interior_right $core_top] \
-  request [list $request_left $request_bottom $request_right $release_bottom]]
+# lane boxes span their two banks, the widest lane setting the width on each side
+set bank_span [expr {2 * $macro_pitch}]
+set boxes [dict create]
+set lane_width [dict create]
+dict for {side side_lanes} $macro_columns {
+  set width 0.0
+  foreach lane $side_lanes {
+    set width [expr {max($width, [dict get $area lane$lane] / $region_fill / $bank_span)}]
+  }
+  dict set lane_width $side $width
+  set row 0
+  foreach lane $side_lanes {
+    set top [expr {$column_top - $row * $bank_span}]
+    set bottom [expr {$top - $bank_span}]
+    if {$side eq "west"} {
+      dict set boxes lane$lane [list $interior_left $bottom [expr {$interior_left + $width}] $top]
+    } else {
+      dict set boxes lane$lane [list [expr {$interior_right - $width}] $bottom $interior_right $top]
+    }
+    incr row
+  }
+}
+set middle_left [expr {$interior_left + [dict get $lane_width west]}]
+set middle_right [expr {$interior_right - [dict get $lane_width east]}]
+set release_bottom [expr {$core_top - [dict get $area release] / $region_fill / ($middle_right - $middle_left)}]
+set request_bottom [expr {$column_bottom - [dict get $area request] / $region_fill / ($interior_right - $interior_left)}]
+dict set boxes release [list $middle_left $release_bottom $middle_right $core_top]
+dict set boxes request [list $interior_left $request_bottom $interior_right $column_bottom]
 dict for {name box} $boxes {
   set cells [dict get $members $name]
   if {![llength $cells]} continue

@@ -29,13 +29,13 @@ set macro_columns {west {0 1} east {2 3}}
 set macro_orientation {west MY east R0}
 set macro_north_gap 16.0
 set macro_halo 1.08
-set hold_buffer_strip 4.32
-set hold_buffer_density 50
-set region_density 0.45
-set region_names {release request}
+# share of each region's area that its cells fill at global placement, scan flops and padding included
+set region_fill 0.70
+set region_names {release request lane0 lane1 lane2 lane3}
 set release_group {u_return_port/* u_completion_tracker/* u_sequencer/*}
-set bank_side_group {*/u_return_buffer/* */u_arbiter/*}
 set request_group {u_req_path/g_channel* u_req_path/u_crossbar/*}
+set lane_prefix {g_lane*\[LANE*\].u_lane/}
+set lane_group {u_return_buffer/* g_arbiter* u_operand_*}
 set pin_layers {M3 M5}
 set pin_sides {north {pc_*} south {*}}
 set tap_distance 25
