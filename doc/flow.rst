@@ -193,8 +193,8 @@ from every timing repair (``clock_cells_hold`` in ``flow/platform.tcl``, in
 the tree, global-route and swap stages), because the repair swapped buffers at
 the root of the partition's gated tree to SLVT and moved every register below
 them 21 ps ahead (runs/fifth_pass_trials.rst). The share of SLVT cells is
-checked against the specification's 25% at each level by
-``scripts/check_floorplan.tcl``.
+checked against the specification's 25% at each level on the final database
+by ``scripts/design_figures.tcl`` (Timing and physical checks).
 
 Constraints
 -----------
@@ -849,7 +849,8 @@ Checks
 
 ``scripts/check_floorplan.tcl`` reads the placed database and the level's
 settings and prints one ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL`` line for each
-target. It fails if any target is missed.
+target. It fails if any target is missed. An item that cannot be judged on the
+stage it reads is printed as ``FLOORPLAN SKIP`` with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -876,7 +877,8 @@ target. It fails if any target is missed.
    * - supplies
      - every supply pin on a net, block pins on both supplies
    * - SLVT share
-     - at most 25% of the logic cells
+     - at most 25% of the logic cells, judged only after the clock tree, since
+       the stages before it bar SLVT
    * - pseudo-channel order
      - every ``pc_*`` pin over its own slice of the north edge, pseudo-channel
        0 at the west (at the top, over its partition)

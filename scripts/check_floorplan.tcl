@@ -3,7 +3,8 @@ if {[info exists ::env(SETTINGS_OVERRIDE)]} {
   source $::env(SETTINGS_OVERRIDE)
 }
 read_platform SS
-read_db $build_dir/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}].odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $build_dir/$stage.odb
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -279,7 +280,15 @@ foreach inst $cells {
 }
 set share [expr {$logic ? double($slvt) / $logic : 1.0}]
 puts [format "SLVT %d of %d cells (%.1f%%)" $slvt $logic [expr {100 * $share}]]
-verdict "SLVT share" [expr {$share > $slvt_share_limit ? [list "above [expr {100 * $slvt_share_limit}]%"] : {}}]
+# synthesis maps to LVT and placement bars SLVT until the setup repair after the tree, so before the tree the
+# share is nil by construction and cannot miss the limit
+set slvt_barred [expr {$stage in {floorplan pdn global_place place}}]
+if {$slvt_barred} {
+  puts "FLOORPLAN SKIP SLVT share: not judged at $stage, which bars SLVT. scripts/design_figures.tcl judges it\
+    on the final database (make own-checks)"
+} else {
+  verdict "SLVT share" [expr {$share > $slvt_share_limit ? [list "above [expr {100 * $slvt_share_limit}]%"] : {}}]
+}
 
 # placement groups
 set problems {}
@@ -296,4 +305,4 @@ verdict "placement groups" $problems
 if {$failures} {
   error "check_floorplan: $failures checks failed"
 }
-puts "FLOORPLAN PASS all"
+puts "FLOORPLAN PASS all[expr {$slvt_barred ? ", SLVT share not judged at $stage" : ""}]"
