@@ -43,7 +43,7 @@ endif
 ROUTE_LOCK := flock build/route.lock
 ECO_LOCK := $(if $(filter pim_top,$(LEVEL)),$(ROUTE_LOCK))
 
-.PHONY: all synth floorplan pdn power-sources place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow flat-stitch-cases check-floorplan-ci early check-floorplan check-floorplan-fault eco-rtl eco-rtl-fault ci-eco \
+.PHONY: all synth floorplan pdn power-sources place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow flat-stitch-cases check-floorplan-ci early check-floorplan check-floorplan-fault check-floorplan-chain-fault eco-rtl eco-rtl-fault ci-eco \
   wire-rc-calibration estimate-error check-wire-rc-fault eco-function eco-compare eco-compare-fault partition-tree-views partition-views partition-gds clean handoff eco-signoff FORCE
 
 all: gds
@@ -219,6 +219,23 @@ check-floorplan-fault: build/pim_partition/place.odb
 	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
 	grep -q "FLOORPLAN FAIL utilization" build/pim_partition/check_floorplan_fault.log
 	@echo "check_floorplan rejects the wrong settings"
+	$(MAKE) --no-print-directory check-floorplan-chain-fault FAULT_STAGE=place
+
+# chain 3 cut short on a stitched database must fail the chain item and no other
+FAULT_STAGE ?= global_place
+CHAIN_FAULT_LOG = build/pim_partition/check_floorplan_chain_fault.log
+check-floorplan-chain-fault: build/pim_partition/$(FAULT_STAGE).odb
+	@if LEVEL=pim_partition STAGE=$(FAULT_STAGE) SCAN_EDIT=tests/cases/scan_broken_chain.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(CHAIN_FAULT_LOG) 2>&1; then \
+	  echo "check_floorplan passed a broken scan chain"; exit 1; \
+	fi
+	grep -A 4 "^FLOORPLAN FAIL" $(CHAIN_FAULT_LOG)
+	grep -q "^FLOORPLAN FAIL scan chains" $(CHAIN_FAULT_LOG)
+	grep -q "^  chain 3 has" $(CHAIN_FAULT_LOG)
+	@if grep "^FLOORPLAN FAIL" $(CHAIN_FAULT_LOG) | grep -v "FAIL scan chains"; then \
+	  echo "the broken chain failed other items too"; exit 1; \
+	fi
+	@echo "check_floorplan rejects the broken chain"
 
 # the top's global route and the detailed router's pin access on one partition placed from its abstract; the
 # same abstract with its pins moved under the obstruction must fail
@@ -329,6 +346,7 @@ check-floorplan-ci: $(BUILD)/global_place.odb
 	grep -q "FLOORPLAN FAIL macro orientation" build/pim_partition/check_floorplan_fault.log
 	grep -q "FLOORPLAN FAIL utilization" build/pim_partition/check_floorplan_fault.log
 	@echo "check_floorplan rejects the wrong settings"
+	$(MAKE) --no-print-directory check-floorplan-chain-fault FAULT_STAGE=global_place
 
 early:
 	$(MAKE) place LEVEL=pim_partition

@@ -884,11 +884,23 @@ stage it reads is printed as ``FLOORPLAN SKIP`` with its reason.
        0 at the west (at the top, over its partition)
    * - placement groups
      - the release and request groups exist and hold cells
+   * - scan chains
+     - each chain traced from its ``scan_out`` port back through ``QN``,
+       ``SI`` and repeaters to its own ``scan_in`` port, with the length and
+       clock of the chain table in Scan chains, section Chains, no inverter in
+       its links, and every scan flop on exactly one chain
+
+The chain item reads its lengths and clocks from that table, so the document
+and the check cannot disagree unnoticed. A database from before the placement
+stage's scan swap holds no scan flop. For it the check runs that stage's
+``scan_swap`` and ``scan_stitch`` from ``scripts/scan.tcl`` in its own
+session, after every other item, and never writes the result.
 
 ``make ci-flow`` builds the partition through the ``global_place`` stage,
-runs the check on that database and on the failing case
-``tests/cases/floorplan_wrong_settings.tcl``, which must fail on the routing
-layers and the macro orientation, synthesizes the top and runs the sign-off
-tool's early checks on both levels. ``make check-floorplan`` and
-``make check-floorplan-fault`` run the same two checks on the placed
-database.
+runs the check on that database and on two failing cases, synthesizes the top
+and runs the sign-off tool's early checks on both levels. The settings of
+``tests/cases/floorplan_wrong_settings.tcl`` must fail the routing layers,
+the macro orientation and the utilization. ``tests/cases/scan_broken_chain.tcl``,
+sourced on the stitched chains through ``SCAN_EDIT``, must fail the scan chains
+and no other item. ``make check-floorplan`` and ``make check-floorplan-fault``
+run the same checks on the placed database.

@@ -33,33 +33,40 @@ chains taking the extra flop.
      - clock
      - partition
      - top
-   * - 0, 1
+   * - 0 to 6
      - ``core_clk``
-     - 1,758
-     - 14,064 (8 partitions)
-   * - 2 to 7
+     - 1,774
+     - 14,192 (8 partitions)
+   * - 7
      - ``core_clk``
-     - 1,757
-     - 14,056 (8 partitions)
+     - 1,773
+     - 14,184 (8 partitions)
    * - 8
      - ``ring_clk``
      - 115
      - 920 (8 partitions)
-   * - 9 to 12
+   * - 9
      - ``core_clk``
      -
-     - 2,023
+     - 2,132
+   * - 10 to 12
+     - ``core_clk``
+     -
+     - 2,131
    * - 13
      - ``ring_clk``
      -
      - 83
 
-The lengths were counted by ``scan_swap`` and ``scan_stitch`` in the
-partition's placement stage and, at the top, on the power-grid database after
-a global placement without timing, both from the synthesis at ``QUEUE_DEPTH``
-4. The partition has 14,173 scan flops and the top 8,175. After the
-timing-driven placement a partition chain of 1,757 flops takes 2.2 to 3.1 mm
-of wire, measured as the Manhattan distance from cell to cell.
+The partition's lengths were counted by ``scan_swap`` and ``scan_stitch`` in
+its placement stage, from the synthesis at ``QUEUE_DEPTH`` 4 (77,253 cells).
+The top's were counted by ``scan_swap`` on its synthesized netlist (38,529
+cells) and split as ``scan_stitch`` splits them (runs/scan_chain_check.rst).
+The partition has 14,306 scan flops and the top 8,608. After the timing-driven
+placement a partition chain of 1,774 flops takes 2.3 to 3.2 mm of wire,
+measured as the Manhattan distance from cell to cell. The floorplan check
+reads the partition and top columns of this table and fails on a chain whose
+length or clock differs from them (Implementation flow, section Checks).
 
 Flops left out
 --------------
@@ -122,7 +129,7 @@ feeds.
      - ``DFFHQNx1``
      - ``u_ring_master/u_status_snapshot.u_acknowledge_sync``
 
-That is 10 of 14,183 flops in the partition and 10 of 8,185 at the top.
+That is 10 of 14,316 flops in the partition and 10 of 8,618 at the top.
 
 Insertion
 ---------

@@ -302,6 +302,227 @@ foreach name $region_names {
 }
 verdict "placement groups" $problems
 
+# scan chains
+# the lengths and clocks are read from the Chains table of the scan document. A database from before the
+# placement stage's scan swap holds no scan flop, so that stage's swap and stitch run here on the session's copy,
+# which is never written, after every other item has been judged.
+proc chain_targets {level} {
+  set channel [open doc/scan.rst]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -exact $lines ".. list-table:: Chain lengths in flops"]
+  if {$start < 0} {
+    error "doc/scan.rst has no table of chain lengths"
+  }
+  set rows {}
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {[regexp {^\s*\*\s+-(.*)$} $line -> cell]} {
+      lappend rows [list [string trim $cell]]
+    } elseif {[regexp {^\s+-(.*)$} $line -> cell] && [llength $rows]} {
+      set row [lindex $rows end]
+      lappend row [string trim $cell]
+      lset rows end $row
+    } elseif {[string trim $line] ne "" && ![regexp {^\s+:} $line]} {
+      break
+    }
+  }
+  set header [lindex $rows 0]
+  set column [lsearch -exact $header [string map {pim_ {}} $level]]
+  if {[lsearch -exact $header chain] != 0 || [lsearch -exact $header clock] != 1 || $column < 0} {
+    error "the chain table's header reads \"$header\""
+  }
+
+  set targets [dict create]
+  foreach row [lrange $rows 1 end] {
+    lassign $row chains clock
+    set cell [lindex $row $column]
+    if {[llength $row] != [llength $header]} {
+      error "the chain table's row \"$row\" has [llength $row] cells"
+    }
+    if {$cell eq ""} continue
+    if {![regexp {^([0-9,]+)(?: \((\d+) partitions\))?$} $cell -> length partitions]} {
+      error "unparsed chain length \"$cell\""
+    }
+    set length [string map {, {}} $length]
+    foreach part [split $chains ,] {
+      set part [string trim $part]
+      if {[regexp {^(\d+) to (\d+)$} $part -> first last]} {
+      } elseif {[regexp {^(\d+)$} $part -> first]} {
+        set last $first
+      } else {
+        error "unparsed chain numbers \"$chains\""
+      }
+      for {set number $first} {$number <= $last} {incr number} {
+        dict set targets $number [list [string trim $clock `] $length [expr {$partitions eq "" ? 0 : $partitions}]]
+      }
+    }
+  }
+  if {![dict size $targets]} {
+    error "the chain table gives no chain for $level"
+  }
+  return $targets
+}
+
+# from the scan output back to the scan input, through repeaters and, at the top, through the partitions
+proc chain_trace {number partition_lengths} {
+  global scan_flop_masters
+  set scan [lindex $scan_flop_masters 1]
+  set block [ord::get_db_block]
+  set result [dict create flops {} length 0 partitions 0 inverters 0 problem ""]
+  set term [$block findBTerm scan_out\[$number\]]
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  set seen [dict create]
+  for {set step 0} {$step < 1000000} {incr step} {
+    if {$net eq "NULL"} {
+      dict set result problem "chain $number is open"
+      return $result
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      if {[$term getName] ne "scan_in\[$number\]"} {
+        dict set result problem "chain $number starts at [$term getName]"
+      }
+      dict set result flops [lreverse [dict get $result flops]]
+      return $result
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      dict set result problem "chain $number: net [$net getName] has no driver"
+      return $result
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {[string match ${scan}* $master]} {
+      if {[dict exists $seen $inst]} {
+        dict set result problem "chain $number loops at [$inst getName]"
+        return $result
+      }
+      dict set seen $inst 1
+      dict lappend result flops $inst
+      dict incr result length
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[$inst isBlock] && $pin eq "scan_out\[$number\]" && [dict exists $partition_lengths $number]} {
+      dict incr result partitions
+      dict incr result length [dict get $partition_lengths $number]
+      set net [[$inst findITerm scan_in\[$number\]] getNet]
+    } elseif {[scan_is_repeater $inst]} {
+      if {[string match *INV* $master]} {
+        dict incr result inverters
+      }
+      set net [[lindex [scan_signal_iterms $inst INPUT] 0] getNet]
+    } else {
+      dict set result problem "chain $number runs back to [$inst getName]/$pin ($master) after\
+        [dict get $result length] flops from scan_out\[$number\]"
+      return $result
+    }
+  }
+  dict set result problem "chain $number passes more than $step cells"
+  return $result
+}
+
+set problems {}
+if {[catch {
+  source scripts/scan.tcl
+  set targets [chain_targets $level]
+  set partition_lengths [expr {$level eq "pim_partition" ? {} :
+    [dict map {number target} [chain_targets pim_partition] {lindex $target 1}]}]
+  set scan [lindex $scan_flop_masters 1]
+  set scan_flops [lmap inst [$block getInsts] {
+    expr {[string match ${scan}* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  if {![llength $scan_flops]} {
+    puts "scan chains: $stage holds no scan flop, so the placement stage's scan_swap and scan_stitch run here"
+    scan_swap
+    scan_stitch
+  }
+  if {[info exists ::env(SCAN_EDIT)]} {
+    apply {{file} {source $file}} $::env(SCAN_EDIT)
+  }
+  set scan_flops [lmap inst [$block getInsts] {
+    expr {[string match ${scan}* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+
+  # chain ports
+  set numbers {}
+  foreach term [$block getBTerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [$term getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  foreach number $numbers {
+    if {![dict exists $targets $number]} {
+      lappend problems "scan_out\[$number\] has no chain in the table"
+    }
+  }
+
+  set clocks [lsort -unique [lmap target [dict values $targets] {lindex $target 0}]]
+  set clock_of [dict create]
+  set on_chain [dict create]
+  dict for {number target} $targets {
+    lassign $target clock length partitions
+    if {$number ni $numbers} {
+      lappend problems "chain $number of the table has no scan_out\[$number\]"
+      continue
+    }
+    set trace [chain_trace $number $partition_lengths]
+    if {[dict get $trace problem] ne ""} {
+      lappend problems [dict get $trace problem]
+      puts "chain $number: broken [dict get $trace length] flops before scan_out\[$number\]"
+      foreach inst [dict get $trace flops] {
+        dict set on_chain $inst $number
+      }
+      continue
+    }
+
+    # clock of every flop
+    set found [dict create]
+    foreach inst [dict get $trace flops] {
+      if {[dict exists $on_chain $inst]} {
+        lappend problems "[$inst getName] is on chains [dict get $on_chain $inst] and $number"
+      }
+      dict set on_chain $inst $number
+      set net [[$inst findITerm CLK] getNet]
+      if {![dict exists $clock_of $net]} {
+        dict set clock_of $net [scan_domain $net $clocks]
+      }
+      dict incr found [dict get $clock_of $net]
+    }
+    dict for {name count} $found {
+      if {$name ne $clock} {
+        lappend problems "chain $number holds $count flops clocked by [expr {$name eq "" ? "no clock port" : $name}],\
+          the table gives $clock"
+      }
+    }
+
+    # SDFHx1 has only QN, so every flop inverts and the links must not
+    set inverted [expr {([dict get $trace length] + [dict get $trace inverters]) % 2}]
+    if {[dict get $trace length] != $length} {
+      lappend problems "chain $number has [dict get $trace length] flops, the table gives $length"
+    }
+    if {[dict get $trace partitions] != $partitions} {
+      lappend problems "chain $number passes [dict get $trace partitions] partitions, the table gives $partitions"
+    }
+    if {[dict get $trace inverters] % 2} {
+      lappend problems "chain $number has [dict get $trace inverters] inverters in its links, so its output\
+        polarity is not that of its length"
+    }
+    puts [format "chain %d: scan_in\[%d\] to scan_out\[%d\], %d flops%s on %s, %s (table %d on %s)" $number \
+      $number $number [dict get $trace length] \
+      [expr {$partitions ? " through [dict get $trace partitions] partitions" : ""}] \
+      [expr {[dict size $found] ? [join [dict keys $found] " and "] : "the partitions' clock"}] \
+      [expr {$inverted ? "inverted" : "not inverted"}] $length $clock]
+  }
+
+  set loose [lmap inst $scan_flops {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
+  if {[llength $loose]} {
+    lappend problems "[llength $loose] scan flops are on no chain, among them [join [lrange $loose 0 2] {, }]"
+  }
+} message]} {
+  lappend problems "the chains could not be traced: $message"
+}
+verdict "scan chains" $problems
+
 if {$failures} {
   error "check_floorplan: $failures checks failed"
 }
