@@ -353,32 +353,11 @@ Scan
 
 ``scan_en`` selects shift for every chain at once and must be held at 0 in
 functional operation. No chain changes clock domain, so each chain is shifted
-by its own clock, at 10 ns in ``shift``. The chain lengths are those of the
-scan document (section Chains), counted on the synthesis at ``QUEUE_DEPTH``
-4. ``SDFHx1`` inverts at each stage, so a chain of odd length delivers its
-bits inverted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - clock
-     - flops
-   * - 0, 1 (through ``u_part0`` to ``u_part7``)
-     - ``core_clk``
-     - 14,064
-   * - 2 to 7 (through the partitions)
-     - ``core_clk``
-     - 14,056
-   * - 8 (through the partitions)
-     - ``ring_clk``
-     - 920
-   * - 9 to 12 (the top's own)
-     - ``core_clk``
-     - 2,023
-   * - 13 (the top's own)
-     - ``ring_clk``
-     - 83
+by its own clock, at 10 ns in ``shift``. The chains and their lengths are
+given in Scan chains, section Chains (top column), counted on the synthesis at
+``QUEUE_DEPTH`` 4. Chains 0 to 8 pass through ``u_part0`` to ``u_part7``, and
+chains 9 to 13 hold the top's own flops. ``SDFHx1`` inverts at each stage, so
+a chain of odd length delivers its bits inverted.
 
 Open items
 ----------
