@@ -322,8 +322,10 @@ proc chain_targets {level} {
       set row [lindex $rows end]
       lappend row [string trim $cell]
       lset rows end $row
-    } elseif {[string trim $line] ne "" && ![regexp {^\s+:} $line]} {
+    } elseif {[regexp {^\S} $line]} {
       break
+    } elseif {[string trim $line] ne "" && ![regexp {^\s+:} $line]} {
+      error "unparsed line in the chain table: [string trim $line]"
     }
   }
   set header [lindex $rows 0]
