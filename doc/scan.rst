@@ -58,11 +58,10 @@ chains taking the extra flop.
      -
      - 83
 
-The partition's lengths were counted by ``scan_swap`` and ``scan_stitch`` in
-its placement stage, from the synthesis at ``QUEUE_DEPTH`` 4 (77,253 cells).
-The top's were counted by ``scan_swap`` on its synthesized netlist (38,529
-cells) and split as ``scan_stitch`` splits them (runs/scan_chain_check.rst).
-The partition has 14,306 scan flops and the top 8,608. After the timing-driven
+The lengths were counted by ``scan_swap`` and ``scan_stitch`` in each level's
+placement stage, from the synthesis at ``QUEUE_DEPTH`` 4 (77,253 cells in the
+partition, 38,529 at the top, runs/scan_chain_check.rst). The partition has
+14,306 scan flops and the top 8,608. After the timing-driven
 placement a partition chain of 1,774 flops takes 2.3 to 3.2 mm of wire,
 measured as the Manhattan distance from cell to cell. The floorplan check
 reads the partition and top columns of this table and fails on a chain whose
