@@ -193,8 +193,8 @@ from every timing repair (``clock_cells_hold`` in ``flow/platform.tcl``, in
 the tree, global-route and swap stages), because the repair swapped buffers at
 the root of the partition's gated tree to SLVT and moved every register below
 them 21 ps ahead (runs/fifth_pass_trials.rst). The share of SLVT cells is
-checked against the specification's 25% at each level by
-``scripts/check_floorplan.tcl``.
+checked against the specification's 25% at each level on the final database
+by ``scripts/design_figures.tcl`` (Timing and physical checks).
 
 Constraints
 -----------
@@ -872,7 +872,8 @@ Checks
 
 ``scripts/check_floorplan.tcl`` reads the placed database and the level's
 settings and prints one ``FLOORPLAN PASS`` or ``FLOORPLAN FAIL`` line for each
-target. It fails if any target is missed.
+target. It fails if any target is missed. An item that cannot be judged on the
+stage it reads is printed as ``FLOORPLAN SKIP`` with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -899,17 +900,30 @@ target. It fails if any target is missed.
    * - supplies
      - every supply pin on a net, block pins on both supplies
    * - SLVT share
-     - at most 25% of the logic cells
+     - at most 25% of the logic cells, judged only after the clock tree, since
+       the stages before it bar SLVT
    * - pseudo-channel order
      - every ``pc_*`` pin over its own slice of the north edge, pseudo-channel
        0 at the west (at the top, over its partition)
    * - placement groups
      - the release and request groups exist and hold cells
+   * - scan chains
+     - each chain traced from its ``scan_out`` port back through ``QN``,
+       ``SI`` and repeaters to its own ``scan_in`` port, with the length and
+       clock of the chain table in Scan chains, section Chains, no inverter in
+       its links, and every scan flop on exactly one chain
+
+The chain item reads its lengths and clocks from that table, so the document
+and the check cannot disagree unnoticed. A database from before the placement
+stage's scan swap holds no scan flop. For it the check runs that stage's
+``scan_swap`` and ``scan_stitch`` from ``scripts/scan.tcl`` in its own
+session, after every other item, and never writes the result.
 
 ``make ci-flow`` builds the partition through the ``global_place`` stage,
-runs the check on that database and on the failing case
-``tests/cases/floorplan_wrong_settings.tcl``, which must fail on the routing
-layers and the macro orientation, synthesizes the top and runs the sign-off
-tool's early checks on both levels. ``make check-floorplan`` and
-``make check-floorplan-fault`` run the same two checks on the placed
-database.
+runs the check on that database and on two failing cases, synthesizes the top
+and runs the sign-off tool's early checks on both levels. The settings of
+``tests/cases/floorplan_wrong_settings.tcl`` must fail the routing layers,
+the macro orientation and the utilization. ``tests/cases/scan_broken_chain.tcl``,
+sourced on the stitched chains through ``SCAN_EDIT``, must fail the scan chains
+and no other item. ``make check-floorplan`` and ``make check-floorplan-fault``
+run the same checks on the placed database.
