@@ -906,7 +906,7 @@ stage it reads is printed as ``FLOORPLAN SKIP`` with its reason.
      - every ``pc_*`` pin over its own slice of the north edge, pseudo-channel
        0 at the west (at the top, over its partition)
    * - placement groups
-     - the release and request groups exist and hold cells
+     - the release, request and lane groups exist and hold cells
    * - scan chains
      - each chain traced from its ``scan_out`` port back through ``QN``,
        ``SI`` and repeaters to its own ``scan_in`` port, with the length and
