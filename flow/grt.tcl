@@ -88,14 +88,16 @@ report_slack_by_mode grt
 
 # slew at the partitions' input pins against the kit's 320 ps, which the partition's views carry as a limit only
 # when written from 2fb5640 on
-set slow_pins 0
-foreach pin [get_pins u_part*/*] {
-  set slew [get_property $pin slew_max]
-  if {[get_property $pin direction] eq "input" && [string is double -strict $slew] && $slew > 320} {
-    incr slow_pins
+if {$top eq "pim_top"} {
+  set slow_pins 0
+  foreach pin [get_pins u_part*/*] {
+    set slew [get_property $pin slew_max]
+    if {[get_property $pin direction] eq "input" && [string is double -strict $slew] && $slew > 320} {
+      incr slow_pins
+    }
   }
+  puts "grt: $slow_pins partition input pins over 320 ps"
 }
-puts "grt: $slow_pins partition input pins over 320 ps"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} > $build_dir/grt_worst_path.txt
 report_checks -path_delay min -format full_clock_expanded > $build_dir/grt_worst_hold_path.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $build_dir/grt_paths.txt
