@@ -111,3 +111,11 @@ top base at the outline of 95.04 x 285.12 um partitions (flow fd34fd4 with 929bf
 top base at the outline of 95.04 x 285.12 um partitions (flow fd34fd4 with 929bff8; eighth-pass final views),pim_top,tree,-1860,-153,-1860,-7765,-37.7,174 congested cells at a first route alone,,225699,top_power_grid.rst
 "top scan inputs, result gate and strip grid (b699428, b8ccce5 and the grid of this record)",pim_top,place,-14,-14,4,-82,not judged,,,224703,top_scan_inputs.rst
 "top scan inputs, result gate and strip grid (b699428, b8ccce5 and the grid of this record)",pim_top,tree,-504,-141,-504,-5765,-37.7,1666 congested cells at the first route (stage stopped in its first repair),,225799,top_power_grid.rst
+tenth-pass baseline (ninth pass's floorplan; RTL d543873; register-file views of 32e4d2d),pim_partition,place (51%),-115,-115,,-81075,,,,13804,tenth_pass.rst
+tenth pass (lane regions of a643e0e; RTL d543873; register-file views of 32e4d2d),pim_partition,place (51%),-107,-107,87,-120451,,,,13806,tenth_pass.rst
+tenth pass (lane regions of a643e0e; RTL d543873; register-file views of 32e4d2d),pim_partition,tree (2078 hold cells; port offset 50.9 ps),-52,-52,-12,-11879,7,,,14715,tenth_pass.rst
+tenth pass (lane regions of a643e0e; RTL d543873; register-file views of 32e4d2d),pim_partition,grt,-138,-138,53,-9018,8,303 congested cells at the first route,,14904,tenth_pass.rst
+tenth-pass trial (whole lanes in regions; release band over the columns; region fill 0.75 and 0.62),pim_partition,place (DPL-0036),,,,,,,,,tenth_pass.rst
+tenth-pass trial (request box between the lane regions; wrapper tie cells outside and inside the lane groups),pim_partition,place (DPL-0036),,,,,,,,,tenth_pass.rst
+tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,place (77%),-88,-12,-88,-140,,,,228416,tenth_pass.rst
+tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,tree (8178 hold cells),-420,-181,-420,-9940,-26.9,,,229643,tenth_pass.rst

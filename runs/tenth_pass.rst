@@ -1,0 +1,221 @@
+Tenth pass: lane regions and the register file's corner views
+=============================================================
+
+The tenth pass is the first on the RTL of d543873 (a scatter with mask 0 makes
+no request) and with the register file's slow and fast views from
+``scripts/regfile_views.py`` (32e4d2d), which time the macro's read data at
+SS at 344 ps where the constraints used to give 240 ps. The partition was
+built in scratch clones at 4 to 6 threads: ``make place`` on the ninth pass's
+floorplan, then three floorplan trials, and the flow of a643e0e (lane
+regions) through its tree stage and global route.
+
+Register-file views
+-------------------
+
+``scripts/regfile_views.py`` compares the kit's LVT flops' rising-edge arcs
+between corners (1,176 table entries of clock-to-output delay):
+
+.. code-block:: text
+
+   SS: clock-to-output ratio median 1.433, 5th to 95th percentile 1.378 to 1.495 (1176 entries); output transition ratio median 1.510
+   FF: clock-to-output ratio median 0.740, 5th to 95th percentile 0.711 to 0.766 (1176 entries); output transition ratio median 0.739
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (typical view, 10% derate)
+     - now (scaled views, 10% derate)
+   * - clock-to-output, SS, late
+     - 240 ps
+     - 344 ps
+   * - clock-to-output, FF, early
+     - 196 ps
+     - 145 ps
+   * - setup and hold check, SS
+     - 50 ps
+     - 79 ps
+   * - hold check, FF
+     - 50 ps
+     - 41 ps
+
+A small session of ``sta`` showed that ``-cell_check`` takes the late factor
+for setup and the early factor for hold, so the constraints give the early
+check derate 1.10 as well.
+
+Placement on the ninth pass's floorplan
+---------------------------------------
+
+On the new RTL and views the ninth pass's floorplan places at -115.3 ps (TNS
+-81,075 ps, 2,236 failing endpoints), where it read -109.5 ps before. The
+worst endpoints, grouped by register and with the Manhattan length of the
+path's cells from an own probe of the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - worst (ps)
+     - path length
+   * - sequencer issue queue head, from a lane's return buffer
+     - -115.3
+     - 124 um mean
+   * - macro ``ren_in``
+     - -114.3
+     - 60 um
+   * - completion tracker ``free_slot``, ``destination_hold``, ``free_one_hot``
+     - -112.6
+     - 415 to 465 um
+   * - writeback queue entries, from the ALU
+     - -112.2
+     - short
+   * - reduction port values
+     - -107.8
+     - short
+
+One completion-tracker path runs from the slide port at the south edge
+(y = 4 um) through lane 0's bank arbiter at y = 130 um to the tracker at
+y = 264 um. Lane 0's banks stand at y = 214 to 270 um; its arbiter, return
+buffer and ALU were placed 100 um south of them.
+
+Lane regions
+------------
+
+The floorplan of a643e0e holds each lane's read side beside its own two
+banks: the return buffer, both bank arbiters, both operand queues and the
+lane's combinational cells that feed the operand queues' entry registers
+(traced back from those registers to the first register or macro). The
+release box stands between the lane regions under the north edge and the
+request box across the interior under the columns. The first attempt failed
+at global placement:
+
+.. code-block:: text
+
+   [INFO GPL-0015] Region area:                  1114.720 um^2
+   [INFO GPL-0017] Fixed instances area:          491.288 um^2
+   [INFO GPL-0018] Movable instances area:        743.580 um^2
+   [ERROR GPL-0301] Utilization 119.272 % exceeds 100%.
+
+The fixed area stayed at 491.288 um2 when the box was made smaller, and it is
+half the area of the two hold strips of 4.32 um beside the columns (held at
+50%), which lie outside the box: global placement charges every partial
+blockage against every region. With the strips dropped (the lane regions now
+reach the macro pins at a 70% fill) the same region read 0.000 um2 fixed and
+78.5% used. Regions are sized from the area at global placement (scan flops
+in place of plain ones, a site of padding on each side).
+
+.. code-block:: text
+
+   region lane0: 9.98 213.76 26.85 269.92
+   region lane1: 9.98 157.60 26.85 213.76
+   region lane2: 69.06 213.76 85.92 269.92
+   region lane3: 69.06 157.60 85.92 213.76
+   region release: 26.85 229.48 69.06 286.20
+   region request: 9.98 110.97 85.92 157.68
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ninth pass's floorplan (ps)
+     - lane regions (ps)
+   * - place
+     - -115.3 (TNS -81,075)
+     - -107.1 (TNS -120,451)
+   * - tree
+     - not run
+     - -52.0 (TNS -11,879), hold 2,078 cells, port offset 50.9 (limit 55.6)
+   * - global route
+     - not run
+     - -138.4 (TNS -9,018, 611 endpoints), 303 congested cells at the first route
+
+At placement the wire-bound families shorten: the completion tracker's paths
+from 421 to 120 um, the sequencer's issue-queue head leaves the worst list,
+and the macro enables read -87.7 ps. The ALU's paths into the writeback queue
+and the reduction port (-107.1 and -105.8 ps, cells within 15 um of each
+other) lead, and there are more of them, so the TNS grows. The tree stage's
+repair takes them to -52.0 ps, and the port offset passes at 50.9 ps
+(``scripts/clock_figures.tcl``, placement estimate), where the ninth pass read
+73.1 ps.
+
+The global route's worst paths are the bank queues' open-row clock gate
+enables of pseudo-channel 1, fed by ``pc_req_ready[1]`` at the north edge:
+
+.. code-block:: text
+
+   480.00  956.57 ^ input external delay
+    40.54 1002.58 ^ wire3824/Y (BUFx12_ASAP7_75t_R)
+    60.55 1063.13 ^ u_req_path/wire21474/Y (BUFx16f_ASAP7_75t_R)
+    31.79 1094.92 ^ u_req_path/wire25611/Y (BUFx16f_ASAP7_75t_R)
+   192.61 1287.53 ^ u_req_path/place20868/Y (BUFx2_ASAP7_75t_R)
+    ...
+   1452.88 ^ u_req_path/g_channel[1].u_bank_queue/g_bank[12].u_gate.u_icg/ENA
+   -65.77 1314.52   library setup time
+                   -138.35   slack (VIOLATED)
+
+The request box under the columns puts the bank queues 130 to 175 um from
+the ready pins, and the gate's clock arrives 174 ps ahead of the port
+reference. The first route's 303 congested cells (287 over by one track) lie
+around the west column's south end (x = 0 to 20 um, y = 140 to 200 um), along
+the lane 1 region and the release box's south edge, and 8 at the south-edge
+pins. By the flow's rule the detailed route was not started.
+
+Dropped trials
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - whole lanes in their regions, release band across the top, columns
+       under it, request band under the columns (region fill 0.75, then 0.62)
+     - DPL-0036 after global placement both times: 1,300 to 1,600 repair
+       buffers per lane joined the lane groups
+   * - lane read side and writeback queue in the lane regions, region density
+       0.45 on synthesis area
+     - release box 7.3 um wide, negative height; not placed
+   * - request box between the lane regions under the release box
+     - DPL-0036: the register-file wrappers' tie cells (``g_bank[*].u_bank/_1_``)
+       belong to no group and found no row beside their macros
+   * - the same with the wrappers' cells in the lane groups
+     - DPL-0036 again, now on the lanes' free cells (ALU cells and repair
+       buffers): with the release and request boxes filling the interior
+       between the lane regions from y = 145 to 286 um, no free row lies
+       within the detailed placer's reach of where global placement put them
+
+A global-route stage of a643e0e also stopped at its end on the partition
+(``get_pins u_part*/*`` matched nothing); the count now runs at the top only.
+
+Top at the ninth pass's outline
+-------------------------------
+
+The top (872.208 um by 345.28 um) was placed and taken through its tree
+stage on this pass's abstract and tree-stage views, with the flow of
+837b616 (THREADS=4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - functional (ps)
+     - scan (ps)
+     - hold (ps)
+   * - place (77% of the top's own area)
+     - -12.2 (``bus_out[404]``)
+     - -88.3 (``scan_out[7]``)
+     - not judged
+   * - tree (8,178 hold cells)
+     - -180.7 (the dispatcher's result clock gate enable)
+     - -419.7 (a dispatcher slot's scan input)
+     - -26.9 at 143 endpoints
+
+The result gate's enable is the open item of runs/top_result_gate.rst. The
+scan figure is a shift link timed at the functional period with the scan
+enable free, as the flow times them.
+
+Not run
+-------
+
+No detailed route, ECO stage, views or sign-off ran on this pass, and the
+figures above are the flow's own estimates, not sign-off's.

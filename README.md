@@ -27,11 +27,11 @@ doc/images/pim_top_grt.png.
 
 ## State
 
-The RTL was frozen at commit 83bf4bd (tag `rtl-freeze`); later RTL changes
-need a reason from a report, a review or a failing test. Four have been made
+The RTL was frozen at commit 83bf4bd; later RTL changes
+need a reason from a report, a review or a failing test. Five have been made
 since: 8837cd5 and 307d8d4 in the top (the IOTA adders ahead of the
 dispatcher's second broadcast stage, and the reduction network's own ALU),
-and two in the partition. In 3ea6e8c the operand queue's take select is four
+and three in the partition. In 3ea6e8c the operand queue's take select is four
 registers of 16 bits each in place of one that drove 64 select bits through
 three buffers (the worst placed path, -87.2 ps). In 6d111fc the operand
 queues' entry data is cleared in reset, because the reset X check failed with
@@ -43,10 +43,42 @@ levels' bench (16 of 16), coverage and mutants pass, the transcript
 comparison with the trial RTL matches every run cycle for cycle, and the
 reset X check passes on the synthesized, placed and tree-stage partition
 with the seventh pass's trial top. The reset costs the entry write path
-20 ps at the tree stage (worst -23.1 ps there).
+20 ps at the tree stage (worst -23.1 ps there). In d543873 a `SCATTER`
+whose mask is 0 pushes no elements, so it makes no request, as the interface
+document's section Order at a pseudo-channel requires; before it every
+partition presented 16 writes with mask 0 for such a command. The bench's
+`scatter_mask0` run, and the same steps at the end of `random`, fail on the
+RTL before it and pass on it (runs/scatter_mask0.rst); the partition's
+synthesis has 77,291 cells.
 
-The ninth pass (runs/ninth_pass.rst, flow of 256012a, RTL 6d111fc) is the
-first on the calibrated wire figures and the reset fix, and it is not signed
+The register file has a typical view only. Its slow and fast views are now
+generated from it by `scripts/regfile_views.py` with the median ratio of the
+kit's LVT flops between corners (1.433 at SS, 0.740 at FF), and the
+constraints derate the macro by 10% on its delays and upward on its setup
+and hold. Its read data is timed at 344 ps at SS (240 ps before) and 145 ps
+early at FF (196 ps); all three sign-off configurations and the flow read
+the views. The partition is not signed off on them.
+
+The tenth pass (runs/tenth_pass.rst, RTL d543873, flow of a643e0e with
+837b616) holds each lane's read side (return buffer, bank arbiters, operand
+queues and the cells feeding them) in a region beside its own two banks,
+with the release box between the lane regions and the request box under the
+columns. It reads -107.1 ps after placement (-115.3 ps on the ninth pass's
+floorplan with the same RTL and views), -52.0 ps after the tree (TNS
+-11,879 ps, port offset 50.9 ps against the limit of 55.6 ps) and -138.4 ps
+after the global route (TNS -9,018 ps at 611 endpoints), with 303 congested
+grid cells at the first route. The global route's worst paths run from
+`pc_req_ready` at the north edge to the bank queues' open-row clock gates
+130 to 175 um south, so the detailed route was not started. Two trials that
+moved the request box between the lane regions, and one with whole lanes in
+their regions, failed detailed placement for lack of free rows beside the
+lanes. The top was placed and taken through its tree stage at its new
+outline on this pass's views (functional -12.2 ps after placement, -180.7
+ps after the tree at the result gate's enable). Nothing of this pass is
+signed off.
+
+The ninth pass (runs/ninth_pass.rst, flow of 256012a, RTL 6d111fc) was the
+first on the calibrated wire figures and the reset fix, and it was not signed
 off. Its placement filled 13,847 um2, 52.1% of the eighth pass's core, so
 the partition is now the largest outline on its grids within the
 specification's die-area goal of 27,600 um2: 95.904 um by 287.28 um
@@ -190,11 +222,13 @@ does. Its transcripts differ from the base revision's in `release`,
 (doc/verification.rst). Its netlist and layout exist only as the trial above.
 
 Closed: the bench runs pass on both levels and every run's port transcript
-equals the trial RTL's (tag `trial-rtl`, `scripts/transcript.sh`); coverage
+equals the trial RTL's (the RTL of 27d5d73, `scripts/transcript.sh`); coverage
 is 100% of lines and branches at both levels; the mutation bars are met at
 both levels; the protocol models pass and each broken variant fails (`make
 model`); the scan chains flush and the final netlists' transcripts match on
-the timed run; the partition's placement within the floorplan check's 48% to 52% (51.1% on the ninth pass); the partition's design,
+the timed run; the floorplan check in CI traces every scan chain against
+the chain table of doc/scan.rst on the quick placement and fails on
+`tests/cases/scan_broken_chain.tcl` (runs/scan_chain_check.rst); the partition's placement within the floorplan check's 48% to 52% (51.1% on the ninth pass); the partition's design,
 bench, coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
 constrained, sdc, exceptions and routing checks on the seventh pass. `make ci`
@@ -203,13 +237,18 @@ README), of 49835c9 in 1,009 s, of 8c146c6 in 1,035 s (and of cbcd2f6 in 799 s,
 beside a 31 GB detailed route whose memory guard stopped one equivalence
 proof of the top's surviving mutants). On the RTL of 6d111fc with the bench
 of 5529109 `scripts/transcript.sh` matches all twelve runs with the trial
-RTL cycle for cycle (TRANSCRIPT PASS, clean clone of 8c146c6).
+RTL cycle for cycle (TRANSCRIPT PASS, clean clone of 8c146c6). On d543873
+with the bench of 65874e9 it matches all thirteen runs, with `random` and
+`scatter_mask0` recorded on the trial RTL with the same mask-0 mend; both
+levels' bench (16 of 16), coverage (100%) and mutants (partition 29 of 30
+and 18 of 20, top 29 of 30 and 17 of 20) pass there (runs/scatter_mask0.rst).
 
-Open, each in signoff/pending with its figure: both levels' sign-off on the
-new outline (the ninth pass's detailed route was stopped; the top is not
-built at it); the partition's setup on the calibrated estimate (-130.1 ps
-at the global route) and the floorplan of its lanes against their banks; the
-partition's port skew; its global route overflow (170 cells); the top's
+Open, each in signoff/pending with its figure: both levels' and both
+revisions' sign-off on the new outline, the register-file views and the
+mask-0 mend (no detailed route on the tenth pass; the top through its tree
+stage only); the partition's setup (-138.4 ps at the tenth pass's global
+route, the request box's distance from `pc_req_ready`); the partition's port
+skew at sign-off; its global route overflow (303 cells); the top's
 strip grid, whose first global route at the eighth pass's outline read
 1,666 congested cells against 174; the placement's repeated electrical
 repair and port-buffer clamp of the top's scan-input work, which the
@@ -236,21 +275,21 @@ runs/table.csv, each naming its commit.
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 12 of 12 runs match on the RTL of 16b76a4 with the bench of 5529109 (release, core_reset and ring_reset recorded again on the trial RTL); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met |
+| trial transcript reproduced | every run, cycle for cycle | 13 of 13 runs match on the RTL of d543873 with the bench of 65874e9 (`random` and `scatter_mask0` recorded on the trial RTL with the same mask-0 mend, runs/scatter_mask0.rst); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on both levels' final netlists of the third pass (12 runs; chain and release return to dependent request 7 cycles, limit 8) | met on the RTL; netlists of d543873 not yet made |
 | coverage | 90% of lines and branches | 100% and 100% at both levels: partition 959 lines and 361 branches, top 1,291 and 501 on the RTL of 6d111fc (runs/reset_x_fix.rst); partition 957 and 359 in both revisions, top 1,289 and 499, with the bench of 5529109 on the RTL before 6d111fc | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 on 6d111fc, and in both revisions with the bench of 5529109 (RTL of 16b76a4) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 on 6d111fc, and with the bench of 5529109 (RTL of 16b76a4) | met |
-| partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 76,313 on 3ea6e8c; 77,253 on 6d111fc | estimate corrected to about 77,000 |
+| partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 77,253 on 6d111fc; 77,291 on d543873 | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 95.904 x 287.28 um (die 27,551 um2, goal at most 27,600, the largest outline on the grids within it); 51.1% placed with scan flops and port buffers (13,809 of 27,036 um2), 56% after the global route (ninth pass, runs/ninth_pass.rst); 50% needs a core of 27,618 um2, which the goal does not leave | 51.1%, within the floorplan check's 48% to 52% |
-| top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um, from the abstract of the ninth pass's outline; not yet built (827.0 x 328.0 um on the seventh pass) | open until built |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -109.5 ps after placement on the calibrated wire estimate (ninth pass, runs/ninth_pass.rst; TNS -70,925 ps), where the kit's figures read -24.5 ps on the eighth pass and -17.8 ps on the sixth and seventh; routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth | open on the calibrated estimate |
+| top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um; placed and taken through its tree stage on the tenth pass's partition views (runs/tenth_pass.rst), not routed | open until routed |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -107.1 ps after placement on the tenth pass (lane regions, register-file views scaled to the corners, TNS -120,451 ps), -115.3 ps with the ninth pass's floorplan on the same RTL and views; -52.0 ps after its tree stage and -138.4 ps after its global route (runs/tenth_pass.rst); routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth, both on the typical register-file view | open |
 | placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
-| scan | chains by clock, flushed | 8 + 1 chains per partition, 4 + 1 of the top's own, restitched by clock leaf after the tree; SCAN FLUSH PASS on both final netlists of the timed run | met |
-| clock trees | port registers within 5% of the period of the mean | partition: port offset 73.1 ps at the ninth pass's tree stage (placement estimate), port skew 81.5 ps at the eighth pass's sign-off, 44.8 ps and clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
+| scan | chains by clock, flushed | 8 + 1 chains per partition (1,774 x7, 1,773 and 115 flops), 4 + 1 of the top's own (2,132, 2,131 x3 and 83), restitched by clock leaf after the tree and held to doc/scan.rst by the floorplan check in CI (runs/scan_chain_check.rst); SCAN FLUSH PASS on both final netlists of the timed run | met |
+| clock trees | port registers within 5% of the period of the mean | partition: port offset 50.9 ps at the tenth pass's tree stage (placement estimate, limit 55.6 ps), 73.1 ps at the ninth pass's, port skew 81.5 ps at the eighth pass's sign-off, 44.8 ps and clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
 | reset X check | no control output unknown after reset | RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before routing |
-| routing | no overflow before detailed routing, then clean | partition: 170 congested grid cells after the first global route of the ninth pass (114 after the stage's repairs), whose detailed route was stopped at 7,648 violations after two iterations; 54 on the eighth pass, whose detailed route ended clean in 11 iterations; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
+| routing | no overflow before detailed routing, then clean | partition: 303 congested grid cells after the first global route of the tenth pass (no detailed route); 170 after the first global route of the ninth pass (114 after the stage's repairs), whose detailed route was stopped at 7,648 violations after two iterations; 54 on the eighth pass, whose detailed route ended clean in 11 iterations; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the eighth pass at the new outline (RTL 3ea6e8c, flow of 10910da with the unbuffered enable placement): 24 checks pass, drop 0.29%, no clock slew pin; setup -15.9 ps, hold -12.3 ps at 16 shift links, port skew 81.5 ps, record on old figures (runs/eighth_pass_signoff_partition.txt). SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.29% on VDD and 0.28% on VSS (eighth pass, runs/eighth_pass.rst); 0.608% on VDD on the seventh pass (0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
