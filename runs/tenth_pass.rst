@@ -160,6 +160,26 @@ around the west column's south end (x = 0 to 20 um, y = 140 to 200 um), along
 the lane 1 region and the release box's south edge, and 8 at the south-edge
 pins. By the flow's rule the detailed route was not started.
 
+Global-route repair
+-------------------
+
+The stage's setup repair sized cells, swapped pins and swapped thresholds
+only. A separate session on the saved ``grt.odb`` routed it again from the
+start and repaired with buffering allowed (``repair_timing -setup -sequence
+unbuffer,sizeup,swap,buffer -repair_tns 0 -max_iterations 200``):
+
+.. code-block:: text
+
+   worst slack max -44.87
+   tns max -3067.63
+   repair took 166 s
+   worst slack max 0.55
+   tns max 0.00
+
+The fresh route alone reads 93 ps better than the stage's last report,
+which came after its incremental routes; the difference was not traced. The
+stage now repairs with that sequence (closure.tcl of c1316ed).
+
 Dropped trials
 --------------
 
