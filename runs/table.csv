@@ -119,3 +119,4 @@ tenth-pass trial (whole lanes in regions; release band over the columns; region 
 tenth-pass trial (request box between the lane regions; wrapper tie cells outside and inside the lane groups),pim_partition,place (DPL-0036),,,,,,,,,tenth_pass.rst
 tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,place (77%),-88,-12,-88,-140,,,,228416,tenth_pass.rst
 tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,tree (8178 hold cells),-420,-181,-420,-9940,-26.9,,,229643,tenth_pass.rst
+tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,grt,-193,-113,-193,-11118,-85.2,1885 congested cells at the first route,,229927,tenth_pass.rst

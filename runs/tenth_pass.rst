@@ -211,7 +211,7 @@ Top at the ninth pass's outline
 -------------------------------
 
 The top (872.208 um by 345.28 um) was placed and taken through its tree
-stage on this pass's abstract and tree-stage views, with the flow of
+stage and global route on this pass's abstract and tree-stage views, with the flow of
 837b616 (THREADS=4):
 
 .. list-table::
@@ -229,10 +229,17 @@ stage on this pass's abstract and tree-stage views, with the flow of
      - -180.7 (the dispatcher's result clock gate enable)
      - -419.7 (a dispatcher slot's scan input)
      - -26.9 at 143 endpoints
+   * - global route (1,885 congested cells at the first route)
+     - -112.6 (``u_slide/claimed[13]``)
+     - -192.8 (``scan_out[7]``)
+     - -85.2 at 591 endpoints (the dispatcher's ``command_data``)
 
 The result gate's enable is the open item of runs/top_result_gate.rst. The
 scan figure is a shift link timed at the functional period with the scan
-enable free, as the flow times them.
+enable free, as the flow times them. The global route's 1,885 congested
+cells are of the order of the strip grid's trial (1,666, runs/top_power_grid.rst),
+and no partition input pin is over 320 ps, since the views now carry the
+limit. The top was not routed further.
 
 Not run
 -------
