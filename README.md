@@ -72,9 +72,10 @@ grid cells at the first route. The global route's worst paths run from
 130 to 175 um south, so the detailed route was not started. Two trials that
 moved the request box between the lane regions, and one with whole lanes in
 their regions, failed detailed placement for lack of free rows beside the
-lanes. The top was placed and taken through its tree stage at its new
-outline on this pass's views (functional -12.2 ps after placement, -180.7
-ps after the tree at the result gate's enable). Nothing of this pass is
+lanes. The top was placed and taken through its tree stage and global route at
+its new outline on this pass's views (functional -12.2 ps after placement,
+-180.7 ps after the tree at the result gate's enable, -112.6 ps and hold
+-85.2 ps after the global route with 1,885 congested cells). Nothing of this pass is
 signed off.
 
 The ninth pass (runs/ninth_pass.rst, flow of 256012a, RTL 6d111fc) was the
@@ -247,8 +248,8 @@ and 18 of 20, top 29 of 30 and 17 of 20) pass there (runs/scatter_mask0.rst).
 
 Open, each in signoff/pending with its figure: both levels' and both
 revisions' sign-off on the new outline, the register-file views and the
-mask-0 mend (no detailed route on the tenth pass; the top through its tree
-stage only); the partition's setup (-138.4 ps at the tenth pass's global
+mask-0 mend (no detailed route on the tenth pass; the top through its global
+route only); the partition's setup (-138.4 ps at the tenth pass's global
 route, the request box's distance from `pc_req_ready`); the partition's port
 skew at sign-off; its global route overflow (303 cells); the top's
 strip grid, whose first global route at the eighth pass's outline read
@@ -284,7 +285,7 @@ runs/table.csv, each naming its commit.
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 77,253 on 6d111fc; 77,291 on d543873 | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 95.904 x 287.28 um (die 27,551 um2, goal at most 27,600, the largest outline on the grids within it); 51.1% placed with scan flops and port buffers (13,809 of 27,036 um2), 56% after the global route (ninth pass, runs/ninth_pass.rst); 50% needs a core of 27,618 um2, which the goal does not leave | 51.1%, within the floorplan check's 48% to 52% |
-| top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um; placed and taken through its tree stage on the tenth pass's partition views (runs/tenth_pass.rst), not routed | open until routed |
+| top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um; placed and taken through its tree stage and global route on the tenth pass's partition views (runs/tenth_pass.rst), not routed | open until routed |
 | placed setup at SS, partition | worst slack no worse than about -55 ps | -107.1 ps after placement on the tenth pass (lane regions, register-file views scaled to the corners, TNS -120,451 ps), -115.3 ps with the ninth pass's floorplan on the same RTL and views; -52.0 ps after its tree stage and -138.4 ps after its global route (runs/tenth_pass.rst); routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth, both on the typical register-file view | open |
 | placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
