@@ -10,10 +10,7 @@ set clock_branch_move_distance 35
 # with buffering moves the setup repair made no progress in over ten minutes at this size, and each step takes
 # about seven seconds, so it sizes, swaps pins and swaps thresholds, within a bounded number of steps
 set setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 600 -setup_margin 0}
-# on the global route the repair also buffers: the tenth pass's pc_req_ready wires to the bank queues' clock
-# gates, 130 to 175 um long, read -44.9 ps on a fresh route of its global-route database, and this sequence took
-# it to +0.55 ps in under three minutes (runs/tenth_pass.rst)
-set route_setup_repair_arguments {-sequence unbuffer,sizeup,swap,buffer -repair_tns 0 -max_iterations 200 -setup_margin 0}
+set route_setup_repair_arguments {-sequence sizeup,swap,vt_swap -repair_tns 5 -max_iterations 100 -setup_margin 0}
 # the hold repair on the global route mends what the tree stage's repair could not reach on the placement
 # estimate, chiefly the register files' write data, whose 50 ps hold requirement missed by 27 ps
 set route_hold_repair 1
