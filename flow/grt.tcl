@@ -26,10 +26,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# after each repair the changed placement is routed again from the start: the partition's tenth pass read -138.4 ps
+# at the end of the stage, after four incremental routes, and -44.9 ps on a new route of the same database
+# (runs/tenth_pass.rst)
+proc route_again {report} {
+  global route_congestion_iterations route_congestion_arguments build_dir
+  detailed_placement
+  global_route -congestion_iterations $route_congestion_iterations {*}$route_congestion_arguments \
+    -congestion_report_file $build_dir/$report
+}
+
 # electrical and timing repair on the routed estimate
 set_dont_use $dont_use
 repair_design {*}$route_design_repair_arguments
-global_route -start_incremental
 
 # the top's trunk balanced again on the routed estimate (flow/pim_top/trunk.tcl)
 if {$clock_trunk_script ne ""} {
@@ -37,8 +46,7 @@ if {$clock_trunk_script ne ""} {
   source $clock_trunk_script
   trunk_rebalance
 }
-detailed_placement
-global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_design.rpt
+route_again grt_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 set held [clock_cells_hold]
 repair_timing -setup {*}$route_setup_repair_arguments
@@ -48,17 +56,13 @@ if {$route_hold_repair} {
   enable_nets_release $enables
 }
 clock_cells_release $held
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_repair_timing.rpt
+route_again grt_congestion_repair_timing.rpt
 
-# the incremental routes can take a repaired net to a slower layer (a 226 um scan input run on M2 at the top, 730 ps
+# a route can take a repaired net to a slower layer (a 226 um scan input run on M2 at the top, 730 ps
 # slew), so the electrical repair runs again on the final routes
 estimate_parasitics -global_routing
 repair_design {*}$route_design_repair_arguments
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_final.rpt
+route_again grt_congestion_final.rpt
 
 # that repair's buffers also speed up paths that the hold repair had padded: on the seventh pass the partition's
 # hold read +14.6 ps after its hold repair and +1.7 ps at the end of the stage, so hold is repaired once more
@@ -69,9 +73,7 @@ if {$route_hold_repair} {
   repair_hold $hold_margin $shift_hold_margin
   enable_nets_release $enables
   clock_cells_release $held
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental {*}$route_congestion_arguments -congestion_report_file $build_dir/grt_congestion_hold.rpt
+  route_again grt_congestion_hold.rpt
 }
 check_placement -verbose
 global_connect
