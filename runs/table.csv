@@ -120,3 +120,5 @@ tenth-pass trial (request box between the lane regions; wrapper tie cells outsid
 tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,place (77%),-88,-12,-88,-140,,,,228416,tenth_pass.rst
 tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,tree (8178 hold cells),-420,-181,-420,-9940,-26.9,,,229643,tenth_pass.rst
 tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,grt,-193,-113,-193,-11118,-85.2,1885 congested cells at the first route,,229927,tenth_pass.rst
+tenth-pass trial (lane regions of a643e0e filled to 62%),pim_partition,place (RSZ-2008 in the electrical repair),,,,,,,,,tenth_pass.rst
+tenth pass with the buffering repair sequence (c1316ed; reverted),pim_partition,grt,-184,-184,79,,6.5,,,,tenth_pass.rst

@@ -160,12 +160,14 @@ around the west column's south end (x = 0 to 20 um, y = 140 to 200 um), along
 the lane 1 region and the release box's south edge, and 8 at the south-edge
 pins. By the flow's rule the detailed route was not started.
 
-Global-route repair
--------------------
+Global-route stage
+------------------
 
-The stage's setup repair sized cells, swapped pins and swapped thresholds
-only. A separate session on the saved ``grt.odb`` routed it again from the
-start and repaired with buffering allowed (``repair_timing -setup -sequence
+The stage's first route read -100.5 ps. Its electrical repair and the
+incremental route after it took the setup repair's start to -185.3 ps, and
+the stage ended at -138.4 ps after four incremental routes. A separate
+session on the saved ``grt.odb`` routed it again from the start and then
+repaired with buffering allowed (``repair_timing -setup -sequence
 unbuffer,sizeup,swap,buffer -repair_tns 0 -max_iterations 200``):
 
 .. code-block:: text
@@ -176,9 +178,13 @@ unbuffer,sizeup,swap,buffer -repair_tns 0 -max_iterations 200``):
    worst slack max 0.55
    tns max 0.00
 
-The fresh route alone reads 93 ps better than the stage's last report,
-which came after its incremental routes; the difference was not traced. The
-stage now repairs with that sequence (closure.tcl of c1316ed).
+That sequence in the stage itself (c1316ed) inserted no buffer: its repair
+ended at -61.5 ps (-40.5 ps with the sizing sequence) and the stage at
+-184.1 ps, 445 endpoints, so it was reverted (69e50ff). The gain came from
+the new route. A session that routed the same database, ran an empty
+incremental round and routed it again read -44.87 ps after each, so a full
+route in a session that has already routed gives the same figures. The
+stage now routes the whole partition again after each repair (9965b90).
 
 Dropped trials
 --------------
@@ -203,6 +209,9 @@ Dropped trials
        buffers): with the release and request boxes filling the interior
        between the lane regions from y = 145 to 286 um, no free row lies
        within the detailed placer's reach of where global placement put them
+   * - lane regions of a643e0e with every region filled to 62%
+     - the placement's electrical repair stopped the session:
+       ``[CRITICAL RSZ-2008] buffering pin input445/Y: wire step options empty``
 
 A global-route stage of a643e0e also stopped at its end on the partition
 (``get_pins u_part*/*`` matched nothing); the count now runs at the top only.
