@@ -727,10 +727,12 @@ router was down to one violation at the 39th iteration and spent its last 25
 iterations, 41 minutes, without removing it. The partition keeps the router's
 default of 64, and reached no violation on the third and fourth passes.
 
-The global-route stage runs the electrical repair once more after its last
-incremental route, because an incremental route can move a repaired net to a
-slower layer (a 226 um run of a top scan input on M2 reached 730 ps of slew on
-the third pass). The repair keeps a slew margin (``route_design_repair_arguments``):
+The global-route stage routes the whole level again from the start after
+each of its repairs, since the partition's estimate after incremental routes
+of the repaired nets read 93 ps worse than a new route of the same database.
+It runs the electrical repair once more after its last timing repair,
+because a route can move a repaired net to a slower layer (a 226 um run of a
+top scan input on M2 reached 730 ps of slew on the third pass). The repair keeps a slew margin (``route_design_repair_arguments``):
 30% at the top, 40% at the partition, whose pins over the limit at sign-off
 read 1.3 to 1.5 times their global-route estimate on the sixth pass.
 
