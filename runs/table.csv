@@ -122,3 +122,4 @@ tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth p
 tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth pass),pim_top,grt,-193,-113,-193,-11118,-85.2,1885 congested cells at the first route,,229927,tenth_pass.rst
 tenth-pass trial (lane regions of a643e0e filled to 62%),pim_partition,place (RSZ-2008 in the electrical repair),,,,,,,,,tenth_pass.rst
 tenth pass with the buffering repair sequence (c1316ed; reverted),pim_partition,grt,-184,-184,79,,6.5,,,,tenth_pass.rst
+tenth pass with full routes after each repair (9965b90),pim_partition,grt,-94,-94,5750,-25431,-12.8,452 to 602 congested cells per route,,14939,tenth_pass.rst

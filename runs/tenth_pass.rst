@@ -185,6 +185,35 @@ the new route. A session that routed the same database, ran an empty
 incremental round and routed it again read -44.87 ps after each, so a full
 route in a session that has already routed gives the same figures. The
 stage now routes the whole partition again after each repair (9965b90).
+On the same tree stage it ends at -93.8 ps (TNS -25,431 ps, 1,159
+endpoints), led by the ALU's paths into the reduction port and the lanes'
+accumulators, with hold -2.7 ps at 14 register-file write-data pins and
+-12.8 ps at 5 shift links. Its full routes report 452 to 602 congested grid
+cells (520 at the first, 602 after the last electrical repair), against the
+303 that the first route's report gave in the earlier runs of the stage;
+that difference was not traced. The stage's worst slack improves by 45 ps
+and its TNS worsens, so neither form of the stage is ready for the detailed
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - worst (ps)
+     - TNS (ps)
+     - failing endpoints
+   * - incremental routes, sizing repair (a643e0e, 837b616)
+     - -138.4
+     - -9,018
+     - 611
+   * - incremental routes, buffering repair (c1316ed)
+     - -184.1
+     - not read
+     - 445
+   * - full routes after each repair (9965b90)
+     - -93.8
+     - -25,431
+     - 1,159
 
 Dropped trials
 --------------
