@@ -69,7 +69,12 @@ floorplan with the same RTL and views), -52.0 ps after the tree (TNS
 after the global route (TNS -9,018 ps at 611 endpoints), with 303 congested
 grid cells at the first route. The global route's worst paths run from
 `pc_req_ready` at the north edge to the bank queues' open-row clock gates
-130 to 175 um south, so the detailed route was not started. Two trials that
+130 to 175 um south. A new route of that database read -44.9 ps, so the
+global-route stage now routes the partition again from the start after each
+repair (9965b90); on the same tree stage it then ends at -93.8 ps (TNS
+-25,431 ps, the ALU's paths into the reduction port) with 452 to 602
+congested cells per route. With neither form near timing or free of
+overflow, the detailed route was not started. Two trials that
 moved the request box between the lane regions, and one with whole lanes in
 their regions, failed detailed placement for lack of free rows beside the
 lanes. The top was placed and taken through its tree stage and global route at
@@ -249,9 +254,9 @@ and 18 of 20, top 29 of 30 and 17 of 20) pass there (runs/scatter_mask0.rst).
 Open, each in signoff/pending with its figure: both levels' and both
 revisions' sign-off on the new outline, the register-file views and the
 mask-0 mend (no detailed route on the tenth pass; the top through its global
-route only); the partition's setup (-138.4 ps at the tenth pass's global
-route, the request box's distance from `pc_req_ready`); the partition's port
-skew at sign-off; its global route overflow (303 cells); the top's
+route only); the partition's setup (-93.8 ps at the tenth pass's global
+route with full routes, -138.4 ps with incremental ones); the partition's port
+skew at sign-off; its global route overflow (303 to 602 cells); the top's
 strip grid, whose first global route at the eighth pass's outline read
 1,666 congested cells against 174; the placement's repeated electrical
 repair and port-buffer clamp of the top's scan-input work, which the
@@ -286,13 +291,13 @@ runs/table.csv, each naming its commit.
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 95.904 x 287.28 um (die 27,551 um2, goal at most 27,600, the largest outline on the grids within it); 51.1% placed with scan flops and port buffers (13,809 of 27,036 um2), 56% after the global route (ninth pass, runs/ninth_pass.rst); 50% needs a core of 27,618 um2, which the goal does not leave | 51.1%, within the floorplan check's 48% to 52% |
 | top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um; placed and taken through its tree stage and global route on the tenth pass's partition views (runs/tenth_pass.rst), not routed | open until routed |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -107.1 ps after placement on the tenth pass (lane regions, register-file views scaled to the corners, TNS -120,451 ps), -115.3 ps with the ninth pass's floorplan on the same RTL and views; -52.0 ps after its tree stage and -138.4 ps after its global route (runs/tenth_pass.rst); routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth, both on the typical register-file view | open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -107.1 ps after placement on the tenth pass (lane regions, register-file views scaled to the corners, TNS -120,451 ps), -115.3 ps with the ninth pass's floorplan on the same RTL and views; -52.0 ps after its tree stage and -93.8 ps after its global route with full routes (-138.4 ps with incremental ones, runs/tenth_pass.rst); routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth, both on the typical register-file view | open |
 | placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition (1,774 x7, 1,773 and 115 flops), 4 + 1 of the top's own (2,132, 2,131 x3 and 83), restitched by clock leaf after the tree and held to doc/scan.rst by the floorplan check in CI (runs/scan_chain_check.rst); SCAN FLUSH PASS on both final netlists of the timed run | met |
 | clock trees | port registers within 5% of the period of the mean | partition: port offset 50.9 ps at the tenth pass's tree stage (placement estimate, limit 55.6 ps), 73.1 ps at the ninth pass's, port skew 81.5 ps at the eighth pass's sign-off, 44.8 ps and clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
 | reset X check | no control output unknown after reset | RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before routing |
-| routing | no overflow before detailed routing, then clean | partition: 303 congested grid cells after the first global route of the tenth pass (no detailed route); 170 after the first global route of the ninth pass (114 after the stage's repairs), whose detailed route was stopped at 7,648 violations after two iterations; 54 on the eighth pass, whose detailed route ended clean in 11 iterations; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
+| routing | no overflow before detailed routing, then clean | partition: 303 congested grid cells after the first global route of the tenth pass, 452 to 602 per route with full routes after each repair (no detailed route); 170 after the first global route of the ninth pass (114 after the stage's repairs), whose detailed route was stopped at 7,648 violations after two iterations; 54 on the eighth pass, whose detailed route ended clean in 11 iterations; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the eighth pass at the new outline (RTL 3ea6e8c, flow of 10910da with the unbuffered enable placement): 24 checks pass, drop 0.29%, no clock slew pin; setup -15.9 ps, hold -12.3 ps at 16 shift links, port skew 81.5 ps, record on old figures (runs/eighth_pass_signoff_partition.txt). SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.29% on VDD and 0.28% on VSS (eighth pass, runs/eighth_pass.rst); 0.608% on VDD on the seventh pass (0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
