@@ -5,8 +5,9 @@ BUILD := build/$(LEVEL)
 RTL_FILES := $(shell jq -r '.files[]' designs/$(LEVEL).json)
 PARAMETERS := $(if $(QUEUE_DEPTH),QUEUE_DEPTH $(QUEUE_DEPTH))
 STAGE_LIMIT ?= 3600
-# the partition's detailed route ran past an hour once, in its stubborn-tile iterations at 33 violations
-ROUTE_LIMIT ?= 10800
+# the partition's detailed route ran past an hour once, in its stubborn-tile iterations at 33 violations, and past
+# three hours on the tenth pass (iteration 44 of the router's default 64), so the route stage ends at iteration 40
+ROUTE_LIMIT ?= 14400
 
 export LEVEL
 export TMPDIR := /tmp

@@ -142,6 +142,31 @@ if {$eco_repair} {
       }
     }
   }
+  # the nets of the detailed route's last violations are routed again with them: the tenth pass's route ended its
+  # iterations with a few shorts and end-of-line misses among the partition's south-edge pins
+  set drc_nets 0
+  if {[file exists $build_dir/route_drc.rpt]} {
+    set in [open $build_dir/route_drc.rpt]
+    foreach line [split [read $in] "\n"] {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "the route's violation report names net $name, which the database lacks"
+        }
+        if {![$net isSpecial] && ![dict exists $nets $net]} {
+          dict set nets $net 1
+          incr drc_nets
+        }
+      }
+    }
+    close $in
+  }
+  puts "eco: $drc_nets nets of the route's violations routed again"
   foreach net [dict keys $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
