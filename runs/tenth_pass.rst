@@ -215,6 +215,89 @@ route.
      - -25,431
      - 1,159
 
+Global-route probes
+-------------------
+
+Fresh global routes (``global_route -congestion_iterations 5
+-allow_congestion``, the stage's layer adjustment of 0.25, THREADS=3) on the
+saved databases of a643e0e, with the tree's non-default rules taken off as
+the stage does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, clock layers
+     - overflow (M3 / M5)
+     - wire (um)
+     - worst (ps)
+   * - ``place.odb``, M4 to M6
+     - 45 (16 / 24)
+     - 947,286
+     - -131.8
+   * - ``cts.odb``, M4 to M6
+     - 584 (288 / 288)
+     - 1,019,887
+     - -100.5
+   * - ``cts.odb``, M2 to M6
+     - 558 (291 / 263)
+     - not read
+     - -103.3
+
+The overflow is nearly all vertical: the tree-stage route fills M3 to 67%
+and M5 to 63% of their derated tracks, against 41% on M2, 29% on M4 and 8%
+on M6. The clock's layers make no difference, so the growth from 45 to
+about 580 comes with the tree stage's cells and the 72,600 um of wire they
+add, in a band that was already near its vertical capacity. The band is
+y = 140 to 200 um from x = 0 to 100 um. Of the 3,050 M3 and M5 guide
+segments that cross y = 170 um in the stage's final route, lane-internal
+nets make most (lane 1 275 on M3, lane 3 263, lane 0 251, lane 2 208, and
+each lane's arbiters 80 to 90 more). Lanes 1 and 3 keep their datapath below
+the request box: the cells of ``g_lane[1].u_lane`` outside its submodules
+centre at y = 106 um and its writeback queue at 93 um, against its banks
+at 157.7 to 213.8 um (lane 3 at 109 and 96 um); lanes 0 and 2 sit at 206 to
+209 um beside theirs. A route of the stage's ``grt.odb`` with 40
+congestion iterations was stopped in its 35th to free the cores for the
+detailed route, and gave no figure.
+
+A trial that narrowed the request box to the span between the lane regions
+(x = 26.85 to 69.06 um, y = 73.63 to 157.68 um), so that lanes 1 and 3
+could stand beneath their read sides, placed at -119.1 ps (TNS -148,878 ps)
+against -107.1 ps (-120,451 ps), with lane 1's datapath at y = 112 um: the
+lanes' ALUs sit between their banks and the address generator, reduction
+port and slide port in the south, whatever the request box does. It was
+dropped.
+
+Detailed route
+--------------
+
+The route stage of 9965b90 ran on the global-route stage's database
+(``make route``, THREADS=10, peak 33.6 GB):
+
+.. code-block:: text
+
+   iteration   0      1     2     3    4    5    7   10   12   16   20   27   32   35   39   43
+   violations  47,610 11,335 9,660 1,146 482 363 298 298 176 126  48   33   18   11    9    9
+   minutes     28     29    25    15   4    2    1    4    2    0.6  1    0.4  0.4  4    2    15
+
+From iteration 35 every violation lay within 2.5 um of the south edge at
+x = 42 to 50 um: shorts, metal and end-of-line spacing on M3 and M5, and
+V4 cut spacing, between the command and slide ports' nets
+(``issue_data``, ``slide_in_*``, ``slide_out_data``). The floorplan put
+all 394 south pins there, on every track of M3 (253) and M5 (141): 55 M3
+and 42 M5 pins in each 2 um. In iteration 44, a pass over the whole block,
+the stage met its three-hour limit and saved nothing. Since 4cd7b0d the
+route stage ends after iteration 40 unless a level sets its own end, and
+the ECO stage routes the nets of the route's last violations again; the
+route was started again on the same database at THREADS=12.
+
+A placement trial with ``place_pins -min_distance 2 -min_distance_in_tracks``
+(every other track) spread the south pins over x = 38 to 58 um, 28 M3 and
+21 M5 pins in each 2 um, and placed at -144.4 ps (TNS -150,845 ps) against
+-107.1 ps; its worst path runs from lane 2's ALU operand select into the
+reduction port and touches no pin, so the difference is the placement's
+own spread rather than the pins, but on this evidence the change was not
+taken into the pass. It was not routed.
+
 Dropped trials
 --------------
 
