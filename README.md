@@ -238,7 +238,8 @@ the chain table of doc/scan.rst on the quick placement and fails on
 bench, coverage, mutants, size, structure, equiv, rtl, gatesim, crossings,
 placement, grid, macros, parasitics, corners, power, drc, lvs, electrical,
 constrained, sdc, exceptions and routing checks on the seventh pass. `make ci`
-passed on a clean clone of 837b616 in 1,145 s (`.ci/run`, beside two
+passed on a clean clone of dd06b64 in 1,448 s (`.ci/run`, beside the partition's
+detailed route at 12 threads), of 837b616 in 1,145 s (`.ci/run`, beside two
 placement runs and the top's global route; later commits change the
 global-route stage's repair, which CI does not reach, and records), of 2c35309 in 846 s (later commits change only this
 README), of 49835c9 in 1,009 s, of 8c146c6 in 1,035 s (and of cbcd2f6 in 799 s,
