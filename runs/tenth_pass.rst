@@ -288,7 +288,11 @@ and 42 M5 pins in each 2 um. In iteration 44, a pass over the whole block,
 the stage met its three-hour limit and saved nothing. Since 4cd7b0d the
 route stage ends after iteration 40 unless a level sets its own end, and
 the ECO stage routes the nets of the route's last violations again; the
-route was started again on the same database at THREADS=12.
+route was started again on the same database at THREADS=12. It followed
+the same counts (47,610, 11,335, 9,660, 1,146 ... 11, 9) and ended after
+iteration 40 with 9 violations at the same pins, 2 h 29 min of detailed
+routing at a peak of 34.5 GB, and saved ``route.odb``; the antenna check
+found nothing.
 
 A placement trial with ``place_pins -min_distance 2 -min_distance_in_tracks``
 (every other track) spread the south pins over x = 38 to 58 um, 28 M3 and

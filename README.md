@@ -300,7 +300,7 @@ runs/table.csv, each naming its commit.
 | scan | chains by clock, flushed | 8 + 1 chains per partition (1,774 x7, 1,773 and 115 flops), 4 + 1 of the top's own (2,132, 2,131 x3 and 83), restitched by clock leaf after the tree and held to doc/scan.rst by the floorplan check in CI (runs/scan_chain_check.rst); SCAN FLUSH PASS on both final netlists of the timed run | met |
 | clock trees | port registers within 5% of the period of the mean | partition: port offset 50.9 ps at the tenth pass's tree stage (placement estimate, limit 55.6 ps), 73.1 ps at the ninth pass's, port skew 81.5 ps at the eighth pass's sign-off, 44.8 ps and clock slew 62.4 ps at one pin at TT (seventh pass sign-off); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off); on a trial tree stage with the reset synchronizer moved and leaf drivers beside their registers, `core_clk` port offset 29.8 ps and one slew pin (runs/top_reset_and_leaves.rst) | open |
 | reset X check | no control output unknown after reset | RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; final netlists of 6d111fc not yet made | met before routing |
-| routing | no overflow before detailed routing, then clean | partition: 303 congested grid cells after the first global route of the tenth pass, 452 to 602 per route with full routes after each repair, nearly all on M3 and M5; its detailed route went from 47,610 violations to 9 by iteration 39, all among the south-edge pins, and met the stage's time limit in iteration 44 without saving (runs/tenth_pass.rst); 170 after the first global route of the ninth pass (114 after the stage's repairs), whose detailed route was stopped at 7,648 violations after two iterations; 54 on the eighth pass, whose detailed route ended clean in 11 iterations; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
+| routing | no overflow before detailed routing, then clean | partition: 303 congested grid cells after the first global route of the tenth pass, 452 to 602 per route with full routes after each repair, nearly all on M3 and M5; its detailed route went from 47,610 violations to 9 by iteration 39, all among the south-edge pins, and met the stage's time limit in iteration 44 without saving; run again with the stage's end at iteration 40 (4cd7b0d, THREADS=12), it saved its route with those 9 violations, which the ECO stage routes again (runs/tenth_pass.rst); 170 after the first global route of the ninth pass (114 after the stage's repairs), whose detailed route was stopped at 7,648 violations after two iterations; 54 on the eighth pass, whose detailed route ended clean in 11 iterations; top: 14 congested cells and detailed routing clean after 88 minutes at 8 threads (seventh pass trial top) | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the eighth pass at the new outline (RTL 3ea6e8c, flow of 10910da with the unbuffered enable placement): 24 checks pass, drop 0.29%, no clock slew pin; setup -15.9 ps, hold -12.3 ps at 16 shift links, port skew 81.5 ps, record on old figures (runs/eighth_pass_signoff_partition.txt). SIGNOFF FAIL on the seventh pass (flow of a360f9b): 22 checks pass, DRC clean, no slew pin; setup -1.8 ps at one endpoint, hold +1.4 ps; clocks (62.4 ps of clock slew at one pin) and ir (0.608%) open (runs/seventh_pass_signoff_partition.txt) | open |
 | sign-off of the top | SIGNOFF PASS | seventh pass trial top (partition's tree-stage views, final views from its ECO stage), checks finished at this commit: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.29% on VDD and 0.28% on VSS (eighth pass, runs/eighth_pass.rst); 0.608% on VDD on the seventh pass (0.610% on the sixth), at the west register-file column, whose nearest M5 pair stood 4 um from its halo (moved in d76b43c); top 4.46% on VDD and 4.38% on VSS at the 55 um microbump sites (timed run and fifth pass); sign-off's IR script with only the partitions drawing read 1.30% with M6 pins of the sixth pass's conductance (runs/fifth_pass.rst), not yet run on a top with them | open |
