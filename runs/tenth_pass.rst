@@ -302,6 +302,24 @@ reduction port and touches no pin, so the difference is the placement's
 own spread rather than the pins, but on this evidence the change was not
 taken into the pass. It was not routed.
 
+ECO stage
+---------
+
+``make eco gds views LEVEL=pim_partition THREADS=12`` on that route, flow of
+4cd7b0d. ``flow/eco_swaps.tcl`` read the routed partition with the flow's
+extraction at -78.3 ps (TNS -23,746 ps, 1,056 endpoints, led by the ALU's
+paths into ``u_reduction_port/value[61]``), hold -3.58 ps at 10 register-file
+write-data pins and -7.70 ps at 7 shift links, and chose 583 threshold swaps
+(one taken back for hold), after which it read +1.56 ps and hold -7.70 ps.
+``flow/eco.tcl`` applied them, repaired hold (323 endpoints found, 413 new
+or resized cells, RSZ-0064 left some within the margin), took in the 7 nets
+of the route's last violations, and routed 831 nets again; its detailed
+route's first iteration read 1,412 violations. These are the flow's own
+figures, not sign-off's. The stage's detailed route, the GDS, the views and
+the sign-off run had not ended when this record was written, so the pass
+has no sign-off figure and the SLVT share after the swaps is not yet
+measured.
+
 Dropped trials
 --------------
 
@@ -369,5 +387,5 @@ limit. The top was not routed further.
 Not run
 -------
 
-No detailed route, ECO stage, views or sign-off ran on this pass, and the
-figures above are the flow's own estimates, not sign-off's.
+No sign-off ran on this pass, and the figures above are the flow's own
+estimates, not sign-off's. The top was not routed.

@@ -294,7 +294,7 @@ runs/table.csv, each naming its commit.
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 95.904 x 287.28 um (die 27,551 um2, goal at most 27,600, the largest outline on the grids within it); 51.1% placed with scan flops and port buffers (13,809 of 27,036 um2), 56% after the global route (ninth pass, runs/ninth_pass.rst); 50% needs a core of 27,618 um2, which the goal does not leave | 51.1%, within the floorplan check's 48% to 52% |
 | top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um; placed and taken through its tree stage and global route on the tenth pass's partition views (runs/tenth_pass.rst), not routed | open until routed |
-| placed setup at SS, partition | worst slack no worse than about -55 ps | -107.1 ps after placement on the tenth pass (lane regions, register-file views scaled to the corners, TNS -120,451 ps), -115.3 ps with the ninth pass's floorplan on the same RTL and views; -52.0 ps after its tree stage and -93.8 ps after its global route with full routes (-138.4 ps with incremental ones, runs/tenth_pass.rst); routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth, both on the typical register-file view | open |
+| placed setup at SS, partition | worst slack no worse than about -55 ps | -107.1 ps after placement on the tenth pass (lane regions, register-file views scaled to the corners, TNS -120,451 ps), -115.3 ps with the ninth pass's floorplan on the same RTL and views; -52.0 ps after its tree stage and -93.8 ps after its global route with full routes (-138.4 ps with incremental ones); routed, -78.3 ps with the flow's extraction and +1.56 ps after the ECO stage's 583 threshold swaps, flow figures with no sign-off run yet (runs/tenth_pass.rst); routed, -1.8 ps at sign-off on the seventh pass and -15.9 ps on the eighth, both on the typical register-file view | open |
 | placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.9% of its 89,678 logic cells, final top 4.8% of its 61,435 (timed run; scripts/design_figures.tcl) | met |
 | scan | chains by clock, flushed | 8 + 1 chains per partition (1,774 x7, 1,773 and 115 flops), 4 + 1 of the top's own (2,132, 2,131 x3 and 83), restitched by clock leaf after the tree and held to doc/scan.rst by the floorplan check in CI (runs/scan_chain_check.rst); SCAN FLUSH PASS on both final netlists of the timed run | met |
