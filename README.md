@@ -254,7 +254,8 @@ and 18 of 20, top 29 of 30 and 17 of 20) pass there (runs/scatter_mask0.rst).
 
 Open, each in signoff/pending with its figure: both levels' and both
 revisions' sign-off on the new outline, the register-file views and the
-mask-0 mend (no detailed route on the tenth pass; the top through its global
+mask-0 mend (the tenth pass's partition routed and in its ECO stage, not yet
+signed off; the top through its global
 route only); the partition's setup (-93.8 ps at the tenth pass's global
 route with full routes, -138.4 ps with incremental ones); the partition's port
 skew at sign-off; its global route overflow (303 to 602 cells, vertical layers)
