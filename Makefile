@@ -8,6 +8,8 @@ STAGE_LIMIT ?= 3600
 # the partition's detailed route ran past an hour once, in its stubborn-tile iterations at 33 violations, and past
 # three hours on the tenth pass (iteration 44 of the router's default 64), so the route stage ends at iteration 40
 ROUTE_LIMIT ?= 14400
+# the ECO stage routes its changed nets again and takes the route's limit: on the tenth pass its route of 831 nets
+# had ended its second iteration (908 violations) 55 minutes after the route stage saved its database
 
 export LEVEL
 export TMPDIR := /tmp
@@ -149,7 +151,7 @@ $(BUILD)/eco_swaps.txt: $(BUILD)/eco.inputs $(BUILD)/route.odb
 	@$(call timed,eco_swaps)
 
 $(BUILD)/final.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb $(BUILD)/eco_swaps.txt
-	$(ECO_LOCK) $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	$(ECO_LOCK) $(OPENROAD_ROUTE) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@$(call timed,eco)
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs $(BUILD)/final.odb

@@ -176,7 +176,13 @@ if {$eco_repair} {
   puts "eco: [dict size $nets] nets routed again"
   global_route -end_incremental {*}$route_congestion_arguments
   if {[dict size $nets]} {
-    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    # the route of the changed nets ends after iteration 20 unless a level sets its own end: the eighth pass's ended
+    # clean after seven, and the tenth pass's route left violations at the south-edge pins that no later iteration
+    # mended, where the router's last iterations each take a pass over the whole block
+    if {![info exists eco_route_end_iteration]} {
+      set eco_route_end_iteration 20
+    }
+    detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/eco_drc.rpt -verbose 1
     if {![design_is_routed]} {
       error "nets are left unrouted"
     }
