@@ -513,7 +513,12 @@ foreach net [dict keys $touched] {
   incr rerouted
 }
 global_route -end_incremental {*}$route_congestion_arguments
-detailed_route -output_drc $build_dir/eco_function_drc.rpt -verbose 1
+# the route ends as the ECO stage's does (flow/eco.tcl): violations that the base's route left at the south-edge
+# pins would otherwise hold it in the router's whole-block iterations
+if {![info exists eco_route_end_iteration]} {
+  set eco_route_end_iteration 20
+}
+detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/eco_function_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
