@@ -50,6 +50,68 @@ if {$eco_threshold_swaps} {
   report_tns
 }
 
+# the signal nets and violation boxes (um) of a detailed-route violation report
+proc drc_report {file} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set boxes {}
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+      continue
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the violation report $file names net $name, which the database lacks"
+      }
+      if {![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  close $in
+  return [list [dict keys $nets] $boxes]
+}
+
+# the signal nets of the port pins within a distance (um) of any of the boxes
+proc port_nets_near {boxes distance} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach pin [$term getBPins] {
+      foreach shape [$pin getBoxes] {
+        set px0 [expr {[$shape xMin] / double($micron)}]
+        set py0 [expr {[$shape yMin] / double($micron)}]
+        set px1 [expr {[$shape xMax] / double($micron)}]
+        set py1 [expr {[$shape yMax] / double($micron)}]
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$px1 >= $x0 - $distance && $px0 <= $x1 + $distance && $py1 >= $y0 - $distance && $py0 <= $y1 + $distance} {
+            lappend nets $net
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+if {![info exists eco_drc_rounds]} {
+  set eco_drc_rounds 2
+}
+if {![info exists eco_drc_pin_distance]} {
+  set eco_drc_pin_distance 1.0
+}
+
 # port buffers, electrical, hold and setup repair, and a new route of the changed nets
 # on the partition the detailed route of the changed nets ran into millions of violations in its first iteration
 # (2.5 million with setup sizing, 2.55 million with buffers only), while one with five hold buffers alone had none
@@ -100,8 +162,9 @@ if {$eco_repair} {
   }
 
   # slew and capacitance on the extracted wires, whose detours round the register-file pins the global route
-  # did not show
-  if {$eco_repair_design && !$hold_only} {
+  # did not show; a level that repairs hold alone repairs them too (the eleventh pass's routed partition had 10
+  # pins on five nets at 345 to 395 ps against 320 ps on the extraction, as in sign-off)
+  if {$eco_repair_design} {
     repair_design
   }
   if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
@@ -146,25 +209,12 @@ if {$eco_repair} {
   # iterations with a few shorts and end-of-line misses among the partition's south-edge pins
   set drc_nets 0
   if {[file exists $build_dir/route_drc.rpt]} {
-    set in [open $build_dir/route_drc.rpt]
-    foreach line [split [read $in] "\n"] {
-      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-      foreach source $sources {
-        if {![regexp {^net:(.+)$} $source -> name]} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-        }
-        if {$net eq "NULL"} {
-          error "the route's violation report names net $name, which the database lacks"
-        }
-        if {![$net isSpecial] && ![dict exists $nets $net]} {
-          dict set nets $net 1
-          incr drc_nets
-        }
+    foreach net [lindex [drc_report $build_dir/route_drc.rpt] 0] {
+      if {![dict exists $nets $net]} {
+        dict set nets $net 1
+        incr drc_nets
       }
     }
-    close $in
   }
   puts "eco: $drc_nets nets of the route's violations routed again"
   foreach net [dict keys $nets] {
@@ -183,6 +233,30 @@ if {$eco_repair} {
       set eco_route_end_iteration 20
     }
     detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/eco_drc.rpt -verbose 1
+    # violations that the route leaves are routed again with every net whose port pin lies near them: on the
+    # eleventh pass one wire left the south edge on a neighbouring port's track, where an M5 pin stands on every
+    # track, and routing the two nets alone again did not move it
+    for {set round 1} {$round <= $eco_drc_rounds} {incr round} {
+      lassign [drc_report $build_dir/eco_drc.rpt] drc_nets boxes
+      if {![llength $boxes]} break
+      set again [dict create]
+      foreach net $drc_nets {
+        dict set again $net 1
+      }
+      foreach net [port_nets_near $boxes $eco_drc_pin_distance] {
+        dict set again $net 1
+      }
+      puts "eco: round $round, [llength $boxes] violations, [dict size $again] nets routed again"
+      global_route -start_incremental
+      foreach net [dict keys $again] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      global_route -end_incremental {*}$route_congestion_arguments
+      detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/eco_drc.rpt -verbose 1
+    }
     if {![design_is_routed]} {
       error "nets are left unrouted"
     }
