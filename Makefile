@@ -43,10 +43,10 @@ ECO_VIEWS := scripts/scan.tcl flow/pim_top/trunk.tcl $(PARTITION_VIEWS)
 EARLY_VIEWS := PARTITION_TIMING=$(TREE_VIEWS)
 endif
 
-# the partition's detailed route peaks at 32 GB and the top's at 21 GB (its ECO stage routes again, at 21 GB), so
-# no two of them run at once
+# the partition's detailed route peaks at 34 GB and the top's at 23 GB, and every ECO stage routes again (the
+# partition's at 35 GB, its functional ECO at 33 GB, the top's at 21 GB), so no two of them run at once
 ROUTE_LOCK := flock build/route.lock
-ECO_LOCK := $(if $(filter pim_top,$(LEVEL)),$(ROUTE_LOCK))
+ECO_LOCK := $(ROUTE_LOCK)
 
 .PHONY: all synth floorplan pdn power-sources place global-place cts grt route eco gds abstract tree-views views abstract-access own-checks own-checks-layout flat-timing signoff model bench ci ci-signoff-partition ci-signoff-top ci-flow flat-stitch-cases check-floorplan-ci early check-floorplan check-floorplan-fault check-floorplan-chain-fault eco-rtl eco-rtl-fault ci-eco \
   wire-rc-calibration estimate-error check-wire-rc-fault eco-function eco-compare eco-compare-fault partition-tree-views partition-views partition-gds clean handoff eco-signoff FORCE
@@ -419,7 +419,7 @@ eco-function: eco-rtl
 	$(PYTHON_EXE) scripts/eco_cones.py $(ECO_BUILD)/pim_partition.json $(ECO_BUILD)/pim_partition_eco.json \
 	  $(ECO_BUILD)/eco_patch.txt $(ECO_LIBERTY) > $(ECO_BUILD)/eco_cones.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_cones.log; exit 1; }
 	tail -3 $(ECO_BUILD)/eco_cones.log
-	$(ECO_ENV) $(OPENROAD_ROUTE) flow/eco_function.tcl > $(ECO_BUILD)/eco_function.log 2>&1 || \
+	$(ECO_ENV) $(ROUTE_LOCK) $(OPENROAD_ROUTE) flow/eco_function.tcl > $(ECO_BUILD)/eco_function.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/eco_function.log; exit 1; }
 	grep "^eco:" $(ECO_BUILD)/eco_function.log
 	$(MAKE) --no-print-directory eco-compare ECO_LAYOUT=$(ECO_BUILD)/final.v
