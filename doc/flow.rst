@@ -121,10 +121,11 @@ the partition is routed while the top is placed. The final views change only
 the Liberty tables and the latency, and the ECO stage rebalances the top's
 trunk on them.
 
-The detailed routes of the two levels never overlap, because the partition's
-peaks at 32 GB and the top's at 21 GB on a machine of 47 GB. The partition's
-route, the top's route and the top's ECO stage (which routes the repaired
-nets again, up to 21 GB) each hold ``build/route.lock`` while they run.
+No two detailed routes overlap, because the partition's peaks at 34 GB and
+the top's at 23 GB on a machine of 47 GB, and every ECO stage routes again
+(the partition's at 35 GB, its functional ECO at 33 GB, the top's at 21 GB).
+Both levels' route and ECO stages and ``make eco-function`` each hold
+``build/route.lock`` while they run.
 
 ``make signoff`` rebuilds both levels from the sources to GDS, runs
 ``signoff run`` on each and then the project's own checks, in the steps of
@@ -751,12 +752,17 @@ round of the repair, for up to three rounds, and so does a cell that the repair
 changed to another size of the same footprint class, which a plain master swap
 cannot take. The stage fails if a footprint
 changes or any multi-pin net loses its wire. Its repair (``eco_repair``: port
-buffers where a repair took them out, electrical repair, hold repair with delay
-cells, optional setup sizing, then a new route of the changed nets with the
-other cells locked) is on at the top, where it also balances the trunk again,
-and off at the partition, where the new route ran into millions of violations
-in its first iteration. The stage then places the filler cells
-and writes the final database, DEF and netlist.
+buffers where a repair took them out, electrical repair on the extracted
+wires, hold repair with delay cells, optional setup sizing, then a new route
+of the changed nets with the other cells locked) is on at both levels. The top
+also balances its trunk again there. The partition repairs electrical rules
+and hold only (``eco_hold_only``), since a repair with setup sizing and port
+buffers ran into millions of violations in its route's first iteration. The
+new route takes in the nets of the detailed route's last violations, ends
+after iteration 20 (``eco_route_end_iteration``), and routes a violation that
+it leaves again with every net whose port pin lies within 1 um of it, for up
+to two rounds (``eco_drc_rounds``, ``eco_drc_pin_distance``). The stage then
+places the filler cells and writes the final database, DEF and netlist.
 
 Functional ECO
 --------------

@@ -115,7 +115,7 @@ if {![info exists eco_drc_pin_distance]} {
 # port buffers, electrical, hold and setup repair, and a new route of the changed nets
 # on the partition the detailed route of the changed nets ran into millions of violations in its first iteration
 # (2.5 million with setup sizing, 2.55 million with buffers only), while one with five hold buffers alone had none
-# at 30%; the levels' settings leave the repair out until the cause is found
+# at 30%; a level can hold the repair to hold and electrical rules (eco_hold_only), as the partition does
 if {$eco_repair} {
   # cells before the repair, by name and master
   set before [dict create]

@@ -26,8 +26,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # ECO on the routed database (flow/eco.tcl)
 # the full repair (port buffers, electrical and hold repair, then a new route of the changed nets) brought the
 # detailed route's first iteration to 2.55 million violations on the partition of 1fc247d (1,433 new or resized
-# cells), so the partition repairs hold alone: on a copy of the eighth pass's routed database 660 delay cells and
-# 1,320 nets routed again ended clean and took hold at FF from -12.56 to +2.71 ps (runs/ninth_pass.rst)
+# cells), so the partition repairs hold and electrical rules alone, with no port buffers or setup sizing: on a copy
+# of the eighth pass's routed database 660 delay cells and 1,320 nets routed again ended clean and took hold at FF
+# from -12.56 to +2.71 ps (runs/ninth_pass.rst)
 set eco_repair 1
 set eco_hold_only 1
 # the most steps of the threshold-swap repair on the routed database (flow/eco_swaps.tcl chooses the swaps in a
