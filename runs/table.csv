@@ -123,3 +123,6 @@ tenth-pass top (outline 872.208 x 345.28 um; partition tree views of the tenth p
 tenth-pass trial (lane regions of a643e0e filled to 62%),pim_partition,place (RSZ-2008 in the electrical repair),,,,,,,,,tenth_pass.rst
 tenth pass with the buffering repair sequence (c1316ed; reverted),pim_partition,grt,-184,-184,79,,6.5,,,,tenth_pass.rst
 tenth pass with full routes after each repair (9965b90),pim_partition,grt,-94,-94,5750,-25431,-12.8,452 to 602 congested cells per route,,14939,tenth_pass.rst
+eleventh pass (clean build; flow of 8d095a5),pim_partition,route (ended after iteration 40; flow's extraction),-84,-84,5762,-23517,-6.3,"520 congested cells at the first global route, 602 at the last",2,,eleventh_pass.rst
+eleventh pass (clean build; flow of 8d095a5),pim_partition,sign-off of the ECO stage's database (SIGNOFF FAIL),-0.6,-0.6,,,7.8,,1 short,13005,eleventh_pass.rst
+eleventh pass (clean build; flow of 8d095a5),pim_top,grt (detailed route stopped in iteration 1),-196,-130,-196,-8983,-85.7,"1,401 congested cells at the first route, 1,912 at the last",,,eleventh_pass.rst
