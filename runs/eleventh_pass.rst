@@ -142,6 +142,11 @@ UTC and ended 02:13:30 (excerpt in runs/eleventh_pass_signoff_partition.txt):
        parasitics, corners, equiv, coverage, power (71.9 mW), bench (16 of 16),
        rtl, exceptions, constrained, sdc, ir, gatesim, drc, mutants, goals
 
+``signoff run -j 2 signoff/pim_partition.toml --only size,placement,parasitics,routing --record``
+then wrote this run's die, core and cell area, wire length and synthesis cell
+count to runs/signoff.csv (27,551, 27,036 and 13,004.5 um2, 864,361 um,
+77,283 cells).
+
 The project's own checks on the same ``final.odb`` (``scripts/design_figures.tcl``,
 ``scripts/scan_flush.sh``, ``scripts/clock_figures.tcl`` at SS and FF, run by
 hand at 2 threads as ``make own-checks-layout`` runs them for the partition):

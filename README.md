@@ -61,7 +61,7 @@ on the project's own checks. Open or failing: the M5 short between
 `slide_out_data[18]` and `[32]` (routing, lvs), 10 pins on five nets over
 the 320 ps slew limit (electrical), clock slew 74.1 ps at TT against 60 ps at
 11 clock pins (clocks), and `record`, whose figures were the eighth pass's
-outline (runs/eleventh_pass_signoff_partition.txt).
+outline and are now this run's (runs/eleventh_pass_signoff_partition.txt).
 
 The flow's extraction shows the same 10 slew pins; the ECO stage of 8d095a5
 repairs hold alone and did not repair them. Since 86cb1d0 the ECO stage
