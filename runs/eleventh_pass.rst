@@ -246,3 +246,15 @@ on the revision's ``final.odb``, GDS and views, 02:46:39 to 03:17:56 UTC
      - lock, size, structure, placement, crossings, equiv, design, bench (16
        of 16), coverage, grid, frozen, macros, lvs, parasitics, corners, rtl,
        gatesim, drc, exceptions, constrained, sdc, mutants, power, ir, goals
+
+Not run
+-------
+
+The top's detailed route, ECO stage, GDS and sign-off, the project's own
+checks on a final top, and flat timing did not run on this pass, and the
+top's figures above are the flow's own estimates. The ECO stage of 86cb1d0
+(electrical repair at a hold-only level, and new routes of the violations
+left with the port nets near them) had not run as a stage of this pass when
+these sections were written. The clock slew at TT, the one setup path of the
+base and the ECO revision's setup through its new gates have no mend in the
+flow yet.
