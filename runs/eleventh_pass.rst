@@ -229,11 +229,12 @@ on the revision's ``final.odb``, GDS and views, 02:46:39 to 03:17:56 UTC
        stage's own report read +53.5 ps on the global route's estimate. The
        new gates keep the revised synthesis's LVT cells at their smallest
        size on a path that the base's swaps had brought to zero
-   * - routing (error)
+   * - routing (error, then pass)
      - one of the rule check's tile sessions (``tile17-2``) was killed by the
        kernel's out-of-memory killer (11.3 GB) while a ``--record`` run of the
-       base and two gate simulations ran beside the sign-off; the check did
-       not run
+       base and two gate simulations ran beside the sign-off; run again alone
+       (``signoff run -j 4 signoff/pim_partition_eco.toml --only routing``,
+       03:21 to 03:32 UTC) it passed 6 of 6 items, no violation
    * - electrical, clocks (fail)
      - the base's 10 slew pins and 11 clock slew pins at TT, unchanged
    * - record (error)

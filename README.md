@@ -76,9 +76,10 @@ simulation. Its sign-off ends SIGNOFF FAIL with 25 checks passing, LVS and
 frozen among them (the base's short is not in its layout): setup -151.3 ps at
 622 endpoints, through the ECO's two new gates, which keep the revised
 synthesis's LVT cells at their smallest size on a path that the base's swaps
-had brought to zero; the base's slew and clock slew pins; a `routing` check
-that the kernel's out-of-memory killer stopped, so it did not run; and no
-`record` row (runs/eleventh_pass_signoff_partition_eco.txt).
+had brought to zero; the base's slew and clock slew pins; and no `record`
+row. Its `routing` check, stopped there by the kernel's out-of-memory killer,
+passed when run again alone (runs/eleventh_pass_signoff_partition_eco.txt,
+runs/eleventh_pass.rst).
 
 The top was placed, taken through its tree stage and globally routed on the
 partition's abstract and tree-stage views (functional -12.2 ps after
@@ -150,7 +151,7 @@ the south-edge pins on every M3 and M5 track and the vertical-layer overflow
 behind them; the top's detailed route, ECO stage and sign-off, with its
 setup, hold, clock slew and port skew, slew pins, drop, and macros and LVS
 on the fixed abstract; flat timing, and the reset X check and netlist
-transcript with a final top netlist; the ECO revision's setup through its new gates, its routing check and its record row. Nothing is signed off.
+transcript with a final top netlist; the ECO revision's setup through its new gates and its record row. Nothing is signed off.
 
 Figures in this section come from the runs that each sentence names; this
 README is at the commit that records them.
