@@ -758,10 +758,15 @@ of the changed nets with the other cells locked) is on at both levels. The top
 also balances its trunk again there. The partition repairs electrical rules
 and hold only (``eco_hold_only``), since a repair with setup sizing and port
 buffers ran into millions of violations in its route's first iteration. The
-new route takes in the nets of the detailed route's last violations, ends
-after iteration 20 (``eco_route_end_iteration``), and routes a violation that
-it leaves again with every net whose port pin lies within 1 um of it, for up
-to two rounds (``eco_drc_rounds``, ``eco_drc_pin_distance``). The stage then
+electrical repair adds, after ``repair_design``, one buffer on each net whose
+load pins are over the slew limit on the extracted parasitics, halfway between
+the driver and those pins, since ``repair_design`` reads no parasitics in
+this session. The new route takes in the nets of the detailed route's last
+violations and ends after iteration 20 (``eco_route_end_iteration``). A level
+may have it route the violations that it leaves again with every net whose
+port pin lies within 1 um of them (``eco_drc_rounds``,
+``eco_drc_pin_distance``); none does, since on the eleventh pass's partition
+the first such round turned one violation into six. The stage then
 places the filler cells and writes the final database, DEF and netlist.
 
 Functional ECO

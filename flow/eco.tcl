@@ -105,8 +105,66 @@ proc port_nets_near {boxes distance} {
   }
   return [lsort -unique $nets]
 }
+# one buffer for each net whose load pins are over the slew limit, halfway between the driver and those pins, which
+# it then drives; the pins come from report_check_types on the parasitics that the session holds
+proc slew_buffers {report cell} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set loads [dict create]
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "slew report names $name, which has no net"
+    }
+    dict lappend loads [get_full_name $net] $pin
+  }
+  close $in
+  set count 0
+  dict for {name pins} $loads {
+    set net [get_nets $name]
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver $pin
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+      }
+      set location [$inst getLocation]
+      set sx [expr {$sx + [lindex $location 0]}]
+      set sy [expr {$sy + [lindex $location 1]}]
+    }
+    set x [expr {$sx / [llength $pins]}]
+    set y [expr {$sy / [llength $pins]}]
+    if {$driver ne ""} {
+      set dinst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$dinst eq "NULL"} {
+        set dinst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
+      }
+      lassign [$dinst getLocation] dx dy
+      set x [expr {($x + $dx) / 2.0}]
+      set y [expr {($y + $dy) / 2.0}]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+      -buffer_name eco_slew_$count
+    puts "eco: slew buffer eco_slew_$count on $name for [llength $pins] load pins"
+    incr count
+  }
+  puts "eco: $count slew buffers"
+}
+
+# the rounds are off unless a level asks for them: on a trial of the eleventh pass's partition the first round
+# (82 port nets at the south edge) turned one violation into six (runs/eleventh_pass.rst)
 if {![info exists eco_drc_rounds]} {
-  set eco_drc_rounds 2
+  set eco_drc_rounds 0
 }
 if {![info exists eco_drc_pin_distance]} {
   set eco_drc_pin_distance 1.0
@@ -166,6 +224,10 @@ if {$eco_repair} {
   # pins on five nets at 345 to 395 ps against 320 ps on the extraction, as in sign-off)
   if {$eco_repair_design} {
     repair_design
+    # repair_design finds no estimated parasitics here and falls back on wire-load models (EST-0027), so it missed
+    # the 10 pins of the eleventh pass; each net whose load pins are over the slew limit on the extracted
+    # parasitics gets one buffer halfway between its driver and those pins
+    slew_buffers $build_dir/eco_slew.rpt BUFx4f_ASAP7_75t_$synthesis_flavour
   }
   if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
     puts "hold repair stopped: $message"
@@ -233,9 +295,9 @@ if {$eco_repair} {
       set eco_route_end_iteration 20
     }
     detailed_route -droute_end_iter $eco_route_end_iteration -output_drc $build_dir/eco_drc.rpt -verbose 1
-    # violations that the route leaves are routed again with every net whose port pin lies near them: on the
-    # eleventh pass one wire left the south edge on a neighbouring port's track, where an M5 pin stands on every
-    # track, and routing the two nets alone again did not move it
+    # a level may route the violations that the route leaves again with every net whose port pin lies near them
+    # (eco_drc_rounds): on the eleventh pass one wire left the south edge on a neighbouring port's track, where an
+    # M5 pin stands on every track
     for {set round 1} {$round <= $eco_drc_rounds} {incr round} {
       lassign [drc_report $build_dir/eco_drc.rpt] drc_nets boxes
       if {![llength $boxes]} break

@@ -259,3 +259,29 @@ left with the port nets near them) had not run as a stage of this pass when
 these sections were written. The clock slew at TT, the one setup path of the
 base and the ECO revision's setup through its new gates have no mend in the
 flow yet.
+
+ECO stage trial of fb73b0f
+--------------------------
+
+The ECO stage of 86cb1d0 (same ``flow/eco.tcl`` at fb73b0f) ran on a copy
+of this pass's ``route.odb``, extraction and swap list
+(``BUILD_DIR=/var/cache/arcturus/eco_trial``, THREADS=11, 03:32 to 04:52
+UTC). Its ``repair_design`` at the hold-only level read no parasitics
+(``EST-0027``, wire-load models), found one slew violation and inserted and
+resized nothing, so the 10 slew pins stayed; the hold repair and the route
+of 910 nets repeated the stage of 8d095a5 to one violation after iteration
+20. The first round then routed that violation's two nets again with the 80
+other port nets within 1 um of it (82 nets): 351 violations in its first
+iteration, 6 after its twentieth. The second round began with 95 nets and was
+stopped; nothing of the trial was saved. Routing the port nets of the
+crowded south edge again makes more violations there than it mends, so the
+stage's rounds are now off by default (``eco_drc_rounds`` 0), and the slew
+repair at the hold-only level takes its pins from the extracted parasitics
+instead (``slew_buffers`` in ``flow/eco.tcl``).
+
+``slew_buffers`` was run by hand on this pass's ``final.odb`` with the
+flow's extraction (``open_stage final func extracted``, 8 threads): it read
+the same 10 pins from ``report_check_types -max_slew`` and inserted two
+buffers, one on ``g_lane[0].u_lane/net14914`` for its 2 load pins and one on
+``u_req_path/_3543_`` for 8 (the four bank queues' pairs share that net).
+Neither was placed, routed or timed; the stage with it has not run.

@@ -63,11 +63,15 @@ the 320 ps slew limit (electrical), clock slew 74.1 ps at TT against 60 ps at
 11 clock pins (clocks), and `record`, whose figures were the eighth pass's
 outline and are now this run's (runs/eleventh_pass_signoff_partition.txt).
 
-The flow's extraction shows the same 10 slew pins; the ECO stage of 8d095a5
-repairs hold alone and did not repair them. Since 86cb1d0 the ECO stage
-repairs slew at a hold-only level too and routes a violation that its route
-leaves again with every port net within 1 um of it; that stage has not yet
-run.
+The flow's extraction shows the same 10 slew pins, which the ECO stage did
+not repair. A trial of the stage with `repair_design` at the partition's
+hold-only level found one slew violation, since the session gives the
+resizer no parasitics (wire-load models, EST-0027), and a trial round that
+routed the short again with the 80 port nets near it turned it into six
+violations. The stage now buffers each net whose load pins are over the slew
+limit on the extracted parasitics (`slew_buffers`: two buffers, for the 10
+pins, chosen on this pass's database), and the rounds are off; that form of
+the stage has not run.
 
 The ECO revision was laid out on that database by `make eco-function`: 8
 cells added, none moved or removed, 25 nets routed again clean, and the
@@ -146,7 +150,7 @@ and records.
 
 Open, each in signoff/pending with its figure: the partition's short at the
 south-edge pins, its 10 slew pins, its clock slew at TT and its -0.63 ps
-setup path, and the ECO stage of 86cb1d0 that is meant to mend the first two;
+setup path, and the ECO stage's slew buffers, which have not run as a stage;
 the south-edge pins on every M3 and M5 track and the vertical-layer overflow
 behind them; the top's detailed route, ECO stage and sign-off, with its
 setup, hold, clock slew and port skew, slew pins, drop, and macros and LVS
