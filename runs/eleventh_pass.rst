@@ -1,5 +1,5 @@
-Eleventh pass: both levels and both revisions from a clean build
-================================================================
+Eleventh pass: a clean build, the partition and its ECO revision through sign-off
+==================================================================================
 
 The eleventh pass builds both levels from an empty ``build/`` on a new
 machine of the same kind (15 cores, 47 GB), on the RTL of d543873 (a
@@ -13,8 +13,9 @@ partition's tree stage read the Makefile of 8d095a5.
 Stages up to the global route
 -----------------------------
 
-Both levels' stages up to the global route repeat the tenth pass's figures
-to the picosecond (the flow's own estimates, SS for setup and FF for hold):
+The partition's stages up to its global route, and the top's up to its tree
+stage, repeat the tenth pass's figures to the picosecond (the flow's own
+estimates, SS for setup and FF for hold):
 
 .. list-table::
    :header-rows: 1
