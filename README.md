@@ -97,8 +97,9 @@ sign-off on this pass. Its last sign-off is the seventh pass's trial top
 (runs/flat_timing_join.rst).
 
 Earlier passes and their findings are in runs/: the eighth pass
-(runs/eighth_pass.rst) was the last layout signed off before this one, on
-the typical register-file view and a smaller outline; the ninth and tenth
+(runs/eighth_pass.rst) was the last layout through a sign-off run before
+this one (SIGNOFF FAIL), on the typical register-file view and a smaller
+outline; the ninth and tenth
 passes moved the partition to its present outline (95.904 x 287.28 um) and
 lane regions. The flow's estimates of signal wires use per-layer figures
 fitted to the routed extraction (runs/wire_rc_calibration.rst). The
