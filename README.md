@@ -144,10 +144,10 @@ with the top's tree-stage netlist, and the
 partition's lock, size, structure, placement, design, crossings, grid,
 macros, parasitics, corners, equiv, coverage, power, bench, rtl,
 exceptions, constrained, sdc, ir, gatesim, drc, mutants and goals checks
-pass. `make ci CI_CORES=3` passed on a clean clone of 8d095a5 in 1,267 s,
-beside the partition's detailed route at 11 threads; later commits change the
-ECO stages and their route lock, which CI does not reach, comments, documents
-and records.
+pass. `.ci/run` passed on a clean clone of 864fa3d in 1,026 s, with no other
+run on the machine (later commits change only this README), and `make ci
+CI_CORES=3` on a clean clone of 8d095a5 in 1,267 s, beside the partition's
+detailed route at 11 threads.
 
 Open, each in signoff/pending with its figure: the partition's short at the
 south-edge pins, its 10 slew pins, its clock slew at TT and its -0.63 ps
