@@ -406,7 +406,7 @@ ECO_RTL_FILES = $(shell jq -r '.files[]' designs/pim_partition_eco.json)
 ECO_LIBERTY = $(foreach flavour,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))
 ECO_ENV := LEVEL=pim_partition BUILD_DIR=$(ECO_BUILD)
 eco-function: eco-rtl
-	@test -f build/pim_partition/final.odb -a -f build/pim_partition/synth.v || \
+	@test -f build/pim_partition/final.odb -a -f build/pim_partition/synth.v -a -f build/pim_partition/views_SS.spef || \
 	  { echo "eco-function needs the base partition's synth.v and final.odb (make gds views)"; exit 1; }
 	mkdir -p $(ECO_BUILD)
 	$(ECO_ENV) RTL_FILES="$(ECO_RTL_FILES)" PARAMETERS="$(PARAMETERS)" $(YOSYS) -c flow/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 || \

@@ -161,6 +161,57 @@ proc slew_buffers {report cell} {
   puts "eco: $count slew buffers"
 }
 
+# clock buffers whose registers see a slew over the limit (ps, at SS) move to the centre of those registers, where a
+# leaf driver stood far from them: on the eleventh pass two BUFx12 leaves of lane 2's writeback queue stood 20 um
+# beside the corner of their nine registers, which saw 74 ps of clock slew at TT against 60 ps at sign-off;
+# returns the moved cells, which the ECO legalizes and whose nets it routes again
+proc clock_slew_moves {limit distance} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+        dict set drivers [$term getInst] $net
+      }
+    }
+  }
+  set moved {}
+  dict for {inst net} $drivers {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    set macro 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      if {[[$term getInst] isBlock]} {
+        set macro 1
+      }
+      set box [$term getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    # a macro's clock buffer stays, since it stands at the macro's clock pin and sets the macro's clock latency
+    if {!$count || $macro} continue
+    set box [$inst getBBox]
+    set x [expr {$sx / $count - ([$box xMax] - [$box xMin]) / 2.0}]
+    set y [expr {$sy / $count - ([$box yMax] - [$box yMin]) / 2.0}]
+    lassign [$inst getLocation] x0 y0
+    set far [expr {hypot($x - $x0, $y - $y0) / $micron}]
+    if {$far < $distance} continue
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+    puts [format "eco: clock buffer %s moved %.1f um to the centre of its %d loads" [$inst getName] $far $count]
+  }
+  puts "eco: [llength $moved] clock buffers moved for slew"
+  return $moved
+}
+
 # the rounds are off unless a level asks for them: on a trial of the eleventh pass's partition the first round
 # (82 port nets at the south edge) turned one violation into six (runs/eleventh_pass.rst)
 if {![info exists eco_drc_rounds]} {
@@ -195,6 +246,11 @@ if {$eco_repair} {
   set_dont_use $dont_use
   if {[llength $hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
+  # a level may move clock buffers whose registers see too much slew (eco_clock_slew_limit, ps at SS)
+  set moved {}
+  if {[info exists eco_clock_slew_limit]} {
+    set moved [clock_slew_moves $eco_clock_slew_limit $eco_clock_slew_distance]
   }
   # a level may repair hold alone: delay cells on the few endpoints that the route left short
   set hold_only [expr {[info exists eco_hold_only] && $eco_hold_only}]
@@ -232,6 +288,17 @@ if {$eco_repair} {
   if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
     puts "hold repair stopped: $message"
   }
+  # threshold swaps after the hold repair, which may swap its delay cells too (eco_post_hold_swap_arguments), and
+  # hold repaired again behind them: on the eleventh pass the one setup miss at sign-off (-0.63 ps) ran through an
+  # RVT delay cell with 25.3 ps of hold slack at FF, which the swaps chosen on the routed database had left alone
+  if {[info exists eco_post_hold_swap_arguments] && [llength $eco_post_hold_swap_arguments]} {
+    report_worst_slack -max
+    repair_timing -setup -sequence vt_swap -match_cell_footprint {*}$eco_post_hold_swap_arguments
+    report_worst_slack -max
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5} message]} {
+      puts "hold repair stopped: $message"
+    }
+  }
   # a setup repair that resizes cells changes their footprints; a level can leave it out with empty arguments
   if {[llength $eco_setup_repair_arguments] && !$hold_only} {
     repair_timing -setup {*}$eco_setup_repair_arguments
@@ -240,7 +307,7 @@ if {$eco_repair} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] || $inst in $moved} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED

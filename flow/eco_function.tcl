@@ -9,6 +9,16 @@ set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
+# the base's extracted parasitics (flow/views.tcl writes them from the same final.odb), since an extraction here
+# would take the router's patches off the wires that this stage saves, and with no parasitics at all the new logic's
+# paths read 236 ps better than at sign-off on the eleventh pass (+84.8 against -151.3 ps, the clock tree's wires
+# counted as nothing); the nets whose pins change lose them and keep only their pins' loads
+if {![file exists $base_dir/views_SS.spef]} {
+  error "$base_dir/views_SS.spef is missing: make views for the base first"
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $base_dir/views_SS.spef
+}
 read_constraints func
 
 set db [ord::get_db]
@@ -489,10 +499,61 @@ foreach inst $added {
 }
 global_connect
 
-# only the new cells move: every other cell is locked around the legalization and then released
+# setup repair by sizing and threshold swaps (eco_function_setup_repair_arguments): the new gates' drivers at their
+# smallest size put the eleventh pass's revision 151 ps short on 622 endpoints, the sequencer's clock gate enable
+# from each lane's return-buffer count; resized cells are legalized and their nets routed again with the new ones
+if {[info exists eco_function_setup_repair_arguments] && [llength $eco_function_setup_repair_arguments]} {
+  # the repair reaches only the new cells and their fan-in and fan-out cones: every other cell is held, so that
+  # the base's own paths, which its sign-off judges, stay as they are (with the whole block free and a 30 ps margin,
+  # a trial on the twelfth pass's base resized 779 cells)
+  set new_inputs {}
+  set new_outputs {}
+  foreach inst $added {
+    foreach term [scan_signal_iterms $inst INPUT] {
+      lappend new_inputs [get_pins [$inst getName]/[[$term getMTerm] getName]]
+    }
+    foreach term [scan_signal_iterms $inst OUTPUT] {
+      lappend new_outputs [get_pins [$inst getName]/[[$term getMTerm] getName]]
+    }
+  }
+  set cone [dict create]
+  foreach cell [concat [get_fanout -from $new_outputs -flat -only_cells] [get_fanin -to $new_inputs -flat -only_cells]] {
+    dict set cone [sta::sta_to_db_inst $cell] 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cone $inst] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "eco: setup repair on [dict size $cone] cells of the new logic's cones, [llength $held] cells held"
+  report_worst_slack -max
+  report_tns
+  repair_timing -setup {*}$eco_function_setup_repair_arguments
+  report_worst_slack -max
+  report_tns
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    puts "eco: [$inst getName] from [lindex [dict get $before $name] 0] to [[$inst getMaster] getName] for setup"
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+
+# only the new and resized cells move: every other cell is locked around the legalization and then released
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -29,6 +29,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -coupling_th
 write_spef $build_dir/route_grounded.spef
 read_spef $build_dir/route_grounded.spef
 read_constraints func
+# the hold repair's delay cells may change flavour too: on the eleventh pass the one setup miss at sign-off ran
+# through an RVT delay cell (hold22115, 134.6 ps at SS) whose own hold slack was 25.3 ps at FF, and which the swap
+# repair could not touch while the delay cells stayed out of use
+if {[llength $hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 
 set block [ord::get_db_block]
 set before [dict create]

@@ -38,11 +38,28 @@ set eco_threshold_swaps 600
 set eco_swap_setup_margin 10
 # a swap is kept only where its paths' hold slack stays above this (ps)
 set eco_swap_hold_margin 5
+# threshold swaps after the ECO's hold repair, delay cells included, to this setup margin (ps) within a few steps
+set eco_post_hold_swap_arguments {-setup_margin 5 -max_iterations 30}
 # electrical repair in the ECO, before its hold repair
 set eco_repair_design 1
+# clock buffers whose registers see over 62 ps of clock slew at SS move to their registers' centre when they stand
+# 10 um or more from it: sign-off's limit is 60 ps at TT, and where a leaf's wire sets the slew it hardly changes
+# with the corner (the eleventh pass's worst clock pin read 78.8 ps at SS and 74.1 ps at TT on sign-off's
+# parasitics)
+set eco_clock_slew_limit 62
+set eco_clock_slew_distance 10
+# the nets of the ECO route's last violations are routed once more on their own (eco_drc_pin_distance 0 adds no
+# neighbouring port nets): the eleventh pass's ECO route left one M5 short between two south-edge port wires
+set eco_drc_rounds 1
+set eco_drc_pin_distance 0
 # hold inside a block reads a few picoseconds worse in flat timing than in the block alone
 set eco_hold_margin 10
 set eco_setup_repair_arguments {}
+
+# functional ECO (flow/eco_function.tcl): setup repair of the new logic's cones on the base's parasitics, by sizing
+# and threshold swaps within a bounded number of steps, with a margin for the changed nets, which keep only their
+# pins' loads until they are routed
+set eco_function_setup_repair_arguments {-sequence sizeup,vt_swap -setup_margin 15 -repair_tns 100 -max_iterations 200}
 
 # routing
 # the tree is estimated on M5, so it is routed on M4 to M6, away from the resistive lower layers

@@ -50,6 +50,15 @@ set eco_repair 1
 # session of its own, flow/eco.tcl applies them with plain master swaps that keep every wire), and the setup margin
 # that it repairs to, for the difference between the flow's extraction with grounded coupling and sign-off's
 set eco_threshold_swaps 600
+# threshold swaps after the ECO's hold repair, delay cells included, to this setup margin (ps) within a bounded
+# number of steps
+set eco_post_hold_swap_arguments {-setup_margin 5 -max_iterations 100}
+# clock buffers whose registers see over 62 ps of clock slew at SS move to their registers' centre when they stand
+# 10 um or more from it: sign-off's limit is 60 ps at TT, and where a leaf's wire sets the slew it hardly changes
+# with the corner (the eleventh pass's worst clock pin read 78.8 ps at SS and 74.1 ps at TT on sign-off's
+# parasitics)
+set eco_clock_slew_limit 62
+set eco_clock_slew_distance 10
 # electrical repair in the ECO, before its hold repair
 set eco_repair_design 1
 set eco_swap_setup_margin 10
