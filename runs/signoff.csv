@@ -8,19 +8,19 @@ pim_partition,bench_partition_random_gather_elements_per_cycle,1.533
 pim_partition,bench_partition_scatter_elements_per_cycle,4
 pim_partition,bench_release_return_to_request_cycles_max,7
 pim_partition,bench_starve_old_gather_cycles,89
-pim_partition,cell_area_um2,13004.5
+pim_partition,cell_area_um2,13006.6
 pim_partition,core_area_um2,27036.2
 pim_partition,die_area_um2,27551.3
 pim_partition,excepted_endpoints,148
 pim_partition,exceptions,10
-pim_partition,hold_slack_ns,0.007442
+pim_partition,hold_slack_ns,-0.006885
 pim_partition,max_delays_ns,1.111
 pim_partition,period_ns,1.111
-pim_partition,power_mw,71.8295
-pim_partition,setup_slack_ns,0.0024
+pim_partition,power_mw,71.8964
+pim_partition,setup_slack_ns,-0.144296
 pim_partition,synth_cells,77283
 pim_partition,timed_endpoints,60024
-pim_partition,wire_length_um,864361
+pim_partition,wire_length_um,865110
 pim_top,bench_chain_return_to_request_cycles_max,7
 pim_top,bench_cycles,12999
 pim_top,bench_partition_alu_bits_per_cycle,256
