@@ -750,7 +750,7 @@ the swaps, a swapped cell whose paths then have less than 5 ps of hold slack
 (``eco_swap_hold_margin``) gets its old cell back and is kept out of the next
 round of the repair, for up to three rounds, and so does a cell that the repair
 changed to another size of the same footprint class, which a plain master swap
-cannot take. The stage fails if a footprint
+cannot take. The swaps may change the hold repair's delay cells too. The stage fails if a footprint
 changes or any multi-pin net loses its wire. Its repair (``eco_repair``: port
 buffers where a repair took them out, electrical repair on the extracted
 wires, hold repair with delay cells, optional setup sizing, then a new route
@@ -761,13 +761,25 @@ buffers ran into millions of violations in its route's first iteration. The
 electrical repair adds, after ``repair_design``, one buffer on each net whose
 load pins are over the slew limit on the extracted parasitics, halfway between
 the driver and those pins, since ``repair_design`` reads no parasitics in
-this session. The new route takes in the nets of the detailed route's last
-violations and ends after iteration 20 (``eco_route_end_iteration``). A level
-may have it route the violations that it leaves again with every net whose
-port pin lies within 1 um of them (``eco_drc_rounds``,
-``eco_drc_pin_distance``); none does, since on the eleventh pass's partition
-the first such round turned one violation into six. The stage then
-places the filler cells and writes the final database, DEF and netlist.
+this session. Ahead of the hold repair, a clock buffer whose registers see more
+clock slew at SS than ``eco_clock_slew_limit`` (62 ps at both levels, against
+sign-off's 60 ps at TT, since a leaf's wire sets that slew and it hardly
+changes with the corner) moves to the centre of its load pins when it stands
+``eco_clock_slew_distance`` (10 um) or more from it; a buffer that drives a
+macro's clock pin stays. After the hold repair, a threshold-swap repair
+(``eco_post_hold_swap_arguments``) may swap delay cells as well, and a second
+hold repair follows it. The hold repair and the moves are judged on the routed
+database's parasitics, which the new and moved nets do not have: on the
+twelfth pass a new delay cell routed with 14.4 fF on its output, and shift
+links behind a moved leaf's sibling, missed at sign-off (runs/twelfth_pass.rst).
+The new route takes in the nets of the detailed route's last violations and
+ends after iteration 20 (``eco_route_end_iteration``). A level may have it
+route the violations that it leaves again, with every net whose port pin lies
+within ``eco_drc_pin_distance`` of them (``eco_drc_rounds``); the partition
+takes one round of those nets alone, which on the twelfth pass turned one
+short into two, as a round with the 80 port nets near it turned one violation
+into six on the eleventh. The stage then places the filler cells and writes the
+final database, DEF and netlist.
 
 Functional ECO
 --------------
@@ -854,9 +866,16 @@ the same clock root, and a place in the chain of the nearest stitched flop,
 ahead of the next scan input and behind the hold buffers of that link. A
 removed flop leaves its chain joined around it.
 
-New cells are placed at the centre of the cells that they connect. Every other
-cell is locked around ``detailed_placement`` and released after it, so only
-new cells move. Every net that gained or lost a pin loses its wire
+New cells are placed at the centre of the cells that they connect. The
+stage times the patched database on the base's extracted parasitics
+(``views_SS.spef``, written by the base's ``make views`` from the same
+``final.odb``), on which the changed nets keep only their pins' loads, and
+repairs setup by sizing and threshold swaps on the new logic's fan-in and
+fan-out cones alone, with every other cell held
+(``eco_function_setup_repair_arguments``: a 15 ps margin for those nets, at
+most 200 steps). Every cell that is neither new nor resized is locked around
+``detailed_placement`` and released after it, so only new and resized cells
+move. Every net that gained or lost a pin loses its wire
 (``odb::dbWire_destroy``), and ``global_route -end_incremental`` and
 ``detailed_route`` route those nets again. The detailed router still runs its
 pin access and first iteration over the whole partition, however few nets
