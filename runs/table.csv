@@ -126,3 +126,6 @@ tenth pass with full routes after each repair (9965b90),pim_partition,grt,-94,-9
 eleventh pass (clean build; flow of 8d095a5),pim_partition,route (ended after iteration 40; flow's extraction),-84,-84,5762,-23517,-6.3,"520 congested cells at the first global route, 602 at the last",2,,eleventh_pass.rst
 eleventh pass (clean build; flow of 8d095a5),pim_partition,sign-off of the ECO stage's database (SIGNOFF FAIL),-0.6,-0.6,,,7.8,,1 short,13005,eleventh_pass.rst
 eleventh pass (clean build; flow of 8d095a5),pim_top,grt (detailed route stopped in iteration 1),-196,-130,-196,-8983,-85.7,"1,401 congested cells at the first route, 1,912 at the last",,,eleventh_pass.rst
+twelfth pass (ECO stage of dc412f2 on the eleventh pass's route),pim_partition,sign-off of the ECO stage's database (SIGNOFF FAIL),-144.3,-144.3,,,-6.9,,1 short,13007,twelfth_pass.rst
+twelfth pass (make eco-function of dc412f2),pim_partition_eco,sign-off of the ECO revision (SIGNOFF FAIL),-116.3,-116.3,,,-7.1,,1 short,,twelfth_pass.rst
+twelfth pass (flow of dc412f2),pim_top,route (running at iteration 4; 25502 violations after iteration 3),,,,,,"1,912 congested cells at the last global route",25502,,twelfth_pass.rst
