@@ -128,4 +128,5 @@ eleventh pass (clean build; flow of 8d095a5),pim_partition,sign-off of the ECO s
 eleventh pass (clean build; flow of 8d095a5),pim_top,grt (detailed route stopped in iteration 1),-196,-130,-196,-8983,-85.7,"1,401 congested cells at the first route, 1,912 at the last",,,eleventh_pass.rst
 twelfth pass (ECO stage of dc412f2 on the eleventh pass's route),pim_partition,sign-off of the ECO stage's database (SIGNOFF FAIL),-144.3,-144.3,,,-6.9,,1 short,13007,twelfth_pass.rst
 twelfth pass (make eco-function of dc412f2),pim_partition_eco,sign-off of the ECO revision (SIGNOFF FAIL),-116.3,-116.3,,,-7.1,,1 short,,twelfth_pass.rst
-twelfth pass (flow of dc412f2),pim_top,route (running at iteration 4; 25502 violations after iteration 3),,,,,,"1,912 congested cells at the last global route",25502,,twelfth_pass.rst
+twelfth pass (flow of dc412f2),pim_top,route (stopped in iteration 8; 14368 violations after iteration 7),,,,,,"1,912 congested cells at the last global route",14368,,twelfth_pass.rst
+twelfth pass trial (routability mode; scratch copy),pim_top,grt,-173,-173,-156,,-122.9,"1,001 congested cells at the first route, 1,061 at the last",,,twelfth_pass.rst

@@ -202,12 +202,48 @@ the partitions' ``partition_issue_data`` broadcast, ``bus_in``, the slide and
 reduction networks, the dispatcher's own nets and clock leaves.
 
 ``make route LEVEL=pim_top THREADS=11 PARTITION_SCHEDULED=1`` was started at
-09:17 UTC (after the out-of-memory stop above) and read 89,797, 48,440, 48,001
-and 25,502 violations after iterations 0 to 3, at 14 to 25 minutes an
-iteration (the partition's route read 47,834, 10,801, 9,707 and 987). It was
-still running when this record was written, with the stage's four-hour limit
-at 13:17 UTC. The top's ECO stage, GDS and sign-off, the project's checks on a
-final top and flat timing did not run on this pass.
+09:17 UTC (after the out-of-memory stop above) and read 89,797, 48,440, 48,001,
+25,502, 20,436, 17,454, 15,538 and 14,368 violations after iterations 0 to 7,
+at 14 to 25 minutes an iteration (the partition's route read 47,834, 10,801,
+9,707 and 987 after its first four). At that pace it could not end its 40
+iterations within the stage's four-hour limit, and it was stopped at 12:03 UTC
+in iteration 8; nothing of it was saved. The top's ECO stage, GDS and
+sign-off, the project's checks on a final top and flat timing did not run on
+this pass.
+
+A trial beside it, in a scratch copy of the repository (not committed, its
+build outside ``build/``), ran the top's placement, tree and global-route
+stages from the eleventh pass's grid database with the placer's routability
+mode on (``place_routability_driven 1``), the one change. The placer inflated
+the cells by 56% (``GPL-1012``) and ended at a weighted congestion of 1.15;
+wire length after placement rose 8% (HPWL 968,986 um against 896,475 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, eleventh pass's settings / routability mode
+     - place (ps)
+     - tree (ps)
+     - global route, setup (ps)
+     - global route, hold (ps)
+     - congested grid cells, first / last route
+   * - eleventh pass
+     - -12.2
+     - -180.7
+     - -130.1
+     - -85.7 at 849 endpoints
+     - 1,401 / 1,912 (1,418 at x = 400 to 500 um)
+   * - routability mode
+     - -67.0
+     - -128.1
+     - -172.9 (``u_part2/pc_req_ready[1]``)
+     - -122.9 at 3,270 endpoints
+     - 1,001 / 1,061 (615 at x = 400 to 500 um)
+
+The mode took the congestion at the middle of the strip down by more than
+half and cost 43 ps of setup at the global route, on a partition input; the
+top's hold is repaired in its ECO stage, not at the global route. It was not
+taken into the flow on this pass.
 
 What did not run
 ----------------
@@ -217,4 +253,5 @@ What did not run
 * A second ECO round on the partition's final database for ``hold26233``,
   the three shift links and the short.
 * The top's detailed route to its end, ECO stage, GDS, sign-off and flat
-  timing; the reset X check and netlist transcript with a final top netlist.
+  timing; the reset X check and netlist transcript with a final top netlist;
+  a detailed route of the routability-mode trial.

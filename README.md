@@ -93,10 +93,12 @@ after the tree, -130.1 ps and hold -85.7 ps at 849 endpoints after the global
 route). Of its 1,912 congested grid cells at the last global route, 1,418 lie
 between x = 400 and 500 um in the south strip, where the dispatcher meets the
 buses to all eight partitions, and two thirds are horizontal. Its detailed
-route on this pass (THREADS=11) read 89,797, 48,440, 48,001 and 25,502
-violations after iterations 0 to 3, at 14 to 25 minutes an iteration; it was
-still running at this commit, and the top has no routed database, ECO stage
-or sign-off of d543873. A first start of that route was killed by the
+route on this pass (THREADS=11) read 89,797 violations after iteration 0 and
+14,368 after iteration 7, at 14 to 25 minutes an iteration, and was stopped in
+iteration 8, since it could not end within the stage's limit; the top has no
+routed database, ECO stage or sign-off of d543873. A trial of the placer's
+routability mode (not in the flow) halved the congested cells at the global
+route (1,061 against 1,912) for 43 ps of setup (-172.9 ps against -130.1 ps). A first start of that route was killed by the
 out-of-memory killer beside the partition's sign-off and two trial sessions
 (runs/twelfth_pass.rst, Memory). Its last sign-off is the seventh pass's trial
 top (runs/seventh_pass.rst), and flat timing last ran on that pair
@@ -153,7 +155,8 @@ equiv, coverage, power, bench, rtl, exceptions, constrained, sdc, ir,
 gatesim, drc, mutants and goals checks pass, with every item of clocks.
 `.ci/run` passed on a clean clone of 2a47120 in 1,349 s with `CI_CORES=3`,
 beside the top's detailed route at 11 threads (later commits change only this
-README, the run record and the layout picture).
+README, the run records, the layout picture and signoff/pending, where one row
+was added and one reworded; `.ci/run` has not run since).
 
 Open, each in signoff/pending with its figure: the partition's setup miss
 (-144.3 ps) and two slew pins on one delay cell of its ECO stage, its hold
@@ -192,14 +195,14 @@ runs/table.csv, each naming its commit.
 | partition cells | about 28,000 (plan) | 76,504 at `QUEUE_DEPTH` 4 (synthesis of 83bf4bd); 77,253 on 6d111fc; 77,291 on d543873 | estimate corrected to about 77,000 |
 | top cells of its own | about 16,000 (plan) | 40,662 (synthesis of 83bf4bd); 38,529 with the IOTA adders' per-partition registers and the reduction network's own ALU (synthesis of 307d8d4) | estimate corrected to about 39,000 plus port buffers |
 | partition outline | 1:3, 50% | 95.904 x 287.28 um (die 27,551 um2, goal at most 27,600, the largest outline on the grids within it); 51.1% placed with scan flops and port buffers (13,809 of 27,036 um2), 56% after the global route (ninth pass, runs/ninth_pass.rst); 50% needs a core of 27,618 um2, which the goal does not leave | 51.1%, within the floorplan check's 48% to 52% |
-| top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um; placed and taken through its tree stage and global route on the eleventh pass's partition views (runs/eleventh_pass.rst); 1,418 of its 1,912 congested grid cells lie at x = 400 to 500 um in the south strip; its detailed route read 25,502 violations after iteration 3 on the twelfth pass (runs/twelfth_pass.rst) | open until routed |
+| top outline | 5:2, channels at most 12 um | 872.208 x 345.28 um (2.53:1, 301,156 um2, goal at most 306,000), channels of 11.664 um; placed and taken through its tree stage and global route on the eleventh pass's partition views (runs/eleventh_pass.rst); 1,418 of its 1,912 congested grid cells lie at x = 400 to 500 um in the south strip; its detailed route read 14,368 violations after iteration 7 on the twelfth pass and was stopped (runs/twelfth_pass.rst) | open until routed |
 | placed setup at SS, partition | worst slack no worse than about -55 ps | -107.1 ps after placement (TNS -120,451 ps), -52.0 ps after the tree, -93.8 ps after the global route, -84.0 ps routed on the flow's extraction (eleventh pass, runs/eleventh_pass.rst); -0.05 ps after the ECO stage's threshold swaps and +10.0 ps after its post-hold swap, -144.3 ps at sign-off at 2 endpoints through one of its new delay cells (twelfth pass, runs/twelfth_pass.rst) | open at placement and at sign-off |
 | placed setup at SS, top | worst slack no worse than about -55 ps | -4.0 ps after placement on functional paths (`bus_out[42]`) on a trial of the seventh pass's placement with the repair of eb83191, -67.2 ps without it; -33.8 ps on the sixth pass; the flow also times scan inputs at the functional period with the scan enable free (-497.6 ps there) | met on functional paths with eb83191; the routed top open |
 | SLVT share | at most 25% of cells | final partition 3.6% of its logic cells (3,218, twelfth pass, scripts/design_figures.tcl); final top 4.8% of its 61,435 (timed run of 1e59749) | met on the partition |
 | scan | chains by clock, flushed | 8 + 1 chains per partition (1,774 x7, 1,773 and 115 flops), 4 + 1 of the top's own (2,132, 2,131 x3 and 83), restitched by clock leaf after the tree and held to doc/scan.rst by the floorplan check in CI (runs/scan_chain_check.rst); SCAN FLUSH PASS on the twelfth pass's final partition netlist (all nine chains); the top's last flush is the timed run's | met on the partition |
 | clock trees | port registers within 5% of the period of the mean | partition: port skew 52.1 ps at SS against 55.6 ps and clock slew 55.6 ps at TT against 60 ps at sign-off on the twelfth pass (port offset 47.9 ps at SS, 43.3 ps at FF by scripts/clock_figures.tcl, runs/twelfth_pass.rst); top: 132.3 ps at SS and clock slew 140.9 ps at 87 pins (seventh pass trial top's sign-off) | met on the partition; the top open |
 | reset X check | no control output unknown after reset | RESET X PASS on the twelfth pass's final partition netlist with the top's tree-stage netlist (runs/twelfth_pass.rst); RESET X PASS on the synthesized, placed and tree-stage partition of 6d111fc with the seventh pass's trial top (runs/reset_x_fix.rst); RESET X FAIL on every netlist of the RTL from 83bf4bd to 3ea6e8c that it ran on, from four-state pessimism in the lane ALU; a final top netlist not yet made | met on the final partition |
-| routing | no overflow before detailed routing, then clean | partition: 520 congested grid cells at the first global route and 602 at the last on the eleventh pass, nearly all on M3 and M5; its detailed route ended after iteration 40 with 2 shorts among the south-edge pins (runs/eleventh_pass.rst), and the twelfth pass's ECO stage left one M3 short there at sign-off (runs/twelfth_pass.rst); top: 1,401 to 1,912 congested cells, detailed route at 25,502 violations after iteration 3 on the twelfth pass; seventh pass trial top routed clean | open |
+| routing | no overflow before detailed routing, then clean | partition: 520 congested grid cells at the first global route and 602 at the last on the eleventh pass, nearly all on M3 and M5; its detailed route ended after iteration 40 with 2 shorts among the south-edge pins (runs/eleventh_pass.rst), and the twelfth pass's ECO stage left one M3 short there at sign-off (runs/twelfth_pass.rst); top: 1,401 to 1,912 congested cells, detailed route stopped at 14,368 violations after iteration 7 on the twelfth pass, 1,001 to 1,061 congested cells on a trial of the placer's routability mode; seventh pass trial top routed clean | open |
 | sign-off of the routed partition | SIGNOFF PASS | SIGNOFF FAIL on the twelfth pass (RTL d543873, flow of dc412f2): 23 checks pass and every item of clocks; setup -144.3 ps at 2 endpoints and hold -6.9 ps at 3, 2 slew pins (electrical), one M3 short (routing, lvs) (runs/twelfth_pass_signoff_partition.txt); ECO revision SIGNOFF FAIL, 25 pass, setup -116.3 ps at 538 endpoints (runs/twelfth_pass_signoff_partition_eco.txt) | open |
 | sign-off of the top | SIGNOFF PASS | not run on the eleventh or twelfth pass (no routed top of d543873); seventh pass trial top: setup -96.3 ps at SS, hold -0.13 ps at FF, 33 slew pins, 5 shorts into the partitions (runs/seventh_pass.rst); last complete run: SIGNOFF FAIL on the timed run (flow of 1e59749), 21 checks pass (runs/make_signoff_signoff_top.txt) | open |
 | IR drop at the bump sites | partition 0.5%, top 1.5% | partition 0.32% on VDD and 0.35% on VSS (twelfth pass sign-off); top 1.96% on VDD and 2.95% on VSS on the seventh pass's trial top (runs/seventh_pass.rst) | partition met; top open |
