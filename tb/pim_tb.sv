@@ -1060,6 +1060,11 @@ module pim_tb;
       send(command(OP_SCATTER, 0, 21, 1, area + 28'h2000, .mask(8'h81)));
       send(command(OP_GATHER, 11, 0, 2, area + 28'h2000));
 
+      // each byte of a word from its own scatter, whose mask has that one bit set
+      for (int b = 0; b < 8; b++)
+        send(command(OP_SCATTER, 0, 16 + b, 1, area + 28'h4000, .mask(8'(1 << b))));
+      send(command(OP_GATHER, 13, 0, 1, area + 28'h4000));
+
       // two reads of one word, and several elements of one scatter on one word
       send(command(OP_GATHER, 12, 0, 3, area));
       send(command(OP_SCATTER, 0, 22, 3, area + 28'h3000, .mask(8'hFF)));
@@ -1067,7 +1072,7 @@ module pim_tb;
       fence();
       for (int c = 0; c < CHANNELS; c++)
         channels.ready_percent[c] = 100;
-      readback(8, 12);
+      readback(8, 13);
       fence();
     end
 
