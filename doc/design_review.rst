@@ -315,7 +315,7 @@ de171b9.
        timing.
      - medium
      - In the ECO revision the ``sameword`` transcript differs from the
-       trial's from cycle 2011, with the same results (Verification, section
+       trial's from cycle 2640, with the same results (Verification, section
        ECO revision).
      - The directed testbench checks the count, the priority and the step
        hold at every cycle from inside the partition, with ``T`` set by the

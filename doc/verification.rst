@@ -177,8 +177,9 @@ Runs
      - DR-2, DR-4
      - 4,777
    * - ``sameword``
-     - Scatter then gather, gather then scatter, and four masked scatters on
-       one word, with lanes 0, 2 and 3 on channel 0 and lane 1 on channel 1
+     - Scatter then gather, gather then scatter, four masked scatters on
+       one word, and one word built from eight scatters of one byte each,
+       with lanes 0, 2 and 3 on channel 0 and lane 1 on channel 1
        so that the last elements of one command meet the first of the next.
        Channel 0 of every partition is slow, stopped for 80 cycles, or
        free. Then every register hazard of the meeting table. Then 20 rounds
@@ -189,7 +190,7 @@ Runs
        commands each, and five scatters whose lanes 0 to 2 write at channel
        0 while it is stopped and whose lane 3 writes at channel 3.
      - DR-1, DR-4
-     - 6,226
+     - 6,855
    * - ``slide``
      - Slides up and down by 1, 4, 15, 16, 127, 0 and 131 (taken as 3), then
        slides behind a gather while one partition's channels are stopped, and
@@ -393,6 +394,19 @@ for this, and the bench allows 100 cycles from the command's transfer. Five
 rounds of one command each place the scatter differently in the partition's
 queues.
 
+Masks of one byte
+~~~~~~~~~~~~~~~~~
+
+Each of the three passes of ``sameword`` scatters registers 16 to 23 onto one
+word per element, with masks 0x01, 0x02 and so on to 0x80, gathers those
+words into register 13 and reads it back. Every byte of such a word comes
+from one command, so a scatter of one byte that makes no request leaves a
+byte unwritten and the four listed writes of each lane of each partition
+unsent, which the gather's reads then pass. The sequencer's test of a nonzero mask, changed to
+look at bits [39:33] only or at bits [38:32] only, fails the run at its error
+limit at cycle 793 (RTL of d543873 so changed, bench of 3128dcd,
+runs/single_byte_masks.rst).
+
 Scatters with a zero mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -563,6 +577,17 @@ runs them.
      - design, bench (16 of 16), coverage (1,291 of 1,291 lines, 501 of 501
        branches) and mutants (29 of 30, 17 of 20) pass
      - not run
+   * - partition lock, design, bench, coverage and mutants, RTL of d543873
+       and bench of 3128dcd
+     - lock (2 of 2), design, bench (16 of 16), coverage (959 of 959 lines,
+       361 of 361 branches) and mutants (29 of 30, 18 of 20) pass
+     - lock (1 of 1), design, bench (16 of 16), coverage (959 of 959 lines,
+       361 of 361 branches) and mutants (29 of 30, 18 of 20) pass
+   * - top lock, design, bench, coverage and mutants, RTL of d543873 and
+       bench of 3128dcd
+     - lock (2 of 2), design, bench (16 of 16), coverage (1,291 of 1,291
+       lines, 501 of 501 branches) and mutants (29 of 30, 17 of 20) pass
+     - not run
    * - gather, scatter elements per cycle (``workload``, bench of 5529109)
      - 4.000, 4.000
      - 4.000, 4.000
@@ -573,8 +598,9 @@ runs them.
      - 1.533
      - 1.533
 
-The lock check reads N/A in these runs, because the clone has no locked
-copy beside it. Both draws leave the survivors listed under Mutants, at the
+The lock check reads N/A in the runs on a clone, which has no locked copy
+beside it; the runs on the bench of 3128dcd were made in a checkout with one.
+The draws leave the survivors listed under Mutants, at the
 same places and with the same verdict for every mutant. The draws on the
 bench of f16aab8 gave the same figures.
 
@@ -583,20 +609,20 @@ Transcripts
 
 The transcripts of ``release``, ``core_reset`` and ``ring_reset``, whose
 stimulus grew, were recorded again on the trial RTL (the RTL of 27d5d73,
-at which the trial transcript was last recorded) with the bench of 5529109.
-The other
-nine runs of the trial RTL still equal their recorded transcripts. The trial
+at which the trial transcript was last recorded) with the bench of 5529109,
+and that of ``sameword`` with the bench of 3128dcd (6,855 cycles). The trial
 RTL makes a request of every element of a scatter with a zero mask and fails
 ``scatter_mask0`` and ``random``, so these two were recorded on a copy of it
 whose sequencer pushes elements only for a gather or a scatter with a nonzero
-mask, with the bench of 65874e9. That copy still gives the other eleven
-recorded transcripts. The base revision reproduces all thirteen cycle for
-cycle (``TRANSCRIPT PASS``, RTL of d543873, bench of 65874e9).
+mask, with the bench of 65874e9. With the bench of 3128dcd the trial RTL
+reproduces the other eleven recorded transcripts and fails ``scatter_mask0``
+and ``random`` (``BENCH FAIL``). The base revision reproduces all thirteen
+cycle for cycle (``TRANSCRIPT PASS``, RTL of d543873, bench of 3128dcd).
 
 ``BENCH_DIR=build/eco/tb scripts/transcript.sh build/eco/rtl/*.sv
 model/fakeregfile_64x64.sv`` runs the ECO revision with its own bench. All
 thirteen runs pass, and ten transcripts equal the base revision's (bench of
-65874e9).
+3128dcd with the ECO revision's bench patch).
 
 .. list-table::
    :header-rows: 1
@@ -612,10 +638,10 @@ thirteen runs pass, and ten transcripts equal the base revision's (bench of
        probe request comes at cycle 114 of the round against 113. The four-entry round
        holds from the third entry on (119 against 118).
    * - ``sameword``
-     - 2,011
-     - 6,226, 6,338
+     - 2,640
+     - 6,855, 6,967
      - The return bursts of the writeback rounds reach three entries and
-       hold steps, and command 141 is accepted at cycle 2023 against 2011.
+       hold steps, and command 171 is accepted at cycle 2,652 against 2,640.
        Commands and results are the same, in the same order, and the mixed
        stream still takes 175 cycles for its 15 gathers.
    * - ``ring_reset``
@@ -631,9 +657,9 @@ Mutants
 -------
 
 Signoff's mutation check, over the partition and over the top, leaves these
-mutants alive. On the RTL of d543873 with the bench of 65874e9 it caught 29 of
-30 and 18 of 20 at the partition, and 29 of 30 and 17 of 20 at the top. The
-false end of a command in ``pim_address_generator`` and the early destination
+mutants alive. On the RTL of d543873 with the bench of 3128dcd it caught 29 of
+30 and 18 of 20 at the partition, and 29 of 30 and 17 of 20 at the top, as
+with the bench of 65874e9. The false end of a command in ``pim_address_generator`` and the early destination
 hazard of ``pim_write_tracker``, which survived earlier draws, fail
 ``sameword`` through the two checks above.
 
@@ -700,7 +726,7 @@ instances it has. The partition level counts the modules of the partition
 design under the top bench, and the top level counts every module of the top
 design, the partition's included. Each level must reach 90% of its lines and of
 its branches. The partition's figures below are from that check on the RTL
-of d543873 with the bench of 65874e9, and so are the top's.
+of d543873 with the bench of 3128dcd, and so are the top's.
 
 .. list-table::
    :header-rows: 1

@@ -139,17 +139,19 @@ entries (doc/verification.rst).
 
 Closed: the bench runs pass on both levels and every run's port transcript
 equals the trial RTL's (`scripts/transcript.sh`: 13 of 13 runs on d543873
-with the bench of 65874e9, `random` and `scatter_mask0` recorded on the trial
-RTL with the same mask-0 mend, runs/scatter_mask0.rst); coverage is 100% of
-lines and branches at both levels; the mutation bars are met at both levels
-(partition 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20) and in the ECO
-revision; the protocol models pass and each broken variant fails (`make
+with the bench of 3128dcd, `random` and `scatter_mask0` recorded on the trial
+RTL with the same mask-0 mend, runs/scatter_mask0.rst, and `sameword`
+recorded on the trial RTL with that bench, whose `sameword` builds a word
+from eight scatters of one byte each, runs/single_byte_masks.rst); coverage
+is 100% of lines and branches at both levels; the mutation bars are met at
+both levels (partition 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20,
+bench of 3128dcd) and in the ECO revision; the protocol models pass and each broken variant fails (`make
 model`); the floorplan check in CI traces every scan chain against the chain
 table of doc/scan.rst on the quick placement and fails on
 `tests/cases/scan_broken_chain.tcl` (runs/scan_chain_check.rst); on the
 twelfth pass's partition the scan chains flush, SLVT is 3.6%, the reset X
-check and the netlist transcript (13 of 13 runs) pass on its final netlist
-with the top's tree-stage netlist, and the partition's lock, size,
+check and the netlist transcript (13 of 13 runs, bench of a22ffba) pass on
+its final netlist with the top's tree-stage netlist, and the partition's lock, size,
 structure, placement, design, crossings, grid, macros, parasitics, corners,
 equiv, coverage, power, bench, rtl, exceptions, constrained, sdc, ir,
 gatesim, drc, mutants and goals checks pass, with every item of clocks.
@@ -167,8 +169,9 @@ they lack; the ECO revision's setup (-116.3 ps at 538 endpoints), hold, slew
 and short; the top's floorplan at the middle of its south strip, its detailed
 route, ECO stage and sign-off, with its setup, hold, clock slew and port
 skew, slew pins, drop, and macros and LVS on the fixed abstract; flat timing,
-and the reset X check and netlist transcript with a final top netlist.
-Nothing is signed off.
+and the reset X check and netlist transcript with a final top netlist; the
+netlist transcript of the `sameword` run of the bench of 3128dcd, not yet run
+on a netlist. Nothing is signed off.
 
 Figures in this section come from the runs that each sentence names; this
 README is at the commit that records them.
@@ -188,7 +191,7 @@ runs/table.csv, each naming its commit.
 | gather rate at a latency of 48 | reported | 4.000 (latency48 run) | reported |
 | return to dependent read data | at most 4 cycles | 2 cycles inside the partition (partition unit bench); 7 cycles from return to the dependent request at the ports, limit 8 (chain and release runs, on the RTL and on both levels' final netlists) | met |
 | bus latency | exactly 2 cycles | 2, checked every cycle of every bench run | met |
-| trial transcript reproduced | every run, cycle for cycle | 13 of 13 runs match on the RTL of d543873 with the bench of 65874e9 (`random` and `scatter_mask0` recorded on the trial RTL with the same mask-0 mend, runs/scatter_mask0.rst); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on the twelfth pass's final partition netlist with the top's tree-stage netlist (13 runs; chain and release return to dependent request 7 cycles, limit 8, runs/twelfth_pass.rst) and on both levels' final netlists of the third pass (12 runs) | met on the RTL and the final partition; a final top netlist of d543873 not yet made |
+| trial transcript reproduced | every run, cycle for cycle | 13 of 13 runs match on the RTL of d543873 with the bench of 3128dcd (`random` and `scatter_mask0` recorded on the trial RTL with the same mask-0 mend, runs/scatter_mask0.rst; `sameword` recorded on the trial RTL with that bench, runs/single_byte_masks.rst); 12 of 12 on the RTL of 83bf4bd with the bench of fff2f14, and on both levels' tree-stage netlists of the first full pass (runs/first_full_pass.rst); NETLIST TRANSCRIPT PASS on the twelfth pass's final partition netlist with the top's tree-stage netlist (13 runs, bench of a22ffba; chain and release return to dependent request 7 cycles, limit 8, runs/twelfth_pass.rst) and on both levels' final netlists of the third pass (12 runs) | met on the RTL; on the final partition with the bench of a22ffba, not yet with the `sameword` of 3128dcd; a final top netlist of d543873 not yet made |
 | coverage | 90% of lines and branches | 100% and 100% at both levels: partition 959 lines and 361 branches, top 1,291 and 501 on the RTL of 6d111fc (runs/reset_x_fix.rst); partition 957 and 359 in both revisions, top 1,289 and 499, with the bench of 5529109 on the RTL before 6d111fc | met |
 | mutants, partition | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 on 6d111fc, and in both revisions with the bench of 5529109 (RTL of 16b76a4) | met |
 | mutants, top | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 on 6d111fc, and with the bench of 5529109 (RTL of 16b76a4) | met |
