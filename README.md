@@ -155,10 +155,8 @@ its final netlist with the top's tree-stage netlist, and the partition's lock, s
 structure, placement, design, crossings, grid, macros, parasitics, corners,
 equiv, coverage, power, bench, rtl, exceptions, constrained, sdc, ir,
 gatesim, drc, mutants and goals checks pass, with every item of clocks.
-`.ci/run` passed on a clean clone of 2a47120 in 1,349 s with `CI_CORES=3`,
-beside the top's detailed route at 11 threads (later commits change only this
-README, the run records, the layout picture and signoff/pending, where one row
-was added and one reworded; `.ci/run` has not run since).
+`.ci/run` passed on a clean clone of 9022047 in 879 s with `CI_CORES=5`,
+with nothing else running (the next commit changes only this sentence).
 
 Open, each in signoff/pending with its figure: the partition's setup miss
 (-144.3 ps) and two slew pins on one delay cell of its ECO stage, its hold
